@@ -65,17 +65,23 @@ bits     field
 31:28    node; this block answers node 3
 27       1 for a write, 0 for a read
 26       served; set by the node that answered
-25:8     reserved, passed on unchanged
+25       refused; set by the node that answered a write it did not perform
+24:8     reserved, passed on unchanged
 7:0      register address (word address)
 =======  ===========================================================
 
 The second word is the write data, or for a read the value that the answering node
 puts in. The node passes every word from ``ring_in`` to ``ring_out`` one
 ``ring_clk`` cycle later. For a packet addressed to it, it sets the served bit,
-performs the write, or replaces the second word with the register's value. Words
-may have idle cycles between them. Any other word, and any packet for another node,
-is passed on unchanged. An address that is not in the table below is served, with
-writes ignored and reads returning 0.
+writes the refused bit, and performs the write or replaces the second word with the
+register's value. Words may have idle cycles between them. Any other word, and any
+packet for another node, is passed on unchanged. An address that is not in the table
+below is served, with writes ignored and reads returning 0.
+
+Only a ``CURSOR_SHAPE`` write can be refused, and the node decides it when the
+first word passes. A refused packet's data word is passed on and ignored. The sender
+must send a refused packet again, and a later packet that it sends meanwhile is
+served as usual. Every other packet leaves with the refused bit at 0.
 
 Registers
 ---------
@@ -90,6 +96,7 @@ addr     name              type  default              fields
 0x04     ``SEARCH``        RW    lambda 4, bias 1024  3:0 LAMBDA, 31:16 INTRA_BIAS
 0x05     ``CURSOR``        RW    0                    10:0 CX, 26:16 CY, 31 enable
 0x06     ``CURSOR_SHAPE``  WO                         23:16 word address, 15:0 shape bits
+0x07     ``CONTROL``       RW    0                    0 HOLD
 0x08+2i  ``OSD_A(i)``      RW    0                    10:0 x0, 26:16 y0, 31 enable
 0x09+2i  ``OSD_B(i)``      RW    0                    10:0 x1, 26:16 y1
 0x10     ``STATUS``        RO                         see below
@@ -104,8 +111,16 @@ A write to ``CURSOR_SHAPE`` crosses to the core and is written into ``u_cursor``
 a cycle in which the mask logic does not read it. A shape written while a frame is
 captured takes effect at a macroblock of that frame that is not specified. A shape
 written between frames, more than 16 ``ring_clk`` cycles before the next
-``cap_tuser`` beat is accepted, applies to the whole next frame. A write that
-arrives while the previous one is still pending is dropped and sets the overrun bit.
+``cap_tuser`` beat is accepted, applies to the whole next frame.
+
+A shape write is refused, and sets ``STATUS`` bit 20, when its first word finds the
+previous shape write still pending (bit 19) or the core in reset (bit 21). Bit 21
+follows ``core_rst_n`` through a synchronizer, so a shape write whose first word
+passes up to two ``ring_clk`` cycles after ``core_rst_n`` falls may still be
+accepted. It stays pending and is written when the core leaves reset, so a write
+that was accepted is never lost to a core reset. One shape write takes about six
+``ring_clk`` cycles from its data word until bit 19 falls, so a sender that sends
+the words back to back sees most of them refused and sends them again.
 
 ``STATUS`` fields:
 
@@ -117,7 +132,7 @@ bits     field
 17       a capture framing error was seen since the core reset
 18       a frame was truncated since the core reset
 19       a cursor shape write is pending
-20       a cursor shape write was dropped since the ring reset
+20       a cursor shape write was refused since the ring reset
 21       the core is in reset
 =======  ==============================================================
 
@@ -139,6 +154,15 @@ software writes the next frame's registers only after that delay. A write in the
 ``ring_clk`` cycle as the load of the holding registers reaches the next frame. If
 the ring is in reset at the frame start, or a ring reset cuts the transfer, the frame
 runs with the defaults.
+
+Software changes several registers for one frame by setting ``CONTROL.HOLD`` around
+the writes. While HOLD is 1, the ring side does not load its holding registers at a
+frame start, so that frame runs with the same set as the frame before it. This holds
+once a set has been loaded since the ring reset; before that, a frame start loads
+the registers as usual. HOLD is sampled like any register at the load, so a write
+that sets it in the same ``ring_clk`` cycle as the load comes too late for that
+load, which then takes every register from before the HOLD write. A frame whose
+load comes after HOLD is cleared gets the whole new set.
 
 While the previous snapshot is still waiting to be taken over by the decision unit
 (only a frame of one or two macroblocks can see this), the ``cap_tuser`` beat is
@@ -221,12 +245,16 @@ current-block write against current-block read     never in one cycle: writes ta
 cursor shape write against mask read (``u_cursor``)  the mask read wins and the shape write waits; the
                                                    macroblock that first sees a shape written in
                                                    mid-frame is not specified
-ring write against the frame-start snapshot        the snapshot takes the value from before the write
+ring write against the frame-start snapshot        the snapshot takes the value from before the write;
+                                                   while HOLD is 1 it takes the previous frame's set
 vote read-modify-write against the vote swap       the last macroblock's update of a frame completes
                                                    before the swap, and the first macroblock of the
                                                    next frame reads only after it
 drag read against the line buffer access           the order is free; they never touch the same word
 two ring packets                                   served in arrival order, one word a cycle
+shape write against a pending shape write          the later one is refused, and the sender repeats it
+shape write against a core reset                   refused once bit 21 reads 1; a write accepted
+                                                   before then is written after the reset
 =================================================  ====================================================
 
 Throughput

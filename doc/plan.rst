@@ -113,11 +113,21 @@ in pixels:
   ``[max(-127, 1 - y0), min(126, Hr - 17 - y0)]``;
 - the zero center is clamped horizontally only, since its one group has dy = 0.
 
-With P = 8 the centers stay within -252..251 and -127..126. A center whose clamped
-value equals the clamped value of an earlier center of the same macroblock is
-skipped with all its groups, so a macroblock takes one to ten groups. The zero
-vector always lies in the zero group, at position ``h - cx`` where cx is the
-clamped zero center.
+With P = 8 the centers stay within -252..251 and -127..126. The zero vector always
+lies in the zero group, at position ``h - cx`` where cx is the clamped zero center.
+
+Groups are skipped one by one, never a whole center for being equal to another. A
+group of a three-group center, with clamped center (cx, cy) and offset dy, is
+skipped when its position set is already covered, that is when (cx, cy + dy) equals
+(zx, 0) for the clamped zero center zx, or equals (cx', cy' + dy') for an earlier
+center (cx', cy') of the same macroblock and any dy' of -1, 0, +1. An earlier
+center counts whether or not its own groups were searched. So a macroblock takes
+one to ten groups, and a center's area is fetched only when at least one of its
+groups is searched. On a still desktop the drag, upper and left vectors are all
+(0, 0), and the macroblock then searches the zero group and the drag (or, without
+a drag center, the upper) groups at dy -1 and +1, so a scroll by one line is found.
+A skipped group never changes the decision, because an equal group with a lower
+number gives the same total.
 
 The best of a group is the position with the smallest SAD. Ties go to the position
 nearest the center (smallest ``|k - h|``), and then to the smaller k. The zero
@@ -329,9 +339,11 @@ A ring reset alone returns the registers to their defaults. The core keeps runni
 the frame in progress with its snapshot. A core that finds the ring in reset at a
 frame start uses the register defaults, and one whose snapshot transfer was cut by
 a ring reset starts the transfer again, which then gives the defaults too. Either
-way a frame runs with one consistent set. A cursor shape write cut by a ring reset
-may be lost: once the core has seen its request, the write still lands. A shape
-write made during a core reset is applied when the core leaves reset.
+way a frame runs with one consistent set, and ``CONTROL.HOLD`` lets software make
+a group of register writes count for one frame. A cursor shape write cut by a ring
+reset may be lost: once the core has seen its request, the write still lands. The
+ring refuses shape writes while it sees the core in reset, and one that it accepted
+just before is applied when the core leaves reset.
 
 While a domain is in reset its ports accept nothing. The first rising edge at which
 a port accepts a transfer again is given in the interface notes.
@@ -344,6 +356,17 @@ writes and the status each cross through a four-phase request and acknowledge
 handshake of ``sync_bit`` stages. The sending side's holding registers are loaded on
 the request and have no reset, so a reset on one side cannot tear a transfer. Each
 domain's reset state is passed to the other through a ``sync_bit``.
+
+``u_cursor`` keeps the cursor shape across a core reset, since only software writes
+it. Its pins must therefore never change inside the SRAM's hold window, as an
+asynchronous reset of the registers that drive them would allow. Those registers,
+and the registers that decide what they load (the mask sequencer, the macroblock
+position and the core side of the shape handshake), take a reset that is asserted
+and released synchronously: the core reset delayed by a ``sync_bit``. The pin
+registers then sample only signals that change after clock edges, so the SRAM's
+setup and hold are timed like any other path, and an access in flight when the
+reset falls is either completed with consistent address and data or not started. The other SRAMs
+are refilled, or their contents ignored, after a core reset.
 
 Every flip-flop is a scan flip-flop. There are eight chains, seven on ``core_clk``
 and one on ``ring_clk``, so no chain crosses clocks. Clock gates are
