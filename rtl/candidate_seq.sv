@@ -165,20 +165,29 @@ module candidate_seq
   logic [1:0]             context_first;
   logic [1:0][8:0]        context_zero_x;
   logic [1:0]             context_drag_exists;
+  logic [1:0][2:0]        context_drag_groups;    // dy -1, 0, +1 searched
   logic [1:0]             context_drag_on;
   logic [1:0][8:0]        context_drag_x;
   logic [1:0][7:0]        context_drag_y;
   logic [1:0]             context_drag_copy;
   logic [1:0][7:0]        context_drag_column;
+  logic [1:0][2:0]        context_upper_groups;
   logic [1:0]             context_upper_on;
   logic [1:0][8:0]        context_upper_x;
   logic [1:0][7:0]        context_upper_y;
+  logic [1:0][2:0]        context_left_groups;
   logic [1:0]             context_left_on;
   logic [1:0][8:0]        context_left_x;
   logic [1:0][7:0]        context_left_y;
   logic [1:0]             context_main_done;
   logic [1:0]             context_left_known;
   logic [1:0][3:0]        area_ready;
+
+  for (genvar k = 0; k < 2; k++) begin : g_center_on
+    assign context_drag_on[k] = |context_drag_groups[k];
+    assign context_upper_on[k] = |context_upper_groups[k];
+    assign context_left_on[k] = |context_left_groups[k];
+  end
 
   // CURRENT MACROBLOCK
   logic       cur_present;                    // a macroblock of the frame has been taken
@@ -251,9 +260,14 @@ module candidate_seq
   logic signed [11:0] center_x;
   logic signed [11:0] center_y;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic               same_as_zero;
-  logic               same_as_drag;
-  logic               same_as_upper;
+  logic [2:0]         covered;               // groups dy -1, 0, +1 already covered
+
+  // a row offset within one of the three groups of a center
+  function automatic logic near_row(input logic signed [11:0] row, input logic [7:0] center_row);
+    logic signed [11:0] offset;
+    offset = row - 12'(signed'(center_row));
+    return offset >= -12'sd1 && offset <= 12'sd1;
+  endfunction
 
   always_comb begin
     zero_clamped = clamp(12'sd0, x_low, x_high);
@@ -271,11 +285,19 @@ module candidate_seq
         center_y = clamp(12'(signed'(left_raw_y)), y_low, y_high);
       end
     endcase
-    same_as_zero = center_x[8:0] == context_zero_x[target] && center_y[7:0] == 8'd0;
-    same_as_drag = context_drag_exists[target]
-                   && center_x[8:0] == context_drag_x[target] && center_y[7:0] == context_drag_y[target];
-    same_as_upper = context_y[target] != 7'd0
-                    && center_x[8:0] == context_upper_x[target] && center_y[7:0] == context_upper_y[target];
+    // A group is covered by the zero group or by any group of an earlier
+    // center, searched or not, since an equal group always gives the same total.
+    for (int d = 0; d < 3; d++) begin
+      logic signed [11:0] row;
+      row = center_y + 12'(d) - 12'sd1;
+      covered[d] = center_x[8:0] == context_zero_x[target] && row == 12'sd0;
+      if (prepare_state != PREPARE_DRAG && context_drag_exists[target] && center_x[8:0] == context_drag_x[target]) begin
+        covered[d] = covered[d] | near_row(row, context_drag_y[target]);
+      end
+      if (prepare_state == PREPARE_LEFT && context_y[target] != 7'd0 && center_x[8:0] == context_upper_x[target]) begin
+        covered[d] = covered[d] | near_row(row, context_upper_y[target]);
+      end
+    end
   end
 
   // window of a center: four bank columns from the one holding its first pixel
@@ -362,9 +384,9 @@ module candidate_seq
   logic       left_known;
 
   assign left_known = context_left_known[cur_parity];
-  assign group_mask = {{3{context_left_on[cur_parity] & left_known}},
-                       {3{context_upper_on[cur_parity]}},
-                       {3{context_drag_on[cur_parity]}},
+  assign group_mask = {context_left_groups[cur_parity] & {3{left_known}},
+                       context_upper_groups[cur_parity],
+                       context_drag_groups[cur_parity],
                        1'b1};
 
   always_comb begin
@@ -604,15 +626,15 @@ module candidate_seq
       context_first <= '0;
       context_zero_x <= '0;
       context_drag_exists <= '0;
-      context_drag_on <= '0;
+      context_drag_groups <= '0;
       context_drag_x <= '0;
       context_drag_y <= '0;
       context_drag_copy <= '0;
       context_drag_column <= '0;
-      context_upper_on <= '0;
+      context_upper_groups <= '0;
       context_upper_x <= '0;
       context_upper_y <= '0;
-      context_left_on <= '0;
+      context_left_groups <= '0;
       context_left_x <= '0;
       context_left_y <= '0;
       context_main_done <= '0;
@@ -818,14 +840,14 @@ module candidate_seq
           context_drag_exists[target] <= info_drag_valid;
           context_drag_x[target] <= center_x[8:0];
           context_drag_y[target] <= center_y[7:0];
-          context_drag_on[target] <= info_drag_valid && !same_as_zero;
+          context_drag_groups[target] <= info_drag_valid ? ~covered : 3'b000;
           prepare_state <= PREPARE_UPPER;
         end
 
         PREPARE_UPPER: begin
           context_upper_x[target] <= center_x[8:0];
           context_upper_y[target] <= center_y[7:0];
-          context_upper_on[target] <= context_y[target] != 7'd0 && !same_as_zero && !same_as_drag;
+          context_upper_groups[target] <= context_y[target] != 7'd0 ? ~covered : 3'b000;
           prepare_state <= PREPARE_ZERO_WINDOW;
         end
 
@@ -963,7 +985,7 @@ module candidate_seq
         // LEFT AREA, once the previous macroblock is decided
         PREPARE_LEFT_WAIT: begin
           if (context_first[target]) begin
-            context_left_on[target] <= 1'b0;
+            context_left_groups[target] <= 3'b000;
             context_left_known[target] <= 1'b1;
             area_ready[target][AREA_LEFT] <= 1'b1;
             prepare_state <= PREPARE_IDLE;
@@ -976,7 +998,7 @@ module candidate_seq
         PREPARE_LEFT: begin
           context_left_x[target] <= center_x[8:0];
           context_left_y[target] <= center_y[7:0];
-          context_left_on[target] <= context_x[target] != 7'd0 && !same_as_zero && !same_as_drag && !same_as_upper;
+          context_left_groups[target] <= context_x[target] != 7'd0 ? ~covered : 3'b000;
           prepare_state <= PREPARE_LEFT_WINDOW;
         end
 
