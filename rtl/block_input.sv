@@ -4,6 +4,7 @@ module block_input
 (
   input  logic          clock,
   input  logic          reset_n,
+  input  logic          cursor_reset_n,          // core reset, asserted at a clock edge
   input  logic          scan_en,
 
   // capture stream
@@ -213,8 +214,6 @@ module block_input
       mb_open <= 1'b0;
       fill_slot <= 1'b0;
       beat <= 5'd0;
-      mb_x <= 7'd0;
-      mb_y <= 7'd0;
       slot_busy <= 2'b00;
       snapshot_request <= 1'b0;
       dropped_beat <= 1'b0;
@@ -253,8 +252,6 @@ module block_input
         frame_tag <= !frame_tag;
         frame_first <= 1'b1;
         frame_framing <= 1'b0;
-        mb_x <= 7'd0;
-        mb_y <= 7'd0;
       end else if (next_config_taken) begin
         config_untaken <= 1'b0;
       end
@@ -293,11 +290,6 @@ module block_input
           in_frame <= 1'b0;
           end_pending <= 1'b1;
           end_truncated <= 1'b0;
-        end else if (mb_x == last_mb_x) begin
-          mb_x <= 7'd0;
-          mb_y <= mb_y + 7'd1;
-        end else begin
-          mb_x <= mb_x + 7'd1;
         end
       end
 
@@ -315,6 +307,25 @@ module block_input
       end
       if (token_push_end) begin
         end_pending <= 1'b0;
+      end
+    end
+  end
+
+  // MACROBLOCK POSITION
+  // The position addresses the cursor SRAM, so it takes the synchronous reset.
+  always_ff @(posedge clock) begin
+    if (!cursor_reset_n) begin
+      mb_x <= 7'd0;
+      mb_y <= 7'd0;
+    end else if (config_load) begin
+      mb_x <= 7'd0;
+      mb_y <= 7'd0;
+    end else if (mb_end && !frame_complete) begin
+      if (mb_x == last_mb_x) begin
+        mb_x <= 7'd0;
+        mb_y <= mb_y + 7'd1;
+      end else begin
+        mb_x <= mb_x + 7'd1;
       end
     end
   end
@@ -529,8 +540,10 @@ module block_input
   assign combine_line = block_y + 11'(combine_row);
   assign mask_ready = mask_rows_done > {1'b0, beat_row};
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  // The mask sequencer decides the cursor SRAM's reads, so it takes the
+  // synchronous reset.
+  always_ff @(posedge clock) begin
+    if (!cursor_reset_n) begin
       mask_active <= 1'b0;
       mask_step <= 6'd0;
       mask_rows_done <= 5'd0;
@@ -601,25 +614,35 @@ module block_input
 
   assign shape_taken = shape_valid & !cursor_read;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  // The cursor shape survives a core reset, so no pin of u_cursor may change
+  // in its hold window. Its pin registers take no asynchronous reset, and the
+  // enables clear at the clock edge after the reset is seen.
+  always_ff @(posedge clock) begin
+    if (!cursor_reset_n) begin
       cursor_enable <= 1'b0;
       cursor_write <= 1'b0;
-      cursor_address <= 8'd0;
-      cursor_write_data <= 16'd0;
+    end else begin
+      cursor_enable <= cursor_read | shape_valid;
+      cursor_write <= !cursor_read;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (cursor_read) begin
+      cursor_address <= cursor_read_address;
+    end else if (shape_valid) begin
+      cursor_address <= shape_address;
+      cursor_write_data <= shape_data;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
       cursor_issued <= 1'b0;
       cursor_sampled <= 1'b0;
       cursor_word_valid <= 1'b0;
       cursor_low_word <= 16'd0;
     end else begin
-      cursor_enable <= cursor_read | shape_valid;
-      cursor_write <= !cursor_read;
-      if (cursor_read) begin
-        cursor_address <= cursor_read_address;
-      end else if (shape_valid) begin
-        cursor_address <= shape_address;
-        cursor_write_data <= shape_data;
-      end
       cursor_issued <= cursor_read;
       cursor_sampled <= cursor_issued;
       cursor_word_valid <= cursor_sampled;

@@ -69,6 +69,17 @@ module hoarfrost_me
     .reset_n(ring_reset_n)
   );
 
+  // The cursor SRAM keeps its shape across a core reset, so the logic that
+  // drives it takes the core reset at a clock edge, two edges late.
+  logic cursor_reset_n;
+
+  sync_bit u_cursor_reset (
+    .clock(core_clk),
+    .reset_n(1'b1),
+    .data(core_reset_n),
+    .synced(cursor_reset_n)
+  );
+
   // CONFIGURATION AND STATUS
   frame_config_t snapshot_config;
   logic          snapshot_request;
@@ -185,6 +196,7 @@ module hoarfrost_me
     .ring_reset_n(ring_reset_n),
     .core_clock(core_clk),
     .core_reset_n(core_reset_n),
+    .cursor_reset_n(cursor_reset_n),
     .scan_en(scan_en),
     .ring_in_valid(ring_in_valid),
     .ring_in_sop(ring_in_sop),
@@ -205,6 +217,7 @@ module hoarfrost_me
   block_input u_input (
     .clock(core_clk),
     .reset_n(core_reset_n),
+    .cursor_reset_n(cursor_reset_n),
     .scan_en(scan_en),
     .cap_tvalid(cap_tvalid),
     .cap_tready(cap_tready),

@@ -10,6 +10,7 @@ module ring_regs
   input  logic          core_clock,
   input  logic          core_reset_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic          cursor_reset_n,          // core reset, asserted at a clock edge
   input  logic          scan_en,
 
   // ring port
@@ -44,6 +45,7 @@ module ring_regs
   localparam logic [7:0] ADDRESS_SEARCH = 8'h04;
   localparam logic [7:0] ADDRESS_CURSOR = 8'h05;
   localparam logic [7:0] ADDRESS_CURSOR_SHAPE = 8'h06;
+  localparam logic [7:0] ADDRESS_CONTROL = 8'h07;
   localparam logic [7:0] ADDRESS_OSD = 8'h08;      // OSD_A(i) at 0x08 + 2i, OSD_B(i) at 0x09 + 2i
   localparam logic [7:0] ADDRESS_STATUS = 8'h10;
 
@@ -83,9 +85,11 @@ module ring_regs
     .synced(snapshot_acknowledge_synced)
   );
 
+  // No reset here: the core side of the shape handshake must change only at
+  // clock edges, because it decides the cursor SRAM's write.
   sync_bit u_shape_request_sync (
     .clock(core_clock),
-    .reset_n(core_reset_n),
+    .reset_n(1'b1),
     .data(shape_request_ring),
     .synced(shape_request_synced)
   );
@@ -132,13 +136,20 @@ module ring_regs
   // RING NODE
   logic       packet_ours;                       // header for this node seen, data word next
   logic       packet_write;
+  logic       packet_refused;
   logic [7:0] packet_address;
   logic       header_ours;
+  logic       header_refused;
   logic       data_ours;
   logic       register_write;
+  logic       shape_pending;
   logic [31:0] read_value;
 
+  // A shape write is refused at its header while the previous one is pending
+  // or the core is in reset, and the sender repeats it.
   assign header_ours = ring_in_valid & ring_in_sop & (ring_in_data[31:28] == RING_NODE);
+  assign header_refused = header_ours & ring_in_data[27] & (ring_in_data[7:0] == ADDRESS_CURSOR_SHAPE)
+                          & (shape_pending | !core_running);
   assign data_ours = ring_in_valid & !ring_in_sop & packet_ours;
   assign register_write = data_ours & packet_write;
 
@@ -146,6 +157,7 @@ module ring_regs
     if (!ring_reset_n) begin
       packet_ours <= 1'b0;
       packet_write <= 1'b0;
+      packet_refused <= 1'b0;
       packet_address <= 8'd0;
       ring_out_valid <= 1'b0;
       ring_out_sop <= 1'b0;
@@ -156,12 +168,13 @@ module ring_regs
       end
       if (header_ours) begin
         packet_write <= ring_in_data[27];
+        packet_refused <= header_refused;
         packet_address <= ring_in_data[7:0];
       end
       ring_out_valid <= ring_in_valid;
       ring_out_sop <= ring_in_sop;
       if (header_ours) begin
-        ring_out_data <= ring_in_data | 32'h04000000;
+        ring_out_data <= {ring_in_data[31:27], 1'b1, header_refused, ring_in_data[24:0]};
       end else if (data_ours && !packet_write) begin
         ring_out_data <= read_value;
       end else begin
@@ -303,9 +316,19 @@ module ring_regs
     assign registers.osd[i].enable = enable;
   end
 
+  // CONTROL
+  logic hold;                                    // frame starts repeat the last set
+
+  always_ff @(posedge ring_clock or negedge ring_reset_n) begin
+    if (!ring_reset_n) begin
+      hold <= 1'b0;
+    end else if (register_write && packet_address == ADDRESS_CONTROL) begin
+      hold <= ring_in_data[0];
+    end
+  end
+
   // STATUS
   core_status_t status_copy;                     // last status that crossed from the core
-  logic         shape_pending;
   logic         shape_overrun;
 
   assign shape_pending = shape_request_ring | shape_acknowledge_synced;
@@ -336,6 +359,9 @@ module ring_regs
         read_value[26:16] = registers.cursor_y;
         read_value[31] = registers.cursor_enable;
       end
+      ADDRESS_CONTROL: begin
+        read_value[0] = hold;
+      end
       ADDRESS_STATUS: begin
         read_value[18:0] = status_copy;
         read_value[19] = shape_pending;
@@ -362,9 +388,10 @@ module ring_regs
   // The holding registers load when the request is first seen and have no
   // reset, so a ring reset after the acknowledge leaves the core a whole set.
   logic          snapshot_load;
+  logic          snapshot_loaded;                // a set was loaded since the ring reset
   logic          snapshot_clock;
 
-  assign snapshot_load = snapshot_request_synced & !snapshot_acknowledge_ring;
+  assign snapshot_load = snapshot_request_synced & !snapshot_acknowledge_ring & !(hold & snapshot_loaded);
 
   clock_gate u_snapshot_gate (
     .clock(ring_clock),
@@ -380,8 +407,12 @@ module ring_regs
   always_ff @(posedge ring_clock or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
       snapshot_acknowledge_ring <= 1'b0;
+      snapshot_loaded <= 1'b0;
     end else begin
       snapshot_acknowledge_ring <= snapshot_request_synced;
+      if (snapshot_load) begin
+        snapshot_loaded <= 1'b1;
+      end
     end
   end
 
@@ -389,7 +420,7 @@ module ring_regs
   logic        shape_load;
   logic        shape_clock;
 
-  assign shape_load = register_write & (packet_address == ADDRESS_CURSOR_SHAPE) & !shape_pending;
+  assign shape_load = register_write & (packet_address == ADDRESS_CURSOR_SHAPE) & !packet_refused;
 
   clock_gate u_shape_gate (
     .clock(ring_clock),
@@ -412,7 +443,7 @@ module ring_regs
       end else if (shape_acknowledge_synced) begin
         shape_request_ring <= 1'b0;
       end
-      if (register_write && packet_address == ADDRESS_CURSOR_SHAPE && shape_pending) begin
+      if (header_refused) begin
         shape_overrun <= 1'b1;
       end
     end
@@ -505,12 +536,14 @@ module ring_regs
   end
 
   // CURSOR SHAPE, CORE SIDE
-  assign shape_valid = shape_request_synced & !shape_acknowledge_core;
+  // On the synchronous reset of the cursor SRAM's access logic, so that
+  // shape_valid changes only at clock edges.
+  assign shape_valid = shape_request_synced & !shape_acknowledge_core & cursor_reset_n;
   assign shape_address = shape_holding[23:16];
   assign shape_data = shape_holding[15:0];
 
-  always_ff @(posedge core_clock or negedge core_reset_n) begin
-    if (!core_reset_n) begin
+  always_ff @(posedge core_clock) begin
+    if (!cursor_reset_n) begin
       shape_acknowledge_core <= 1'b0;
     end else if (shape_taken) begin
       shape_acknowledge_core <= 1'b1;
