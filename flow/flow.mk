@@ -58,6 +58,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOORPLAN_DB := $(FLOORPLAN_DIR)/floorplan.odb
 PLACE_DB := $(PLACE_DIR)/place.odb
 PLACE_CHECKED := $(PLACE_DIR)/check_place.ok
+CURSOR_CHECKED := $(PLACE_DIR)/cursor_inputs.ok
 CTS_DB := $(CTS_DIR)/cts.odb
 GRT_DB := $(GRT_DIR)/grt.odb
 DRT_DB := $(DRT_DIR)/drt.odb
@@ -79,12 +80,13 @@ define content_key
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place check-place equivalence flow early cts grt drt final gds views manufacturability signoff FORCE
+.PHONY: synth floorplan place check-place cursor-inputs equivalence flow early cts grt drt final gds views manufacturability signoff FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
 check-place: $(PLACE_CHECKED)
+cursor-inputs: $(CURSOR_CHECKED)
 equivalence: $(EQUIV_PASSED)
 cts: $(CTS_DB) $(CTS_DIR)/clock_slow.rpt $(CTS_DIR)/clock_fast.rpt
 grt: $(GRT_DB)
@@ -96,7 +98,7 @@ VIEWS := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(corner).spef)
 views: $(VIEWS)
 manufacturability: $(MANUFACTURABILITY_RPT)
-flow: check-place equivalence
+flow: check-place cursor-inputs equivalence
 
 # SYNTHESIS
 $(KEYS)/synth.key: FORCE
@@ -137,6 +139,15 @@ $(PLACE_CHECKED): $(KEYS)/check_place.key
 	python3 flow/check_place.py --floorplan $(FLOORPLAN_DIR)/floorplan.def --placed $(PLACE_DIR)/place.def \
 	  --lef $(TECH_LEF) $(STD_LEF) $(SRAM_LEFS) --scripts $(wildcard flow/*.tcl) > $(PLACE_DIR)/check_place.rpt; \
 	  status=$$?; cat $(PLACE_DIR)/check_place.rpt; exit $$status
+	touch $@
+
+# CURSOR SRAM INPUTS
+# No register with an asynchronous reset may drive u_cursor's pins or feed
+# the registers that do, since its contents outlive a core reset.
+$(CURSOR_CHECKED): $(PLACE_DB) tests/netlist/cursor_inputs.py tests/netlist/netlist.py
+	@rm -f $@
+	python3 tests/netlist/cursor_inputs.py $(PLACE_DIR)/place.v > $(PLACE_DIR)/cursor_inputs.rpt; \
+	  status=$$?; cat $(PLACE_DIR)/cursor_inputs.rpt; exit $$status
 	touch $@
 
 # EQUIVALENCE
@@ -265,7 +276,7 @@ $(FINAL_DIR)/clock_%.rpt: $(FINAL_DB) $(VIEWS_DIR)/%.spef flow/clock_report.tcl
 # clock report at both corners, the manufacturability rules and the netlist
 # simulations. All of them run, and the target fails if any fails.
 FINAL_CLOCK_REPORTS := $(FINAL_DIR)/clock_slow.rpt $(FINAL_DIR)/clock_fast.rpt
-NETLIST_CHECKS := tests/netlist/scan_shift.sh tests/netlist/reset_x.sh
+NETLIST_CHECKS := tests/netlist/scan_shift.sh tests/netlist/reset_x.sh tests/netlist/cursor_inputs.py
 
 # FEED POINTS
 # Sign-off feeds the grid where the chip's straps would cross the block's.

@@ -17,6 +17,10 @@ MARGIN_Y = 11.34            # three rows, since rows count from the die's edge
 PADDING_SITES = 2           # one site each side of a cell with six or more signal pins
 PADDED_PIN_COUNT = 6
 
+# The outline was fixed at RTL freeze, from that netlist's area. Later netlists
+# go into the same outline, and the size they would derive is only reported.
+FROZEN_CORE = (1858.08, 1319.22)
+
 # FLOORPLAN GEOMETRY
 CORRIDOR = 40.0             # clock corridor west of the lower bank row
 SPINE = 200.0               # between the two banks of a row
@@ -99,8 +103,11 @@ def main():
     b = -2 * (MARGIN_X / ASPECT + MARGIN_Y)
     c = 4 * MARGIN_X * MARGIN_Y - core_area
     die_width = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
-    core_width = snap(die_width - 2 * MARGIN_X + grid_x / 2, grid_x)
-    core_height = snap((die_width / ASPECT) - 2 * MARGIN_Y + row_height / 2, row_height)
+    derived_width = snap(die_width - 2 * MARGIN_X + grid_x / 2, grid_x)
+    derived_height = snap((die_width / ASPECT) - 2 * MARGIN_Y + row_height / 2, row_height)
+    core_width, core_height = FROZEN_CORE
+    if snap(core_width, grid_x) != core_width or snap(core_height, row_height) != core_height:
+        sys.exit(f"plan: the frozen core {core_width} x {core_height} um is off the site grid")
     die = [0.0, 0.0, round(core_width + 2 * MARGIN_X, 4), round(core_height + 2 * MARGIN_Y, 4)]
     core = [MARGIN_X, MARGIN_Y, round(MARGIN_X + core_width, 4), round(MARGIN_Y + core_height, 4)]
 
@@ -208,6 +215,7 @@ def main():
         "area_um2": {"cells": round(cell_area, 1), "scan": round(scan_area, 1),
                      "padding": round(padding_area, 1), "macros": round(macro_area, 1),
                      "core": round(core_width * core_height, 1)},
+        "derived_core": [derived_width, derived_height],
         "utilization": round((logic_area + macro_area) / (core_width * core_height), 4),
         "die": die, "core": core, "spine": round(spine, 2), "channel": round(upper_y - lower_y - bank_height, 2),
         "macros": macro_places, "pins": pins, "corridor": [round(v, 2) for v in corridor],
@@ -234,6 +242,7 @@ def main():
           f"+ macros {macro_area / 1e6:.3f} mm2")
     print(f"plan: core {core_width:.2f} x {core_height:.2f} um, die {die[2]:.2f} x {die[3]:.2f} um, "
           f"utilization {plan['utilization']:.1%}, spine {spine:.2f} um, channel {plan['channel']:.2f} um")
+    print(f"plan: this netlist alone would derive a core of {derived_width:.2f} x {derived_height:.2f} um")
 
 
 if __name__ == "__main__":
