@@ -12,18 +12,26 @@ read_sdc $::env(SDC)
 # too. Antennas are cured with diodes first, then with a bridge up to the
 # next layer. The repair leaves the clock trunks' double-width Metal4 alone,
 # so a diode is placed by hand beside each gate that is still over its ratio,
-# one more in each round, since one diode did not cover a long trunk.
+# one more in each round, since one diode did not cover a long trunk. A net
+# with a new diode is routed again from incremental guides, because the
+# detailed router alone leaves a pin without guides unconnected.
 proc cure_antennas {out} {
   foreach method {-diode_only -diode_only -jumper_only hand hand hand hand} {
     if {![check_antennas -report_file $out/antenna_left.rpt]} {
       return
     }
     if {$method eq "hand"} {
-      place_diodes $out/antenna_left.rpt
+      global_route -start_incremental
+      set nets [place_diodes $out/antenna_left.rpt]
+      detailed_placement
+      foreach net $nets {
+        odb::dbWire_destroy [$net getWire]
+      }
+      global_route -end_incremental
     } else {
       repair_antennas sg13g2_antennanp $method
+      detailed_placement
     }
-    detailed_placement
     global_connect
     route_in_detail $out/drc.rpt
   }
@@ -38,6 +46,7 @@ proc place_diodes {report} {
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
   set net ""
   set placed 0
+  set nets {}
   set file [open $report]
   foreach line [split [read $file] \n] {
     if {[regexp {^Net:\s+(\S+)} $line -> name]} {
@@ -50,11 +59,15 @@ proc place_diodes {report} {
       $inst setLocation {*}[$gate getLocation]
       $inst setPlacementStatus PLACED
       [$inst findITerm A] connect $net
+      if {[lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
       set gate NULL
     }
   }
   close $file
   puts "antennas: $placed diodes placed by hand"
+  return $nets
 }
 
 # DETAILED ROUTE
