@@ -70,7 +70,11 @@
       "+case=core_reset +cap_gap=20 +rgap=40 +seed=8",
       "+case=ring_reset +seed=9",
       "+case=ring_reset +rec_stall=40 +cap_gap=10 +seed=10",
-      "+case=overlays +cap_gap=10 +arstall=20 +seed=11"
+      "+case=overlays +cap_gap=10 +arstall=20 +seed=11",
+      "+case=still_scroll +seed=13",
+      "+case=shape_burst +rec_stall=20 +seed=14",
+      "+case=hold_group +arstall=20 +seed=15",
+      "+case=vote_swap +latency=24 +seed=16"
     ]
   },
   "spec": "doc/plan.rst",

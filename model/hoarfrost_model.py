@@ -53,8 +53,10 @@ REF_STRIDE = 0x03
 SEARCH = 0x04
 CURSOR = 0x05
 CURSOR_SHAPE = 0x06
+CONTROL = 0x07
 STATUS = 0x10
 ID_VALUE = 0x48460001
+CONTROL_HOLD = 1
 
 
 def osd_a(index):
@@ -73,6 +75,7 @@ WRITE_MASKS = {
     REF_STRIDE: 0x0000FFF0,
     SEARCH: 0xFFFF000F,
     CURSOR: 0x87FF07FF,
+    CONTROL: CONTROL_HOLD,
 }
 for _index in range(4):
     WRITE_MASKS[osd_a(_index)] = 0x87FF07FF
@@ -83,7 +86,7 @@ STATUS_FABRIC_ERROR = 1 << 16
 STATUS_FRAMING_ERROR = 1 << 17
 STATUS_TRUNCATED = 1 << 18
 STATUS_SHAPE_PENDING = 1 << 19
-STATUS_SHAPE_DROPPED = 1 << 20
+STATUS_SHAPE_REFUSED = 1 << 20
 STATUS_CORE_IN_RESET = 1 << 21
 
 
@@ -189,39 +192,50 @@ class Config:
 
 
 DEFAULT_CONFIG = Config()
-REGISTER_DEFAULTS = DEFAULT_CONFIG.registers()
+REGISTER_DEFAULTS = {**DEFAULT_CONFIG.registers(), CONTROL: 0}
 
 
 class RegisterFile:
     def __init__(self):
+        self.core_in_reset = False              # as bit 21 reads it
         self.reset()
 
     def reset(self):
         self.values = dict(REGISTER_DEFAULTS)
-        self.shape_pending = False
-        self.shape_dropped = False
+        self.held = None                        # holding registers, None until loaded after the reset
+        self.shape_word = None
+        self.shape_refused = False
 
-    # A CURSOR_SHAPE write returns the (word address, bits) that crosses to the
-    # core, or None when it arrived while the previous one was pending. How long
-    # a write stays pending is ring timing, so the caller ends it with
-    # shape_crossed once it has waited long enough.
+    @property
+    def shape_pending(self):
+        return self.shape_word is not None
+
+    def refuses(self, address):
+        return address == CURSOR_SHAPE and (self.shape_pending or self.core_in_reset)
+
+    # Returns False for a refused write, which changes nothing but bit 20. An
+    # accepted CURSOR_SHAPE write stays pending until shape_crossed, which the
+    # caller calls once it has waited long enough, because that is ring timing.
     def write(self, address, value):
+        if self.refuses(address):
+            self.shape_refused = True
+            return False
         if address == CURSOR_SHAPE:
-            if self.shape_pending:
-                self.shape_dropped = True
-                return None
-            self.shape_pending = True
-            return (value >> 16) & 0xFF, value & 0xFFFF
-        if address in WRITE_MASKS:
+            self.shape_word = ((value >> 16) & 0xFF, value & 0xFFFF)
+        elif address in WRITE_MASKS:
             self.values[address] = value & WRITE_MASKS[address]
-        return None
+        return True
 
+    # The (word address, bits) that the core writes into the cursor shape.
     def shape_crossed(self):
-        self.shape_pending = False
+        word, self.shape_word = self.shape_word, None
+        return word
 
-    # Bits 19 and 20 of STATUS; the core's bits come from CoreStatus.
+    # Bits 19 to 21 of STATUS; the core's bits come from CoreStatus.
     def ring_status(self):
-        return STATUS_SHAPE_PENDING * self.shape_pending | STATUS_SHAPE_DROPPED * self.shape_dropped
+        return (STATUS_SHAPE_PENDING * self.shape_pending
+                | STATUS_SHAPE_REFUSED * self.shape_refused
+                | STATUS_CORE_IN_RESET * self.core_in_reset)
 
     def read(self, address):
         if address == ID:
@@ -230,6 +244,18 @@ class RegisterFile:
 
     def snapshot(self):
         return Config.from_registers(self.values)
+
+    # FRAME START
+    # With HOLD set the holding registers keep the last loaded set, but only
+    # once a set has been loaded since the ring reset.
+    def frame_config(self):
+        if self.values[CONTROL] & CONTROL_HOLD and self.held is not None:
+            return self.held
+        return self.snapshot()
+
+    def load(self):
+        self.held = self.frame_config()
+        return self.held
 
 
 # FABRIC MEMORY
@@ -442,7 +468,12 @@ class CenterTrace:
     name: str
     raw: tuple
     clamped: tuple
-    skipped: bool
+    searched: tuple                             # offsets of the groups searched
+
+    # No group searched, so the area is not fetched.
+    @property
+    def skipped(self):
+        return not self.searched
 
 
 @dataclass
@@ -474,7 +505,10 @@ class MacroblockTrace:
         lines = [self.record.describe(),
                  f"  activity {self.activity}, masked pixels {self.masked}, zero-vector SAD {self.zero_sad}"]
         for center in self.centers:
-            note = " skipped" if center.skipped else ""
+            if center.skipped:
+                note = " skipped"
+            else:
+                note = " searched dy " + " ".join(f"{dy:+d}" for dy in center.searched)
             lines.append(f"  center {center.name}: raw {center.raw} clamped {center.clamped}{note}")
         for group in self.groups:
             mark = " <- best" if group.number == self.best_group else ""
@@ -725,19 +759,24 @@ class Estimator:
         if x > 0:
             proposals.append(("left", frame.vectors[(x - 1, y)], LEFT_GROUP, OFFSETS))
 
+        # A group is skipped when an earlier center has a group at the same
+        # (cx, cy + dy), searched or not.
         centers = []
         groups = []
+        covered = set()
         for name, raw, first_group, offsets in proposals:
             center_x = self.clamp_x(raw[0], x0, config.width)
             if name == "zero":
                 clamped = (center_x, 0)
             else:
                 clamped = (center_x, self.clamp_y(raw[1], y0, config.padded_height))
-            skipped = any(earlier.clamped == clamped for earlier in centers)
-            centers.append(CenterTrace(name, raw, clamped, skipped))
-            if skipped:
-                continue
+            places = [(clamped[0], clamped[1] + dy) for dy in offsets]
+            searched = tuple(dy for dy, place in zip(offsets, places) if place not in covered)
+            covered.update(places)
+            centers.append(CenterTrace(name, raw, clamped, searched))
             for number, dy in enumerate(offsets, start=first_group):
+                if dy not in searched:
+                    continue
                 sads = self.group_sads(config, x0, y0, current, valid, clamped, dy)
                 k = self.best_position(sads)
                 vector = (clamped[0] + k - self.half, clamped[1] + dy)

@@ -6,10 +6,11 @@ from pathlib import Path
 import numpy as np
 
 from .hoarfrost_model import (
-    CURSOR_SHAPE, DEFAULT_CONFIG, Block, INTER, INTRA, MEMORY_BYTES, OFFSETS, POSITIONS, REGISTER_DEFAULTS,
-    SEARCH, STATUS_FRAMING_ERROR, STATUS_SHAPE_DROPPED, STATUS_SHAPE_PENDING, STATUS_TRUNCATED, UNCHANGED,
-    VX_MAX, VX_MIN, VY_MAX, VY_MIN, Config, Estimator, FrameEndRecord, MacroblockRecord, Rectangle,
-    ReferenceMemory, RegisterFile, picture_beats, read_positions)
+    CONTROL, CONTROL_HOLD, CURSOR, CURSOR_SHAPE, DEFAULT_CONFIG, DRAG_GROUP, Block, INTER, INTRA, LEFT_GROUP,
+    MEMORY_BYTES, OFFSETS, POSITIONS, REGISTER_DEFAULTS, SEARCH, STATUS_CORE_IN_RESET, STATUS_FRAMING_ERROR,
+    STATUS_SHAPE_PENDING, STATUS_SHAPE_REFUSED, STATUS_TRUNCATED, UNCHANGED, UPPER_GROUP, VX_MAX, VX_MIN,
+    VY_MAX, VY_MIN, Config, Estimator, FrameEndRecord, MacroblockRecord, Rectangle, ReferenceMemory,
+    RegisterFile, osd_a, picture_beats, read_positions)
 
 
 class Failure(Exception):
@@ -318,18 +319,35 @@ def test_capture_framing():
     return "short, long, stray, truncated"
 
 
-def test_shape_overrun():
+def test_shape_refusal():
     registers = RegisterFile()
     expect(registers.ring_status() == 0, "shape bits after a ring reset")
-    first = registers.write(CURSOR_SHAPE, 0xFF12_A5C3)
-    expect(first == (0x12, 0xA5C3), f"accepted shape word {first}")
+    expect(registers.write(CURSOR_SHAPE, 0xFF12_A5C3), "first shape write refused")
     expect(registers.ring_status() == STATUS_SHAPE_PENDING, "pending after a shape write")
-    second = registers.write(CURSOR_SHAPE, 0x0013_FFFF)
-    expect(second is None, "shape write while one is pending")
-    expect(registers.ring_status() == STATUS_SHAPE_PENDING | STATUS_SHAPE_DROPPED, "overrun while pending")
-    registers.shape_crossed()
-    expect(registers.ring_status() == STATUS_SHAPE_DROPPED, "overrun stays once the write has crossed")
-    expect(registers.write(CURSOR_SHAPE, 0x0014_0001) == (0x14, 0x0001), "shape write after the crossing")
+    expect(not registers.write(CURSOR_SHAPE, 0x0013_FFFF), "shape write accepted while one is pending")
+    expect(registers.ring_status() == STATUS_SHAPE_PENDING | STATUS_SHAPE_REFUSED, "refusal while pending")
+    expect(registers.write(SEARCH, 0x00200003) and registers.read(SEARCH) == 0x00200003,
+           "other write refused while a shape write is pending")
+    first = registers.shape_crossed()
+    expect(first == (0x12, 0xA5C3), f"word {first} crossed, the refused one must not")
+    expect(registers.ring_status() == STATUS_SHAPE_REFUSED, "refused bit cleared once the write has crossed")
+    expect(registers.write(CURSOR_SHAPE, 0x0014_0001), "shape write refused after the crossing")
+    expect(registers.shape_crossed() == (0x14, 0x0001), "second accepted word")
+
+    # core in reset
+    registers.reset()
+    registers.core_in_reset = True
+    expect(registers.ring_status() == STATUS_CORE_IN_RESET, "status while the core is in reset")
+    expect(not registers.write(CURSOR_SHAPE, 0x0015_0F0F), "shape write accepted while the core is in reset")
+    expect(registers.ring_status() == STATUS_CORE_IN_RESET | STATUS_SHAPE_REFUSED,
+           "refusal in core reset, nothing pending")
+    expect(registers.write(CURSOR, 0x80100020) and registers.read(CURSOR) == 0x80100020,
+           "CURSOR write refused while the core is in reset")
+    registers.reset()
+    expect(registers.ring_status() == STATUS_CORE_IN_RESET, "a ring reset clears bit 20 only")
+    registers.core_in_reset = False
+    expect(registers.write(CURSOR_SHAPE, 0x0015_0F0F) and registers.shape_crossed() == (0x15, 0x0F0F),
+           "shape write after the core reset")
     registers.write(SEARCH, 0x12340007)
     registers.reset()
     expect(registers.ring_status() == 0 and registers.values == REGISTER_DEFAULTS, "ring reset")
@@ -338,7 +356,157 @@ def test_shape_overrun():
     model.write_cursor_shape(*first)
     row = [int(model.cursor_shape[4, column]) for column in range(32, 48)]
     expect(row == [(0xA5C3 >> bit) & 1 for bit in range(16)], "shape word 0x12 lands at row 4, columns 32 to 47")
-    return "pending, overrun, crossing, ring reset"
+    return "pending, core reset, bit 20, crossing, ring reset"
+
+
+def test_control_hold():
+    registers = RegisterFile()
+    expect(registers.read(CONTROL) == 0, "CONTROL default")
+    registers.write(CONTROL, 0xFFFFFFFF)
+    expect(registers.read(CONTROL) == 1, f"CONTROL reads {registers.read(CONTROL):#x} after writing all ones")
+
+    # HOLD before the first load since the ring reset
+    first = Config(width=64, height=32, ref_stride=64, lam=2)
+    for address, value in first.registers().items():
+        registers.write(address, value)
+    expect(registers.load() == first, "HOLD kept a set from before any load")
+
+    # two writes for one frame
+    moved = (Rectangle(8, 4, 40, 20, True),) + first.osd[1:]
+    second = Config(width=64, height=32, ref_stride=64, lam=2, osd=moved)
+    registers.write(osd_a(0), second.registers()[osd_a(0)])
+    expect(registers.load() == first, "frame start under HOLD took a new register")
+    registers.write(0x09, second.registers()[0x09])
+    expect(registers.load() == first, "second frame start under HOLD")
+    registers.write(CONTROL, 0)
+    expect(registers.frame_config() == second and registers.load() == second, "HOLD cleared, new set not taken")
+    expect(registers.load() == second, "set after the clear")
+
+    # A ring reset forgets the holding registers.
+    registers.write(CONTROL, CONTROL_HOLD)
+    registers.reset()
+    expect(registers.read(CONTROL) == 0 and registers.held is None, "ring reset")
+    registers.write(CONTROL, CONTROL_HOLD)
+    expect(registers.load() == DEFAULT_CONFIG, "first load after a ring reset under HOLD")
+    registers.write(SEARCH, 0x00100007)
+    expect(registers.load() == DEFAULT_CONFIG, "HOLD after the first load since the ring reset")
+    return "read back, before the first load, held set, clear, ring reset"
+
+
+# GROUP SKIP RULE
+# Written from the plan's sentence, group by group, so that it does not share
+# the model's bookkeeping.
+def groups_by_rule(trace):
+    zero_x = trace.centers[0].clamped[0]
+    first_numbers = {"drag": DRAG_GROUP, "upper": UPPER_GROUP, "left": LEFT_GROUP}
+    numbers = [0]
+    earlier = []
+    for center in trace.centers[1:]:
+        cx, cy = center.clamped
+        for index, dy in enumerate(OFFSETS):
+            covered = (cx, cy + dy) == (zero_x, 0)
+            for other_x, other_y in earlier:
+                for other_dy in OFFSETS:
+                    covered |= (cx, cy + dy) == (other_x, other_y + other_dy)
+            if not covered:
+                numbers.append(first_numbers[center.name] + index)
+        earlier.append(center.clamped)
+    return numbers
+
+
+# Blocks move by (0, dy) with dy from -1 to 2, so that neighbouring centers
+# share a column and overlap by one or two groups.
+def staircase_frames(rng, width, height):
+    reference = rng.integers(0, 256, (height + 8, width), np.uint8)
+    current = np.empty((height, width), np.uint8)
+    for top in range(0, height, 16):
+        for left in range(0, width, 16):
+            dy = int(rng.choice([-1, 0, 0, 1, 2]))
+            lines = np.clip(np.arange(top, top + 16) + dy, 0, height - 1)
+            current[top:top + 16, left:left + 16] = reference[lines][:, left:left + 16]
+    return reference[:height], current
+
+
+def test_group_skip():
+    rng = np.random.default_rng(7)
+    seen = {"equal to zero": 0, "partly covered": 0, "fully covered": 0, "skipped groups": 0}
+    checked = 0
+    for trial in range(6):
+        memory = ReferenceMemory()
+        width, height = 128, 64
+        reference, current = staircase_frames(rng, width, height)
+        memory.store_picture(reference, 0, width)
+        config = Config(width=width, height=height, ref_base=0, ref_stride=width, lam=int(rng.integers(0, 6)),
+                        intra_bias=0xFFFF)
+        model = Estimator(memory)
+        for _ in range(2):
+            run_frame(model, config, current)
+        for trace in model.traces:
+            numbers = [group.number for group in trace.groups]
+            wanted = groups_by_rule(trace)
+            expect(numbers == wanted, f"groups of ({trace.x},{trace.y}) frame {trace.frame}: {numbers}, rule {wanted}")
+            expect(trace.record.groups == len(wanted), "groups searched in the record")
+            zero_x = trace.centers[0].clamped[0]
+            for center in trace.centers[1:]:
+                if center.clamped == (zero_x, 0):
+                    seen["equal to zero"] += 1
+                    expect(0 not in center.searched, "group equal to the zero group searched")
+                elif 0 < len(center.searched) < 3:
+                    seen["partly covered"] += 1
+                elif not center.searched:
+                    seen["fully covered"] += 1
+
+            # Every skipped group has an equal searched group with a lower
+            # number, so searching it could not change the decision.
+            x0, y0 = 16 * trace.x, 16 * trace.y
+            block = Block(current[y0:y0 + 16, x0:x0 + 16], np.ones((16, 16), bool), False)
+            valid = ~model.mask(config, x0, y0, block)
+            best = next(group for group in trace.groups if group.number == trace.best_group)
+            for center in trace.centers[1:]:
+                for dy in OFFSETS:
+                    if dy in center.searched:
+                        continue
+                    sads = model.group_sads(config, x0, y0, block.pixels.astype(np.int32), valid, center.clamped, dy)
+                    k = model.best_position(sads)
+                    vector = (center.clamped[0] + k - POSITIONS // 2, center.clamped[1] + dy)
+                    total = sads[k] + config.lam * (abs(vector[0]) + abs(vector[1]))
+                    expect(total >= best.total, f"skipped group at {vector} of ({trace.x},{trace.y}) beats the best")
+                    expect(any(group.vector == vector and group.total == total for group in trace.groups),
+                           f"skipped group at {vector} of ({trace.x},{trace.y}) has no equal searched group")
+                    seen["skipped groups"] += 1
+            checked += 1
+    for name, count in seen.items():
+        expect(count > 0, f"no macroblock with a center {name}")
+    return f"{checked} macroblocks, " + ", ".join(f"{count} {name}" for name, count in seen.items())
+
+
+# A still desktop has every neighbour vector at (0, 0), so only the groups at
+# dy -1 and +1 of the drag or upper center can find a scroll by one line.
+def test_still_scroll():
+    rng = np.random.default_rng(8)
+    width, height = 96, 64
+    table = np.full((height + 4, width), 235, np.uint8)
+    table[::6, :] = 40
+    cells = rng.random(table.shape) < 0.25
+    cells[::6, :] = False
+    table[cells] = 60
+    still = table[:height]
+    memory = ReferenceMemory()
+    memory.store_picture(still, 0, width)
+    config = Config(width=width, height=height, ref_base=0, ref_stride=width)
+    model = Estimator(memory)
+    for _ in range(2):
+        records = run_frame(model, config, still)
+        expect(all(record.mode == UNCHANGED for record in records[:-1]), "still frame not unchanged")
+    scrolled = table[1:height + 1].copy()
+    scrolled[:, :16] = still[:, :16]
+    records = run_frame(model, config, scrolled)
+    inside = [record for record in records[:-1] if record.x >= 1 and record.y < height // 16 - 1]
+    found = [record for record in inside if (record.mode, record.vx, record.vy, record.sad) == (INTER, 0, 1, 0)]
+    expect(len(found) == len(inside), f"scroll by one line found in {len(found)} of {len(inside)} macroblocks")
+    still_groups = {record.groups for record in records[:-1] if record.x == 0 and record.y > 0}
+    expect(still_groups == {3}, f"still macroblocks with a drag center searched {still_groups} groups, not 3")
+    return f"{len(found)} macroblocks at (0,+1)"
 
 
 def test_positions_source():
@@ -358,7 +526,10 @@ TESTS = [
     test_one_pixel_scroll_and_solid,
     test_votes_and_drag_rule,
     test_capture_framing,
-    test_shape_overrun,
+    test_group_skip,
+    test_still_scroll,
+    test_shape_refusal,
+    test_control_hold,
     test_positions_source,
 ]
 

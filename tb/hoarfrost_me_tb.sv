@@ -221,7 +221,7 @@ module hoarfrost_me_tb;
     logic [31:0] value;
     bit          delivered;
 
-    u_ring.access(1'b0, address, 32'd0, value, delivered);
+    u_ring.access(1'b0, address, 32'd0, 1'b0, value, delivered);
     if (!delivered)
       $display("line %0d: read of register %02h was cut by a ring reset", line, address);
     else if (((value ^ expected) & mask) != 0 && ((value ^ other) & mask) != 0)
@@ -341,7 +341,7 @@ module hoarfrost_me_tb;
         OP_RING_WRITE: begin
           settle_ring_read();
           waiting_on_dut = 1'b1;
-          u_ring.access(1'b1, a[7:0], b, value, delivered);
+          u_ring.access(1'b1, a[7:0], b, a[9], value, delivered);
           waiting_on_dut = 1'b0;
           if (!delivered)
             $display("line %0d: write of %08h to register %02h was cut by a ring reset", program_counter, b, a[7:0]);
@@ -350,7 +350,7 @@ module hoarfrost_me_tb;
         OP_RING_READ: begin
           settle_ring_read();
           waiting_on_dut = 1'b1;
-          u_ring.access(1'b0, a[7:0], 32'd0, value, delivered);
+          u_ring.access(1'b0, a[7:0], 32'd0, 1'b0, value, delivered);
           waiting_on_dut = 1'b0;
           if (!delivered)
             $display("line %0d: read of register %02h was cut by a ring reset", program_counter, a[7:0]);
@@ -371,9 +371,18 @@ module hoarfrost_me_tb;
         end
 
         // The next beat goes out at once, in the first cycle after the release.
+        // With data[0] the script goes on while the reset is held.
         OP_CORE_RESET: begin
-          pulse_core_reset(a, b);
-          no_gap = 1'b1;
+          if (data[0]) begin
+            automatic int unsigned cycles = a;
+            automatic int unsigned next_record = b;
+            fork
+              pulse_core_reset(cycles, next_record);
+            join_none
+          end else begin
+            pulse_core_reset(a, b);
+            no_gap = 1'b1;
+          end
         end
 
         OP_RING_RESET: begin
@@ -429,7 +438,7 @@ module hoarfrost_me_tb;
         end
 
         OP_RING_QUEUE: begin
-          u_ring.queue_packet(a[8], a[7:0], b);
+          u_ring.queue_packet(a[8], a[7:0], b, a[9]);
           if (!a[8]) begin
             burst_addresses.push_back(a[7:0]);
             burst_expected.push_back(b);
@@ -441,7 +450,7 @@ module hoarfrost_me_tb;
         OP_RING_BURST: begin
           settle_ring_read();
           waiting_on_dut = 1'b1;
-          u_ring.burst(delivered);
+          u_ring.burst(a[0], delivered);
           waiting_on_dut = 1'b0;
           if (!delivered)
             $display("line %0d: burst of ring packets was cut by a ring reset", program_counter);
@@ -486,6 +495,9 @@ module hoarfrost_me_tb;
              u_records.received_count, u_capture.beats_accepted, u_fabric.bursts_accepted, u_fabric.bursts_to_boundary);
     if (resets_in_ring_packet != 0)
       $display("%0d core resets asserted while a ring packet was in flight", resets_in_ring_packet);
+    if (u_ring.refusals_seen != 0)
+      $display("%0d ring packets came back refused, %0d shape writes sent again, at most %0d sends of one",
+               u_ring.refusals_seen, u_ring.shape_resends, u_ring.most_sends);
     if (workload)
       u_records.print_workload();
     $display("FIGURE cycles %0d", core_cycles);

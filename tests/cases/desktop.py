@@ -35,6 +35,18 @@ def text_page(rng, font, width, height, paper, ink, pitch=11):
     return page
 
 
+# Rows of cells between long horizontal rules, with a column rule between cells.
+def table_page(rng, font, width, height, columns=4, pitch=11, paper=246, rule=70, ink=35):
+    page = np.full((height, width), paper, np.uint8)
+    edges = sorted(int(edge) for edge in rng.choice(np.arange(24, width - 24), columns - 1, replace=False))
+    for top in range(0, height - GLYPH_HEIGHT, pitch):
+        for left, right in zip([1] + edges, edges + [width - 1]):
+            font.write(page, rng, top + 1, left + 2, right - 1, ink)
+    page[::pitch, :] = rule
+    page[:, edges] = rule + 40
+    return page
+
+
 def gradient(width, height, start, stop, vertical=True):
     ramp = np.linspace(start, stop, height if vertical else width)
     if vertical:
@@ -52,7 +64,7 @@ def blit(canvas, image, left, top):
 
 class Window:
     def __init__(self, rng, font, width, height, left, top, motion=(0, 0), title=120, paper=228,
-                 scroll_area=None, scroll_speed=0):
+                 scroll_area=None, scroll_speed=0, table_columns=0):
         self.left = left
         self.top = top
         self.motion = motion
@@ -68,8 +80,11 @@ class Window:
         self.scroll_speed = scroll_speed
         if scroll_area is not None:
             area_left, area_top, area_width, area_height = scroll_area
-            self.document = text_page(rng, font, area_width, area_height + 64 * max(scroll_speed, 1) + 64,
-                                      242, 24, pitch=10)
+            lines = area_height + 64 * max(scroll_speed, 1) + 64
+            if table_columns:
+                self.document = table_page(rng, font, area_width, lines, table_columns)
+            else:
+                self.document = text_page(rng, font, area_width, lines, 242, 24, pitch=10)
             self.document_start = 32 * max(scroll_speed, 1)
 
     def position(self, step):

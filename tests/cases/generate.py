@@ -12,11 +12,11 @@ sys.path.insert(0, str(HERE.parent.parent))
 sys.path.insert(0, str(HERE))
 
 from model.hoarfrost_model import (  # noqa: E402
-    CENTER_Y_MAX, CENTER_Y_MIN, CURSOR_SHAPE, DEFAULT_CONFIG, FRAME_SIZE, ID, ID_VALUE, INTER, INTRA,
-    MEMORY_BYTES, NO_OSD, POSITIONS, REF_STRIDE, REGISTER_DEFAULTS, SEARCH, STATUS, STATUS_CORE_IN_RESET,
-    STATUS_FABRIC_ERROR, STATUS_FRAMING_ERROR, STATUS_SHAPE_DROPPED, STATUS_SHAPE_PENDING,
-    STATUS_TRUNCATED, UNCHANGED, VX_MAX, VX_MIN, Config, Estimator, FrameEndRecord, MacroblockRecord,
-    Rectangle, ReferenceMemory, RegisterFile, picture_beats)
+    CENTER_Y_MAX, CENTER_Y_MIN, CONTROL, CONTROL_HOLD, CURSOR_SHAPE, DEFAULT_CONFIG, FRAME_SIZE, ID, ID_VALUE,
+    INTER, INTRA, MEMORY_BYTES, NO_OSD, POSITIONS, REF_BASE, REF_STRIDE, REGISTER_DEFAULTS, SEARCH, STATUS,
+    STATUS_CORE_IN_RESET, STATUS_FABRIC_ERROR, STATUS_FRAMING_ERROR, STATUS_SHAPE_PENDING,
+    STATUS_SHAPE_REFUSED, STATUS_TRUNCATED, UNCHANGED, VX_MAX, VX_MIN, Config, Estimator, FrameEndRecord,
+    MacroblockRecord, OFFSETS, Rectangle, ReferenceMemory, RegisterFile, osd_a, osd_b, picture_beats)
 from desktop import Desktop  # noqa: E402
 
 # SCRIPT OPERATIONS
@@ -26,12 +26,17 @@ from desktop import Desktop  # noqa: E402
 # assert while the packet is in the ring. The next ring access, WAIT_RING_READ
 # or END waits for the read, and its value must match b or data[63:32] under
 # the mask data[31:0].
+# The refused bit of every returned header is checked. A write with a[9] set
+# must come back refused. A RING_WRITE to CURSOR_SHAPE, or one in a RING_BURST
+# with a[0], is sent again while it comes back refused, and every other packet
+# must come back with the bit clear.
 BEAT = 0x01                          # cap_tdata data, cap_tlast a[0], cap_tuser a[1]
 RING_WRITE = 0x02                    # register a[7:0] = b, waits for the packet
 RING_READ = 0x03                     # register a[7:0] must read b under mask data[31:0]
 WAIT_RING = 0x04                     # a ring_clk cycles
 WAIT_RECORDS = 0x05                  # until a records have passed
-CORE_RESET = 0x06                    # held a core_clk cycles, checking goes on at records line b
+CORE_RESET = 0x06                    # held a core_clk cycles, checking goes on at records line b,
+                                     # the script goes on at once with data[0]
 RING_RESET = 0x07                    # held b ring_clk cycles, waits for the release when a[0]
 RING_RESET_AT_SNAPSHOT = 0x08        # b ring_clk cycles, a core_clk cycles after the next cap_tuser beat
 CHECK_READY_EDGE = 0x09              # cap_tready rose with the third core_clk edge after the reset
@@ -39,8 +44,11 @@ RING_READ_START = 0x0A               # RING_READ started in the background
 WAIT_RING_READ = 0x0B                # until the started read has returned
 RING_QUEUE = 0x0C                    # packet for the next burst: a write of b to register a[7:0] with a[8],
                                      # else a read that must give b under mask data[31:0]
-RING_BURST = 0x0D                    # the queued packets back to back, two ring cycles apart
+RING_BURST = 0x0D                    # the queued packets back to back, two ring cycles apart, and with
+                                     # a[0] a refused shape write again behind them
 END = 0x0F                           # all records in, none extra
+FLAG_WRITE = 1 << 8                  # RING_QUEUE
+FLAG_REFUSED = 1 << 9                # RING_WRITE and RING_QUEUE
 
 # RECORD LINE KINDS
 # A block holds one alternative per way a frame may run, each ending with its
@@ -58,9 +66,12 @@ RING_CYCLES_PER_ACCESS = 6
 STATUS_SETTLE = 40                   # ring cycles for status bits to cross after the records
 SHAPE_SPACING = 12                   # ring cycles after each shape write, so none is pending when the next arrives
 SHAPE_SETTLE = 20                    # ring cycles between the last shape write and the next cap_tuser
+SHAPE_RING_CYCLES = 8                # ring cycles a shape word costs in a burst with refusals
 SNAPSHOT_SETTLE = 8                  # ring cycles after a cap_tuser beat before the next frame's writes
+RESET_SETTLE = 6                     # ring cycles until bit 21 follows a core reset
 CORE_BITS = 0xFFFF | STATUS_FABRIC_ERROR | STATUS_FRAMING_ERROR | STATUS_TRUNCATED
-RING_BITS = STATUS_SHAPE_PENDING | STATUS_SHAPE_DROPPED
+RING_BITS = STATUS_SHAPE_PENDING | STATUS_SHAPE_REFUSED
+RING_STATUS_BITS = RING_BITS | STATUS_CORE_IN_RESET
 
 
 class Case:
@@ -111,17 +122,19 @@ class Case:
     def op(self, code, a=0, b=0, data=0):
         self.script.append((code << 120) | (a << 96) | (b << 64) | data)
 
-    def write(self, address, value):
-        if address == CURSOR_SHAPE and self.registers.shape_pending:
-            raise ValueError(f"{self.name}: shape write while the previous one may still be pending")
-        self.op(RING_WRITE, address, value)
-        self.apply(address, value)
+    def write(self, address, value, refused=False):
+        if self.registers.refuses(address) != refused:
+            raise ValueError(f"{self.name}: write to {address:#04x} "
+                             f"{'not ' if refused else ''}refused in the model")
+        self.op(RING_WRITE, FLAG_REFUSED * refused | address, value)
+        self.registers.write(address, value)
         self.ring_cycles += RING_CYCLES_PER_ACCESS
 
-    def apply(self, address, value):
-        shape = self.registers.write(address, value)
-        if shape is not None:
-            self.model.write_cursor_shape(*shape)
+    # The caller has waited long enough for the pending shape word to land.
+    def cross_shape(self):
+        word = self.registers.shape_crossed()
+        if word is not None:
+            self.model.write_cursor_shape(*word)
 
     def configure(self, config):
         for address, value in config.registers().items():
@@ -132,17 +145,20 @@ class Case:
         self.op(RING_READ, address, expect & 0xFFFFFFFF, mask)
         self.ring_cycles += RING_CYCLES_PER_ACCESS
 
-    def queue_write(self, address, value):
-        self.op(RING_QUEUE, 1 << 8 | address, value)
-        self.apply(address, value)
+    def queue_write(self, address, value, refused=False):
+        if self.registers.refuses(address) != refused:
+            raise ValueError(f"{self.name}: queued write to {address:#04x} "
+                             f"{'not ' if refused else ''}refused in the model")
+        self.op(RING_QUEUE, FLAG_WRITE | FLAG_REFUSED * refused | address, value)
+        self.registers.write(address, value)
         self.ring_cycles += 2
 
     def queue_read(self, address, expect=0, mask=0xFFFFFFFF):
         self.op(RING_QUEUE, address, expect & 0xFFFFFFFF, mask)
         self.ring_cycles += 2
 
-    def burst(self):
-        self.op(RING_BURST)
+    def burst(self, resend=False):
+        self.op(RING_BURST, int(resend))
         self.ring_cycles += RING_CYCLES_PER_ACCESS
 
     def read_start(self, address, expect=0, mask=0xFFFFFFFF, other=None, at_once=False):
@@ -179,6 +195,27 @@ class Case:
         self.model.core_reset()
         self.core_cycles += hold + 4
 
+    # The script goes on during the reset, and bit 21 reads 1 from RESET_SETTLE
+    # ring cycles on. The ring accesses in between must end well before the
+    # release, so the estimate of their cycles may use only half the hold. The
+    # wait after them covers the whole hold, because an access can take fewer
+    # cycles than the estimate.
+    def hold_core_reset(self, hold, during):
+        if self.branches is not None or self.uneven or self.model.frame is not None:
+            raise ValueError(f"{self.name}: held core reset with a frame open")
+        self.op(CORE_RESET, hold, len(self.lines), 1)
+        self.model.core_reset()
+        start = self.ring_cycles
+        self.wait_ring(RESET_SETTLE)
+        self.registers.core_in_reset = True
+        during()
+        ring_hold = hold / CORE_CYCLES_PER_RING_CYCLE
+        if 2 * (self.ring_cycles - start) > ring_hold:
+            raise ValueError(f"{self.name}: {self.ring_cycles - start} ring cycles of accesses in a "
+                             f"core reset of {ring_hold:.0f}")
+        self.wait_ring(int(ring_hold) + 1 + RESET_SETTLE)
+        self.registers.core_in_reset = False
+
     def ring_reset(self, hold, wait):
         self.op(RING_RESET, int(wait), hold)
         self.registers.reset()
@@ -198,26 +235,41 @@ class Case:
         for address, bits in words:
             self.write(CURSOR_SHAPE, (address << 16) | bits)
             self.wait_ring(SHAPE_SPACING)
-            self.registers.shape_crossed()
+            self.cross_shape()
         self.wait_ring(SHAPE_SETTLE)
 
     # The second write reaches the node two ring cycles after the first, and
     # the STATUS read two after that. The first stays pending longer than
     # four: its acknowledge needs two ring_clk stages to come back before the
     # request can fall, and two more to go again before pending ends.
-    def shape_overrun(self, first, second):
+    def shape_refusal(self, first, second):
         if self.model.frame is not None or self.registers.shape_pending:
-            raise ValueError(f"{self.name}: shape overrun with a frame open or a write pending")
+            raise ValueError(f"{self.name}: shape refusal with a frame open or a write pending")
         self.wait_ring(4)
         self.queue_write(CURSOR_SHAPE, first)
-        self.queue_write(CURSOR_SHAPE, second)
-        if self.registers.ring_status() != STATUS_SHAPE_PENDING | STATUS_SHAPE_DROPPED:
-            raise AssertionError(f"{self.name}: the second shape write was not dropped")
+        self.queue_write(CURSOR_SHAPE, second, refused=True)
         self.queue_read(STATUS, self.registers.ring_status(), RING_BITS)
         self.burst()
         self.wait_ring(SHAPE_SPACING)
-        self.registers.shape_crossed()
+        self.cross_shape()
         self.read(STATUS, self.registers.ring_status(), RING_BITS)
+        self.wait_ring(SHAPE_SETTLE)
+
+    # Every word goes back to back, and the bench sends refused ones again
+    # until each has landed. The second packet always finds the first one
+    # pending, so bit 20 is certain.
+    def shape_burst(self, words):
+        if self.model.frame is not None or self.registers.refuses(CURSOR_SHAPE):
+            raise ValueError(f"{self.name}: shape burst with a frame open or the first word refused")
+        if len(words) < 2:
+            raise ValueError(f"{self.name}: a shape burst needs two words to see a refusal")
+        self.wait_ring(4)
+        for address, bits in words:
+            self.op(RING_QUEUE, FLAG_WRITE | CURSOR_SHAPE, (address << 16) | bits)
+            self.model.write_cursor_shape(address, bits)
+        self.registers.shape_refused = True
+        self.burst(resend=True)
+        self.ring_cycles += SHAPE_RING_CYCLES * len(words)
         self.wait_ring(SHAPE_SETTLE)
 
     # RECORDS
@@ -245,7 +297,7 @@ class Case:
                     self.alternatives[index].append((record, branch.traces[-1] if not record.last else None))
             return
 
-        written = self.registers.snapshot()
+        written = self.registers.load()
         choices = [written, DEFAULT_CONFIG] if self.armed else [written]
         if self.branches is not None:
             self.close_branches(choices)
@@ -299,9 +351,8 @@ class Case:
 
     def frame(self, config, picture, upcoming=None, truncate=None, short=None, long=None,
               after_first=None):
-        armed = self.armed
-        if self.registers.snapshot() != config:
-            raise ValueError(f"{self.name}: registers do not hold the frame's configuration")
+        if self.registers.frame_config() != config:
+            raise ValueError(f"{self.name}: registers do not give the frame's configuration")
         if self.strides.get(config.ref_base, config.ref_stride) != config.ref_stride:
             raise ValueError(f"{self.name}: reference at {config.ref_base:#x} stored with another stride")
         count = config.macroblocks if truncate is None else truncate
@@ -801,9 +852,9 @@ def case_ring_reset():
     return case
 
 
-# Shape words of the overrun, {address, bits}, in the top rows that frame 3
+# Shape words of the refusal, {address, bits}, in the top rows that frame 3
 # draws solid, where either word changes its records.
-OVERRUN_WORDS = ((4 * 1 + 2) << 16 | 0x0F0F, (4 * 2 + 1) << 16 | 0x0000)
+REFUSAL_WORDS = ((4 * 1 + 2) << 16 | 0x0F0F, (4 * 2 + 1) << 16 | 0x0000)
 
 
 def case_overlays():
@@ -847,12 +898,12 @@ def case_overlays():
     changed = [(address, bits) for address, bits in shape_words(busy) if address < 16]
     case.cursor_shape(changed)
 
-    # shape overrun
-    # Frame 3 shows cursor rows 0 to 19. The first word lands and the second
-    # is dropped; a ring reset then clears the overrun bit and the registers.
+    # shape write refused
+    # Frame 3 shows cursor rows 0 to 19. The first word lands and the second is
+    # refused, and a ring reset then clears the refused bit and the registers.
     before = case.model.clone()
-    first, second = OVERRUN_WORDS
-    case.shape_overrun(first, second)
+    first, second = REFUSAL_WORDS
+    case.shape_refusal(first, second)
     case.ring_reset(12, wait=True)
     case.read(STATUS, case.registers.ring_status(), RING_BITS)
     case.configure(configs[3])
@@ -861,7 +912,7 @@ def case_overlays():
     case.wait_ring(SHAPE_SETTLE)
     case.read(STATUS, case.registers.ring_status(), RING_BITS)
 
-    # Frame 3 tells the surviving word from a dropped word written as well,
+    # Frame 3 tells the surviving word from a refused word written as well,
     # written instead, or both lost.
     beats = case.frame_log[-1][1]
 
@@ -899,6 +950,332 @@ def case_overlays():
     return case
 
 
+# MACROBLOCK REPLAY
+# A frame is run again one macroblock at a time from the model's state before
+# it, so that a change which first shows in one macroblock can be tried there
+# alone. Every macroblock of such a frame has all 32 beats.
+def replay_states(model, config, beats):
+    states = []
+    records = []
+    current = model.clone()
+    for start in range(0, len(beats), 32):
+        states.append(current.clone())
+        records.append(block_record(current, config, beats, start // 32))
+    return states, records
+
+
+def block_record(model, config, beats, index):
+    records = []
+    for data, last, user in beats[32 * index:32 * index + 32]:
+        records += model.beat(data, last, user, config if user else None)
+    return records[0]
+
+
+def frame_records(model, config, beats):
+    records = []
+    for data, last, user in beats:
+        records += model.beat(data, last, user, config if user else None)
+    return records
+
+
+def frame_of(case, number):
+    return [record for record in case.records() if isinstance(record, MacroblockRecord) and record.frame == number]
+
+
+def case_still_scroll():
+    case = Case("still_scroll", 109)
+    width, height = 128, 96
+    desktop = Desktop(19)
+    area = (2, 14, 116, 70)
+    window = desktop.window(120, 88, 4, 2, title=100, scroll_area=area, scroll_speed=1, table_columns=4)
+    left, top = window.position(0)
+    area_x0, area_y0 = left + area[0], top + area[1]
+    area_x1, area_y1 = area_x0 + area[2], area_y0 + area[3]
+
+    # Three still frames, the table up by one line, then down again.
+    offsets = [0, 0, 0, 1, 0]
+    pictures = [desktop.render(offset, width, height) for offset in offsets]
+    references = [pictures[0]] + pictures[:-1]
+    configs = [Config(width=width, height=height, ref_base=case.place(reference), ref_stride=width)
+               for reference in references]
+    case.sequence(configs, pictures)
+    case.read_status()
+
+    still = frame_of(case, 2)
+    if not all(record.mode == UNCHANGED and record.drag for record in still):
+        raise AssertionError("still_scroll: the last still frame is not unchanged with drag centers everywhere")
+
+    # The window's blocks must find the line in the direction it moved, with
+    # the reference line they need inside the table too.
+    found = {}
+    for number, vy in ((3, 1), (4, -1)):
+        inside = [record for record in frame_of(case, number)
+                  if area_x0 <= 16 * record.x and 16 * record.x + 16 <= area_x1
+                  and area_y0 <= 16 * record.y + min(vy, 0) and 16 * record.y + 16 + max(vy, 0) <= area_y1]
+        wrong = [record.describe() for record in inside if (record.mode, record.vx, record.vy) != (INTER, 0, vy)]
+        if not inside or wrong:
+            raise AssertionError(f"still_scroll: frame {number} blocks without (0,{vy:+d}): {wrong}")
+        found[vy] = len(inside)
+    case.note(f"{found[1]} window blocks at (0,+1) after three still frames, {found[-1]} at (0,-1) after that")
+    return case
+
+
+def random_shape(rng):
+    words = rng.integers(1, 0xFFFF, 256)
+    shape = np.zeros((64, 64), bool)
+    for address, bits in enumerate(words):
+        row, quarter = divmod(address, 4)
+        shape[row, 16 * quarter:16 * quarter + 16] = (int(bits) >> np.arange(16)) & 1 == 1
+    return shape
+
+
+# The one macroblock that a shape word's pixels fall in, with the cursor on a
+# macroblock column.
+def word_block(case, config, address):
+    row, quarter = divmod(address, 4)
+    left = config.cursor_x + 16 * quarter
+    if left % 16 or left + 16 > config.width or config.cursor_y + row >= config.height:
+        raise ValueError(f"{case.name}: shape word {address:#04x} is not on the frame in one macroblock")
+    return (config.cursor_y + row) // 16 * config.columns + config.cursor_x // 16 + quarter
+
+
+# Every shape word must change the records of the frame that follows if it
+# kept its earlier bits, so a lost word cannot pass unseen.
+def check_every_word(case, before, config, beats, words, earlier):
+    states, records = replay_states(before, config, beats)
+    for address, _ in words:
+        index = word_block(case, config, address)
+        other = states[index].clone()
+        other.write_cursor_shape(address, earlier[address])
+        if block_record(other, config, beats, index) == records[index]:
+            raise AssertionError(f"{case.name}: losing shape word {address:#04x} changes no record")
+
+
+# PANNED NOISE
+# The left half pans by pan pixels and the right half by -2, both found by the
+# search. A pan of 3 or more keeps the centers of the first column off the
+# zero center, and -2 does the same at the last column.
+def pan_picture(reference, pan):
+    width = reference.shape[1]
+    current = np.empty_like(reference)
+    current[:, :width // 2] = reference[:, pan:width // 2 + pan]
+    current[:, width // 2:] = reference[:, width // 2 - 2:width - 2]
+    return current
+
+
+# A case that tests something other than the group skip rule keeps to centers
+# that are searched whole, or skipped whole for equalling an earlier center.
+def check_whole_centers(case):
+    for trace in case.traces():
+        earlier = [trace.centers[0].clamped]
+        for center in trace.centers[1:]:
+            repeated = center.clamped in earlier
+            if center.searched != (() if repeated else OFFSETS):
+                raise AssertionError(f"{case.name}: center {center.name} of frame {trace.frame} "
+                                     f"({trace.x},{trace.y}) searched dy {center.searched}")
+            earlier.append(center.clamped)
+
+
+def case_shape_burst():
+    case = Case("shape_burst", 110)
+    width, height = 256, 80
+    rng = np.random.default_rng(20)
+    first = random_shape(rng)
+    second = ~first
+    fill = rng.random((64, 64)) < 0.5
+    shapes = [None, first, second, second]
+    configs = []
+    pictures = []
+    for step, shape in enumerate(shapes):
+        reference = rng.integers(0, 256, (height, width), np.uint8)
+        config = Config(width=width, height=height, ref_base=case.place(reference), ref_stride=width, lam=3,
+                        cursor_enable=shape is not None, cursor_x=32, cursor_y=8 + 4 * step)
+        configs.append(config)
+        picture = pan_picture(reference, 3)
+        pictures.append(picture if shape is None else draw_cursor(picture, config, shape, fill))
+
+    # whole shape back to back, twice
+    # Noise lies under the cursor, so every pixel that the mask lets in or
+    # leaves out moves the SAD. Flat content can hide a lost word.
+    case.configure(configs[0])
+    case.frame(configs[0], pictures[0])
+    earlier = [0] * 256
+    for step in (1, 2):
+        words = shape_words(shapes[step])
+        case.shape_burst(words)
+        case.read(STATUS, case.registers.ring_status(), RING_STATUS_BITS)
+        case.configure(configs[step])
+        before = case.model.clone()
+        case.frame(configs[step], pictures[step])
+        check_every_word(case, before, configs[step], case.frame_log[-1][1], words, earlier)
+        earlier = [bits for _, bits in words]
+
+    # shape write while the core is held in reset
+    # A ring reset clears bit 20 first, so that the refusal alone sets it.
+    case.wait_records()
+    case.ring_reset(12, wait=True)
+    case.wait_ring(4)
+    case.read(STATUS, case.registers.ring_status(), RING_STATUS_BITS)
+    case.configure(configs[3])
+    address = 4 * 20 + 1
+    refused_word = (address << 16) | (earlier[address] ^ 0xFFFF)
+
+    def in_reset():
+        case.read(STATUS, case.registers.ring_status(), RING_STATUS_BITS)
+        case.write(CURSOR_SHAPE, refused_word, refused=True)
+        case.read(STATUS, case.registers.ring_status(), RING_STATUS_BITS)
+
+    case.hold_core_reset(1000, in_reset)
+    case.read(STATUS, case.registers.ring_status(), RING_STATUS_BITS)
+    before = case.model.clone()
+    case.frame(configs[3], pictures[3])
+    case.read_status(CORE_BITS | RING_STATUS_BITS)
+
+    states, records = replay_states(before, configs[3], case.frame_log[-1][1])
+    index = word_block(case, configs[3], address)
+    other = states[index].clone()
+    other.write_cursor_shape(address, refused_word & 0xFFFF)
+    if block_record(other, configs[3], case.frame_log[-1][1], index) == records[index]:
+        raise AssertionError("shape_burst: the word refused in the core reset would change no record")
+    if case.records()[-1].frame != 0:
+        raise AssertionError("shape_burst: the frame after the core reset is not frame 0")
+    check_whole_centers(case)
+    return case
+
+
+# No rectangle covers a whole macroblock, since a masked block is unchanged
+# and its vector (0, 0) would put a later center on the zero center.
+def case_hold_group():
+    case = Case("hold_group", 111)
+    width, height = 256, 64
+    rng = np.random.default_rng(21)
+    index = 1
+    rectangles = [Rectangle(20, 10, 90, 30, True), Rectangle(50, 20, 120, 44, True), Rectangle(8, 34, 60, 50, True),
+                  Rectangle(70, 2, 120, 14, True)]
+
+    def with_rectangle(config, rectangle):
+        return replace(config, osd=NO_OSD[:index] + (rectangle,) + NO_OSD[index + 1:])
+
+    def config_for(rectangle):
+        reference = rng.integers(0, 256, (height, width), np.uint8)
+        config = Config(width=width, height=height, ref_base=case.place(reference), ref_stride=width, lam=2)
+        return with_rectangle(config, rectangle), reference
+
+    # Frames A and B share A's set, REF_BASE included, since HOLD keeps the
+    # whole set. C and D have their own, and E runs with D's.
+    held, held_reference = config_for(rectangles[0])
+    moved, moved_reference = config_for(rectangles[1])
+    fresh, fresh_reference = config_for(rectangles[2])
+    last = with_rectangle(fresh, rectangles[3])
+    plan = [(held, held_reference), (held, held_reference), (moved, moved_reference), (fresh, fresh_reference),
+            (fresh, fresh_reference)]
+    pictures = [draw_osd(pan_picture(reference, 3), config, step, 11) for step, (config, reference) in enumerate(plan)]
+
+    def write_rectangle(config, half):
+        address = (osd_a if half == 0 else osd_b)(index)
+        case.write(address, config.registers()[address])
+
+    # OSD rectangle moved under HOLD
+    case.configure(held)
+    case.frame(held, pictures[0])
+    case.write(CONTROL, CONTROL_HOLD)
+    write_rectangle(moved, 0)
+    before_held = case.model.clone()
+
+    def after_first():
+        write_rectangle(moved, 1)
+        case.write(REF_BASE, moved.ref_base)
+
+    case.frame(held, pictures[1], after_first=after_first)
+    case.wait_records()
+    case.read(CONTROL, CONTROL_HOLD)
+    case.write(CONTROL, 0)
+    case.read(CONTROL, 0)
+    before_moved = case.model.clone()
+    case.frame(moved, pictures[2])
+
+    # HOLD set before any load since the ring reset
+    case.wait_records()
+    case.ring_reset(12, wait=True)
+    case.write(CONTROL, CONTROL_HOLD)
+    case.configure(fresh)
+    case.read(CONTROL, CONTROL_HOLD)
+    before_fresh = case.model.clone()
+    case.frame(fresh, pictures[3])
+    write_rectangle(last, 0)
+    write_rectangle(last, 1)
+    before_kept = case.model.clone()
+    case.frame(fresh, pictures[4])
+    case.write(CONTROL, 0)
+    case.read(CONTROL, 0)
+    case.read_status()
+
+    # Each frame must tell its set from the one a missing HOLD would give.
+    mixed = with_rectangle(held, Rectangle(rectangles[1].x0, rectangles[1].y0, rectangles[0].x1, rectangles[0].y1,
+                                           True))
+    trials = [
+        ("B under HOLD", before_held, held, mixed, 1),
+        ("C after the clear", before_moved, moved, with_rectangle(moved, rectangles[0]), 2),
+        ("D loaded under HOLD", before_fresh, fresh, moved, 3),
+        ("E under HOLD", before_kept, fresh, last, 4),
+    ]
+    for name, before, wanted, other, number in trials:
+        beats = case.frame_log[number][1]
+        records = [record for record in case.records() if record.frame == number]
+        if frame_records(before.clone(), wanted, beats) != records:
+            raise AssertionError(f"hold_group: frame {name} did not run with the set it was meant to")
+        if frame_records(before.clone(), other, beats) == records:
+            raise AssertionError(f"hold_group: frame {name} runs the same with the set a missing HOLD gives")
+    check_whole_centers(case)
+    return case
+
+
+# The left half pans by 3, 4, 5 and 6 pixels in turn, found first through the
+# zero group and then through the drag center, which reaches one pixel past
+# the previous vote. So frame f+1's first macroblock finds its vector only
+# with frame f's votes.
+def case_vote_swap():
+    case = Case("vote_swap", 112)
+    width, height = 256, 64
+    rng = np.random.default_rng(22)
+    pans = [3, 4, 5, 6]
+    configs = []
+    pictures = []
+    for pan in pans:
+        reference = rng.integers(0, 256, (height, width), np.uint8)
+        configs.append(Config(width=width, height=height, ref_base=case.place(reference), ref_stride=width))
+        pictures.append(pan_picture(reference, pan))
+
+    # Frames go back to back, so the next frame's first block is captured
+    # while the last ones of this frame are searched.
+    case.configure(configs[0])
+    votes = []
+    starts = []
+    for number, config in enumerate(configs):
+        starts.append(case.model.clone())
+        case.frame(config, pictures[number], configs[number + 1] if number + 1 < len(configs) else None)
+        votes.append(case.model.previous.votes)
+    case.read_status()
+
+    for number in range(2, len(configs)):
+        (kept, _), (stale, _) = votes[number - 1][0], votes[number - 2][0]
+        if kept == stale:
+            raise AssertionError(f"vote_swap: region 0 votes {kept} in frames {number - 2} and {number - 1}")
+        model = starts[number]
+        centers = [(model.clamp_x(vector[0], 0, width), model.clamp_y(vector[1], 0, configs[number].padded_height))
+                   for vector in (kept, stale)]
+        if centers[0] == centers[1]:
+            raise AssertionError(f"vote_swap: both votes clamp to {centers[0]} at the first block of frame {number}")
+        other = model.clone()
+        other.previous = replace(other.previous, votes=votes[number - 2])
+        beats = case.frame_log[number][1]
+        if block_record(other, configs[number], beats, 0) == frame_of(case, number)[0]:
+            raise AssertionError(f"vote_swap: frame {number}'s first block decides the same with the older votes")
+    check_whole_centers(case)
+    case.note(f"region 0 votes {[vote[0][0] for vote in votes]}")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "frames": case_frames,
@@ -908,6 +1285,10 @@ CASES = {
     "core_reset": case_core_reset,
     "ring_reset": case_ring_reset,
     "overlays": case_overlays,
+    "still_scroll": case_still_scroll,
+    "shape_burst": case_shape_burst,
+    "hold_group": case_hold_group,
+    "vote_swap": case_vote_swap,
 }
 
 
