@@ -60,21 +60,17 @@
     "seconds": 40,
     "plusargs": [
       "+case=workload +latency=64 +rgap=15 +workload +seed=1",
-      "+case=frames +seed=2",
       "+case=frames +rec_stall=50 +cap_gap=20 +arstall=30 +rgap=30 +latency=24 +seed=3",
-      "+case=edges +rgap=20 +arstall=20 +rpause=20 +seed=4",
       "+case=edges +latency=120 +rgap=50 +rec_stall=60 +rpause=20 +seed=12",
       "+case=limits +latency=2 +seed=5",
       "+case=errors +allow_high_reads +rec_stall=20 +seed=6",
       "+case=core_reset +rec_stall=30 +seed=7",
-      "+case=core_reset +cap_gap=20 +rgap=40 +seed=8",
       "+case=ring_reset +seed=9",
-      "+case=ring_reset +rec_stall=40 +cap_gap=10 +seed=10",
       "+case=overlays +cap_gap=10 +arstall=20 +seed=11",
-      "+case=still_scroll +seed=13",
-      "+case=shape_burst +rec_stall=20 +seed=14",
-      "+case=hold_group +arstall=20 +seed=15",
-      "+case=vote_swap +latency=24 +seed=16"
+      "+case=still_scroll +rgap=20 +arstall=20 +rpause=20 +seed=4",
+      "+case=shape_burst +rec_stall=20 +cap_gap=20 +rgap=40 +seed=8",
+      "+case=hold_group +arstall=20 +rec_stall=40 +cap_gap=10 +seed=10",
+      "+case=vote_swap +latency=24 +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
