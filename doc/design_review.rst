@@ -118,6 +118,60 @@ run (``+case=NAME``), the assertion or the flow record that covers it.
      - Zero, drag and upper groups first, then prefetch writes, then the left groups.
      - run ``workload`` with 64-cycle latency
 
+A second review of the plan, after RTL freeze, gave five more cases. Four held and
+were fixed in the specification, the model and the RTL, and one was already handled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R15
+     - On a still desktop the drag, upper and left centers all equal the zero center
+       and were skipped, so only vertical offset 0 was searched and a table scrolled
+       by one line was never found.
+     - serious
+     - Skip single groups whose positions are already covered, not whole centers. A
+       center equal to zero still searches dy -1 and +1 from its 18-row area.
+     - run ``still_scroll`` (the generator asserts vy of +1 or -1 in the scrolled
+       window, every record checked against the model)
+   * - R16
+     - The ring has no ready, and a cursor shape write that found the previous one
+       pending was dropped, so the 256 writes of a shape sent back to back lost words.
+       Writes during a core reset were also accepted.
+     - serious
+     - Refused bit in the answered header, set for a shape write while one is pending
+       or the core is in reset (as the ring sees it). The sender repeats refused
+       packets.
+     - run ``shape_burst`` (all 256 words back to back, a write during a core reset),
+       run ``overlays`` (refusal of a second write)
+   * - R17
+     - Ring writes are asynchronous to frame starts, so a snapshot could take the first
+       of two writes that move an OSD rectangle and not the second.
+     - moderate
+     - ``CONTROL.HOLD``. While it is set, a frame start repeats the previous frame's
+       set.
+     - run ``hold_group``
+   * - R18
+     - The first drag window of a frame could be fetched with the vote of two frames
+       back, before the vote SRAMs swap.
+     - none
+     - Already handled: the first macroblock of a frame is not prefetched, and its drag
+       lookup waits for the last vote update and the swap.
+     - run ``vote_swap`` (back-to-back frames whose region-0 votes differ)
+   * - R19
+     - An asynchronous core reset moves the registers that drive ``u_cursor`` inside
+       its hold window, and the shape, which only software writes, can be damaged.
+     - serious
+     - Those registers, and the ones that decide their loads, take the core reset
+       through a ``sync_bit``, asserted and released at clock edges.
+     - netlist check ``tests/netlist/cursor_inputs.py`` on the placed (CI) and routed
+       (``make signoff``) netlists
+
 Lesser points were settled in the specification: error responses on the fabric, the
 first ring cycle after a reset, ``core_rst_n`` as the AXI ARESETn, cursor shape writes
 in mid-frame, short and long macroblocks, the frame end after an early ``cap_tuser``,
