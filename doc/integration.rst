@@ -41,8 +41,14 @@ Software
 - Write ``FRAME_SIZE``, ``REF_BASE``, ``REF_STRIDE`` and the overlay registers for
   frame f+1 at any time after frame f's first capture beat. The snapshot at the next
   ``cap_tuser`` takes them.
-- Write all 256 cursor shape words before enabling the cursor, and at most one
-  every 12 ``ring_clk`` cycles. The overrun bit of ``STATUS`` shows a dropped write.
+- Registers that must change together, such as the two words of an OSD rectangle,
+  are written with ``CONTROL.HOLD`` set: set HOLD, write the group, clear HOLD. A
+  frame that starts in between runs with the previous frame's set.
+- The ring master must send a refused packet (header bit 25 set on return) again.
+  Only cursor shape writes are refused, while the previous one is still crossing to
+  the core or while the core is in reset. Write all 256 shape words before enabling
+  the cursor. In the bench's ``shape_burst`` run, 512 words sent back to back came
+  back refused 1,531 times, so a word took four sends on average and 22 at most.
 - ``REF_BASE`` and ``REF_STRIDE`` are 16-byte aligned, and the stride is at least the
   picture width.
 
