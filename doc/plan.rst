@@ -414,7 +414,9 @@ starting utilization   52.05%
 =====================  ======================================
 
 The die adds a margin of 10.08 um at the sides and 11.34 um at the top and bottom,
-one routing channel for the pins. These sizes are fixed at RTL freeze.
+one routing channel for the pins. These sizes are fixed at RTL freeze, and later
+netlists are placed in the same outline. The netlist after the second review of the
+plan (29,117 cells) starts at 52.2% in it.
 
 Clock tree
 ----------
