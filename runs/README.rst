@@ -140,3 +140,14 @@ of each run stands beside this table.
      - not read
      - 0
      - 2.451
+   * - 11_second_review
+     - 9b06d20 (RTL e409e85, a656729)
+     - make signoff, SIGNOFF PASS, every deck rule
+     - 4
+     - 37,690
+     - +0.255
+     - 0
+     - +0.081
+     - not read
+     - 0
+     - 2.451

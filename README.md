@@ -17,27 +17,31 @@ in `doc/integration.rst`.
 
 ## Status
 
-The design is signed off: the whole sign-off, every deck rule included, gave
-`SIGNOFF PASS` on the routed layout of commit 9be6015 (RTL of 5453e47, `POSITIONS` = 4,
-configuration of 0264583; `runs/10_final_signoff.rst`). The project's own checks pass
-on that layout: the clock insertion and skew report at the slow and fast corners, the
-manufacturability check (zero departures of the three rules), the scan shift
-simulation through all eight chains and the four-state reset simulation of the routed
-netlist. Nothing stands in `signoff/pending`.
+The design is signed off: `make signoff`, run as one command from a clean checkout of
+commit 9b06d20, rebuilt every stage to GDS and the hand-off views and gave
+`SIGNOFF PASS` with every deck rule in 45 minutes, and the project's own checks
+that it chains passed on that layout: the clock insertion and skew report at the slow and fast
+corners, the manufacturability check (zero departures of the three rules), the scan
+shift simulation through all eight chains, the four-state reset simulation and the
+cursor SRAM input check of the routed netlist (`runs/11_second_review.rst`). The
+lock comparison had nothing to compare in that checkout, which sat outside the
+project's folder, and passed in the function checks of the working checkout. Nothing
+stands in `signoff/pending`.
 
-RTL freeze: the RTL is frozen at commit 5453e47. Later RTL changes need a reason
-from a report, a review or a failing test. The outline is fixed with it: core
+RTL freeze was declared at commit 5453e47, and the outline is fixed with it: core
 1,858.08 um x 1,319.22 um, die 1,878.24 um x 1,341.90 um (2.520 mm2), derived in the
-plan.
+plan. A second review of the plan after the freeze changed the RTL in four places
+(group-level skipping of search groups, refused cursor shape writes, `CONTROL.HOLD`,
+and a synchronously asserted reset at the cursor SRAM); the new netlist is placed in
+the frozen outline at 52.2% starting utilization.
 
 Open points, none of them a failing check:
 
-- The placed design has 36,568 cells against the plan's "about 32,000", 14% over,
+- The placed design has 37,690 cells against the plan's "about 32,000", 18% over,
   with `POSITIONS` already at its smallest accepted value. The clock tree, the hold
-  cells at the SRAM inputs and the scan enable tree make most of the difference
+  cells at the SRAM inputs, the scan enable tree and 953 tie cells (746 of them hold
+  the reset pin of a register that has no reset) make most of the difference
   (`runs/02_positions.rst`).
-- Hold at the fast corner is met by 0.7 ps on the write data registers of `u_bank0`.
-  Any layout change must be checked there first.
 - Two mutants survive with written reasons (`runs/07_mutants.rst`): both remove a
   reset that no port can observe.
 - The fabric bandwidth figures in the plan are measured on the testbench's content,
@@ -46,48 +50,52 @@ Open points, none of them a failing check:
 - The kit's density rules were not checked: the GDS has filler cells but no metal
   fill.
 - The sign-off comparison of the routed netlist with the RTL proves all but 81 of
-  23,225 compare points; those (the activity adder of `block_input`) rest on 20,000
+  23,276 compare points; those (the activity adder of `block_input`) rest on 20,000
   random cycles, as the check's note says.
+- HOLD written in the same ring cycle as a snapshot load, and a cursor shape write
+  accepted in the two ring cycles before the ring sees a core reset, are specified
+  but not hit by any bench run.
 
 ## Targets
 
-Figures from the sign-off run on the layout of commit 9be6015 (`runs/signoff.csv`,
-`runs/signoff_excerpt.txt`) unless the last column says otherwise. Slow corner is
-1.08 V and 125 C with maximum RC, fast is 1.32 V and -40 C with minimum RC, both with
-5% OCV.
+Figures from the whole sign-off run on the layout of commit 9b06d20
+(`runs/signoff.csv`, `runs/signoff_excerpt.txt`) unless the last column says
+otherwise. Slow corner is 1.08 V and 125 C with maximum RC, fast is 1.32 V and -40 C
+with minimum RC, both with 5% OCV.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup (slow, 0.23 ns uncertainty) | 133 MHz, 7.518 ns | +0.693 ns | sign-off `slack` |
-| hold (fast, 50 ps uncertainty) | 0 or more | +0.0007 ns | sign-off `slack` |
+| core clock, setup (slow, 0.23 ns uncertainty) | 133 MHz, 7.518 ns | +0.255 ns | sign-off `slack` |
+| hold (fast, 50 ps uncertainty) | 0 or more | +0.081 ns | sign-off `slack` |
 | ring clock, setup and hold | 25 MHz | met in `func` and `shift` | sign-off `slack` |
-| port budgets (fabric 3.0, capture 3.8, record 2.7, ring 18 ns) | from the mean arrival | port registers within 0.083 ns of the mean | sign-off `sdc`, `clocks` |
-| core clock insertion | 2.7 ns at most | 2.013 ns (sign-off), 2.163 ns (own report, SRAM pins included) | sign-off `clocks`, `flow/clock_report.tcl` |
-| core clock skew | 0.6 ns at most | 0.242 ns (sign-off), 0.235 ns (own report) | same |
-| static IR drop per rail | 3% at most | VDD 0.136%, VSS 0.143% | sign-off `ir`, fed at the chip strap crossings |
-| macroblock rate on the sustained workload | 240 cycles at most | 175.2 cycles | `FIGURE mb_cycles`, workload run |
+| port budgets (fabric 3.0, capture 3.8, record 2.7, ring 18 ns) | from the mean arrival | port registers within 0.080 ns of the mean | sign-off `sdc`, `clocks` |
+| core clock insertion | 2.7 ns at most | 2.004 ns (sign-off), 2.115 ns (own report, SRAM pins included) | sign-off `clocks`, `flow/clock_report.tcl` |
+| core clock skew | 0.6 ns at most | 0.176 ns (sign-off), 0.176 ns (own report) | same |
+| static IR drop per rail | 3% at most | VDD 0.107%, VSS 0.145% | sign-off `ir`, fed at the chip strap crossings |
+| macroblock rate on the sustained workload | 240 cycles at most | 176.8 cycles | `FIGURE mb_cycles`, workload run |
 | manufacturability rules | 0 departures | 0 | `make manufacturability` |
 | SRAM area | 600,700 to 600,900 um2 | 600,805 um2 | sign-off `goals` |
-| standard cells as placed | about 32,000 | 36,568 | sign-off `placement` |
+| standard cells as placed | about 32,000 | 37,690 | sign-off `placement` |
 | DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna, 0 router markers | sign-off `decks`, `layout` |
 | coverage | 90% of lines and branches | 99.6% lines, 99.0% branches | sign-off `coverage` |
 
-Power on the workload run is 45.5 mW at the typical corner, 18.8 mW of it in the SRAMs
-and 7.2 mW in the clock tree.
+Power on the workload run is 49.2 mW at the typical corner, 21.3 mW of it in the SRAMs
+and 7.8 mW in the clock tree.
 
 ## Running it
 
 `make ci` is the test command. It runs the model's self-test, checks that the
 committed cases are what the generator writes, runs the sign-off command's lock,
 design, bench, coverage and mutant checks, takes the design through synthesis,
-floorplan, scan and global placement with its checks, proves the placed netlist
+floorplan, scan and global placement with its checks (the cursor SRAM input check
+among them), proves the placed netlist
 equal to the RTL, and runs the early sign-off on the placed DEF. `.ci/run` calls it.
 
 `make signoff` rebuilds from the RTL to GDS and the hand-off views, then runs
 `signoff run signoff/hoarfrost_me.toml` and the project's own checks: the clock
 insertion and skew report at the slow and fast corners, the manufacturability check,
-the scan shift simulation through every chain and the four-state reset simulation of
-the routed netlist. Single stages are `make synth`, `floorplan`, `place`, `cts`,
+the scan shift simulation through every chain, the four-state reset simulation and
+the cursor SRAM input check of the routed netlist. Single stages are `make synth`, `floorplan`, `place`, `cts`,
 `grt`, `drt`, `final`, `gds`, `views` and `manufacturability`, each redone only when
 the content of its inputs changes. `tb/run.sh all` runs the testbench alone.
 
@@ -106,7 +114,7 @@ Verilator, Yosys, OpenROAD, KLayout, ImageMagick and Python 3 with NumPy.
 | `tb/` | the self-checking testbench and the clock gate model for simulation |
 | `model/` | the bit-exact reference model and its self-test |
 | `tests/cases/` | generated test cases with their generator |
-| `tests/netlist/` | scan shift and four-state reset simulations of a netlist |
+| `tests/netlist/` | scan shift and four-state reset simulations, and the cursor SRAM input check, of a netlist |
 | `constraints/` | SDC by mode (`func`, `shift`) and interface |
 | `flow/` | floorplan, pins, power grid, rules, scan, placement, clock tree, routing and check scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
