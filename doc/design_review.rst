@@ -162,7 +162,9 @@ were fixed in the specification, the model and the RTL, and one was already hand
      - none
      - Already handled: the first macroblock of a frame is not prefetched, and its drag
        lookup waits for the last vote update and the swap.
-     - run ``vote_swap`` (back-to-back frames whose region-0 votes differ)
+     - run ``vote_swap`` (back-to-back frames whose region-0 votes differ); a copy
+       of ``decision`` that reads the first macroblock's vote from two frames back
+       fails it
    * - R19
      - An asynchronous core reset moves the registers that drive ``u_cursor`` inside
        its hold window, and the shape, which only software writes, can be damaged.
