@@ -194,6 +194,15 @@ module ring_agent (
     end while (again);
   endtask
 
+  // An access starts at an accepting edge, and a ring reset after that cuts it.
+  task automatic start_access(output bit fresh, output int unsigned generation);
+    wait_accepting(fresh);
+    generation = reset_generation;
+    access_generation = generation;
+    read_words.delete();
+    refused_packets.delete();
+  endtask
+
   // Every second packet has one for another node first, back to back, which
   // must come back untouched. Right after a release the packet goes alone
   // and starts at the first accepting edge.
@@ -204,11 +213,7 @@ module ring_agent (
     logic [31:0] header;
     logic [31:0] payload;
 
-    wait_accepting(fresh);
-    generation = reset_generation;
-    access_generation = generation;
-    read_words.delete();
-    refused_packets.delete();
+    start_access(fresh, generation);
 
     accesses++;
     if (!fresh && accesses % 2 == 0) begin
@@ -248,11 +253,7 @@ module ring_agent (
     int unsigned index;
     logic [7:0]  last_address;
 
-    wait_accepting(fresh);
-    generation = reset_generation;
-    access_generation = generation;
-    read_words.delete();
-    refused_packets.delete();
+    start_access(fresh, generation);
     last_address = 8'd0;
     foreach (burst_packets[i]) begin
       if (!resend && burst_packets[i].refusal == RESEND_REFUSED)

@@ -916,20 +916,17 @@ def case_overlays():
     # written instead, or both lost.
     beats = case.frame_log[-1][1]
 
-    def frame_records(words):
+    def records_with(words):
         other = before.clone()
         for word in words:
             other.write_cursor_shape((word >> 16) & 0xFF, word & 0xFFFF)
-        records = []
-        for data, last, user in beats:
-            records += other.beat(data, last, user, configs[3] if user else None)
-        return records
+        return frame_records(other, configs[3], beats)
 
     checked = case.records()[-configs[3].macroblocks - 1:]
-    if frame_records([first]) != checked:
+    if records_with([first]) != checked:
         raise AssertionError("overlays: frame 3 does not run with the surviving shape word")
     for words in ([first, second], [second], []):
-        if frame_records(words) == checked:
+        if records_with(words) == checked:
             raise AssertionError(f"overlays: frame 3 cannot tell shape words {[hex(word) for word in words]}")
 
     # decisions without the mask
@@ -965,10 +962,7 @@ def replay_states(model, config, beats):
 
 
 def block_record(model, config, beats, index):
-    records = []
-    for data, last, user in beats[32 * index:32 * index + 32]:
-        records += model.beat(data, last, user, config if user else None)
-    return records[0]
+    return frame_records(model, config, beats[32 * index:32 * index + 32])[0]
 
 
 def frame_records(model, config, beats):

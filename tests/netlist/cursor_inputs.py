@@ -3,7 +3,7 @@ import argparse
 import re
 import sys
 
-from netlist import Netlist, NetlistError, is_plain_register, is_scan_flop
+from netlist import Netlist, NetlistError, is_plain_register, is_scan_flop, source
 
 # The cursor SRAM keeps its contents across a core reset, so nothing that an
 # asynchronous reset moves may reach its pins within one register stage. The
@@ -20,22 +20,14 @@ def is_register(cell):
 
 def constant(netlist, net):
     """True when a net is a literal or comes from a tie cell through buffers."""
-    for _ in range(64):
-        if net is None:
-            return False
-        if net.startswith("1'b"):
-            return True
-        driver = netlist.drivers.get(net)
-        if driver is None or driver[0] == "port":
-            return False
-        cell, pins = netlist.instances[driver[0]]
-        if CONSTANT_CELLS.match(cell):
-            return True
-        if re.match(r"sg13g2_(buf|inv|dlygate)", cell):
-            net = pins.get("A")
-            continue
+    if net is None:
         return False
-    return False
+    if net.startswith("1'b"):
+        return True
+    driver, _ = source(netlist, net)
+    if driver is None or "/" not in driver:
+        return False
+    return CONSTANT_CELLS.match(netlist.instances[driver.rsplit("/", 1)[0]][0]) is not None
 
 
 def fan_in(netlist, nets):
@@ -69,11 +61,6 @@ def fan_in(netlist, nets):
     return registers, others
 
 
-def data_pins(cell, pins):
-    """Nets on a register's functional data input."""
-    return [net for pin, net in pins.items() if pin == "D"]
-
-
 def main():
     parser = argparse.ArgumentParser(description="Check the cursor SRAM's inputs for asynchronous resets.")
     parser.add_argument("netlist")
@@ -99,7 +86,7 @@ def main():
     failures = []
     try:
         first, first_others = fan_in(netlist, inputs)
-        feeding = [net for name in sorted(first) for net in data_pins(*netlist.instances[name])]
+        feeding = [netlist.instances[name][1]["D"] for name in sorted(first) if "D" in netlist.instances[name][1]]
         second, second_others = fan_in(netlist, feeding)
     except NetlistError as error:
         print(f"CURSOR INPUTS FAIL: {error}")
