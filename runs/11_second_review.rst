@@ -30,8 +30,16 @@ previous snapshot set (``ring_regs``), and the registers on ``u_cursor``'s pins,
 mask sequencer, the macroblock position and the core side of the shape handshake take
 the core reset through a ``sync_bit`` (``block_input``, ``ring_regs``). After them
 all sixteen bench runs passed and the cursor check passed on the synthesized, placed
-and routed netlists. The bench was then cut back to twelve runs, the sign-off's
-bound, by giving the stall settings of four second seeds to the new runs.
+and routed netlists. A sign-off run of every check but DRC then failed only on the
+bench's size::
+
+    FAIL  design       13 of 14 items passed, 2 s
+            fail bench/runs: 16 runs (at most 12)
+
+The bench was cut back to twelve runs by giving the stall settings of four second
+seeds (``frames``, ``edges``, ``core_reset``, ``ring_reset``) to the new runs, and
+the function checks then passed with the same coverage (99.6% of lines, 99.0% of
+branches) and the same two mutant survivors.
 
 For R18, a copy of ``decision`` that reads the first macroblock's drag vote from the
 SRAM of two frames back fails ``vote_swap`` (and 13 other runs). Copies without the

@@ -140,6 +140,28 @@ of each run stands beside this table.
      - not read
      - 0
      - 2.451
+   * - 11_second_review (first layout pass)
+     - a656729, flow 1317ff0
+     - detailed route, stopped on one clock antenna
+     - 4
+     - not read
+     - +0.256 (global route)
+     - 0
+     - +0.100 (global route)
+     - 3 tracks
+     - not run
+     - 2.451
+   * - 11_second_review (partial sign-off, no DRC)
+     - 4f1d9c0
+     - sign-off FAIL: 16 bench runs, at most 12
+     - 4
+     - 37,690
+     - +0.255
+     - 0
+     - +0.081
+     - not read
+     - not run
+     - 2.451
    * - 11_second_review
      - 9b06d20 (RTL e409e85, a656729)
      - make signoff, SIGNOFF PASS, every deck rule
