@@ -26,7 +26,11 @@ shift simulation through all eight chains, the four-state reset simulation and t
 cursor SRAM input check of the routed netlist (`runs/11_second_review.rst`). The
 lock comparison had nothing to compare in that checkout, which sat outside the
 project's folder, and passed in the function checks of the working checkout. Nothing
-stands in `signoff/pending`.
+stands in `signoff/pending`. Commits after 9b06d20 change documents, run records and
+the code of the bench, the case generator and the cursor check without changing what
+they do; after them the function checks, the generated cases and the cursor check on
+the placed and routed netlists were run again and pass, and no whole sign-off was
+repeated.
 
 RTL freeze was declared at commit 5453e47, and the outline is fixed with it: core
 1,858.08 um x 1,319.22 um, die 1,878.24 um x 1,341.90 um (2.520 mm2), derived in the
