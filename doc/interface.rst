@@ -81,7 +81,11 @@ below is served, with writes ignored and reads returning 0.
 Only a ``CURSOR_SHAPE`` write can be refused, and the node decides it when the
 first word passes. A refused packet's data word is passed on and ignored. The sender
 must send a refused packet again, and a later packet that it sends meanwhile is
-served as usual. Every other packet leaves with the refused bit at 0.
+served as usual. The sender repeats a refused shape write before it sends any later
+shape write, so shape writes are accepted in the order sent; other packets may go
+between the refusal and the repeat. Every other packet addressed to this node leaves
+with the refused bit at 0, whatever the bit was on arrival. A packet for another node
+is passed on with the bit as it came.
 
 Registers
 ---------
@@ -114,13 +118,18 @@ written between frames, more than 16 ``ring_clk`` cycles before the next
 ``cap_tuser`` beat is accepted, applies to the whole next frame.
 
 A shape write is refused, and sets ``STATUS`` bit 20, when its first word finds the
-previous shape write still pending (bit 19) or the core in reset (bit 21). Bit 21
-follows ``core_rst_n`` through a synchronizer, so a shape write whose first word
-passes up to two ``ring_clk`` cycles after ``core_rst_n`` falls may still be
-accepted. It stays pending and is written when the core leaves reset, so a write
-that was accepted is never lost to a core reset. One shape write takes about six
-``ring_clk`` cycles from its data word until bit 19 falls, so a sender that sends
-the words back to back sees most of them refused and sends them again.
+previous shape write still pending (bit 19) or the core in reset (bit 21). Bit 21 is
+set as soon as ``core_rst_n`` falls, so every shape write whose first word passes on
+a ``ring_clk`` edge after the fall is refused. A write accepted before the fall stays
+pending and is written when the core leaves reset, so a write that was accepted is
+never lost to a core reset. One shape write takes about six ``ring_clk`` cycles from
+its data word until bit 19 falls, so a sender that sends the words back to back sees
+most of them refused and sends them again.
+
+The core takes a pending shape write into a register of its own before it writes
+``u_cursor``. A write that the core has taken is written even if a ring reset follows,
+and bit 19 stays 1 until it is. A write still crossing to the core when the ring is
+reset is lost, and so is one pending when both domains are reset.
 
 ``STATUS`` fields:
 
@@ -137,9 +146,15 @@ bits     field
 =======  ==============================================================
 
 Bits 15 to 18 come from the core through the status handshake and are at most
-about 16 ``ring_clk`` cycles old. Bits 19 to 21 belong to the ring domain. Bit 21
-is synchronized from the core and reads 1 for the first two ``ring_clk`` cycles after
-the ring leaves reset, until the core's state has crossed again.
+about 16 ``ring_clk`` cycles old. Each read gives them from one transfer, never a mix
+of two. Bits 19 to 21 belong to the ring domain.
+
+Bit 21 is set as soon as ``core_rst_n`` falls and clears with the second ``ring_clk``
+rising edge after the core leaves reset. It also reads 1 for the first two
+``ring_clk`` cycles after the ring leaves reset. While bit 21 is 1, bits 15 to 18 read
+0 and no status transfer is taken. After bit 21 falls they read 0 until the first
+transfer of the new reset period arrives, at most about 16 ``ring_clk`` cycles
+later, so a core reset never shows counts from before it.
 
 Configuration snapshot
 ----------------------
@@ -197,7 +212,7 @@ bits     field
 =======  =============================================================
 13:0     macroblock records sent for this frame
 21:14    frame number since the core reset, modulo 256
-22       a beat of this frame's reference picture area had an error response
+22       a beat read for this frame had an error response (see below)
 23       a macroblock of this frame had a framing error
 24       truncated by an early ``cap_tuser``
 25       drag usable in this frame
@@ -207,6 +222,15 @@ bits     field
 
 The first frame after a core reset has number 0. Every frame whose ``cap_tuser``
 beat was accepted gives a frame-end record, truncated ones included.
+
+The fabric error bit (22) is set when a beat that the fetcher read for the frame had
+an error response. The fetcher reads only the reference picture area. For a complete
+frame it reads every beat of that area, so the bit is set exactly when an error beat
+lies in the area. A truncated frame reads the search areas of its recorded
+macroblocks and may read ahead for the two macroblocks after the last of them, so
+its bit is set when an error beat lies in the zero area of a recorded macroblock,
+is clear when no error beat lies in a search area of the recorded macroblocks or of
+the two after them, and may be either otherwise. Search areas are given in the plan.
 
 Reset behaviour at the ports
 ----------------------------
@@ -253,8 +277,19 @@ vote read-modify-write against the vote swap       the last macroblock's update 
 drag read against the line buffer access           the order is free; they never touch the same word
 two ring packets                                   served in arrival order, one word a cycle
 shape write against a pending shape write          the later one is refused, and the sender repeats it
-shape write against a core reset                   refused once bit 21 reads 1; a write accepted
-                                                   before then is written after the reset
+two shape writes to one word                       written in the order accepted, which is the order
+                                                   sent, since a refused write is repeated before
+                                                   the next shape write is sent
+shape write against a core reset                   refused from the first ``ring_clk`` edge after
+                                                   ``core_rst_n`` falls; a write accepted before then
+                                                   is written after the reset
+shape write against a ring reset                   written if the core has taken it, lost if it was
+                                                   still crossing
+status transfer against a core reset               the ring takes no transfer while bit 21 is 1,
+                                                   and bits 15 to 18 read 0 until a transfer of the
+                                                   new reset period arrives
+HOLD write against the snapshot load               a write in the same ``ring_clk`` cycle as the
+                                                   load comes too late for it
 =================================================  ====================================================
 
 Throughput

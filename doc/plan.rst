@@ -195,9 +195,11 @@ into two bursts. The fetcher reads only picture lines 0 to H-1 and columns 0 to
 W-1 of the reference. A beat with an error response is written as usual, and the
 flag is carried to the frame-end record and the status register.
 
-Every beat of the picture area is read by some zero group, so a frame's fabric
-error flag is set exactly when an error beat lies inside its reference picture
-area. That makes the flag predictable by the model.
+Every beat of the picture area is read by some zero group, so a complete frame's
+fabric error flag is set exactly when an error beat lies inside its reference
+picture area. A truncated frame has read only the areas of its recorded macroblocks
+and what was prefetched for the next ones, which depends on the fabric's timing. Its
+flag is therefore predicted one-sided, as the interface notes give it.
 
 The fetcher keeps a staging buffer of four bank rows, one word per bank each (eight
 beats of storage), where each beat lands directly in its bank positions, and drops
@@ -341,9 +343,9 @@ frame start uses the register defaults, and one whose snapshot transfer was cut 
 a ring reset starts the transfer again, which then gives the defaults too. Either
 way a frame runs with one consistent set, and ``CONTROL.HOLD`` lets software make
 a group of register writes count for one frame. A cursor shape write cut by a ring
-reset may be lost: once the core has seen its request, the write still lands. The
-ring refuses shape writes while it sees the core in reset, and one that it accepted
-just before is applied when the core leaves reset.
+reset may be lost: once the core has taken it into its own register, the write still
+lands. The ring refuses shape writes from the moment the core reset is asserted, and
+one that it accepted just before is applied when the core leaves reset.
 
 While a domain is in reset its ports accept nothing. The first rising edge at which
 a port accepts a transfer again is given in the interface notes.
@@ -355,7 +357,20 @@ Configuration registers live in the ring domain. The snapshot, the cursor shape
 writes and the status each cross through a four-phase request and acknowledge
 handshake of ``sync_bit`` stages. The sending side's holding registers are loaded on
 the request and have no reset, so a reset on one side cannot tear a transfer. Each
-domain's reset state is passed to the other through a ``sync_bit``.
+domain's reset state is passed to the other through a ``sync_bit``, except the core
+reset as the ring sees it. That one is a ``reset_sync`` in the ring domain, asserted
+by either reset and released two ``ring_clk`` edges after both have ended, so the
+ring refuses shape writes and stops taking status from the moment ``core_rst_n``
+falls. It also resets the ring half of the status handshake and the ring's status
+copy. Both halves of that handshake are then in reset together, and the core has
+left reset and reloaded its holding register before the ring half can take a
+transfer again.
+
+The core side of the shape handshake copies a write into a core register when it
+first sees the request, and acknowledges only once that copy is written. The ring
+counts a shape write as pending until the core side is idle again, as seen through
+a ``sync_bit``, so a ring reset cannot let a second write overtake one that the core
+still holds.
 
 ``u_cursor`` keeps the cursor shape across a core reset, since only software writes
 it. Its pins must therefore never change inside the SRAM's hold window, as an

@@ -86,3 +86,9 @@ max = 600900
 [[goal]]
 figure = "bench_mb_cycles"
 max = 240
+
+# the outline fixed at RTL freeze: a 1.4:1 die of 1,878.24 um x 1,341.90 um, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 2518000
+max = 2523000
