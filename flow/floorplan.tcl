@@ -102,6 +102,9 @@ puts "scan: [scan_swap] flip-flops replaced by scan flip-flops"
 # SRAM PIN REGISTERS
 puts "pins: [place_pin_registers $plan_halo] SRAM registers placed at their pins"
 
+# RESET SYNCHRONIZERS
+puts "pins: [place_reset_synchronizers] reset synchronizer cells placed at their pins"
+
 # RULES
 puts "rules: padding on [llength [apply_cell_padding]] masters"
 puts "rules: [block_reserved_tracks] reserved tracks blocked"

@@ -139,3 +139,96 @@ proc padded_masters_of {inst} {
   }
   return [expr {$signal_pins >= $padded_pin_count ? [list [[$inst getMaster] getName]] : {}}]
 }
+
+# RESET SYNCHRONIZERS
+# The flip-flops and test-mode multiplexer that a reset port drives directly
+# stand next to its pin and are fixed there. Left to the placer, they went to
+# the middle of their fanout and the raw pin net crossed the die through a
+# chain of buffers, which bound the port's delay.
+proc place_reset_synchronizers {} {
+  set block [ord::get_db_block]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set placed 0
+
+  # Cells already placed, by row height.
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set cells {}
+    set flops 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match sg13g2_*df* $master] && $pin eq "RESET_B"} {
+        lappend cells $inst
+        incr flops
+      } elseif {[string match sg13g2_mux2_* $master]} {
+        lappend cells $inst
+      }
+    }
+    if {!$flops} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    # Each cell takes the free spot nearest the pin, in any row.
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cells] {
+      set width [[$inst getMaster] getWidth]
+      set gap [expr {[llength [padded_masters_of $inst]] ? $site_width : 0}]
+      set best ""
+      foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set low [expr {[$row_box xMin] + $gap}]
+        set high [expr {[$row_box xMax] - $width - $gap}]
+        if {$high < $low} {
+          continue
+        }
+        set x [expr {max($low, min($pin_x - $width / 2, $high))}]
+        set x [expr {[$row_box xMin] + (($x - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
+        if {$x > $high} {
+          continue
+        }
+        set y [$row_box yMin]
+        set clear 1
+        if {[dict exists $taken $y]} {
+          foreach span [dict get $taken $y] {
+            lassign $span x1 x2
+            if {$x2 > $x - $gap && $x1 < $x + $width + $gap} {
+              set clear 0
+              break
+            }
+          }
+        }
+        set distance [expr {abs($x + $width / 2 - $pin_x) + abs($y - $pin_y)}]
+        if {$clear && ($best eq "" || $distance < [lindex $best 0])} {
+          set best [list $distance $row $x]
+        }
+      }
+      if {$best eq ""} {
+        error "no free spot near [$bterm getName] for [$inst getName]"
+      }
+      lassign $best distance row x
+      set y [[$row getBBox] yMin]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      dict lappend taken $y [list $x [expr {$x + $width}]]
+      incr placed
+    }
+  }
+  return $placed
+}

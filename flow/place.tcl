@@ -54,6 +54,28 @@ foreach inst $srams {
 }
 puts "ties: $shared_ties SRAM pins moved onto a shared tie"
 
+# RESET TREES
+# A reset net reaches thousands of register reset pins. Timing-driven
+# placement strung buffers on the core reset one after another, 60 deep, so
+# the reset nets are left alone through placement and get their fanout tree
+# from the repair below, which later repairs then keep.
+set reset_nets {}
+foreach net [$block getNets] {
+  set resets 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+      incr resets
+    }
+  }
+  if {$resets > 64} {
+    lappend reset_nets [$net getName]
+  }
+}
+puts "reset trees: [llength $reset_nets] nets held through placement"
+foreach name $reset_nets {
+  set_dont_touch [get_nets $name]
+}
+
 # FIRST PLACEMENT
 global_placement -timing_driven -routability_driven -density 0.6 -random_seed 1
 
@@ -76,6 +98,10 @@ global_placement -incremental -timing_driven -density 0.6 -random_seed 1
 estimate_parasitics -placement
 share_ties $tie_fanout
 
+foreach name $reset_nets {
+  unset_dont_touch [get_nets $name]
+}
+
 # PORT BUFFERS
 # Every switching port gets a buffer of its own, so that the chip sees one
 # known load at each input and one known driver at each output.
@@ -84,6 +110,22 @@ buffer_ports
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
+
+# Each reset tree is the net and every buffer net below it.
+set held 0
+set nets $reset_nets
+while {[llength $nets]} {
+  set nets [lassign $nets name]
+  set_dont_touch [get_nets $name]
+  incr held
+  foreach iterm [[$block findNet $name] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend nets [[[$inst findITerm X] getNet] getName]
+    }
+  }
+}
+puts "reset trees: $held nets kept"
 detailed_placement
 global_connect
 check_placement -verbose
