@@ -769,6 +769,9 @@ module candidate_seq
       end
 
       // CONTEXT PREPARATION
+      // A look-ahead must not start on the edge that takes a truncated frame's
+      // end, or it would read for the dropped macroblock after the frame's
+      // fabric error flag has been taken.
       case (prepare_state)
         PREPARE_IDLE: begin
           if (cur_active && !context_main_done[cur_parity]) begin
@@ -778,7 +781,7 @@ module candidate_seq
             info_request <= 1'b1;
             prepare_state <= PREPARE_INFO;
           end else if (cur_present && cur_zero_issued && !cur_last_in_frame && !next_started
-                       && context_left_known[cur_parity]) begin
+                       && context_left_known[cur_parity] && !take_end) begin
             target <= !cur_parity;
             predicting <= 1'b1;
             next_started <= 1'b1;
@@ -1178,6 +1181,8 @@ module candidate_seq
         assert (!row_first && rows_seen == 5'd15)
           else $error("candidate_seq: group reached the SAD array with %0d rows", rows_seen + 5'd1);
       end
+      assert (!(request_valid && !cur_present))
+        else $error("candidate_seq: area requested with no macroblock of a frame present");
       if (take_next) begin
         assert (item_mb_x == context_x[!cur_parity] && item_mb_y == context_y[!cur_parity])
           else $error("candidate_seq: macroblock (%0d,%0d) taken for (%0d,%0d)",

@@ -69,6 +69,21 @@ module hoarfrost_me
     .reset_n(ring_reset_n)
   );
 
+  // The ring's view of the core: asserted by either reset at once, released
+  // two ring edges after both have ended. It stops status transfers and shape
+  // writes from the moment the core reset falls.
+  logic core_running;
+  logic core_running_pin_n;
+
+  assign core_running_pin_n = core_reset_n & ring_reset_n;
+
+  reset_sync u_core_running_reset (
+    .clock(ring_clk),
+    .reset_pin_n(core_running_pin_n),
+    .test_mode(test_mode),
+    .reset_n(core_running)
+  );
+
   // The cursor SRAM keeps its shape across a core reset, so the logic that
   // drives it takes the core reset at a clock edge, two edges late.
   logic cursor_reset_n;
@@ -197,6 +212,7 @@ module hoarfrost_me
     .core_clock(core_clk),
     .core_reset_n(core_reset_n),
     .cursor_reset_n(cursor_reset_n),
+    .core_running(core_running),
     .scan_en(scan_en),
     .ring_in_valid(ring_in_valid),
     .ring_in_sop(ring_in_sop),

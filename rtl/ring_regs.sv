@@ -2,13 +2,15 @@
 module ring_regs
   import hoarfrost_pkg::*;
 (
-  // Each domain's reset is also sampled by a synchronizer in the other domain
-  // to pass on its state, which lint reports as mixed use.
+  // The ring reset is also sampled by a synchronizer in the core domain to
+  // pass on its state, and the ring's view of the core reset is also read as
+  // STATUS bit 21 and by the refusal, which lint reports as mixed use.
   /* verilator lint_off SYNCASYNCNET */
   input  logic          ring_clock,
   input  logic          ring_reset_n,
   input  logic          core_clock,
   input  logic          core_reset_n,
+  input  logic          core_running,            // ring domain: low from the core reset until two ring edges after both resets
   /* verilator lint_on SYNCASYNCNET */
   input  logic          cursor_reset_n,          // core reset, asserted at a clock edge
   input  logic          scan_en,
@@ -63,7 +65,8 @@ module ring_regs
   logic shape_acknowledge_synced;
   logic status_request_synced;
   logic status_acknowledge_synced;
-  logic core_running;                            // core out of reset, seen in the ring domain
+  logic shape_idle_core;                         // core side of the shape handshake holds nothing
+  logic shape_idle_synced;                       // seen in the ring domain
   logic ring_running;                            // ring out of reset, seen in the core domain
 
   // Holding registers on the sending side, no reset
@@ -101,9 +104,11 @@ module ring_regs
     .synced(shape_acknowledge_synced)
   );
 
+  // The ring half of the status handshake is reset with the core, so that
+  // both halves leave reset together.
   sync_bit u_status_request_sync (
     .clock(ring_clock),
-    .reset_n(ring_reset_n),
+    .reset_n(core_running),
     .data(status_request_core),
     .synced(status_request_synced)
   );
@@ -115,11 +120,13 @@ module ring_regs
     .synced(status_acknowledge_synced)
   );
 
-  sync_bit u_core_running_sync (
+  // No reset here: the core's state keeps crossing through a ring reset, so a
+  // write that the core holds reads as pending as soon as the ring leaves it.
+  sync_bit u_shape_idle_sync (
     .clock(ring_clock),
-    .reset_n(ring_reset_n),
-    .data(core_reset_n),
-    .synced(core_running)
+    .reset_n(1'b1),
+    .data(shape_idle_core),
+    .synced(shape_idle_synced)
   );
 
   sync_bit u_ring_running_sync (
@@ -136,7 +143,9 @@ module ring_regs
   // RING NODE
   logic       packet_ours;                       // header for this node seen, data word next
   logic       packet_write;
-  logic       packet_refused;
+  logic       packet_refused;                    // the refusal, kept once ring_out_data moves on
+  logic       header_out;                        // ring_out_data holds our header and its refusal
+  logic       refused;                           // the refusal of the packet in progress
   logic [7:0] packet_address;
   logic       header_ours;
   logic       header_refused;
@@ -146,12 +155,15 @@ module ring_regs
   logic [31:0] read_value;
 
   // A shape write is refused at its header while the previous one is pending
-  // or the core is in reset, and the sender repeats it.
+  // or the core is in reset, and the sender repeats it. core_running falls
+  // at any time, so the refused bit of ring_out_data is the one decision: the
+  // data word and STATUS bit 20 follow that register, never the inputs again.
   assign header_ours = ring_in_valid & ring_in_sop & (ring_in_data[31:28] == RING_NODE);
   assign header_refused = header_ours & ring_in_data[27] & (ring_in_data[7:0] == ADDRESS_CURSOR_SHAPE)
                           & (shape_pending | !core_running);
   assign data_ours = ring_in_valid & !ring_in_sop & packet_ours;
   assign register_write = data_ours & packet_write;
+  assign refused = header_out ? ring_out_data[25] : packet_refused;
 
   always_ff @(posedge ring_clock or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
@@ -159,6 +171,7 @@ module ring_regs
       packet_write <= 1'b0;
       packet_refused <= 1'b0;
       packet_address <= 8'd0;
+      header_out <= 1'b0;
       ring_out_valid <= 1'b0;
       ring_out_sop <= 1'b0;
       ring_out_data <= 32'd0;
@@ -168,9 +181,12 @@ module ring_regs
       end
       if (header_ours) begin
         packet_write <= ring_in_data[27];
-        packet_refused <= header_refused;
         packet_address <= ring_in_data[7:0];
       end
+      if (header_out) begin
+        packet_refused <= ring_out_data[25];
+      end
+      header_out <= header_ours;
       ring_out_valid <= ring_in_valid;
       ring_out_sop <= ring_in_sop;
       if (header_ours) begin
@@ -331,7 +347,9 @@ module ring_regs
   core_status_t status_copy;                     // last status that crossed from the core
   logic         shape_overrun;
 
-  assign shape_pending = shape_request_ring | shape_acknowledge_synced;
+  // A write stays pending until the core side is idle again, so a ring reset
+  // cannot let a second write overtake one that the core still holds.
+  assign shape_pending = shape_request_ring | shape_acknowledge_synced | !shape_idle_synced;
 
   // REGISTER READ
   always_comb begin
@@ -420,7 +438,7 @@ module ring_regs
   logic        shape_load;
   logic        shape_clock;
 
-  assign shape_load = register_write & (packet_address == ADDRESS_CURSOR_SHAPE) & !packet_refused;
+  assign shape_load = register_write & (packet_address == ADDRESS_CURSOR_SHAPE) & !refused;
 
   clock_gate u_shape_gate (
     .clock(ring_clock),
@@ -443,19 +461,22 @@ module ring_regs
       end else if (shape_acknowledge_synced) begin
         shape_request_ring <= 1'b0;
       end
-      if (header_refused) begin
+      if (header_out && ring_out_data[25]) begin
         shape_overrun <= 1'b1;
       end
     end
   end
 
   // STATUS, RING SIDE
+  // Reset while the core is in reset as the ring sees it, so the counts read
+  // 0 and no transfer is taken until the core has reloaded its holding
+  // register.
   logic         status_load;
 
   assign status_load = status_request_synced & !status_acknowledge_ring;
 
-  always_ff @(posedge ring_clock or negedge ring_reset_n) begin
-    if (!ring_reset_n) begin
+  always_ff @(posedge ring_clock or negedge core_running) begin
+    if (!core_running) begin
       status_acknowledge_ring <= 1'b0;
       status_copy <= '0;
     end else begin
@@ -536,19 +557,39 @@ module ring_regs
   end
 
   // CURSOR SHAPE, CORE SIDE
-  // On the synchronous reset of the cursor SRAM's access logic, so that
-  // shape_valid changes only at clock edges.
-  assign shape_valid = shape_request_synced & !shape_acknowledge_core & cursor_reset_n;
-  assign shape_address = shape_holding[23:16];
-  assign shape_data = shape_holding[15:0];
+  // The core copies a write when it first sees the request, writes u_cursor
+  // from the copy, and acknowledges once the write is in u_cursor's pin
+  // registers, which always complete it. It is idle again when the request
+  // has fallen. On the synchronous reset of the cursor SRAM's access logic,
+  // so that shape_valid changes only at clock edges. A core reset drops a
+  // copy not yet written, and the request, still high, brings it again.
+  logic [23:0] shape_copy;
+  logic        shape_copy_load;
+
+  assign shape_copy_load = shape_request_synced & shape_idle_core;
+  assign shape_address = shape_copy[23:16];
+  assign shape_data = shape_copy[15:0];
+
+  always_ff @(posedge core_clock) begin
+    if (shape_copy_load) begin
+      shape_copy <= shape_holding;
+    end
+  end
 
   always_ff @(posedge core_clock) begin
     if (!cursor_reset_n) begin
+      shape_valid <= 1'b0;
       shape_acknowledge_core <= 1'b0;
+      shape_idle_core <= 1'b1;
+    end else if (shape_copy_load) begin
+      shape_valid <= 1'b1;
+      shape_idle_core <= 1'b0;
     end else if (shape_taken) begin
+      shape_valid <= 1'b0;
       shape_acknowledge_core <= 1'b1;
-    end else if (!shape_request_synced) begin
+    end else if (shape_acknowledge_core && !shape_request_synced) begin
       shape_acknowledge_core <= 1'b0;
+      shape_idle_core <= 1'b1;
     end
   end
 
@@ -586,7 +627,10 @@ module ring_regs
   logic          snapshot_transfer_previous;
   core_status_t  status_previous;
   logic          status_transfer_previous;
+  core_status_t  status_ring_previous;           // status_holding at the last ring edge
+  logic          status_load_previous;
   logic          ring_reset_applied;
+  logic          core_running_reset_applied;
   logic          core_reset_applied;
 
   always_ff @(posedge ring_clock or negedge ring_reset_n) begin
@@ -603,6 +647,29 @@ module ring_regs
     if (ring_reset_n && ring_reset_applied && snapshot_transfer_previous && snapshot_acknowledge_ring) begin
       assert (snapshot_holding == snapshot_previous)
         else $error("ring_regs: snapshot holding registers changed during a transfer");
+    end
+  end
+
+  // The ring takes the status holding register only while it stands still
+  // from the ring edge before the load to the ring edge after it.
+  always_ff @(posedge ring_clock or negedge core_running) begin
+    if (!core_running) begin
+      core_running_reset_applied <= 1'b1;
+    end else begin
+      core_running_reset_applied <= core_running_reset_applied;
+    end
+  end
+
+  always_ff @(posedge ring_clock) begin
+    status_ring_previous <= status_holding;
+    status_load_previous <= status_load;
+    if (core_running && core_running_reset_applied && status_load) begin
+      assert (status_holding == status_ring_previous)
+        else $error("ring_regs: status holding register changed in the ring cycle before a status load");
+    end
+    if (core_running && core_running_reset_applied && status_load_previous) begin
+      assert (status_holding == status_ring_previous)
+        else $error("ring_regs: status holding register changed in the ring cycle after a status load");
     end
   end
 

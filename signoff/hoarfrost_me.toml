@@ -2,10 +2,14 @@ include = ["signoff/hoarfrost_me.limits.toml", "signoff/hoarfrost_me.power.toml"
 design = "design.json"
 patience = 3
 
+# The flow's build folder, which a trial build may change with -D.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/hoarfrost_me.v"
-def = "build/flow/final/final.def"
-gds = "build/flow/final/hoarfrost_me.gds"
+synth = "$flow/synth/hoarfrost_me.v"
+def = "$flow/final/final.def"
+gds = "$flow/final/hoarfrost_me.gds"
 
 # MEMORIES
 [[macro]]
@@ -53,14 +57,26 @@ reason = "the ring reset pin is asserted at any time and released through its ow
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset.second_stage", "u_ring_reset.second_stage"]
+from = ["u_core_reset.second_stage"]
+to = ["u_core_running_reset.first_stage", "u_core_running_reset.second_stage"]
 modes = ["func"]
-reason = "each domain's reset state is passed to the other domain through a sync_bit, so a reset of one domain alone is seen by the other"
+reason = "the core reset as the ring sees it is a two-stage reset synchronizer in the ring domain, asserted by either reset at once and released two ring clock edges after both have ended"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_reset.second_stage"]
+modes = ["func"]
+reason = "the ring reset state is passed to the core domain through a sync_bit, so a ring reset alone is seen by the core"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.shape_acknowledge_core", "u_ring.shape_request_ring", "u_ring.snapshot_acknowledge_ring", "u_ring.snapshot_request_core", "u_ring.status_acknowledge_ring", "u_ring.status_request_core"]
 reason = "request and acknowledge levels of the four-phase handshakes for the snapshot, the cursor shape writes and the status"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.shape_idle_core"]
+reason = "level that tells the ring the core side of the shape handshake holds no write, so the ring counts a write as pending until it is seen"
 
 [[crossing]]
 scheme = "qualified"
@@ -71,8 +87,8 @@ reason = "ring-side holding registers loaded on the snapshot request and held un
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.shape_holding"]
-to = ["u_input.cursor_address", "u_input.cursor_write_data"]
-reason = "ring-side holding register of a cursor shape write, taken by the core after the synchronized request"
+to = ["u_ring.shape_copy"]
+reason = "ring-side holding register of a cursor shape write, copied into a core register when the core first sees the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
