@@ -227,10 +227,11 @@ The fabric error bit (22) is set when a beat that the fetcher read for the frame
 an error response. The fetcher reads only the reference picture area. For a complete
 frame it reads every beat of that area, so the bit is set exactly when an error beat
 lies in the area. A truncated frame reads the search areas of its recorded
-macroblocks and may read ahead for the two macroblocks after the last of them, so
-its bit is set when an error beat lies in the zero area of a recorded macroblock,
-is clear when no error beat lies in a search area of the recorded macroblocks or of
-the two after them, and may be either otherwise. Search areas are given in the plan.
+macroblocks and may read ahead for the macroblock after the last of them, so its
+bit is set when an error beat lies in the zero area of a recorded macroblock, is
+clear when no error beat lies in a search area of the recorded macroblocks or of
+the one after them, and may be either otherwise. Search areas are given in the
+plan.
 
 Reset behaviour at the ports
 ----------------------------
