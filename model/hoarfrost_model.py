@@ -90,10 +90,6 @@ STATUS_SHAPE_REFUSED = 1 << 20
 STATUS_CORE_IN_RESET = 1 << 21
 
 
-class AmbiguousExpectation(Exception):
-    pass
-
-
 # CONFIGURATION
 
 @dataclass(frozen=True)
@@ -371,6 +367,7 @@ class FrameEndRecord:
     framing_error: bool
     truncated: bool
     drag_usable: bool
+    fabric_error_either: bool = False           # a truncated frame whose bit 22 may be 0 or 1
     last = True
 
     def pack(self):
@@ -395,6 +392,7 @@ class FrameEndRecord:
 
     def describe(self):
         flags = [name for name, value in (("fabric_error", self.fabric_error),
+                                          ("fabric_error_either", self.fabric_error_either),
                                           ("framing_error", self.framing_error),
                                           ("truncated", self.truncated),
                                           ("drag_usable", self.drag_usable)) if value]
@@ -524,6 +522,11 @@ class CoreStatus:
     fabric_error: bool = False
     framing_error: bool = False
     truncated: bool = False
+    fabric_error_either: bool = False           # bit 16 may have been set by a truncated frame
+
+    # Bits whose value the model cannot predict.
+    def uncertain(self):
+        return STATUS_FABRIC_ERROR * (self.fabric_error_either and not self.fabric_error)
 
     def value(self):
         return ((self.frames_done & 0xFFFF)
@@ -541,6 +544,7 @@ class FrameState:
     votes: dict = field(default_factory=dict)
     vectors: dict = field(default_factory=dict)
     zero_centers: list = field(default_factory=list)
+    areas: list = field(default_factory=list)   # per decided macroblock, the areas of its searched centers
     assembler: BlockAssembler = field(default_factory=BlockAssembler)
     decided: int = 0
     framing: bool = False
@@ -629,8 +633,11 @@ class Estimator:
     def end_frame(self, truncated):
         frame = self.frame
         config = frame.config
+        either = False
         if truncated:
-            fabric_error = self.truncated_fabric_error(frame)
+            certain, possible = self.truncated_fabric_error(frame)
+            fabric_error = certain
+            either = possible and not certain
         else:
             fabric_error = self.memory.area_has_error(config, 0, config.height - 1, 0, config.width - 1)
         record = FrameEndRecord(
@@ -640,39 +647,99 @@ class Estimator:
             framing_error=frame.framing,
             truncated=truncated,
             drag_usable=frame.usable,
+            fabric_error_either=either,
         )
         self.status.frames_done += 1
         self.status.fabric_error |= fabric_error
+        self.status.fabric_error_either |= either
         self.status.framing_error |= frame.framing
         self.status.truncated |= truncated
         self.previous = PreviousFrame(config.width, config.height, not truncated, frame.votes)
         self.frame = None
         return record
 
-    # The zero groups of the decided macroblocks must have read their beats. Anything
-    # else in the search range may or may not have been fetched before the frame was
-    # cut, so an error beat there has no single expected outcome.
+    # AREAS READ FOR A MACROBLOCK
+    # An area is (first line, last line, first column, last column) of the
+    # reference picture. Lines below H read line H-1 again, so they count as H-1.
+    def zero_area(self, config, x0, y0, center_x):
+        first_column = x0 + center_x - self.half
+        return (y0, min(y0 + 15, config.height - 1), first_column, first_column + 15 + self.positions - 1)
+
+    def center_area(self, config, x0, y0, center):
+        first_column = x0 + center[0] - self.half
+        return (min(y0 + center[1] - 1, config.height - 1), min(y0 + center[1] + 16, config.height - 1),
+                first_column, first_column + 15 + self.positions - 1)
+
+    def areas_of(self, config, x0, y0, centers):
+        areas = []
+        for center in centers:
+            if center.name == "zero":
+                areas.append(self.zero_area(config, x0, y0, center.clamped[0]))
+            elif not center.skipped:
+                areas.append(self.center_area(config, x0, y0, center.clamped))
+        return areas
+
+    # The interface notes' one-sided rule for a truncated frame: the bit must be
+    # set when an error beat lies in the zero area of a recorded macroblock, and
+    # may be set only when one lies in a search area of a recorded macroblock or
+    # of the one after the last of them. That one has only the centers known at
+    # the cut: the zero, drag and upper centers, and the left one when its left
+    # neighbour was recorded. Returns (must be set, may be set).
     def truncated_fabric_error(self, frame):
         config = frame.config
+
+        def has_error(area):
+            return self.memory.area_has_error(config, *area)
+
         certain = False
         for index, center_x in enumerate(frame.zero_centers):
             x0 = 16 * (index % config.columns)
             y0 = 16 * (index // config.columns)
-            first_column = x0 + center_x - self.half
-            certain |= self.memory.area_has_error(
-                config, y0, min(y0 + 15, config.height - 1),
-                first_column, first_column + 15 + self.positions - 1)
-        possible = False
-        for index in range(min(frame.decided + 2, config.macroblocks)):
-            x0 = 16 * (index % config.columns)
-            y0 = 16 * (index // config.columns)
-            possible |= self.memory.area_has_error(
-                config, max(0, y0 + VY_MIN), min(config.height - 1, y0 + 15 + VY_MAX),
-                max(0, x0 + VX_MIN), min(config.width - 1, x0 + 15 + VX_MAX))
-        if certain != possible:
-            raise AmbiguousExpectation(
-                f"frame {frame.number} was cut with an error beat that it may or may not have read")
-        return certain
+            certain |= has_error(self.zero_area(config, x0, y0, center_x))
+        possible = certain or any(has_error(area) for areas in frame.areas for area in areas)
+        for index in range(frame.decided, min(frame.decided + 1, config.macroblocks)):
+            x, y = index % config.columns, index // config.columns
+            centers, _ = self.plan_centers(frame, x, y)
+            possible |= any(has_error(area) for area in self.areas_of(config, 16 * x, 16 * y, centers))
+        return certain, possible
+
+    # CENTERS
+    # The centers of macroblock (x, y) in search order, clamped, with the
+    # offsets of the groups searched. A group is skipped when an earlier center
+    # has a group at the same (cx, cy + dy), searched or not. A neighbour not
+    # decided yet gives no center.
+    def plan_centers(self, frame, x, y):
+        config = frame.config
+        x0, y0 = 16 * x, 16 * y
+        region = 16 * (y // 8) + x // 8
+        drag = None
+        if frame.usable:
+            candidate, count = frame.drag_votes[region]
+            if count > 0:
+                drag = candidate
+        proposals = [("zero", (0, 0), ZERO_GROUP, (0,))]
+        if drag is not None:
+            proposals.append(("drag", drag, DRAG_GROUP, OFFSETS))
+        if y > 0 and (x, y - 1) in frame.vectors:
+            proposals.append(("upper", frame.vectors[(x, y - 1)], UPPER_GROUP, OFFSETS))
+        if x > 0 and (x - 1, y) in frame.vectors:
+            proposals.append(("left", frame.vectors[(x - 1, y)], LEFT_GROUP, OFFSETS))
+
+        centers = []
+        numbers = []
+        covered = set()
+        for name, raw, first_group, offsets in proposals:
+            center_x = self.clamp_x(raw[0], x0, config.width)
+            if name == "zero":
+                clamped = (center_x, 0)
+            else:
+                clamped = (center_x, self.clamp_y(raw[1], y0, config.padded_height))
+            places = [(clamped[0], clamped[1] + dy) for dy in offsets]
+            searched = tuple(dy for dy, place in zip(offsets, places) if place not in covered)
+            covered.update(places)
+            centers.append(CenterTrace(name, raw, clamped, searched))
+            numbers.append((first_group, offsets))
+        return centers, numbers
 
     # CLAMPING
 
@@ -746,42 +813,18 @@ class Estimator:
 
         # CENTERS
         region = 16 * (y // 8) + x // 8
-        drag = None
-        if frame.usable:
-            candidate, count = frame.drag_votes[region]
-            if count > 0:
-                drag = candidate
-        proposals = [("zero", (0, 0), ZERO_GROUP, (0,))]
-        if drag is not None:
-            proposals.append(("drag", drag, DRAG_GROUP, OFFSETS))
-        if y > 0:
-            proposals.append(("upper", frame.vectors[(x, y - 1)], UPPER_GROUP, OFFSETS))
-        if x > 0:
-            proposals.append(("left", frame.vectors[(x - 1, y)], LEFT_GROUP, OFFSETS))
-
-        # A group is skipped when an earlier center has a group at the same
-        # (cx, cy + dy), searched or not.
-        centers = []
+        centers, numbers = self.plan_centers(frame, x, y)
+        drag = next((center.raw for center in centers if center.name == "drag"), None)
         groups = []
-        covered = set()
-        for name, raw, first_group, offsets in proposals:
-            center_x = self.clamp_x(raw[0], x0, config.width)
-            if name == "zero":
-                clamped = (center_x, 0)
-            else:
-                clamped = (center_x, self.clamp_y(raw[1], y0, config.padded_height))
-            places = [(clamped[0], clamped[1] + dy) for dy in offsets]
-            searched = tuple(dy for dy, place in zip(offsets, places) if place not in covered)
-            covered.update(places)
-            centers.append(CenterTrace(name, raw, clamped, searched))
+        for center, (first_group, offsets) in zip(centers, numbers):
             for number, dy in enumerate(offsets, start=first_group):
-                if dy not in searched:
+                if dy not in center.searched:
                     continue
-                sads = self.group_sads(config, x0, y0, current, valid, clamped, dy)
+                sads = self.group_sads(config, x0, y0, current, valid, center.clamped, dy)
                 k = self.best_position(sads)
-                vector = (clamped[0] + k - self.half, clamped[1] + dy)
+                vector = (center.clamped[0] + k - self.half, center.clamped[1] + dy)
                 total = sads[k] + config.lam * (abs(vector[0]) + abs(vector[1]))
-                groups.append(GroupTrace(number, clamped, dy, sads, k, vector, sads[k], total))
+                groups.append(GroupTrace(number, center.clamped, dy, sads, k, vector, sads[k], total))
 
         zero_center = centers[0].clamped[0]
         zero_sad = groups[0].sads[self.half - zero_center]
@@ -809,6 +852,7 @@ class Estimator:
 
         frame.vectors[(x, y)] = vector
         frame.zero_centers.append(zero_center)
+        frame.areas.append(self.areas_of(config, x0, y0, centers))
         frame.decided += 1
         frame.framing |= block.framing
         record = MacroblockRecord(

@@ -509,6 +509,70 @@ def test_still_scroll():
     return f"{len(found)} macroblocks at (0,+1)"
 
 
+# TRUNCATED FRAME FABRIC ERROR
+# The interface notes' rule, with the areas written out by hand from the plan:
+# the zero group of macroblock (x0, y0) reads lines y0 to y0+15 and columns
+# x0+zx-h to x0+zx-h+P+14, and a three-group center (cx, cy) lines y0+cy-1 to
+# y0+cy+16 and the same columns around cx. A frame 128x48 of flat content is
+# cut after 10 macroblocks, so every vector is (0, 0), the zero center of
+# macroblock (x, y) is h at x = 0 and 0 elsewhere, and the upper and left
+# centers equal the zero one, which leaves their dy -1 and +1 groups, 18 lines.
+def test_truncated_fabric_error():
+    half = POSITIONS // 2
+    width, height, stride, cut = 128, 48, 128, 10
+    config = Config(width=width, height=height, ref_base=0x4000, ref_stride=stride, intra_bias=0xFFFF)
+
+    def zero_columns(x):
+        first = 16 * x + (0 if x else half) - half
+        return first, first + POSITIONS + 14
+
+    def outcome(line, column):
+        memory = ReferenceMemory()
+        picture = np.full((height, width), 90, np.uint8)
+        memory.store_picture(picture, config.ref_base, stride)
+        memory.add_error_beat(config.ref_base + line * stride + column)
+        model = Estimator(memory)
+        run_frame(model, config, picture, count=cut)
+        end = model.interrupt()[0]
+        expect(end.truncated and end.count == cut, "truncated frame end")
+        return "set" if end.fabric_error else "either" if end.fabric_error_either else "clear"
+
+    # zero area of recorded macroblock (3, 0): must be set
+    first, _ = zero_columns(3)
+    cases = [((5, first - first % 16), "set")]
+    # below the cut, lines 40 to 47, far from rows 0 and 1 and their 18-line
+    # areas (up to line 32): must be clear
+    cases.append(((44, 96), "clear"))
+    # zero area of macroblock 10, (2, 1), the dropped one, in a beat that no
+    # recorded zero area reaches: either
+    _, last_recorded = zero_columns(1)
+    beat = (last_recorded // 16 + 1) * 16
+    first, last = zero_columns(2)
+    expect(first <= beat + 15 and beat <= last, "beat inside the dropped macroblock's zero area")
+    cases.append(((20, beat), "either"))
+    # line 32, read only by the 18-line upper and left areas of macroblocks
+    # in row 1, lines 15 to 32: either; line 33 by none: clear
+    cases.append(((32, 0), "either"))
+    cases.append(((33, 0), "clear"))
+    # macroblock 11, (3, 1), is the second after the cut, outside the rule, in a
+    # beat that macroblock 10 does not reach: clear
+    beat = zero_columns(3)[1] // 16 * 16
+    expect(beat > zero_columns(2)[1], "beat only in macroblock 11's zero area")
+    cases.append(((20, beat), "clear"))
+    for (line, column), wanted in cases:
+        got = outcome(line, column)
+        expect(got == wanted, f"error beat at line {line}, column {column}: {got}, rule says {wanted}")
+
+    # a complete frame: set exactly when the beat lies in the picture area
+    for column, wanted in ((112, True), (128, False)):
+        memory = ReferenceMemory()
+        memory.add_error_beat(config.ref_base + 47 * stride + column)
+        records = run_frame(Estimator(memory), config, np.zeros((height, width), np.uint8))
+        expect(records[-1].fabric_error == wanted and not records[-1].fabric_error_either,
+               f"complete frame with an error beat at column {column}")
+    return f"{len(cases)} truncated and 2 complete frames"
+
+
 def test_positions_source():
     with tempfile.TemporaryDirectory() as folder:
         path = Path(folder) / "package.sv"
@@ -530,6 +594,7 @@ TESTS = [
     test_still_scroll,
     test_shape_refusal,
     test_control_hold,
+    test_truncated_fabric_error,
     test_positions_source,
 ]
 

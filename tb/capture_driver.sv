@@ -11,6 +11,7 @@ module capture_driver (
 
   int unsigned     gap_percent;
   longint unsigned beats_accepted;
+  bit              last_beat_waited;            // cap_tready was low at the first edge it was offered
 
   initial begin
     gap_percent = 0;
@@ -18,6 +19,7 @@ module capture_driver (
     if (gap_percent > 95)
       gap_percent = 95;
     beats_accepted = 0;
+    last_beat_waited = 1'b0;
     cap_tvalid = 1'b0;
     cap_tdata = '0;
     cap_tlast = 1'b0;
@@ -40,9 +42,13 @@ module capture_driver (
     cap_tdata = data;
     cap_tlast = last;
     cap_tuser = user;
-    do
+    last_beat_waited = 1'b0;
+    forever begin
       @(posedge core_clk);
-    while (cap_tready !== 1'b1);
+      if (cap_tready === 1'b1)
+        break;
+      last_beat_waited = 1'b1;
+    end
     beats_accepted++;
   endtask
 

@@ -16,6 +16,7 @@ module record_checker (
   localparam logic [6:0] KIND_BLOCK = 7'h01;
   localparam logic [6:0] KIND_OR = 7'h02;
   localparam logic [6:0] KIND_END = 7'h03;
+  localparam logic [6:0] KIND_TIMED_BLOCK = 7'h04;   // either-or block whose alternative the bench judges
   localparam logic [6:0] KIND_TERMINATOR = 7'h7f;
   localparam int WORKLOAD_START = 16;           // first macroblock record of the measurement
 
@@ -31,11 +32,14 @@ module record_checker (
   int unsigned alternative_first[$];
   int unsigned alternative_length[$];
   bit          alternative_live[$];
+  bit          block_timed;
+  int          timed_outcomes[$];               // alternative each timed block matched, -1 for none
 
   // progress seen by the script runner
   longint unsigned received_count;
   longint unsigned passed_count;                // received, plus records dropped by a core reset
   bit              complete;
+  longint unsigned frame_ends;                  // frame-end records received
 
   // throughput
   longint unsigned cycle;
@@ -52,6 +56,7 @@ module record_checker (
       stall_percent = 95;
     received_count = 0;
     passed_count = 0;
+    frame_ends = 0;
     cycle = 0;
     macroblock_count = 0;
     measure_start_cycle = 0;
@@ -84,7 +89,8 @@ module record_checker (
     int unsigned index;
 
     in_block = 1'b0;
-    if (kind_at(line) == KIND_BLOCK) begin
+    if (kind_at(line) == KIND_BLOCK || kind_at(line) == KIND_TIMED_BLOCK) begin
+      block_timed = kind_at(line) == KIND_TIMED_BLOCK;
       alternative_first.delete();
       alternative_length.delete();
       alternative_live.delete();
@@ -182,7 +188,8 @@ module record_checker (
       return;
     end
 
-    // either-or block, one alternative per way the frame may run
+    // either-or block, one alternative per way the frame may run; the bench
+    // judges which one a timed block matched
     was_live = alternative_live;
     finished = 1'b0;
     live = 1'b0;
@@ -209,6 +216,13 @@ module record_checker (
 
     block_position++;
     if (finished || (block_failed && last)) begin
+      if (block_timed) begin
+        automatic int matched = -1;
+        foreach (alternative_live[i])
+          if (alternative_live[i] && matched < 0 && block_position == alternative_length[i])
+            matched = i;
+        timed_outcomes.push_back(block_failed ? -1 : matched);
+      end
       line = block_end;
       enter_line();
     end
@@ -252,6 +266,8 @@ module record_checker (
       check_record(rec_tlast, rec_tdata);
       received_count <= received_count + 1;
       passed_count <= passed_count + 1;
+      if (rec_tlast)
+        frame_ends <= frame_ends + 1;
       if (!rec_tlast) begin
         macroblock_count <= macroblock_count + 1;
         if (macroblock_count + 1 == WORKLOAD_START)

@@ -44,9 +44,22 @@ RING_READ_START = 0x0A               # RING_READ started in the background
 WAIT_RING_READ = 0x0B                # until the started read has returned
 RING_QUEUE = 0x0C                    # packet for the next burst: a write of b to register a[7:0] with a[8],
                                      # else a read that must give b under mask data[31:0]
-RING_BURST = 0x0D                    # the queued packets back to back, two ring cycles apart, and with
-                                     # a[0] a refused shape write again behind them
+RING_BURST = 0x0D                    # the queued packets back to back, two ring cycles apart; with a[0]
+                                     # a refused shape write goes again after the packets that are not
+                                     # shape writes and wait before the next shape write
 END = 0x0F                           # all records in, none extra
+PHASED_CORE_RESET = 0x10             # core reset data[31:0] ps after ring edge data[39:32] from now, held
+                                     # a core_clk cycles, checking goes on at records line b; the script
+                                     # goes on at once
+CORE_RESET_SHAPE = 0x11              # shape write of b whose header is sampled at ring edge a[23:16] after
+                                     # a core reset falls (0: the edge before), refused unless 0; the reset
+                                     # is held a[15:0] core_clk cycles, records go on at line data[31:0]
+SHAPE_RING_RESET = 0x12              # shape write of b at once, and a ring reset of data[15:0] ring cycles
+                                     # a[7:0] core_clk cycles after its request reaches the core, or with
+                                     # a[8] one core_clk cycle after its data word, while it still crosses
+TIMED_WRITE = 0x13                   # register a[15:8] = b, its data word sampled at ring edge 1 + a[7:0]
+                                     # after the ring edge that the next cap_tuser beat is offered 1 ns
+                                     # after; the frame's alternatives: 0 in time for the load, 1 too late
 FLAG_WRITE = 1 << 8                  # RING_QUEUE
 FLAG_REFUSED = 1 << 9                # RING_WRITE and RING_QUEUE
 
@@ -57,6 +70,7 @@ RECORD = 0x00                        # records.hex word {kind[6:0], tlast, data[
 BLOCK = 0x01
 OR = 0x02
 BLOCK_END = 0x03
+TIMED_BLOCK = 0x04                   # a block whose matched alternative the bench compares across frames
 
 # COST ESTIMATE
 CYCLES_PER_MACROBLOCK = 240
@@ -96,6 +110,9 @@ class Case:
         self.ring_cycles = 0
         self.core_cycles = 0
         self.notes = []
+        self.owed = None                         # a refused shape write not yet sent again
+        self.timed = None                        # (address, value) of a write timed at the next frame start
+        self.block_kind = BLOCK
 
     # MEMORY
 
@@ -122,10 +139,19 @@ class Case:
     def op(self, code, a=0, b=0, data=0):
         self.script.append((code << 120) | (a << 96) | (b << 64) | data)
 
+    # The sender repeats a refused shape write before it sends any later one.
+    def sender_rule(self, address, value, refused):
+        if address != CURSOR_SHAPE:
+            return
+        if self.owed is not None and value != self.owed:
+            raise ValueError(f"{self.name}: shape write {value:#x} before the refused {self.owed:#x} is repeated")
+        self.owed = value if refused else None
+
     def write(self, address, value, refused=False):
         if self.registers.refuses(address) != refused:
             raise ValueError(f"{self.name}: write to {address:#04x} "
                              f"{'not ' if refused else ''}refused in the model")
+        self.sender_rule(address, value, refused)
         self.op(RING_WRITE, FLAG_REFUSED * refused | address, value)
         self.registers.write(address, value)
         self.ring_cycles += RING_CYCLES_PER_ACCESS
@@ -149,12 +175,14 @@ class Case:
         if self.registers.refuses(address) != refused:
             raise ValueError(f"{self.name}: queued write to {address:#04x} "
                              f"{'not ' if refused else ''}refused in the model")
+        self.sender_rule(address, value, refused)
         self.op(RING_QUEUE, FLAG_WRITE | FLAG_REFUSED * refused | address, value)
         self.registers.write(address, value)
         self.ring_cycles += 2
 
-    def queue_read(self, address, expect=0, mask=0xFFFFFFFF):
-        self.op(RING_QUEUE, address, expect & 0xFFFFFFFF, mask)
+    def queue_read(self, address, expect=0, mask=0xFFFFFFFF, other=None):
+        other = expect if other is None else other
+        self.op(RING_QUEUE, address, expect & 0xFFFFFFFF, ((other & 0xFFFFFFFF) << 32) | mask)
         self.ring_cycles += 2
 
     def burst(self, resend=False):
@@ -182,8 +210,9 @@ class Case:
     def read_status(self, mask=CORE_BITS):
         if self.model.frame is not None or self.branches is not None:
             raise ValueError(f"{self.name}: status read with a frame open")
-        if mask & self.uncertain_status:
-            raise ValueError(f"{self.name}: status bits {mask & self.uncertain_status:#x} depend on an either-or frame")
+        uncertain = self.uncertain_status | self.model.status.uncertain()
+        if mask & uncertain:
+            raise ValueError(f"{self.name}: status bits {mask & uncertain:#x} depend on an either-or frame")
         self.wait_records()
         self.wait_ring(STATUS_SETTLE)
         self.read(STATUS, self.model.status.value() | self.registers.ring_status(), mask)
@@ -215,6 +244,71 @@ class Case:
                              f"core reset of {ring_hold:.0f}")
         self.wait_ring(int(ring_hold) + 1 + RESET_SETTLE)
         self.registers.core_in_reset = False
+
+    # The pulse falls phase_ps after the ring edge given, and the script goes
+    # on at once, so the reads that follow see it. The phase is even, which
+    # keeps the fall off every core_clk rising edge.
+    def phased_core_reset(self, edges, phase_ps, hold):
+        if self.branches is not None or self.uneven or self.model.frame is not None:
+            raise ValueError(f"{self.name}: phased core reset with a frame open")
+        if phase_ps % 2 or not 1000 <= phase_ps <= 39000:
+            raise ValueError(f"{self.name}: core reset phase {phase_ps} ps")
+        self.op(PHASED_CORE_RESET, hold, len(self.lines), (edges << 32) | phase_ps)
+        self.model.core_reset()
+        self.core_cycles += hold + 4
+
+    # A shape write whose header is sampled at ring edge `edge` after a core
+    # reset falls, refused, or at the edge before the fall, accepted and
+    # written once the core leaves reset.
+    def core_reset_shape(self, hold, edge, value):
+        if self.branches is not None or self.uneven or self.model.frame is not None:
+            raise ValueError(f"{self.name}: core reset with a frame open")
+        if self.registers.shape_pending or self.registers.core_in_reset:
+            raise ValueError(f"{self.name}: shape write at a core reset with another pending")
+        refused = edge > 0
+        self.sender_rule(CURSOR_SHAPE, value, refused)
+        self.op(CORE_RESET_SHAPE, (edge << 16) | hold, value, len(self.lines))
+        self.model.core_reset()
+        if refused:
+            self.registers.shape_refused = True
+        else:
+            self.registers.write(CURSOR_SHAPE, value)
+            self.cross_shape()
+        self.ring_cycles += 2 * RING_CYCLES_PER_ACCESS + int(hold / CORE_CYCLES_PER_RING_CYCLE)
+        self.core_cycles += hold + 4
+
+    # A shape write and a ring reset 2 to 6 core cycles after its request
+    # reaches the core, which has then taken it, so it must land; or, with
+    # crossing set, one while the request still crosses, which may be lost.
+    # The caller makes the word's outcome invisible until it is known.
+    def shape_ring_reset(self, delay, value, hold, crossing=False):
+        if self.registers.refuses(CURSOR_SHAPE):
+            raise ValueError(f"{self.name}: shape write before a ring reset would be refused")
+        if not crossing and not 2 <= delay <= 6:
+            raise ValueError(f"{self.name}: shape write taken by the core needs 2 to 6 cycles, not {delay}")
+        self.sender_rule(CURSOR_SHAPE, value, False)
+        self.op(SHAPE_RING_RESET, (int(crossing) << 8) | delay, value, hold)
+        self.registers.write(CURSOR_SHAPE, value)
+        if crossing:
+            self.registers.shape_crossed()
+        else:
+            self.cross_shape()
+        self.registers.reset()
+        self.ring_cycles += RING_CYCLES_PER_ACCESS + hold + 3
+
+    # A write whose data word is sampled `edge` ring edges after the next
+    # frame start, which the bench offers right after a ring edge with the
+    # core idle, so that the load falls on the same ring edge in every such
+    # frame. The frame runs with the write when it is in time for the load, or
+    # without it; for CONTROL.HOLD, with the set loaded before when HOLD is in
+    # time, or with the registers as they are.
+    def timed_write(self, edge, address, value):
+        if self.registers.values[CONTROL] & CONTROL_HOLD or self.registers.held is None or self.armed:
+            raise ValueError(f"{self.name}: timed write needs HOLD clear after a load")
+        self.wait_records()
+        self.op(TIMED_WRITE, (address << 8) | edge, value)
+        self.timed = (address, value)
+        self.ring_cycles += RING_CYCLES_PER_ACCESS
 
     def ring_reset(self, hold, wait):
         self.op(RING_RESET, int(wait), hold)
@@ -255,18 +349,27 @@ class Case:
         self.read(STATUS, self.registers.ring_status(), RING_BITS)
         self.wait_ring(SHAPE_SETTLE)
 
-    # Every word goes back to back, and the bench sends refused ones again
-    # until each has landed. The second packet always finds the first one
-    # pending, so bit 20 is certain.
-    def shape_burst(self, words):
-        if self.model.frame is not None or self.registers.refuses(CURSOR_SHAPE):
+    # Every word goes back to back, and the bench sends refused ones again,
+    # each before any later shape write, so the words land in the order given,
+    # and the model writes them in that order. The second packet always finds
+    # the first one pending, so bit 20 is certain. With interleave, a packet
+    # that is not a shape write follows every that many shape writes, and a
+    # refused write's repeat waits behind those.
+    def shape_burst(self, words, interleave=0):
+        if self.model.frame is not None or self.registers.refuses(CURSOR_SHAPE) or self.owed is not None:
             raise ValueError(f"{self.name}: shape burst with a frame open or the first word refused")
         if len(words) < 2:
             raise ValueError(f"{self.name}: a shape burst needs two words to see a refusal")
+        others = [lambda: self.queue_read(ID, ID_VALUE),
+                  lambda: self.queue_read(FRAME_SIZE, self.registers.read(FRAME_SIZE)),
+                  lambda: self.queue_write(0x3F, 0x5A5A0000 | len(self.script) & 0xFFFF),
+                  lambda: self.queue_read(CONTROL, self.registers.read(CONTROL))]
         self.wait_ring(4)
-        for address, bits in words:
+        for index, (address, bits) in enumerate(words):
             self.op(RING_QUEUE, FLAG_WRITE | CURSOR_SHAPE, (address << 16) | bits)
             self.model.write_cursor_shape(address, bits)
+            if interleave and index % interleave == interleave - 1:
+                others[index // interleave % len(others)]()
         self.registers.shape_refused = True
         self.burst(resend=True)
         self.ring_cycles += SHAPE_RING_CYCLES * len(words)
@@ -274,9 +377,18 @@ class Case:
 
     # RECORDS
 
+    # A truncated frame whose fabric error bit may be either gives a block of
+    # two frame-end records.
     def emit(self, records, model):
         for record in records:
-            self.add_line(RECORD, record, model)
+            if record.last and record.fabric_error_either:
+                self.add_line(BLOCK)
+                self.add_line(RECORD, replace(record, fabric_error=False))
+                self.add_line(OR)
+                self.add_line(RECORD, replace(record, fabric_error=True))
+                self.add_line(BLOCK_END)
+            else:
+                self.add_line(RECORD, record, model)
             self.expected += 1
 
     def add_line(self, kind, record=None, model=None):
@@ -297,23 +409,40 @@ class Case:
                     self.alternatives[index].append((record, branch.traces[-1] if not record.last else None))
             return
 
-        written = self.registers.load()
-        choices = [written, DEFAULT_CONFIG] if self.armed else [written]
+        if self.timed is not None:
+            # The timed write lands before the load, or at or after it.
+            address, value = self.timed
+            late = self.registers.snapshot()
+            self.registers.write(address, value)
+            in_time = self.registers.held if address == CONTROL else self.registers.snapshot()
+            self.registers.held = late
+            choices = [in_time, late]
+            written = late
+        else:
+            written = self.registers.load()
+            choices = [written, DEFAULT_CONFIG] if self.armed else [written]
         if self.branches is not None:
             self.close_branches(choices)
-        if not self.armed:
+        if not self.armed and self.timed is None:
             self.emit(self.model.beat(data, last, True, written), self.model)
             return
 
         # The armed ring reset lands next to this snapshot, so the frame may run
         # with the written registers or with the defaults.
-        self.armed = False
-        self.registers.reset()
+        if self.timed is not None:
+            self.timed = None
+            self.block_kind = TIMED_BLOCK
+        else:
+            self.armed = False
+            self.block_kind = BLOCK
+            self.registers.reset()
         first = self.model
         second = first.clone()
         records = first.beat(data, last, True, choices[0])
         if records != second.beat(data, last, True, choices[1]):
             raise ValueError(f"{self.name}: records before an either-or frame differ")
+        if any(record.last and record.fabric_error_either for record in records):
+            raise ValueError(f"{self.name}: either-or fabric error bit before an either-or frame")
         self.emit(records, first)
         self.branches = [first, second]
         self.alternatives = [[], []]
@@ -335,7 +464,12 @@ class Case:
             raise ValueError(f"{self.name}: frame counts of the alternatives differ")
         self.uncertain_status |= difference
 
-        self.add_line(BLOCK)
+        if [alternative for alternative in self.alternatives if any(
+                record.last and record.fabric_error_either for record, _ in alternative)]:
+            raise ValueError(f"{self.name}: either-or fabric error bit inside an either-or frame")
+        if self.block_kind == TIMED_BLOCK and self.alternatives[0] == self.alternatives[1]:
+            raise ValueError(f"{self.name}: the timed frame runs the same with either set")
+        self.add_line(self.block_kind)
         for index, alternative in enumerate(self.alternatives):
             if index:
                 self.add_line(OR)
@@ -350,7 +484,7 @@ class Case:
         self.branches = None
 
     def frame(self, config, picture, upcoming=None, truncate=None, short=None, long=None,
-              after_first=None):
+              after_first=None, at_beat=None):
         if self.registers.frame_config() != config:
             raise ValueError(f"{self.name}: registers do not give the frame's configuration")
         if self.strides.get(config.ref_base, config.ref_stride) != config.ref_stride:
@@ -381,8 +515,10 @@ class Case:
             after_first()
         if upcoming is not None:
             self.configure(upcoming)
-        for beat in beats[1:]:
+        for index, beat in enumerate(beats[1:], start=1):
             self.beat(*beat)
+            if at_beat is not None and index in at_beat:
+                at_beat[index]()
         self.core_cycles += CYCLES_PER_MACROBLOCK * len(blocks)
 
     def sequence(self, configs, pictures):
@@ -400,6 +536,8 @@ class Case:
     def finish(self, directory):
         if self.branches is not None:
             raise ValueError(f"{self.name}: ends inside an either-or frame")
+        if self.timed is not None:
+            raise ValueError(f"{self.name}: ends with a timed write armed")
         if self.model.frame is not None:
             raise ValueError(f"{self.name}: ends with frame {self.model.frame.number} incomplete")
         self.op(END)
@@ -750,16 +888,45 @@ def case_errors():
     case.frame(configs[2], pictures[2], configs[3], short={5: 20, 17: 1}, long={10: 3})
     case.frame(configs[3], pictures[3], configs[4], truncate=10)
     case.frame(configs[4], pictures[4], configs[5])
-    case.frame(configs[5], pictures[5])
+
+    # truncated frames and the fabric error bit
+    # Each is cut after CUT macroblocks, with error beats in its own
+    # reference: below the cut, which must leave the bit clear; in the search
+    # area of the dropped macroblock, either; in the zero area of a recorded
+    # macroblock, which must set it.
+    cut = 10
+    placed = []
+    for step in range(3):
+        reference = scene.render(5 + step, width, height)
+        placed.append(Config(width=width, height=height, ref_base=case.place(reference, stride), ref_stride=stride,
+                             lam=5, intra_bias=900))
+    below = (40, 96)
+    dropped = (24, 48)
+    recorded = (5, 64)
+    for config, spots in zip(placed, ([below], [dropped], [recorded, below])):
+        for line, column in spots:
+            case.error_beat(config.ref_base + line * stride + column)
+    cut_frames = [configs[5]] + placed
+    for index, config in enumerate(cut_frames):
+        upcoming = cut_frames[index + 1] if index + 1 < len(cut_frames) else configs[0]
+        case.frame(config, scene.render(6 + index, width, height), upcoming, truncate=cut if index else None)
+    case.frame(configs[0], pictures[0])
     case.stray(2)
     case.read_status()
 
     ends = [record for record in case.records() if isinstance(record, FrameEndRecord)]
     flags = [(end.fabric_error, end.framing_error, end.truncated, end.drag_usable) for end in ends]
     wanted = [(False, False, False, False), (True, False, False, True), (False, True, False, True),
-              (False, False, True, True), (False, False, False, False), (True, False, False, True)]
+              (False, False, True, True), (False, False, False, False), (True, False, False, True),
+              (False, False, True, True), (False, False, True, False), (True, False, True, False),
+              (False, False, False, False)]
     if flags != wanted:
         raise AssertionError(f"errors: frame-end flags {flags}")
+    either = [end.fabric_error_either for end in ends]
+    if either != [False] * 7 + [True] + [False] * 2:
+        raise AssertionError(f"errors: frame ends whose fabric error bit may be either: {either}")
+    case.note("truncated frames: error beat below the cut gives bit 22 clear, in the dropped macroblock's "
+              "area either, in a recorded zero area set")
     return case
 
 
@@ -805,6 +972,44 @@ def case_core_reset():
     numbers = [(end.frame, end.drag_usable) for end in case.records() if isinstance(end, FrameEndRecord)]
     if numbers != [(0, False), (1, True), (0, False), (1, True), (0, False), (0, False)]:
         raise AssertionError(f"core_reset: frame numbers {numbers}")
+
+    # core resets swept across a ring_clk period
+    # Each pulse falls at another phase after a ring edge, some shorter than a
+    # ring cycle and some longer than the reads around them. Back-to-back
+    # STATUS reads, one every two ring cycles, run from before the fall to
+    # after the release, and each must give the status from before the reset
+    # or zero, never a mix; the bench checks bit 21 and the zeros against the
+    # pin's timing. A frame before each pulse, for some a truncated one too,
+    # makes the status from before the reset non-zero.
+    small_width, small_height = 64, 32
+    small_scene = workload_scene(26, small_width, small_height)
+    small = []
+    for step in range(2):
+        reference = small_scene.render(step - 1, small_width, small_height)
+        small.append(Config(width=small_width, height=small_height, ref_base=case.place(reference),
+                            ref_stride=small_width))
+    pulses = [(2, 2346, 2), (3, 7562, 120), (2, 12778, 4), (3, 17994, 40), (2, 23210, 3), (3, 28426, 160),
+              (2, 33642, 2), (3, 38858, 60)]
+    reads = 10
+    case.configure(small[0])
+    for index, (edges, phase, hold) in enumerate(pulses):
+        if index % 3 == 1:
+            case.frame(small[0], small_scene.render(0, small_width, small_height), small[1], truncate=3)
+        case.frame(small[index % 3 == 1], small_scene.render(1, small_width, small_height), small[0])
+        case.read_status()
+        before = case.model.status.value()
+        if before & CORE_BITS == 0:
+            raise AssertionError("core_reset: status before a swept pulse is zero")
+        case.phased_core_reset(edges, phase, hold)
+        for _ in range(2):
+            for _ in range(reads):
+                case.queue_read(STATUS, before, CORE_BITS | RING_BITS, other=0)
+            case.burst()
+            before = 0
+        case.wait_ring(int(hold / CORE_CYCLES_PER_RING_CYCLE) + RESET_SETTLE)
+        case.read_status(CORE_BITS | STATUS_CORE_IN_RESET)
+    case.note(f"{len(pulses)} core resets swept across the ring_clk period, "
+              f"{2 * reads} STATUS reads around each")
     return case
 
 
@@ -849,7 +1054,77 @@ def case_ring_reset():
                    configs[index + 1])
     case.frame(configs[-1], scene.render(3 + len(delays), configs[-1].width, configs[-1].height))
     case.read(ID, ID_VALUE)
+    shape_cut_by_ring_reset(case)
     return case
+
+
+# SHAPE WRITE CUT BY A RING RESET
+# The cursor covers macroblock row 2 of a 128x48 frame, so only its rows 0 to
+# 15 are read. In each trial frame the capture stops after the third beat of
+# macroblock (2,2), which waits for the block's mask rows, so the mask is
+# reading u_cursor for that block; a shape write goes out at once, and a ring
+# reset follows 2 to 6 core cycles after its request reaches the
+# core. The core has taken the write, so it must land. An OSD strip over the
+# word's own pixels keeps the trial frame from depending on the macroblock
+# that first sees it; later frames show the word. A last trial resets the
+# ring while the request still crosses, which may lose it, and the word is
+# written again before it shows.
+def shape_cut_by_ring_reset(case):
+    rng = np.random.default_rng(27)
+    width, height = 128, 48
+    cursor_x, cursor_y = 32, 32
+    trigger = 32 * (2 * (width // 16) + 2) + 2
+    delays = [2, 3, 4, 5, 6, None]
+    words = [(4 * row + quarter, int(rng.integers(1, 0xFFFF))) for row in range(16) for quarter in range(4)]
+    trial_words = [(4 * (2 + 2 * index) + index % 3, 0) for index in range(len(delays))]
+    old = dict(words)
+    trial_words = [(address, old[address] ^ int(rng.integers(1, 0xFFFF))) for address, _ in trial_words]
+
+    def config_for(step, strip):
+        reference = rng.integers(0, 256, (height, width), np.uint8)
+        picture = pan_picture(reference, 3).astype(np.int32) + rng.integers(-24, 25, (height, width))
+        osd = NO_OSD
+        if strip is not None:
+            row, quarter = divmod(strip, 4)
+            left, line = cursor_x + 16 * quarter, cursor_y + row
+            osd = (Rectangle(left, line, left + 16, line + 1, True),) + NO_OSD[1:]
+        config = Config(width=width, height=height, ref_base=case.place(reference), ref_stride=width, lam=3,
+                        cursor_enable=True, cursor_x=cursor_x, cursor_y=cursor_y, osd=osd)
+        return config, np.clip(picture, 0, 255).astype(np.uint8)
+
+    case.configure(replace(case.registers.snapshot(), cursor_enable=False))
+    case.cursor_shape(words)
+    plan = [config_for(index, address) for index, (address, _) in enumerate(trial_words)]
+    final, final_picture = config_for(len(trial_words), None)
+    case.configure(plan[0][0])
+    for index, (delay, (address, bits)) in enumerate(zip(delays, trial_words)):
+        config, picture = plan[index]
+        value = (address << 16) | bits
+        crossing = delay is None
+
+        def cut(delay=delay, value=value, crossing=crossing):
+            case.shape_ring_reset(1 if crossing else delay, value, 4, crossing=crossing)
+
+        case.frame(config, picture, at_beat={trigger: cut})
+        if crossing:
+            case.write(CURSOR_SHAPE, value)
+            case.wait_ring(SHAPE_SPACING)
+            case.cross_shape()
+        case.configure(plan[index + 1][0] if index + 1 < len(plan) else final)
+    before = case.model.clone()
+    case.frame(final, final_picture)
+    case.read(STATUS, case.registers.ring_status(), RING_BITS)
+
+    # Every trial word, had it been lost, changes a record of the last frame.
+    beats = case.frame_log[-1][1]
+    states, records = replay_states(before, final, beats)
+    for address, bits in trial_words:
+        index = word_block(case, final, address)
+        other = states[index].clone()
+        other.write_cursor_shape(address, old[address])
+        if block_record(other, final, beats, index) == records[index]:
+            raise AssertionError(f"ring_reset: losing shape word {address:#04x} changes no record")
+    case.note(f"{len(delays) - 1} shape writes taken by the core before a ring reset, one cut while crossing")
 
 
 # Shape words of the refusal, {address, bits}, in the top rows that frame 3
@@ -1077,7 +1352,8 @@ def case_shape_burst():
     first = random_shape(rng)
     second = ~first
     fill = rng.random((64, 64)) < 0.5
-    shapes = [None, first, second, second]
+    third = first ^ (rng.random((64, 64)) < 0.25)
+    shapes = [None, first, third, third]
     configs = []
     pictures = []
     for step, shape in enumerate(shapes):
@@ -1088,15 +1364,26 @@ def case_shape_burst():
         picture = pan_picture(reference, 3)
         pictures.append(picture if shape is None else draw_cursor(picture, config, shape, fill))
 
-    # whole shape back to back, twice
+    # whole shape back to back, then two shapes to the same words
     # Noise lies under the cursor, so every pixel that the mask lets in or
-    # leaves out moves the SAD. Flat content can hide a lost word.
+    # leaves out moves the SAD. Flat content can hide a lost word. The second
+    # burst sends all 256 words of one shape and then all 256 of another, with
+    # reads and an ignored write between them, so refused words are repeated
+    # behind those packets; every word of the last shape must show, and not
+    # the earlier shape's word that it follows.
     case.configure(configs[0])
     case.frame(configs[0], pictures[0])
     earlier = [0] * 256
     for step in (1, 2):
         words = shape_words(shapes[step])
-        case.shape_burst(words)
+        if step == 1:
+            case.shape_burst(words)
+        else:
+            overtaken = shape_words(second)
+            if any(bits == other for (_, bits), (_, other) in zip(words, overtaken)):
+                raise AssertionError("shape_burst: a word of the last shape equals the one it follows")
+            case.shape_burst(overtaken + words, interleave=3)
+            earlier = [bits for _, bits in overtaken]
         case.read(STATUS, case.registers.ring_status(), RING_STATUS_BITS)
         case.configure(configs[step])
         before = case.model.clone()
@@ -1133,6 +1420,59 @@ def case_shape_burst():
         raise AssertionError("shape_burst: the word refused in the core reset would change no record")
     if case.records()[-1].frame != 0:
         raise AssertionError("shape_burst: the frame after the core reset is not frame 0")
+
+    # shape writes at the edges of a core reset
+    # The sender repeats the refused word first. Then one shape write is
+    # sent with its header sampled at the first, second, third and fourth ring
+    # edge after a core reset falls, one reset each: every send is refused, and
+    # the word must not change. It is repeated once the core runs and lands.
+    # Another write's header is sampled at the ring edge just before a fall: it
+    # is accepted and must land once the core leaves reset.
+    case.write(CURSOR_SHAPE, refused_word)
+    case.wait_ring(SHAPE_SPACING)
+    case.cross_shape()
+    shape_now = case.model.cursor_shape
+    kept_address, landed_address = 4 * 30 + 2, 4 * 40 + 1
+
+    def word_value(address):
+        row, quarter = divmod(address, 4)
+        return sum(int(shape_now[row, 16 * quarter + bit]) << bit for bit in range(16))
+
+    kept = (kept_address << 16) | (word_value(kept_address) ^ 0xFFFF)
+    for edge in range(1, 5):
+        case.core_reset_shape(30, edge, kept)
+    case.wait_ring(RESET_SETTLE)
+    case.read(STATUS, case.registers.ring_status(), RING_STATUS_BITS)
+    before = case.model.clone()
+    case.frame(configs[3], pictures[3])
+    beats = case.frame_log[-1][1]
+    states, records = replay_states(before, configs[3], beats)
+    index = word_block(case, configs[3], kept_address)
+    other = states[index].clone()
+    other.write_cursor_shape(kept_address, kept & 0xFFFF)
+    if block_record(other, configs[3], beats, index) == records[index]:
+        raise AssertionError("shape_burst: the word refused at a core reset would change no record")
+
+    case.write(CURSOR_SHAPE, kept)
+    case.wait_ring(SHAPE_SPACING)
+    case.cross_shape()
+    old_landed = word_value(landed_address)
+    landed = (landed_address << 16) | (old_landed ^ 0xFFFF)
+    case.core_reset_shape(30, 0, landed)
+    case.wait_ring(RESET_SETTLE + SHAPE_SPACING)
+    case.read(STATUS, case.registers.ring_status(), RING_STATUS_BITS)
+    before = case.model.clone()
+    case.frame(configs[3], pictures[3])
+    case.read_status(CORE_BITS | RING_STATUS_BITS)
+    beats = case.frame_log[-1][1]
+    states, records = replay_states(before, configs[3], beats)
+    for address, earlier_bits in ((landed_address, old_landed), (kept_address, word_value(kept_address) ^ 0xFFFF)):
+        index = word_block(case, configs[3], address)
+        other = states[index].clone()
+        other.write_cursor_shape(address, earlier_bits)
+        if block_record(other, configs[3], beats, index) == records[index]:
+            raise AssertionError(f"shape_burst: losing shape word {address:#04x} changes no record")
+    case.note("a word refused at ring edges 1 to 4 after a core reset fell, one accepted at the edge before")
     check_whole_centers(case)
     return case
 
@@ -1221,7 +1561,62 @@ def case_hold_group():
         if frame_records(before.clone(), other, beats) == records:
             raise AssertionError(f"hold_group: frame {name} runs the same with the set a missing HOLD gives")
     check_whole_centers(case)
+    snapshot_write_sweep(case)
     return case
+
+
+# WRITES AT THE SNAPSHOT LOAD
+# Pairs of frames: P loads a set, and T starts with a write whose data word
+# is sampled 1 to 5 ring edges after the ring edge that T's cap_tuser beat
+# follows. A plain write enables an OSD rectangle: T runs with it when the
+# write is in time for the load. A HOLD write follows a second set written
+# without HOLD: T runs with P's set when HOLD is in time, and with the second
+# set when it comes in the load's ring edge or later. HOLD is sampled like any
+# register, so at each edge both go the same way, and the first edge at which
+# the plain write misses the frame is the load's own: the HOLD write there
+# must be too late. The bench compares the alternatives that the frames
+# matched. Sizes alternate between pairs, so no frame after T takes T's votes.
+def snapshot_write_sweep(case):
+    rng = np.random.default_rng(23)
+    sizes = [(64, 32), (80, 32)]
+    trials = [(kind, edge) for kind in ("plain", "hold") for edge in range(5)]
+    frames = []
+    for index in range(len(trials) + 1):
+        width, height = sizes[index % 2]
+        reference = rng.integers(0, 256, (height, width), np.uint8)
+        rectangle = Rectangle(4 + 2 * index, 3, 20 + 2 * index, 9, False)
+        loaded = Config(width=width, height=height, ref_base=case.place(reference), ref_stride=width, lam=2,
+                        osd=(rectangle,) + NO_OSD[1:])
+        pictures = []
+        for _ in range(2):
+            picture = pan_picture(reference, 3).astype(np.int32) + rng.integers(-30, 31, (height, width))
+            pictures.append(np.clip(picture, 0, 255).astype(np.uint8))
+        frames.append((loaded, pictures))
+
+    case.wait_records()
+    case.configure(frames[0][0])
+    for index, (kind, edge) in enumerate(trials):
+        loaded, pictures = frames[index]
+        shown = replace(loaded.osd[0], enable=True)
+        if kind == "plain":
+            case.frame(loaded, pictures[0], loaded)
+            case.timed_write(edge, osd_a(0), (1 << 31) | (shown.y0 << 16) | shown.x0)
+            config = loaded
+        else:
+            second = replace(loaded, lam=5, osd=(shown,) + NO_OSD[1:])
+            case.frame(loaded, pictures[0], second)
+            case.timed_write(edge, CONTROL, CONTROL_HOLD)
+            config = second
+
+        def after_first(kind=kind, upcoming=frames[index + 1][0]):
+            if kind == "hold":
+                case.write(CONTROL, 0)
+            case.configure(upcoming)
+
+        case.frame(config, pictures[1], after_first=after_first)
+    case.frame(frames[-1][0], frames[-1][1][0])
+    case.read_status()
+    case.note(f"{len(trials)} writes timed 1 to 5 ring edges after a frame start, plain and HOLD")
 
 
 # The left half pans by 3, 4, 5 and 6 pixels in turn, found first through the
@@ -1292,7 +1687,7 @@ def summary(case, words):
     ends = [record for record in records if isinstance(record, FrameEndRecord)]
     modes = [sum(1 for record in blocks if record.mode == mode) for mode in (INTER, UNCHANGED, INTRA)]
     drag = sum(1 for record in blocks if record.drag)
-    either = sum(1 for kind, _ in case.lines if kind == BLOCK)
+    either = sum(1 for kind, _ in case.lines if kind in (BLOCK, TIMED_BLOCK))
     text = (f"{case.name:<11} {len(ends):>3} frames {len(blocks):>5} mb  "
             f"inter/unchanged/intra {modes[0]}/{modes[1]}/{modes[2]}  drag {drag}  "
             f"either-or {either}  script {len(case.script)}  memory {words}  "
