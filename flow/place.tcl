@@ -107,6 +107,24 @@ foreach name $reset_nets {
 # known load at each input and one known driver at each output.
 buffer_ports
 
+# Timing repair after the tree once took a port's buffer away and left the
+# port driving registers, so every signal port's net is held from here on.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set held_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set_dont_touch [get_nets [[$bterm getNet] getName]]
+  incr held_ports
+}
+puts "ports: $held_ports port nets held"
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
