@@ -10,4 +10,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/nominal.spef
 
 # ABSTRACT
-write_abstract_lef $out/$::env(TOP).lef
+# The router's abstract gives the pins with their antenna figures. Its
+# obstructions close Metal5 over the reserved tracks, so flow/abstract.py
+# draws the obstructions of the hand-off abstract anew.
+write_abstract_lef $out/abstract_written.lef

@@ -94,9 +94,6 @@ drt: $(DRT_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 VIEW_CORNERS := slow typ fast
-VIEWS := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(corner).spef)
-views: $(VIEWS)
 manufacturability: $(MANUFACTURABILITY_RPT)
 flow: check-place cursor-inputs equivalence
 
@@ -208,15 +205,28 @@ $(FINAL_GDS): $(FINAL_DB) flow/gds.py
 	@tail -1 $(FINAL_DIR)/gds.log
 
 # HAND-OFF VIEWS
-# One extraction by the kit's rules, scaled in capacitance for the slow (max)
-# and fast (min) corners as sign-off scales it. Each timing model is written
-# in a session of its own corner, from constraints without the input drivers,
-# which the model would count into every arc.
+# Everything comes from the final database. One extraction by the kit's
+# rules, scaled in capacitance for the slow (max) and fast (min) corners as
+# sign-off scales it. The constraints of each mode are read on the final
+# database with both corners' parasitics and written with every figure
+# resolved. Each timing model is written in a session of its own corner, from
+# the functional constraints without the input drivers, which the model would
+# count into every arc. The abstract takes the router's pins and draws its own
+# obstructions, which leave the reserved Metal5 tracks open.
 SPEF_SCALE_slow := 1.12
 SPEF_SCALE_typ := 1
 SPEF_SCALE_fast := 0.88
+VIEW_MODES := func shift
+VIEW_LEF := $(VIEWS_DIR)/$(TOP).lef
+VIEW_NETLIST := $(VIEWS_DIR)/$(TOP).v
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(corner).spef)
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+VIEW_MODEL_SDC := $(VIEWS_DIR)/sdc/func_model.sdc
+HANDOFF_VIEWS := $(FINAL_GDS) $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_SPEFS)
+views: $(HANDOFF_VIEWS)
 
-$(VIEWS_DIR)/nominal.spef $(VIEWS_DIR)/$(TOP).lef: $(FINAL_DB) flow/extract.tcl
+$(VIEWS_DIR)/nominal.spef $(VIEWS_DIR)/abstract_written.lef &: $(FINAL_DB) flow/extract.tcl
 	@mkdir -p $(VIEWS_DIR)
 	INPUT_DB=$(FINAL_DB) STAGE_DIR=$(VIEWS_DIR) $(call run_layout,flow/extract.tcl,$(VIEWS_DIR)/extract.log)
 
@@ -224,22 +234,122 @@ $(VIEWS_DIR)/%.spef: $(VIEWS_DIR)/nominal.spef
 	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@
 	@grep -q '^\*C_UNIT $(SPEF_SCALE_$*) PF' $@ || { echo "no capacitance unit in $<"; rm -f $@; exit 1; }
 
-$(VIEWS_DIR)/sdc/func.sdc: $(SDC_FILES)
-	@mkdir -p $(@D)
-	cp constraints/*.sdc $(@D)/
-	sed -i '/^set_driving_cell/d' $(@D)/environment.sdc
+$(VIEW_LEF): $(VIEWS_DIR)/abstract_written.lef flow/abstract.py flow/rules_check.py flow/defread.py
+	python3 flow/abstract.py --def $(FINAL_DIR)/final.def --abstract $(VIEWS_DIR)/abstract_written.lef \
+	  --tech $(TECH_LEF) --top $(TOP) --out $@.new
+	mv -f $@.new $@
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DB) $(VIEWS_DIR)/%.spef $(VIEWS_DIR)/sdc/func.sdc flow/views.tcl
-	INPUT_DB=$(FINAL_DB) STAGE_DIR=$(VIEWS_DIR) CORNER=$* SPEF=$(VIEWS_DIR)/$*.spef VIEW_SDC=$(VIEWS_DIR)/sdc/func.sdc \
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL_DB) $(VIEWS_DIR)/slow.spef $(VIEWS_DIR)/fast.spef $(SDC_FILES) flow/mode_sdc.tcl
+	@mkdir -p $(@D)
+	@test -f constraints/$*.sdc || { echo "no mode $* in constraints/"; exit 1; }
+	INPUT_DB=$(FINAL_DB) SPEF_SLOW=$(VIEWS_DIR)/slow.spef SPEF_FAST=$(VIEWS_DIR)/fast.spef MODE_SDC=constraints/$*.sdc \
+	  OUTPUT=$@ $(call run_layout,flow/mode_sdc.tcl,$(VIEWS_DIR)/sdc_$*.log)
+
+$(VIEW_MODEL_SDC): $(VIEWS_DIR)/$(TOP)_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DB) $(VIEWS_DIR)/%.spef $(VIEW_MODEL_SDC) flow/views.tcl
+	INPUT_DB=$(FINAL_DB) STAGE_DIR=$(VIEWS_DIR) CORNER=$* SPEF=$(VIEWS_DIR)/$*.spef VIEW_SDC=$(VIEW_MODEL_SDC) \
 	  $(call run_layout,flow/views.tcl,$(VIEWS_DIR)/views_$*.log)
 
-$(VIEWS_DIR)/$(TOP).v: $(FINAL_DB)
+$(VIEW_NETLIST): $(FINAL_DB)
 	@mkdir -p $(@D)
 	cp $(FINAL_DIR)/final.v $@
 
-$(VIEWS_DIR)/$(TOP).sdc: $(FINAL_DB)
-	@mkdir -p $(@D)
-	cp $(FINAL_DIR)/final.sdc $@
+# HAND-OFF FOLDER
+# The views, the manufacturability report and the rule scripts with the
+# readers that the checker imports, and a manifest of sizes, checksums and the
+# commit. The folder is made anew each time.
+HANDOFF_DIR := build/handoff
+RULE_SCRIPTS := flow/rules.tcl flow/rules_check.py flow/defread.py flow/lef.py
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS) $(MANUFACTURABILITY_RPT) $(RULE_SCRIPTS) flow/manifest.py
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/netlist $(HANDOFF_DIR)/spef \
+	  $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/reports $(HANDOFF_DIR)/rules
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/gds/
+	cp $(VIEW_LEF) $(HANDOFF_DIR)/lef/
+	cp $(VIEW_LIBS) $(HANDOFF_DIR)/lib/
+	cp $(VIEW_NETLIST) $(HANDOFF_DIR)/netlist/
+	$(foreach corner,$(VIEW_CORNERS),cp $(VIEWS_DIR)/$(corner).spef $(HANDOFF_DIR)/spef/$(TOP)_$(corner).spef;)
+	cp $(VIEW_SDCS) $(HANDOFF_DIR)/sdc/
+	cp $(MANUFACTURABILITY_RPT) $(HANDOFF_DIR)/reports/
+	cp $(RULE_SCRIPTS) $(HANDOFF_DIR)/rules/
+	python3 flow/manifest.py $(HANDOFF_DIR) $(HANDOFF_DIR)/MANIFEST.txt
+
+# VIEW CHECKS
+# Each view against the layout, by the project's own scripts in tests/views/.
+# The timing model is judged at the slow and fast corners: the model's slack
+# at each port through a wrapper against flat timing of the final database,
+# within VIEW_TOLERANCE ns once the flat path's common-path credit is taken
+# out. Each check fails when it cannot run.
+VIEW_CHECK_DIR := $(FLOW_BUILD)/view_checks
+VIEW_TOLERANCE := 0.020
+MODEL_CHECK_CORNERS := slow fast
+VIEW_PYTHON := $(or $(PYTHON_EXE),python3)
+# The netlist that sign-off compared (its export of the final DEF), where a
+# sign-off run left one.
+SIGNOFF_NETLIST = $(wildcard build/signoff/$(TOP)/layout/final.v)
+
+.PHONY: view-checks view-check-abstract view-check-model view-check-netlist view-check-gds view-check-sdc
+view-checks:
+	@status=0; \
+	for check in abstract model netlist gds sdc; do \
+	  $(MAKE) --no-print-directory view-check-$$check || status=1; \
+	done; \
+	exit $$status
+
+view-check-abstract: $(VIEW_LEF)
+	@mkdir -p $(VIEW_CHECK_DIR)
+	python3 tests/views/check_abstract.py --lef $(VIEW_LEF) --def $(FINAL_DIR)/final.def --tech $(TECH_LEF) --top $(TOP) \
+	  --report $(VIEW_CHECK_DIR)/abstract.rpt
+
+view-check-model: $(foreach corner,$(MODEL_CHECK_CORNERS),view-check-model-$(corner))
+
+# Four sessions a corner: flat and through the model, each with the hand-off
+# constraints and with those that the model was written from.
+view-check-model-%: $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/%.spef $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEW_MODEL_SDC) $(VIEW_LEF) $(VIEW_NETLIST)
+	@mkdir -p $(VIEW_CHECK_DIR)/$*
+	@rm -f $(VIEW_CHECK_DIR)/$*/*.txt $(VIEW_CHECK_DIR)/model_$*.rpt
+	python3 tests/views/check_model.py wrapper --netlist $(VIEW_NETLIST) --top $(TOP) --out $(VIEW_CHECK_DIR)/$*/wrapper.v
+	SESSION=flat CORNER=$* INPUT_DB=$(FINAL_DB) SPEF=$(VIEWS_DIR)/$*.spef VIEW_SDC=$(VIEW_MODEL_SDC) OUTPUT=$(VIEW_CHECK_DIR)/$*/flat_ideal.txt \
+	  $(call run_layout,tests/views/model_timing.tcl,$(VIEW_CHECK_DIR)/$*/flat_ideal.log)
+	SESSION=flat CORNER=$* INPUT_DB=$(FINAL_DB) SPEF=$(VIEWS_DIR)/$*.spef VIEW_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc OUTPUT=$(VIEW_CHECK_DIR)/$*/flat_drivers.txt \
+	  $(call run_layout,tests/views/model_timing.tcl,$(VIEW_CHECK_DIR)/$*/flat_drivers.log)
+	python3 tests/views/check_model.py resolve --sdc $(VIEW_MODEL_SDC) --flat $(VIEW_CHECK_DIR)/$*/flat_ideal.txt --out $(VIEW_CHECK_DIR)/$*/wrapper_ideal.sdc
+	python3 tests/views/check_model.py resolve --sdc $(VIEWS_DIR)/$(TOP)_func.sdc --flat $(VIEW_CHECK_DIR)/$*/flat_drivers.txt --out $(VIEW_CHECK_DIR)/$*/wrapper_drivers.sdc
+	SESSION=wrapper CORNER=$* MODEL_LIB=$(VIEWS_DIR)/$(TOP)_$*.lib BLOCK_LEF=$(VIEW_LEF) WRAPPER=$(VIEW_CHECK_DIR)/$*/wrapper.v WRAPPER_TOP=$(TOP)_wrapper \
+	  VIEW_SDC=$(VIEW_CHECK_DIR)/$*/wrapper_ideal.sdc OUTPUT=$(VIEW_CHECK_DIR)/$*/model_ideal.txt \
+	  $(call run_layout,tests/views/model_timing.tcl,$(VIEW_CHECK_DIR)/$*/model_ideal.log)
+	SESSION=wrapper CORNER=$* MODEL_LIB=$(VIEWS_DIR)/$(TOP)_$*.lib BLOCK_LEF=$(VIEW_LEF) WRAPPER=$(VIEW_CHECK_DIR)/$*/wrapper.v WRAPPER_TOP=$(TOP)_wrapper \
+	  VIEW_SDC=$(VIEW_CHECK_DIR)/$*/wrapper_drivers.sdc OUTPUT=$(VIEW_CHECK_DIR)/$*/model_drivers.txt \
+	  $(call run_layout,tests/views/model_timing.tcl,$(VIEW_CHECK_DIR)/$*/model_drivers.log)
+	python3 tests/views/check_model.py compare --corner $* --lib $(VIEWS_DIR)/$(TOP)_$*.lib --sdc $(VIEW_MODEL_SDC) \
+	  --ideal $(VIEW_CHECK_DIR)/$*/flat_ideal.txt $(VIEW_CHECK_DIR)/$*/model_ideal.txt \
+	  --drivers $(VIEW_CHECK_DIR)/$*/flat_drivers.txt $(VIEW_CHECK_DIR)/$*/model_drivers.txt \
+	  --tolerance $(VIEW_TOLERANCE) --record-ports rec_tvalid --report $(VIEW_CHECK_DIR)/model_$*.rpt
+
+view-check-netlist: $(VIEW_NETLIST) $(VIEW_SPEFS)
+	@mkdir -p $(VIEW_CHECK_DIR)
+	python3 tests/views/check_netlist.py --netlist $(VIEW_NETLIST) --top $(TOP) \
+	  $(if $(SIGNOFF_NETLIST),--reference $(SIGNOFF_NETLIST),--def $(FINAL_DIR)/final.def) \
+	  --spef $(VIEW_SPEFS) --report $(VIEW_CHECK_DIR)/netlist.rpt
+
+view-check-gds: $(FINAL_GDS) $(VIEW_LEF)
+	@mkdir -p $(VIEW_CHECK_DIR)
+	$(VIEW_PYTHON) tests/views/check_gds.py --gds $(FINAL_GDS) --lef $(VIEW_LEF) --layer-map $(PLATFORM)/sg13g2.map \
+	  --report $(VIEW_CHECK_DIR)/gds.rpt
+
+# The shift constraints are read alone on the final database, as the
+# functional ones are in the timing model check.
+view-check-sdc: $(VIEW_SDCS)
+	@mkdir -p $(VIEW_CHECK_DIR)/slow
+	SESSION=flat CORNER=slow INPUT_DB=$(FINAL_DB) SPEF=$(VIEWS_DIR)/slow.spef VIEW_SDC=$(VIEWS_DIR)/$(TOP)_shift.sdc \
+	  OUTPUT=$(VIEW_CHECK_DIR)/slow/flat_shift.txt $(call run_layout,tests/views/model_timing.tcl,$(VIEW_CHECK_DIR)/slow/flat_shift.log)
+	python3 tests/views/check_sdc.py $(foreach mode,$(VIEW_MODES),--mode $(mode) $(VIEWS_DIR)/$(TOP)_$(mode).sdc constraints/$(mode).sdc) \
+	  --report $(VIEW_CHECK_DIR)/sdc.rpt
 
 # MANUFACTURABILITY
 # The three rules, checked on the routed layout against the kit's LEFs.
@@ -273,10 +383,14 @@ $(FINAL_DIR)/clock_%.rpt: $(FINAL_DB) $(VIEWS_DIR)/%.spef flow/clock_report.tcl
 # SIGN-OFF
 # From a clean checkout this builds every stage to GDS and the hand-off
 # views, then runs the sign-off command and the project's own checks: the
-# clock report at both corners, the manufacturability rules and the netlist
-# simulations. All of them run, and the target fails if any fails.
+# clock report at both corners, the manufacturability rules, the netlist
+# simulations and the checks of each hand-off view against the layout. All of
+# them run, and the target fails if any fails.
 FINAL_CLOCK_REPORTS := $(FINAL_DIR)/clock_slow.rpt $(FINAL_DIR)/clock_fast.rpt
 NETLIST_CHECKS := tests/netlist/scan_shift.sh tests/netlist/reset_x.sh tests/netlist/cursor_inputs.py
+
+# The release bars: nothing may stand open.
+SIGNOFF_FLAGS := --release
 
 # FEED POINTS
 # Sign-off feeds the grid where the chip's straps would cross the block's.
@@ -285,13 +399,36 @@ FEED_POINTS := signoff/$(TOP).power.toml
 $(FEED_POINTS): $(FINAL_GDS) flow/feed_points.py
 	python3 flow/feed_points.py $(FINAL_DIR)/final.def $@
 
-signoff: $(FINAL_GDS) $(VIEWS) $(FEED_POINTS)
+signoff: $(HANDOFF_VIEWS) $(FEED_POINTS)
 	@status=0; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory $(FINAL_CLOCK_REPORTS) || status=1; \
 	$(MAKE) --no-print-directory $(MANUFACTURABILITY_RPT) || status=1; \
 	for check in $(NETLIST_CHECKS); do $$check $(FINAL_DIR)/final.v || status=1; done; \
+	$(MAKE) --no-print-directory view-checks || status=1; \
+	$(MAKE) --no-print-directory handoff reports || status=1; \
 	exit $$status
+
+# PATHS AND CELLS
+# The worst setup and hold path of each class at the slow and fast corners,
+# on the hand-off parasitics, and the cells counted by what put them there,
+# before the clock tree and routed. Reports for the run records.
+PATH_REPORTS := $(FINAL_DIR)/paths_slow.rpt $(FINAL_DIR)/paths_fast.rpt
+CELL_COUNTS := $(PLACE_DIR)/cell_count.rpt $(FINAL_DIR)/cell_count.rpt
+
+.PHONY: reports
+reports: $(PATH_REPORTS) $(CELL_COUNTS)
+
+$(FINAL_DIR)/paths_%.rpt: $(FINAL_DB) $(VIEWS_DIR)/%.spef flow/path_report.tcl
+	INPUT_DB=$(FINAL_DB) CORNER=$* SPEF=$(VIEWS_DIR)/$*.spef REPORT=$@.new \
+	  $(call run_layout,flow/path_report.tcl,$(FINAL_DIR)/paths_$*.log)
+	mv -f $@.new $@
+
+$(PLACE_DIR)/cell_count.rpt: $(PLACE_DB) flow/cell_count.py flow/defread.py
+	python3 flow/cell_count.py $(PLACE_DIR)/place.def --report $@
+
+$(FINAL_DIR)/cell_count.rpt: $(FINAL_DB) flow/cell_count.py flow/defread.py
+	python3 flow/cell_count.py $(FINAL_DIR)/final.def --report $@
 
 # SIGN-OFF BEFORE ROUTING
 early: $(PLACE_DB)

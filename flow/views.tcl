@@ -10,7 +10,10 @@ foreach lib [list $::env(STD_LIB_$kind) {*}$::env(SRAM_LIBS_$kind)] {
   read_liberty $lib
 }
 read_db $::env(INPUT_DB)
-set ::clock_tree_built 1
+
+# CONSTRAINTS
+# The hand-off constraints of the functional mode without the input drivers,
+# which the model would count into every arc; the chip gives its own.
 read_sdc $::env(VIEW_SDC)
 read_spef $::env(SPEF)
 
