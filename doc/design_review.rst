@@ -174,6 +174,72 @@ were fixed in the specification, the model and the RTL, and one was already hand
      - netlist check ``tests/netlist/cursor_inputs.py`` on the placed (CI) and routed
        (``make signoff``) netlists
 
+A third review, of the specification and RTL after those changes and by reading
+alone, gave five moderate cases. Four were faults and were fixed, and one was a gap
+in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R20
+     - A core reset pulse ending just before the ring loads the status cleared the
+       core side of the status handshake, so the core reloaded ``status_holding``
+       while the ring copied it and STATUS mixed old and new counts. During a core
+       reset STATUS also kept the counts from before it.
+     - moderate
+     - The ring's view of the core reset is a ``reset_sync`` in the ring domain,
+       asserted at once by either reset. It resets the ring half of the status
+       handshake and the status copy, so both halves are in reset together and bits
+       0 to 18 read 0 until a transfer of the new reset period arrives.
+     - run ``core_reset`` (eight pulses across the ring period, STATUS read around
+       each); assertion in ``ring_regs`` that ``status_holding`` stands still across
+       each status load
+   * - R21
+     - A shape write that the core had seen, waiting while the mask read
+       ``u_cursor``, was dropped by a ring reset before it landed.
+     - moderate
+     - The core copies the write into its own register when it first sees the
+       request and acknowledges once it is written. The ring counts it as pending
+       until the core side is idle, so no later write overtakes it.
+     - run ``ring_reset`` (ring resets 2 to 6 core cycles after the core has the
+       write, mask busy, result checked through the masked SADs)
+   * - R22
+     - Refuse and repeat could reorder two shape writes to one word, and the older
+       value was left in ``u_cursor``.
+     - moderate
+     - Specified: the sender repeats a refused shape write before it sends the next
+       one, so writes are accepted in the order sent. A row for two shape writes to
+       one word joins the table of meeting requests.
+     - run ``shape_burst`` (two shapes to the same words, repeats deferred behind
+       other packets, checked against an in-order model); the ring agent fails on a
+       breach of the rule
+   * - R23
+     - The fabric error bit of a truncated frame was specified as exact, but such a
+       frame reads only part of its picture area, and a look-ahead for the dropped
+       macroblock could read after the frame end was taken and flag the next frame.
+     - moderate
+     - One-sided rule for truncated frames in the interface notes and the model. No
+       look-ahead starts on the edge that takes a frame end, and an assertion in
+       ``candidate_seq`` checks that no area is requested with no macroblock present.
+     - run ``errors`` (error beats below the cut, in the dropped macroblock, in a
+       recorded zero area); model self-test. The same-edge case itself is not
+       reached by a run.
+   * - R24
+     - The ring's view of the core reset came through a ``sync_bit`` with a ring
+       reset, so a shape header up to two ring edges after ``core_rst_n`` fell was
+       accepted while the core was in reset.
+     - moderate
+     - The same ring-domain ``reset_sync`` as R20 refuses shape headers from the first
+       ring edge after the fall. The refused bit that leaves with the header is the
+       one registered decision that the data word and STATUS bit 20 follow.
+     - run ``shape_burst`` (headers on ring edges 0 to 4 around a core reset)
+
 Lesser points were settled in the specification: error responses on the fabric, the
 first ring cycle after a reset, ``core_rst_n`` as the AXI ARESETn, cursor shape writes
 in mid-frame, short and long macroblocks, the frame end after an early ``cap_tuser``,

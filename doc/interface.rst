@@ -145,13 +145,13 @@ bits     field
 21       the core is in reset
 =======  ==============================================================
 
-Bits 15 to 18 come from the core through the status handshake and are at most
+Bits 0 to 18 come from the core through the status handshake and are at most
 about 16 ``ring_clk`` cycles old. Each read gives them from one transfer, never a mix
 of two. Bits 19 to 21 belong to the ring domain.
 
 Bit 21 is set as soon as ``core_rst_n`` falls and clears with the second ``ring_clk``
 rising edge after the core leaves reset. It also reads 1 for the first two
-``ring_clk`` cycles after the ring leaves reset. While bit 21 is 1, bits 15 to 18 read
+``ring_clk`` cycles after the ring leaves reset. While bit 21 is 1, bits 0 to 18 read
 0 and no status transfer is taken. After bit 21 falls they read 0 until the first
 transfer of the new reset period arrives, at most about 16 ``ring_clk`` cycles
 later, so a core reset never shows counts from before it.
@@ -287,7 +287,7 @@ shape write against a core reset                   refused from the first ``ring
 shape write against a ring reset                   written if the core has taken it, lost if it was
                                                    still crossing
 status transfer against a core reset               the ring takes no transfer while bit 21 is 1,
-                                                   and bits 15 to 18 read 0 until a transfer of the
+                                                   and bits 0 to 18 read 0 until a transfer of the
                                                    new reset period arrives
 HOLD write against the snapshot load               a write in the same ``ring_clk`` cycle as the
                                                    load comes too late for it
