@@ -471,6 +471,29 @@ spacings, cell pin counts) and applies three rules:
 A second script checks the routed database against the same rules and writes the
 manufacturability report, which must show zero departures.
 
+Hand-off views
+--------------
+
+Every view is written from the final database and checked against the routed
+layout by our own scripts after sign-off. The abstract must cover every routed shape
+on Metal1 to Metal5 with an obstruction or a pin, leave TopMetal2 empty and keep the
+reserved Metal5 tracks open. The netlist must be the one that sign-off compared, and
+each SPEF must name all of its nets.
+
+The Liberty models are checked against flat timing of the routed block at the slow
+and fast corners. A wrapper that instantiates the model is timed with the functional
+constraints that the models were written from (without input drivers), and each
+port's setup and hold slack must equal the flat slack, less the flat path's
+common-path credit, within 20 ps. The credit is taken out because a model's clock
+arrives at one pin and cannot give back the clock tree that the reference register
+shares with the launching one (up to about 100 ps at the slow corner). Model and flat
+timing otherwise use the same arcs, wires and derates, so what remains is table
+interpolation and rounding, a few picoseconds. 20 ps leaves room for that across
+layouts and is far below the 100 ps by which a stale or misread arc would move a
+port. The lumped pin load seen with the kit's drivers and the reset bounds under
+``-ignore_clock_latency`` are reported, not judged, since no Liberty model can
+represent them.
+
 Size
 ----
 
@@ -488,3 +511,30 @@ buffers, clock tree, hold repair                       3,900
 
 The SAD array scales with P. The first synthesis counts the cells, and P is then set
 within 4 to 8 to come nearest 32,000 placed cells.
+
+At P = 4 we state the size again from the current netlist, counted by
+``flow/cell_count.py`` on the layout of release 1.0 (fill cells and SRAMs left out,
+``make reports``). Synthesis gives 29,164 cells. Placement before the clock tree
+holds 33,792, and the routed block 37,457:
+
+=====================  ===============  ============
+cells                  before the tree  routed
+=====================  ===============  ============
+synthesized logic      27,882           27,612
+tie cells              958              958
+scan enable tree       1,502            1,470
+port buffers           347              347
+electrical repair      637              613
+timing repair          2,466            2,512
+clock tree             0                1,582
+hold repair            0                2,277
+antenna diodes         0                86
+total                  33,792           37,457
+=====================  ===============  ============
+
+The logic that synthesis maps stays at about 27,600 cells through layout. Ties, the
+scan enable tree, the port buffers and the repairs before the tree add about 5,900,
+and the clock tree, hold repair and antenna diodes another 3,900. We therefore plan
+the block at about 37,500 cells as placed and routed at P = 4, the smallest accepted
+value, 17% over the requirements' estimate of about 32,000. The scan enable tree,
+the clock tree and hold repair alone make 5,300 of the difference.
