@@ -6,6 +6,164 @@ abstract, Liberty timing views at the slow, typical and fast corners, the routed
 netlist, SPEF, the constraints of both modes, the manufacturability report and the
 rule scripts. These notes list what the chip must provide and what it can rely on.
 
+Figures come from the layout of release 1.0 and the reports that ``make signoff``
+writes on it (run record ``runs/12_closure.rst``).
+
+Views
+-----
+
+``make views`` builds every view from the final database, and ``make handoff``
+collects them with the manufacturability report and the rule scripts in
+``build/handoff/``, whose ``MANIFEST.txt`` gives each file's size and SHA-256, the
+commit it was built from and whether the working tree was clean.
+
+============================  ====================================  ===========================================
+file                          view                                  corners or modes
+============================  ====================================  ===========================================
+``gds/hoarfrost_me.gds``      layout, one top cell, die outline on  --
+                              the boundary layer (189/4)
+``lef/hoarfrost_me.lef``      abstract: size, pins with antenna     --
+                              figures, obstructions
+``lib/hoarfrost_me_*.lib``    Liberty timing model, one cell        ``slow`` 1.08 V 125 C, ``typ`` 1.20 V 25 C,
+                                                                    ``fast`` 1.32 V -40 C
+``netlist/hoarfrost_me.v``    routed netlist, fill cells left out   --
+``spef/hoarfrost_me_*.spef``  parasitics of one extraction          ``slow`` capacitance x 1.12, ``typ`` x 1,
+                                                                    ``fast`` x 0.88
+``sdc/hoarfrost_me_*.sdc``    constraints, every figure resolved    ``func`` (core 7.518 ns, ring 40 ns),
+                                                                    ``shift`` (both 40 ns)
+``reports/``                  manufacturability report              --
+``rules/``                    the rule script (``rules.tcl``), its  --
+                              checker (``rules_check.py``) and the
+                              checker's readers
+============================  ====================================  ===========================================
+
+The constraint files name only ports, clocks, kit cells and, as the reference of the
+port budgets, one register clock pin per clock inside the block; they read without
+any other file. Their port budgets are set from the clock arrival at that pin
+(``-reference_pin``), the register nearest the mean arrival at both corners.
+
+The timing models were written from the functional constraints without the input
+drivers, one corner a session; the chip gives its own drivers and loads. How closely
+they follow flat timing is under Clock insertion and port timing.
+
+Pins
+----
+
+The abstract is 1,878.24 um x 1,341.90 um with its origin at the die's lower left
+corner. All signal pins are 0.2 um wide and 0.72 um deep at the die edge, at least
+two tracks apart; the supply pins are the TopMetal1 straps (see Supply). The table
+gives each group's span along its edge from the lower left corner, as
+``flow/pin_table.py`` writes it from the routed DEF of release 1.0:
+
+=====  =======  ==========  =====  ====================  ==========================================================
+edge   layer    interface   pins   span (um)             ports
+=====  =======  ==========  =====  ====================  ==========================================================
+north  Metal2   fabric      175    534.72 - 954.24       ``fab_araddr[31:0]``, ``fab_arlen[7:0]``,
+                                                         ``fab_rdata[127:0]``, ``fab_rresp[1:0]``, ``fab_arready``,
+                                                         ``fab_arvalid``, ``fab_rlast``, ``fab_rready``,
+                                                         ``fab_rvalid``
+north  Metal2   capture     68     964.80 - 1,076.16     ``cap_tdata[63:0]``, ``cap_tlast``, ``cap_tready``,
+                                                         ``cap_tuser``, ``cap_tvalid``
+east   Metal3   record      67     1,119.72 - 1,175.16   ``rec_tdata[63:0]``, ``rec_tlast``, ``rec_tready``,
+                                                         ``rec_tvalid``
+south  Metal2   core reset  1      38.40                 ``core_rst_n``
+south  Metal4   core clock  1      39.36                 ``core_clk``
+south  Metal2   test        18     845.76 - 1,053.12     ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``,
+                                                         ``test_mode``
+west   Metal3   ring        69     900.48 - 981.12       ``ring_in_data[31:0]``, ``ring_out_data[31:0]``,
+                                                         ``ring_in_sop``, ``ring_in_valid``, ``ring_out_sop``,
+                                                         ``ring_out_valid``, ``ring_rst_n``
+west   Metal5   ring clock  1      933.66                ``ring_clk``
+=====  =======  ==========  =====  ====================  ==========================================================
+
+The exact rectangles are in the abstract, and ``tests/views/check_abstract.py`` checks
+them against the routed DEF.
+
+Routing over the block
+----------------------
+
+- Metal1 to Metal4 are closed over the whole outline, except a gutter of the layer's
+  spacing (0.21 um) beside each pin through which the chip's wire reaches it.
+- Metal5 is closed except for one track in four, kept free across the whole outline
+  for the chip: the horizontal tracks at y = 0.42 um + n x 1.68 um (n = 0 to 798,
+  799 tracks) from the die's lower edge, on the Metal5 pitch of 0.42 um. Each stays
+  open in the abstract for a default wire (0.20 um) with 0.21 um spacing on each
+  side, and the block's own Metal5 keeps at least that spacing from it (the
+  manufacturability rules, zero departures on the routed layout). The Metal5
+  obstructions carry ``DESIGNRULEWIDTH 0.2`` so that a router spaces from them as
+  from a default wire.
+- TopMetal1 holds only the block's supply straps, which are pins.
+- TopMetal2 is the chip's: the block has no shape on it.
+- The block has no metal fill; see What the chip provides.
+
+Clock insertion and port timing
+-------------------------------
+
+The port budgets hold against the mean clock arrival inside the block, so the chip
+should clock its partners of each interface about that much after the block's clock
+pin. Each sink is taken at the middle of its early and late arrival, with the 5%
+derates of the constraints (clock report of the final database,
+``make build/flow/final/clock_slow.rpt``):
+
+========  ======  ========  ========  ========  ========
+clock     corner  earliest  mean      latest    skew
+========  ======  ========  ========  ========  ========
+core_clk  slow    1.844 ns  1.942 ns  2.038 ns  0.194 ns
+core_clk  fast    0.719 ns  0.756 ns  0.795 ns  0.076 ns
+ring_clk  slow    0.948 ns  0.977 ns  1.018 ns  0.070 ns
+ring_clk  fast    0.379 ns  0.390 ns  0.396 ns  0.017 ns
+========  ======  ========  ========  ========  ========
+
+``core_clk`` reaches 6,386 sinks (9 of them SRAM clock pins) and ``ring_clk`` 669.
+The limits are 2.7 ns of insertion and 0.6 ns of skew for ``core_clk``.
+
+The Liberty models carry the insertion as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on each clock pin, without derates and from the pin on.
+At the transition that the kit's ``sg13g2_buf_4`` gives the pin:
+
+========  ======  ==========  ================  =============================================
+clock     corner  transition  tree path         clock to ``rec_tvalid`` (model / flat)
+========  ======  ==========  ================  =============================================
+core_clk  slow    46 ps       1.829 - 2.023 ns  2.984 / 2.983 ns late, 2.653 / 2.652 ns early
+core_clk  fast    20 ps       0.712 - 0.788 ns  1.162 / 1.161 ns late, 1.034 / 1.034 ns early
+ring_clk  slow    181 ps      0.824 - 0.894 ns  --
+ring_clk  fast    71 ps       0.333 - 0.350 ns  --
+========  ======  ==========  ================  =============================================
+
+Worst port slack through the models with the functional constraints as handed off
+(setup at slow, hold at fast, in ns):
+
+==================  ============  ============  ===========  ===========
+interface           input setup   output setup  input hold   output hold
+==================  ============  ============  ===========  ===========
+fabric (``fab_``)   1.027         2.790         0.139        0.121
+capture (``cap_``)  1.328         2.547         0.113        0.121
+record (``rec_``)   1.388         2.548         0.214        0.121
+ring (``ring_``)    18.008        20.785        0.097        0.126
+scan inputs         2.497         --            0.141        --
+==================  ============  ============  ===========  ===========
+
+How far the models can be trusted (``make view-check-model``):
+
+- With the constraints the models were written from, every port's setup and hold
+  slack through the model equals flat timing of the routed block within 3.4 ps at
+  slow and fast, once the flat path's common-path credit is taken out. The check
+  allows 20 ps.
+- At outputs the models are pessimistic by that credit, the clock tree that the
+  reference register shares with the launching one: up to 83 ps at slow and 31 ps at
+  fast for ``core_clk`` ports.
+- With the kit's ``sg13g2_buf_4`` driving the inputs, the model reads inputs with long
+  port nets later than flat timing, since Liberty gives the pin one lumped
+  capacitance: at ``fab_rdata[46]``, setup 31 ps pessimistic and hold 30 ps
+  optimistic at slow (22 and 19 ps at fast). Keep that much hold margin at the
+  fabric read data, or time hold with the netlist and SPEF.
+- ``core_rst_n`` and ``ring_rst_n`` are bounded by ``set_max_delay
+  -ignore_clock_latency``. A model's check arcs hold the insertion, which that
+  option cannot remove, so the model reads the bound 2.16 ns (``core_rst_n``) and
+  0.72 ns (``ring_rst_n``) easier than flat timing at slow. Time the reset inputs
+  with the netlist and SPEF, or take the insertion off the bound.
+- ``scan_out[7:0]`` and ``scan_en`` have no path in the functional mode.
+
 Clocks and resets
 -----------------
 
@@ -13,13 +171,17 @@ Clocks and resets
   enters at the southwest corner. ``ring_clk`` runs at 25 MHz and is asynchronous to
   it. In scan shift both clocks run at 40 ns.
 - ``core_rst_n`` and ``ring_rst_n`` are active low and may be asserted at any time.
-  Each is released inside the block through a two-stage synchronizer.
+  Each is released inside the block through a two-stage synchronizer, which stands
+  next to its pin.
 - ``core_rst_n`` is also the ARESETn of the fabric port and of the two streams. The
   fabric interconnect and the capture and record partners must reset with it, since
   a core reset drops every transfer in flight.
 - A reset of one domain leaves the other running. The register defaults and the
   first accepting edge of every port after a reset are given in the interface
   notes.
+- From the moment ``core_rst_n`` falls, ``STATUS`` bit 21 reads 1, bits 0 to 18
+  read 0, and cursor shape writes are refused. Bit 21 clears with the second
+  ``ring_clk`` edge after the core leaves reset.
 
 Fabric load
 -----------
@@ -44,22 +206,33 @@ Software
 - Registers that must change together, such as the two words of an OSD rectangle,
   are written with ``CONTROL.HOLD`` set: set HOLD, write the group, clear HOLD. A
   frame that starts in between runs with the previous frame's set.
-- The ring master must send a refused packet (header bit 25 set on return) again.
-  Only cursor shape writes are refused, while the previous one is still crossing to
-  the core or while the core is in reset. Write all 256 shape words before enabling
-  the cursor. In the bench's ``shape_burst`` run, 512 words sent back to back came
-  back refused 1,531 times, so a word took four sends on average and 22 at most.
+- The ring master must send a refused packet (header bit 25 set on return) again,
+  and must repeat a refused cursor shape write before it sends the next shape
+  write. Other packets may go in between. Only cursor shape writes are refused,
+  while the previous one is still pending or while the core is in reset. Write all
+  256 shape words before enabling the cursor.
+- A shape write that the core has taken is written even if the ring is reset
+  afterwards. One still crossing to the core when the ring is reset is lost, so
+  software that resets the ring writes the whole shape again.
 - ``REF_BASE`` and ``REF_STRIDE`` are 16-byte aligned, and the stride is at least the
   picture width.
 
-Power
------
+Supply
+------
 
-The block's supplies ``VDD`` and ``VSS`` are TopMetal1 straps. The chip feeds them
-from TopMetal2 straps crossing ours. The static IR drop limit of 3% per rail is the
-block's own share of the chip budget, judged with feed points at those crossings.
-TopMetal2 is left free for the chip, and one Metal5 track in four is kept free across
-the outline for the chip's own routing.
+The block's supplies ``VDD`` and ``VSS`` are TopMetal1 straps, 3.28 um wide, running
+north-south from y = 11.12 um to 1,330.78 um, 18 of each net, alternating every
+50.4 um (``VSS`` first at x = 60.48 um, ``VDD`` at x = 110.88 um). The chip feeds them
+from TopMetal2 straps crossing ours east-west, ``VDD`` and ``VSS`` alternating every
+100 um: each net on a 200 um pitch, ``VDD`` at y = 100 um + n x 200 um and ``VSS`` at
+y = 200 um + n x 200 um from the die's lower edge. The static IR drop limit of 3%
+per rail is the block's own share of the chip budget, and it is judged with feed
+points only where those straps cross ours of the same net; a different strap
+pattern needs the drop judged again. TopMetal2 is left free for the chip, and one
+Metal5 track in four is kept free across the outline for the chip's own routing.
+
+Power on the workload is 50.1 mW at the typical corner, 1.2 V, that is about 42 mA
+from ``VDD``, 21.2 mW of it in the SRAMs and 8.3 mW in the clock tree.
 
 Test
 ----
@@ -67,4 +240,31 @@ Test
 Every flip-flop is on one of eight scan chains: ``scan_in[6:0]`` to ``scan_out[6:0]``
 on ``core_clk`` and ``scan_in[7]`` to ``scan_out[7]`` on ``ring_clk``. ``scan_en``
 also opens every clock gate. ``test_mode`` makes both reset pins drive the registers
-directly and must be held at 1 during scan and at 0 in functional use.
+directly and must be held at 1 during scan and at 0 in functional use. Shift runs
+both clocks at 25 MHz (40 ns) with ``scan_en`` and ``test_mode`` at 1, as the
+``shift`` constraints give. Chain lengths:
+
+=====  =================================  ========  =====
+chain  ports                              clock     flops
+=====  =================================  ========  =====
+0      ``scan_in[0]`` to ``scan_out[0]``  core_clk  911
+1      ``scan_in[1]`` to ``scan_out[1]``  core_clk  911
+2      ``scan_in[2]`` to ``scan_out[2]``  core_clk  911
+3      ``scan_in[3]`` to ``scan_out[3]``  core_clk  911
+4      ``scan_in[4]`` to ``scan_out[4]``  core_clk  911
+5      ``scan_in[5]`` to ``scan_out[5]``  core_clk  911
+6      ``scan_in[6]`` to ``scan_out[6]``  core_clk  911
+7      ``scan_in[7]`` to ``scan_out[7]``  ring_clk  669
+=====  =================================  ========  =====
+
+What the chip provides
+----------------------
+
+- Metal fill and the kit's density rules: the GDS has filler cells but no metal fill,
+  and density was not checked.
+- Test patterns: only shifting through every chain is simulated; capture-mode
+  patterns are not covered.
+- The TopMetal2 supply straps in the pattern given under Supply, and the chip's own
+  routing over the block only on the reserved Metal5 tracks and TopMetal2.
+- Clocks at the block's pins with the insertion above in mind, and hold margin at
+  the ports whose model figures are optimistic (fabric read data, reset inputs).

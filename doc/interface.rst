@@ -267,7 +267,7 @@ bank write against SAD read                        never in one cycle: the seque
                                                    read cycle or a write cycle
 current-block write against current-block read     never in one cycle: writes take only write or idle
                                                    cycles, so no SAD read is lost
-cursor shape write against mask read (``u_cursor``)  the mask read wins and the shape write waits; the
+shape write against mask read (``u_cursor``)       the mask read wins and the shape write waits; the
                                                    macroblock that first sees a shape written in
                                                    mid-frame is not specified
 ring write against the frame-start snapshot        the snapshot takes the value from before the write;

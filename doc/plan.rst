@@ -95,7 +95,7 @@ Each macroblock has up to four centers, searched in this order:
 center       vector                                  vertical offsets   groups
 ===========  ======================================  =================  ========
 zero         (0, 0)                                  0                  0
-drag         majority vote of the region, last frame -1, 0, +1          1 to 3
+drag         region's majority vote, last frame      -1, 0, +1          1 to 3
 upper        vector of macroblock (x, y-1)           -1, 0, +1          4 to 6
 left         vector of macroblock (x-1, y)           -1, 0, +1          7 to 9
 ===========  ======================================  =================  ========
