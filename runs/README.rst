@@ -173,3 +173,47 @@ of each run stands beside this table.
      - not read
      - 0
      - 2.451
+   * - 12_closure (frozen netlist, reset synchronizers at their pins)
+     - 9b06d20 RTL, flow b3f9093
+     - detailed route (trial)
+     - 4
+     - 37,686 (flow count)
+     - +0.923 (flow)
+     - 0
+     - +0.127 (flow)
+     - 4 gcells
+     - 0 (router)
+     - 2.451
+   * - 12_closure (first layout of the new RTL, sign-off without DRC)
+     - 6535473, flow b3f9093
+     - sign-off FAIL: electrical, port_buffers at fab_rdata[32]
+     - 4
+     - 37,520
+     - +1.023
+     - 0
+     - +0.082
+     - 2 gcells
+     - not run
+     - 2.451
+   * - 12_closure (port nets held, sign-off without DRC)
+     - 6535473, flow eede569
+     - sign-off PARTIAL, every check run passed
+     - 4
+     - 37,457
+     - +1.023
+     - 0
+     - +0.084
+     - 2 gcells
+     - not run
+     - 2.451
+   * - 12_closure (release run)
+     - 1bb1758
+     - make signoff --release, SIGNOFF PASS, every deck rule
+     - 4
+     - 37,457
+     - +1.023
+     - 0
+     - +0.084
+     - 2 gcells
+     - 0
+     - 2.451

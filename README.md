@@ -17,74 +17,86 @@ in `doc/integration.rst`.
 
 ## Status
 
-The design is signed off: `make signoff`, run as one command from a clean checkout of
-commit 9b06d20, rebuilt every stage to GDS and the hand-off views and gave
-`SIGNOFF PASS` with every deck rule in 45 minutes, and the project's own checks
-that it chains passed on that layout: the clock insertion and skew report at the slow and fast
-corners, the manufacturability check (zero departures of the three rules), the scan
-shift simulation through all eight chains, the four-state reset simulation and the
-cursor SRAM input check of the routed netlist (`runs/11_second_review.rst`). The
-lock comparison had nothing to compare in that checkout, which sat outside the
-project's folder, and passed in the function checks of the working checkout. Nothing
-stands in `signoff/pending`. Commits after 9b06d20 change documents, run records and
-the code of the bench, the case generator and the cursor check without changing what
-they do; after them the function checks, the generated cases and the cursor check on
-the placed and routed netlists were run again and pass, and no whole sign-off was
-repeated.
+Release 1.0 is signed off: `make signoff`, run as one command from a clean checkout of
+commit 1bb1758 beside the project's own, rebuilt every stage to GDS and the hand-off
+views and gave `SIGNOFF PASS` with the release bars, the lock comparison and every
+deck rule, and every check of the project's own that it chains passed on that layout
+(`runs/12_closure.rst`). Nothing stands in `signoff/pending`. Commits after 1bb1758
+change documents, run records, pictures and the script that writes the integration
+notes' pin table, none of which the build reads.
 
 RTL freeze was declared at commit 5453e47, and the outline is fixed with it: core
 1,858.08 um x 1,319.22 um, die 1,878.24 um x 1,341.90 um (2.520 mm2), derived in the
-plan. A second review of the plan after the freeze changed the RTL in four places
-(group-level skipping of search groups, refused cursor shape writes, `CONTROL.HOLD`,
-and a synchronously asserted reset at the cursor SRAM); the new netlist is placed in
-the frozen outline at 52.2% starting utilization.
+plan and held by the locked die area goal. Two reviews after the freeze changed the
+RTL: the second review of the plan (R15 to R19) and a review of the specification
+and RTL after it (R20 to R24: STATUS at a core reset, shape writes taken by the core,
+the order of repeated shape writes, the fabric error bit of truncated frames, and
+shape writes refused from the moment the core reset falls). Each fault has a directed
+bench run that fails on the RTL before its fix (`doc/design_review.rst`). The present
+netlist starts at 52.3% in the frozen outline.
 
 Open points, none of them a failing check:
 
-- The placed design has 37,690 cells against the plan's "about 32,000", 18% over,
-  with `POSITIONS` already at its smallest accepted value. The clock tree, the hold
-  cells at the SRAM inputs, the scan enable tree and 953 tie cells (746 of them hold
-  the reset pin of a register that has no reset) make most of the difference
-  (`runs/02_positions.rst`).
+- The routed block has 37,457 cells against the requirements' "about 32,000", 17%
+  over, with `POSITIONS` at its smallest accepted value. The plan's Size section counts
+  them by origin: the scan enable tree (1,470), the clock tree (1,582) and hold repair
+  (2,277) make most of the difference.
 - Two mutants survive with written reasons (`runs/07_mutants.rst`): both remove a
   reset that no port can observe.
 - The fabric bandwidth figures in the plan are measured on the testbench's content,
   not on captured desktops.
 - Capture-mode scan (test patterns) is not covered; only shifting is simulated.
 - The kit's density rules were not checked: the GDS has filler cells but no metal
-  fill.
+  fill, which the integration notes leave to the chip.
 - The sign-off comparison of the routed netlist with the RTL proves all but 81 of
-  23,276 compare points; those (the activity adder of `block_input`) rest on 20,000
+  23,363 compare points; those (the activity adder of `block_input`) rest on 20,000
   random cycles, as the check's note says.
-- HOLD written in the same ring cycle as a snapshot load, and a cursor shape write
-  accepted in the two ring cycles before the ring sees a core reset, are specified
-  but not hit by any bench run.
+- A look-ahead starting on the edge that takes a truncated frame's end (R23) is
+  guarded in the RTL and by an assertion, but no bench run reaches that edge.
+- A STATUS read or a shape header on the `ring_clk` edge at which the core reset
+  falls samples the asynchronous assertion: the read may mix old counts and zeros,
+  and the refused bit may go metastable for that one cycle (`runs/12_closure.rst`).
+
+## Release 1.0
+
+- Commit 1bb1758, `make signoff` from a clean checkout beside the project's own:
+  `SIGNOFF PASS` with `--release`, the lock and the die area goal, 19 minutes
+  (`runs/12_closure.rst`, `runs/signoff_excerpt.txt`).
+- Closed: every target of the requirements, the three manufacturability rules, the
+  review findings R1 to R24, and the checks of each hand-off view against the layout.
+- Open: the points above, each with its reason.
+- Hand-off: `make handoff` builds `build/handoff/` from a clean checkout (GDS, LEF,
+  Liberty at slow, typ and fast, netlist, SPEF at each corner, the `func` and `shift`
+  constraints, the manufacturability report and the rule scripts) with a manifest of
+  sizes, checksums and the commit. `doc/integration.rst` is the chip team's guide.
 
 ## Targets
 
-Figures from the whole sign-off run on the layout of commit 9b06d20
-(`runs/signoff.csv`, `runs/signoff_excerpt.txt`) unless the last column says
-otherwise. Slow corner is 1.08 V and 125 C with maximum RC, fast is 1.32 V and -40 C
-with minimum RC, both with 5% OCV.
+Figures from the release run on the layout of commit 1bb1758 (`runs/signoff.csv`,
+`runs/signoff_excerpt.txt`) unless the last column says otherwise. Slow corner is
+1.08 V and 125 C with maximum RC, fast is 1.32 V and -40 C with minimum RC, both with
+5% OCV.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup (slow, 0.23 ns uncertainty) | 133 MHz, 7.518 ns | +0.255 ns | sign-off `slack` |
-| hold (fast, 50 ps uncertainty) | 0 or more | +0.081 ns | sign-off `slack` |
+| core clock, setup (slow, 0.23 ns uncertainty) | 133 MHz, 7.518 ns | +1.023 ns | sign-off `slack` |
+| hold (fast, 50 ps uncertainty) | 0 or more | +0.084 ns | sign-off `slack` |
 | ring clock, setup and hold | 25 MHz | met in `func` and `shift` | sign-off `slack` |
-| port budgets (fabric 3.0, capture 3.8, record 2.7, ring 18 ns) | from the mean arrival | port registers within 0.080 ns of the mean | sign-off `sdc`, `clocks` |
-| core clock insertion | 2.7 ns at most | 2.004 ns (sign-off), 2.115 ns (own report, SRAM pins included) | sign-off `clocks`, `flow/clock_report.tcl` |
-| core clock skew | 0.6 ns at most | 0.176 ns (sign-off), 0.176 ns (own report) | same |
-| static IR drop per rail | 3% at most | VDD 0.107%, VSS 0.145% | sign-off `ir`, fed at the chip strap crossings |
-| macroblock rate on the sustained workload | 240 cycles at most | 176.8 cycles | `FIGURE mb_cycles`, workload run |
+| port budgets (fabric 3.0, capture 3.8, record 2.7, ring 18 ns) | from the mean arrival | port registers within 0.099 ns of the mean | sign-off `sdc`, `clocks` |
+| core clock insertion | 2.7 ns at most | 1.933 ns (sign-off), 2.038 ns (own report, SRAM pins included) | sign-off `clocks`, `flow/clock_report.tcl` |
+| core clock skew | 0.6 ns at most | 0.204 ns (sign-off), 0.194 ns (own report) | same |
+| static IR drop per rail | 3% at most | VDD 0.109%, VSS 0.158% | sign-off `ir`, fed at the chip strap crossings |
+| macroblock rate on the sustained workload | 240 cycles at most | 177 cycles | `FIGURE mb_cycles`, workload run |
 | manufacturability rules | 0 departures | 0 | `make manufacturability` |
+| die area (locked goal) | 2,518,000 to 2,523,000 um2 | 2,520,410 um2 | sign-off `goals` |
 | SRAM area | 600,700 to 600,900 um2 | 600,805 um2 | sign-off `goals` |
-| standard cells as placed | about 32,000 | 37,690 | sign-off `placement` |
+| standard cells as placed | about 32,000 | 37,457 routed, 33,792 before the clock tree | sign-off `placement`, `make reports` |
 | DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna, 0 router markers | sign-off `decks`, `layout` |
-| coverage | 90% of lines and branches | 99.6% lines, 99.0% branches | sign-off `coverage` |
+| hand-off views against the layout | agree | abstract, model within 20 ps, netlist, SPEF, GDS, constraints | `make view-checks` |
+| coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | sign-off `coverage` |
 
-Power on the workload run is 49.2 mW at the typical corner, 21.3 mW of it in the SRAMs
-and 7.8 mW in the clock tree.
+Power on the workload run is 50.1 mW at the typical corner, 21.2 mW of it in the SRAMs
+and 8.3 mW in the clock tree.
 
 ## Running it
 
@@ -96,12 +108,15 @@ among them), proves the placed netlist
 equal to the RTL, and runs the early sign-off on the placed DEF. `.ci/run` calls it.
 
 `make signoff` rebuilds from the RTL to GDS and the hand-off views, then runs
-`signoff run signoff/hoarfrost_me.toml` and the project's own checks: the clock
-insertion and skew report at the slow and fast corners, the manufacturability check,
-the scan shift simulation through every chain, the four-state reset simulation and
-the cursor SRAM input check of the routed netlist. Single stages are `make synth`, `floorplan`, `place`, `cts`,
-`grt`, `drt`, `final`, `gds`, `views` and `manufacturability`, each redone only when
-the content of its inputs changes. `tb/run.sh all` runs the testbench alone.
+`signoff run signoff/hoarfrost_me.toml --release` and the project's own checks: the
+clock insertion and skew report at the slow and fast corners, the manufacturability
+check, the scan shift simulation through every chain, the four-state reset
+simulation and the cursor SRAM input check of the routed netlist, and the check of
+each hand-off view against the layout (`make view-checks`). It then collects the
+hand-off folder (`make handoff`) and writes the path and cell reports (`make
+reports`). Single stages are `make synth`, `floorplan`, `place`, `cts`, `grt`, `drt`,
+`final`, `gds`, `views` and `manufacturability`, each redone only when the content of
+its inputs changes. `tb/run.sh all` runs the testbench alone.
 
 The level is flat, so flat timing across a hierarchy has nothing to join.
 
@@ -119,6 +134,7 @@ Verilator, Yosys, OpenROAD, KLayout, ImageMagick and Python 3 with NumPy.
 | `model/` | the bit-exact reference model and its self-test |
 | `tests/cases/` | generated test cases with their generator |
 | `tests/netlist/` | scan shift and four-state reset simulations, and the cursor SRAM input check, of a netlist |
+| `tests/views/` | checks of the hand-off views against the routed layout |
 | `constraints/` | SDC by mode (`func`, `shift`) and interface |
 | `flow/` | floorplan, pins, power grid, rules, scan, placement, clock tree, routing and check scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
