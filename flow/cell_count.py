@@ -1,4 +1,4 @@
-"""Count a placed or routed DEF's standard cells by what put them there."""
+#!/usr/bin/env python3
 import argparse
 import re
 import sys

@@ -1,8 +1,6 @@
-# CONSTRAINTS OF ONE MODE FOR THE HAND-OFF
-# The mode's SDC is read on the final database with both corners' parasitics,
-# so that the port budgets take the same reference register as in the layout
-# stages and at sign-off, and is written back with every figure resolved:
-# no sourced file, procedure or variable is left in it.
+# ONE MODE
+# Both corners' parasitics are loaded so that the port budgets take the same
+# reference register as the layout stages and sign-off.
 set out $::env(OUTPUT)
 set_thread_count $::env(THREADS)
 

@@ -1,4 +1,4 @@
-"""Print the pins of a routed DEF by edge, layer and interface as a reStructuredText table."""
+#!/usr/bin/env python3
 import argparse
 import re
 import sys

@@ -1,6 +1,3 @@
-"""Readers for the view checks: the technology LEF, a block's LEF abstract and
-the routed DEF's shapes. Each reader stops with ViewError on anything it does
-not understand, so that a check never passes on a part it did not read."""
 import re
 from collections import defaultdict
 
@@ -10,6 +7,8 @@ ORIENT = {
 }
 
 
+# A reader stops on anything it does not understand, so that no check passes
+# on a part it did not read.
 class ViewError(Exception):
     pass
 

@@ -1,12 +1,4 @@
-# PORT TIMING OF ONE CORNER, FLAT OR THROUGH THE TIMING MODEL
-# SESSION=flat     the final database with the corner's SPEF
-# SESSION=wrapper  a netlist that instantiates the block as its Liberty model
-# Both read VIEW_SDC and write, for every port and for setup (max) and hold
-# (min), the worst slack, the common-path credit and the data arrival of the
-# worst path, in ns. The flat session also writes the clock arrival of each
-# reference pin that the SDC names and the earliest and latest arrival at the
-# registers of each clock; the wrapper session the transition at the model's
-# clock pins.
+# ONE CORNER, FLAT OR THROUGH THE MODEL
 set session $::env(SESSION)
 set corner $::env(CORNER)
 set kind [string toupper $corner]

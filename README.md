@@ -22,8 +22,9 @@ commit 1bb1758 beside the project's own, rebuilt every stage to GDS and the hand
 views and gave `SIGNOFF PASS` with the release bars, the lock comparison and every
 deck rule, and every check of the project's own that it chains passed on that layout
 (`runs/12_closure.rst`). Nothing stands in `signoff/pending`. Commits after 1bb1758
-change documents, run records, pictures and the script that writes the integration
-notes' pin table, none of which the build reads.
+change documents, run records, pictures, the script that writes the integration
+notes' pin table, and comments in four scripts; the hand-off views rebuilt after the
+comment changes are the same and every view check passes on them again.
 
 RTL freeze was declared at commit 5453e47, and the outline is fixed with it: core
 1,858.08 um x 1,319.22 um, die 1,878.24 um x 1,341.90 um (2.520 mm2), derived in the
