@@ -1,20 +1,4 @@
 #!/usr/bin/env python3
-"""LEF abstract of the routed block for the chip.
-
-The pins, with their antenna figures, are the router's abstract's, checked
-against the routed DEF. The obstructions are drawn here: Metal1 to Metal5
-are closed over the whole outline, except beside each pin, where a gutter of
-the layer's spacing lets the chip's wire reach it, and except on Metal5,
-where a band around every reserved track stays open across the outline. A
-band is the default wire on the track with the default spacing on each side;
-the manufacturability rules keep the block's own Metal5 at least that far
-from the track. Metal of a pin's own net inside its gutter (a jog or a via's
-enclosure beside the pin) joins the pin's shapes, so that every routed shape
-lies under a pin or an obstruction. TopMetal1 carries only the supply straps, which are pins, and
-TopMetal2 nothing.
-
-    abstract.py --def final.def --abstract written.lef --tech tech.lef --out block.lef
-"""
 import argparse
 import re
 import sys
@@ -135,6 +119,8 @@ def gutter(box, die, space):
     return None
 
 
+# Metal of a pin's own net inside its gutter (a jog, a via's enclosure) joins
+# the pin's shapes, or it would lie under neither a pin nor an obstruction.
 def pin_net_metal(def_file, tech, pins, die, space, units):
     """{pin: [(layer, box)]}: the pin net's own wires, patches and via enclosures on the pin's layer
     that reach into the pin's gutter, cut to the gutter and less the pin itself."""

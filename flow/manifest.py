@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Manifest of a hand-off folder: every file with its size and SHA-256, and the
-commit of the working tree it was built from, with whether that tree was clean.
-
-    manifest.py FOLDER OUTPUT
-"""
 import hashlib
 import os
 import subprocess

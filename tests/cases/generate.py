@@ -1116,14 +1116,7 @@ def shape_cut_by_ring_reset(case):
     case.read(STATUS, case.registers.ring_status(), RING_BITS)
 
     # Every trial word, had it been lost, changes a record of the last frame.
-    beats = case.frame_log[-1][1]
-    states, records = replay_states(before, final, beats)
-    for address, bits in trial_words:
-        index = word_block(case, final, address)
-        other = states[index].clone()
-        other.write_cursor_shape(address, old[address])
-        if block_record(other, final, beats, index) == records[index]:
-            raise AssertionError(f"ring_reset: losing shape word {address:#04x} changes no record")
+    check_every_word(case, before, final, case.frame_log[-1][1], trial_words, old)
     case.note(f"{len(delays) - 1} shape writes taken by the core before a ring reset, one cut while crossing")
 
 

@@ -1,23 +1,11 @@
 #!/usr/bin/env python3
-"""The hand-off LEF abstract against the routed DEF.
-
-- the macro's size is the die's;
-- the pins are the DEF's: names, directions, uses, layers and rectangles, each on an edge;
-- every routed shape on the routing layers below TopMetal2 (wires, patches and vias of
-  the signal and supply nets, and the pins) lies under an obstruction or a pin of that layer;
-- nothing of the block is on TopMetal2, in the DEF or in the LEF;
-- every reserved Metal5 track, with the layer's spacing each side of a default wire on it,
-  is free of obstructions and pins across the outline.
-
-    check_abstract.py --lef BLOCK.lef --def final.def --tech TECH.lef --top NAME [--report FILE]
-"""
 import argparse
 import os
 import sys
 from collections import Counter, defaultdict
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow"))
-from layout import Abstract, Cover, Routed, ViewError  # noqa: E402
+from layout import Abstract, Cover, Routed, ViewError, finish  # noqa: E402
 from rules_check import RESERVED_LAYER, RESERVED_PERIOD, read_technology  # noqa: E402
 
 CHIP_LAYER = "TopMetal2"
@@ -174,14 +162,7 @@ def main():
         failures = check(args, lines)
     except (ViewError, OSError, ValueError, KeyError, AttributeError, IndexError) as error:
         failures = [f"cannot run: {type(error).__name__}: {error}"]
-    lines += [f"FAIL: {line}" for line in failures]
-    lines.append(f"abstract check: {'FAIL' if failures else 'PASS'}")
-    text = "\n".join(lines) + "\n"
-    if args.report:
-        with open(args.report, "w") as out:
-            out.write(text)
-    sys.stdout.write(text)
-    sys.exit(1 if failures else 0)
+    finish("abstract check", lines, failures, args.report)
 
 
 if __name__ == "__main__":

@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""The hand-off GDS against the LEF abstract: one top cell, named as the LEF's
-macro, whose outline (the die area layer of the platform's layer map) is the
-abstract's size at its origin, and no shape outside that outline.
-
-    check_gds.py --gds BLOCK.gds --lef BLOCK.lef --layer-map MAP [--report FILE]
-"""
 import argparse
 import os
 import re
@@ -13,7 +7,7 @@ import sys
 import klayout.db as db
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout import Abstract, ViewError  # noqa: E402
+from layout import Abstract, ViewError, finish  # noqa: E402
 
 
 def outline_layer(path):
@@ -67,14 +61,7 @@ def main():
         failures = check(args, lines)
     except (ViewError, OSError, RuntimeError, ValueError) as error:
         failures = [f"cannot run: {type(error).__name__}: {error}"]
-    lines += [f"FAIL: {line}" for line in failures]
-    lines.append(f"GDS check: {'FAIL' if failures else 'PASS'}")
-    text = "\n".join(lines) + "\n"
-    if args.report:
-        with open(args.report, "w") as out:
-            out.write(text)
-    sys.stdout.write(text)
-    sys.exit(1 if failures else 0)
+    finish("GDS check", lines, failures, args.report)
 
 
 if __name__ == "__main__":

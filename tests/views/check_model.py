@@ -1,28 +1,4 @@
 #!/usr/bin/env python3
-"""The block's Liberty model against flat timing of the routed block.
-
-    check_model.py wrapper --netlist BLOCK.v --top NAME --out WRAPPER.v
-    check_model.py resolve --sdc MODE.sdc --flat FLAT.txt --out WRAPPER.sdc
-    check_model.py compare --corner C --lib MODEL.lib --ideal FLAT.txt WRAPPER.txt
-                           --drivers FLAT.txt WRAPPER.txt --tolerance NS --report FILE
-
-'wrapper' writes a netlist with the block's ports that instantiates the block
-once. 'resolve' turns each -reference_pin of the mode's SDC, a register inside
-the block that the model does not have, into that pin's clock arrival as the
-flat session measured it: late for an input's -max and an output's -min
-(launch, capture of hold), early for the others. 'compare' judges the slacks.
-
-Judged: with the constraints that the model was written from (the hand-off
-SDC without its input drivers), the model's setup and hold slack at every port
-equals the flat slack less the flat path's common-path credit within the
-tolerance. The credit is the clock tree that the reference pin shares with the
-launching register, which flat timing gives back and a model, whose clock
-arrives at one pin, cannot. Reported, not judged: the same with the input
-drivers (a driver into the model's lumped pin capacitance against a driver
-into the port's RC net), the ports that only an exception with
--ignore_clock_latency bounds (the model's check arcs hold the clock insertion,
-which that option cannot take out), and the clock insertion the model carries.
-"""
 import argparse
 import re
 import sys
@@ -82,6 +58,9 @@ def read_session(path):
     return data
 
 
+# A -reference_pin names a register inside the block, which the model does not
+# have, so it becomes that pin's clock arrival from the flat session: late for
+# an input's -max and an output's -min, early for the others.
 def resolve(args):
     flat = read_session(args.flat)
     out, count = [], 0
@@ -166,6 +145,9 @@ def differences(flat, model, ports):
     return rows
 
 
+# The flat path's common-path credit is taken out before judging, since a
+# model's clock arrives at one pin and cannot give back the tree that the
+# reference register shares with the launching one.
 def compare(args):
     ideal_flat, ideal_model = (read_session(path) for path in args.ideal)
     driven_flat, driven_model = (read_session(path) for path in args.drivers)

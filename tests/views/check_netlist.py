@@ -1,19 +1,9 @@
 #!/usr/bin/env python3
-"""The hand-off netlist and SPEF files against the layout.
-
-The netlist must have the same ports, instances (name and cell) and nets as
-the reference: the netlist that sign-off compared, when a sign-off run left
-one, or else the routed DEF itself (fill cells aside, which carry no logic and
-which the netlist leaves out). Each SPEF must carry every net of the netlist
-that joins two or more pins; a net with one pin has no wire to extract.
-
-    check_netlist.py --netlist BLOCK.v --top NAME (--reference SIGNOFF.v | --def final.def)
-                     --spef A.spef ... [--report FILE]
-"""
 import argparse
 import re
-import sys
 from collections import Counter
+
+from layout import finish
 
 FILL = re.compile(r"^sg13g2_fill_\d+$")
 
@@ -170,14 +160,7 @@ def main():
         failures = check(args, lines)
     except (CheckError, OSError, ValueError, KeyError, AttributeError) as error:
         failures = [f"cannot run: {type(error).__name__}: {error}"]
-    lines += [f"FAIL: {line}" for line in failures]
-    lines.append(f"netlist and parasitics check: {'FAIL' if failures else 'PASS'}")
-    text = "\n".join(lines) + "\n"
-    if args.report:
-        with open(args.report, "w") as out:
-            out.write(text)
-    sys.stdout.write(text)
-    sys.exit(1 if failures else 0)
+    finish("netlist and parasitics check", lines, failures, args.report)
 
 
 if __name__ == "__main__":

@@ -1,13 +1,8 @@
 #!/usr/bin/env python3
-"""The hand-off constraints stand alone: each file holds only SDC commands with
-literal figures (no source, procedure, variable, expression or environment),
-and the mode's clocks, case values and derates are those of its source SDC.
-
-    check_sdc.py --mode NAME HANDOFF.sdc SOURCE.sdc [--mode ...] [--report FILE]
-"""
 import argparse
 import re
-import sys
+
+from layout import finish
 
 COMMANDS = {
     "current_design", "create_clock", "create_generated_clock", "set_clock_uncertainty", "set_propagated_clock",
@@ -76,14 +71,7 @@ def main():
             check_mode(mode, handoff, source, failures, lines)
     except (OSError, AttributeError, ValueError, IndexError) as error:
         failures.append(f"cannot run: {type(error).__name__}: {error}")
-    lines += [f"FAIL: {line}" for line in failures[:20]]
-    lines.append(f"hand-off constraints check: {'FAIL' if failures else 'PASS'}")
-    text = "\n".join(lines) + "\n"
-    if args.report:
-        with open(args.report, "w") as out:
-            out.write(text)
-    sys.stdout.write(text)
-    sys.exit(1 if failures else 0)
+    finish("hand-off constraints check", lines, failures, args.report, shown=20)
 
 
 if __name__ == "__main__":

@@ -1,4 +1,5 @@
 import re
+import sys
 from collections import defaultdict
 
 ORIENT = {
@@ -11,6 +12,20 @@ ORIENT = {
 # on a part it did not read.
 class ViewError(Exception):
     pass
+
+
+# VERDICT
+# Every check ends the same way: its lines, the failures shown (at most the
+# first shown), the verdict, the report file and the exit status.
+def finish(title, lines, failures, report, shown=None):
+    lines = lines + [f"FAIL: {line}" for line in failures[:shown]]
+    lines.append(f"{title}: {'FAIL' if failures else 'PASS'}")
+    text = "\n".join(lines) + "\n"
+    if report:
+        with open(report, "w") as out:
+            out.write(text)
+    sys.stdout.write(text)
+    sys.exit(1 if failures else 0)
 
 
 def strip_comments(text):
