@@ -23,8 +23,10 @@ views and gave `SIGNOFF PASS` with the release bars, the lock comparison and eve
 deck rule, and every check of the project's own that it chains passed on that layout
 (`runs/12_closure.rst`). Nothing stands in `signoff/pending`. Commits after 1bb1758
 change documents, run records, pictures, the script that writes the integration
-notes' pin table, and comments in four scripts; the hand-off views rebuilt after the
-comment changes are the same and every view check passes on them again.
+notes' pin table, comments, and the code of the view checks and the case generator
+without changing what they do. After them the hand-off views were rebuilt on the same
+layout and equal the release run's but for build-folder names in their headers,
+every view check passes on them again, and the generated cases are unchanged.
 
 RTL freeze was declared at commit 5453e47, and the outline is fixed with it: core
 1,858.08 um x 1,319.22 um, die 1,878.24 um x 1,341.90 um (2.520 mm2), derived in the
