@@ -1,10 +1,11 @@
 # Steps that the layout scripts in flow/ call by these names, where laypnr
 # needs commands or options of its own beyond OpenROAD's.
 
-# Merge the remaining tie cells up to a fanout.
-proc share_ties {fanout} {
-  share_tie_cells sg13g2_tiehi/L_HI -max_fanout $fanout
-  share_tie_cells sg13g2_tielo/L_LO -max_fanout $fanout
+# Merge the remaining tie cells up to a fanout, with the share of a shared
+# tie net's capacitance that its wire may take.
+proc share_ties {fanout {wire_share 0.5}} {
+  share_tie_cells sg13g2_tiehi/L_HI -max_fanout $fanout -max_wire_share $wire_share
+  share_tie_cells sg13g2_tielo/L_LO -max_fanout $fanout -max_wire_share $wire_share
 }
 
 # Build the clock trees. The skew bound keeps the builder from spending skew
