@@ -12,7 +12,7 @@ ADDED = [
     ("clock tree", re.compile(r"^(clkbuf|clkload|clone|delaybuf)")),
     ("hold repair", re.compile(r"^hold\d")),
     ("timing repair", re.compile(r"^(rebuffer|split|remap|gate_clone|sizeup)")),
-    ("electrical repair", re.compile(r"^(fanout|load_slew|max_cap|max_length|wire)\d")),
+    ("electrical repair", re.compile(r"^(fanout|load_slew|max_cap|max_length|wire|pin_register_buffer)\d")),
     ("port buffers", re.compile(r"^(input|output)\d|^scan_out_(buffer|gate)")),
     ("antenna diodes", re.compile(r"^ANTENNA")),
 ]

@@ -14,18 +14,24 @@ read_sdc $::env(SDC)
 # so a diode is placed by hand beside each gate that is still over its ratio,
 # one more in each round, since one diode did not cover a long trunk. A net
 # with a new diode is routed again from incremental guides, because the
-# detailed router alone leaves a pin without guides unconnected.
+# detailed router alone leaves a pin without guides unconnected. A small tree
+# buffer that hangs on a double-width trunk stayed over its ratio with four
+# diodes, so a gate still over it at the end is made larger: a buffer becomes
+# an sg13g2_buf_8, and any other cell gets one in front of it, whose larger
+# input takes the trunk's metal.
 proc cure_antennas {out} {
-  foreach method {-diode_only -diode_only -jumper_only hand hand hand hand} {
+  foreach method {-diode_only -diode_only -jumper_only hand hand hand hand buffer} {
     if {![check_antennas -report_file $out/antenna_left.rpt]} {
       return
     }
-    if {$method eq "hand"} {
+    if {$method in {hand buffer}} {
       global_route -start_incremental
-      set nets [place_diodes $out/antenna_left.rpt]
+      set nets [expr {$method eq "hand" ? [place_diodes $out/antenna_left.rpt] : [buffer_gates $out/antenna_left.rpt]}]
       detailed_placement
       foreach net $nets {
-        odb::dbWire_destroy [$net getWire]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
       }
       global_route -end_incremental
     } else {
@@ -38,6 +44,39 @@ proc cure_antennas {out} {
   if {[check_antennas -report_file $out/antenna_left.rpt]} {
     error "antenna violations remain after every cure, see $out/antenna_left.rpt"
   }
+}
+
+proc buffer_gates {report} {
+  set block [ord::get_db_block]
+  set net ""
+  set pin ""
+  set nets {}
+  set buffered 0
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+      set net [$block findNet [string map {\\ ""} $name]]
+    } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+)} $line -> owner terminal]} {
+      set gate [$block findInst [string map {\\ ""} $owner]]
+      set pin "$owner/$terminal"
+    } elseif {[string match *VIOLATED* $line] && $net ne "NULL" && $pin ne ""} {
+      if {[regexp {^sg13g2_buf_} [[$gate getMaster] getName]]} {
+        $gate swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+      } else {
+        lassign [$gate getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pin] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_antenna
+      }
+      incr buffered
+      if {[lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+      set pin ""
+    }
+  }
+  close $file
+  puts "antennas: $buffered gates made larger"
+  return $nets
 }
 
 set hand_diodes 0
@@ -58,7 +97,11 @@ proc place_diodes {report} {
       set inst [odb::dbInst_create $block $diode "antenna_hand_[incr ::hand_diodes]"]
       $inst setLocation {*}[$gate getLocation]
       $inst setPlacementStatus PLACED
+      # Port nets are held against repairs, not against a diode.
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
       [$inst findITerm A] connect $net
+      $net setDoNotTouch $held
       if {[lsearch -exact $nets $net] < 0} {
         lappend nets $net
       }
@@ -75,10 +118,56 @@ route_in_detail $out/drc.rpt
 cure_antennas $out
 
 # TIMING REPAIR ON EXTRACTED WIRES
-# Hold keeps a margin of 0.1 ns because sign-off's extraction read fast-corner
-# hold up to 0.065 ns below the flow's own on the same layout.
-repair_routed 0.1 $::env(RCX_RULES) $out/drc.rpt
+# The routed repair extracts one set of wires for both corners, while
+# sign-off scales the extraction's capacitance by 1.12 at the slow corner and
+# 0.88 at the fast one. On the release layout the fast corner's lighter wires
+# read hold up to 57 ps lower at SRAM enables and long data nets, and under
+# 10 ps at most other ends. Hold is therefore repaired here without margin,
+# and once more below on the scaled wires.
+repair_routed 0.0 $::env(RCX_RULES) $out/drc.rpt
 cure_antennas $out
+
+# HOLD ON THE CORNERS' WIRES
+# Each round extracts the routed wires, scales them for the two corners,
+# repairs hold with a small margin and routes the new cells, until a round
+# adds none. The last extraction stays for the reports below.
+proc read_corner_wires {out} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $out/nominal.spef
+  set file [open $out/nominal.spef]
+  set nominal [read $file]
+  close $file
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set file [open $out/$corner.spef w]
+    puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+    close $file
+    read_spef -corner $corner $out/$corner.spef
+  }
+}
+
+proc count_insts {pattern} {
+  return [llength [lmap inst [[ord::get_db_block] getInsts] {expr {[string match $pattern [$inst getName]] ? 1 : [continue]}}]]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  read_corner_wires $out
+  set before [count_insts hold*]
+  repair_timing -hold -hold_margin 0.02
+  set added [expr {[count_insts hold*] - $before}]
+  puts "hold on the corners' wires, round $round: $added cells added"
+  if {!$added} {
+    break
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  global_connect
+  route_in_detail $out/drc.rpt
+  cure_antennas $out
+}
+if {$added} {
+  read_corner_wires $out
+}
 check_antennas -report_file $out/antenna.rpt
 report_layer_misses $out/net_routing.rpt
 report_corner_slacks $out/timing.rpt

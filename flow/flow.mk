@@ -158,12 +158,23 @@ $(EQUIV_PASSED): $(KEYS)/equivalence.key
 	touch $@
 
 # CLOCK TREE
+# The offsets by which an SRAM's late clock must come before the early clock
+# of its input registers, for each size at each corner: the SRAM's hold time
+# less the register's clock to output, with the hold uncertainty. The taps aim
+# 0.03 ns further, for the difference between the clock tree stage's wire
+# estimates and the extracted wires, and the clock report judges the offsets
+# themselves on the extracted wires.
+SRAM_OFFSETS_slow := 256x64:0.71 64x64:0.71 256x32:0.57 256x16:0.57
+SRAM_OFFSETS_fast := 256x64:0.30 64x64:0.30 256x32:0.24 256x16:0.24
+SRAM_TAP_MARGIN := 0.03
+
 $(KEYS)/cts.key: $(PLACE_DB) FORCE
-	$(call content_key,$(PLACE_DB) $(SDC_FILES) $(KIT_FILES) flow/cts.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION) $(THREADS))
+	$(call content_key,$(PLACE_DB) $(SDC_FILES) $(KIT_FILES) flow/cts.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION) $(THREADS) $(SRAM_OFFSETS_slow) $(SRAM_OFFSETS_fast) $(SRAM_TAP_MARGIN))
 
 $(CTS_DB): $(KEYS)/cts.key
 	@mkdir -p $(CTS_DIR)
-	INPUT_DB=$(PLACE_DB) STAGE_DIR=$(CTS_DIR) CORNERS="slow fast" $(call run_layout,flow/cts.tcl,$(CTS_DIR)/cts.log)
+	INPUT_DB=$(PLACE_DB) STAGE_DIR=$(CTS_DIR) CORNERS="slow fast" SRAM_OFFSETS_SLOW="$(SRAM_OFFSETS_slow)" SRAM_OFFSETS_FAST="$(SRAM_OFFSETS_fast)" SRAM_TAP_MARGIN=$(SRAM_TAP_MARGIN) \
+	  $(call run_layout,flow/cts.tcl,$(CTS_DIR)/cts.log)
 	$(call draw_layout,$(CTS_DIR)/cts.def,$(CTS_DIR)/cts)
 
 # GLOBAL ROUTE
@@ -281,13 +292,13 @@ handoff: $(HANDOFF_VIEWS) $(MANUFACTURABILITY_RPT) $(RULE_SCRIPTS) flow/manifest
 
 # VIEW CHECKS
 # Each view against the layout, by the project's own scripts in tests/views/.
-# The timing model is judged at the slow and fast corners: the model's slack
-# at each port through a wrapper against flat timing of the final database,
-# within VIEW_TOLERANCE ns once the flat path's common-path credit is taken
-# out. Each check fails when it cannot run.
+# Every corner's timing model is judged: the model's slack at each port
+# through a wrapper against flat timing of the final database at the same
+# corner, within VIEW_TOLERANCE ns once the flat path's common-path credit is
+# taken out. Each check fails when it cannot run.
 VIEW_CHECK_DIR := $(FLOW_BUILD)/view_checks
 VIEW_TOLERANCE := 0.020
-MODEL_CHECK_CORNERS := slow fast
+MODEL_CHECK_CORNERS := $(VIEW_CORNERS)
 VIEW_PYTHON := $(or $(PYTHON_EXE),python3)
 # The netlist that sign-off compared (its export of the final DEF), where a
 # sign-off run left one.
@@ -361,8 +372,10 @@ $(MANUFACTURABILITY_RPT): $(FINAL_DB) flow/rules_check.py flow/defread.py flow/l
 	mv -f $@.new $@
 
 # CLOCK REPORT
-# Insertion and skew of the core clock over every register and SRAM clock
-# pin, one corner a session.
+# Insertion of the core clock over every register and SRAM clock pin, skew
+# over the registers, and each SRAM clock pin's offset ahead of the registers
+# that drive its inputs, judged against the offset above, one corner a
+# session.
 CLOCK_INSERTION_LIMIT := 2.7
 CLOCK_SKEW_LIMIT := 0.6
 
@@ -370,14 +383,15 @@ CLOCK_SKEW_LIMIT := 0.6
 define clock_report
 	@rm -f $(4)
 	INPUT_DB=$(1) SPEF=$(3) CORNER=$(2) REPORT=$(4).new JUDGED_CLOCK=core_clk INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
-	  SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(call run_layout,flow/clock_report.tcl,$(basename $(4)).log)
+	  SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) SRAM_OFFSETS="$(SRAM_OFFSETS_$(2))" SRAM_COUNT=9 \
+	  $(call run_layout,flow/clock_report.tcl,$(basename $(4)).log)
 	mv -f $(4).new $(4)
 endef
 
-$(CTS_DIR)/clock_%.rpt: $(CTS_DB) flow/clock_report.tcl
+$(CTS_DIR)/clock_%.rpt: $(CTS_DB) flow/clock_report.tcl flow/clocks.tcl
 	$(call clock_report,$(CTS_DB),$*,,$@)
 
-$(FINAL_DIR)/clock_%.rpt: $(FINAL_DB) $(VIEWS_DIR)/%.spef flow/clock_report.tcl
+$(FINAL_DIR)/clock_%.rpt: $(FINAL_DB) $(VIEWS_DIR)/%.spef flow/clock_report.tcl flow/clocks.tcl
 	$(call clock_report,$(FINAL_DB),$*,$(VIEWS_DIR)/$*.spef,$@)
 
 # SIGN-OFF
@@ -417,7 +431,7 @@ PATH_REPORTS := $(FINAL_DIR)/paths_slow.rpt $(FINAL_DIR)/paths_fast.rpt
 CELL_COUNTS := $(PLACE_DIR)/cell_count.rpt $(FINAL_DIR)/cell_count.rpt
 
 .PHONY: reports
-reports: $(PATH_REPORTS) $(CELL_COUNTS)
+reports: $(PATH_REPORTS) $(CELL_COUNTS) $(FINAL_DIR)/hold_cells.rpt
 
 $(FINAL_DIR)/paths_%.rpt: $(FINAL_DB) $(VIEWS_DIR)/%.spef flow/path_report.tcl
 	INPUT_DB=$(FINAL_DB) CORNER=$* SPEF=$(VIEWS_DIR)/$*.spef REPORT=$@.new \
@@ -429,6 +443,9 @@ $(PLACE_DIR)/cell_count.rpt: $(PLACE_DB) flow/cell_count.py flow/defread.py
 
 $(FINAL_DIR)/cell_count.rpt: $(FINAL_DB) flow/cell_count.py flow/defread.py
 	python3 flow/cell_count.py $(FINAL_DIR)/final.def --report $@
+
+$(FINAL_DIR)/hold_cells.rpt: $(FINAL_DB) flow/hold_report.py flow/defread.py
+	python3 flow/hold_report.py $(FINAL_DIR)/final.def --report $@
 
 # SIGN-OFF BEFORE ROUTING
 early: $(PLACE_DB)

@@ -13,10 +13,13 @@ read_sdc $::env(SDC)
 global_route -congestion_report_file $out/congestion.rpt -verbose
 
 # TIMING REPAIR ON GLOBAL ROUTES
+# Setup repair here changes the cells of failing paths alone. Its sizing of
+# every cell at once added about 290 buffers on paths that met, while the
+# extracted wires read setup about 0.3 ns better than these estimates.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_timing -setup -few_cells
+repair_timing -hold -hold_margin 0.03
 detailed_placement
 global_route -end_incremental
 

@@ -24,6 +24,22 @@ read_db $::env(INPUT_DB)
 read_sdc $::env(SDC)
 source $::env(RC_FILE)
 
+# With the slow and fast corners loaded, their wire estimates take the kit's
+# capacitance scaled as sign-off's max and min RC corners scale the
+# extraction, so that hold is repaired against the fast corner's lighter wires.
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+if {[llength $corners] > 1} {
+  set file [open $::env(RC_FILE)]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*(set_layer_rc -layer \S+|set_wire_rc -\w+) -resistance (\S+) -capacitance (\S+)} $line -> command resistance capacitance]} {
+      foreach corner $corners {
+        {*}$command -corner $corner -resistance $resistance -capacitance [expr {$capacitance * [dict get $capacitance_scale $corner]}]
+      }
+    }
+  }
+  close $file
+}
+
 # CELLS
 # Pads, latches, three-state drivers and the clock gates never serve as new
 # cells. Delay cells stay free for hold repair.

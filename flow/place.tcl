@@ -3,6 +3,7 @@ set out $::env(STAGE_DIR)
 source $scripts/rules.tcl
 source $scripts/scan.tcl
 source $scripts/checks.tcl
+source $scripts/clocks.tcl
 set_thread_count $::env(THREADS)
 source $scripts/load.tcl
 apply_cell_padding
@@ -77,12 +78,17 @@ foreach name $reset_nets {
 }
 
 # FIRST PLACEMENT
+# The scan enable net is held, so that placement's repairs leave it to the
+# planned tree below.
+set_dont_touch [get_nets $scan_enable_port]
 global_placement -timing_driven -routability_driven -density 0.6 -random_seed 1
 
 # SCAN CHAINS
 # Seven chains on core_clk and one on ring_clk, cut from a serpentine of the
 # first placement, then placed again with their new wires.
+unset_dont_touch [get_nets $scan_enable_port]
 set chains [scan_stitch {core_clk 7 ring_clk 1} 40]
+set_dont_touch [get_nets $scan_enable_port]
 set file [open $out/scan_chains.rpt w]
 foreach chain $chains {
   lassign $chain index clock length head tail
@@ -92,11 +98,23 @@ close $file
 global_connect
 global_placement -incremental -timing_driven -density 0.6 -random_seed 1
 
+# SCAN ENABLE TREE
+# The tree's nets are held, or setup repair takes its buffers for spares.
+unset_dont_touch [get_nets $scan_enable_port]
+lassign [build_scan_enable_tree 8 {40 120 400 1600}] buffers levels
+puts "scan enable: $buffers buffers in $levels levels"
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match scan_enable_* [$net getName]]} {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
+
 # TIE SHARING
 # The remaining ties, mostly on the reset pins of registers without a reset,
-# are merged up to the fanout limit.
+# are merged up to the fanout limit. The pins are static, so a tie net's wire
+# may take most of its load.
 estimate_parasitics -placement
-share_ties $tie_fanout
+share_ties $tie_fanout 0.9
 
 foreach name $reset_nets {
   unset_dont_touch [get_nets $name]
@@ -128,6 +146,30 @@ puts "ports: $held_ports port nets held"
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
+
+# SRAM PIN REGISTER INPUTS
+# The registers on the SRAM pins stand at the SRAM edges, away from the logic
+# that feeds them, and the Liberty limit of 2.5 ns lets a small gate drive the
+# whole way: the bank address mux ends in a nand3_1, the kit's only size of
+# it, which reached its register at 1.16 ns. A driver that reaches one of
+# these registers slower than 1 ns at the slow corner gets a buffer beside it.
+estimate_parasitics -placement
+set pin_register_buffers 0
+set seen {}
+foreach sram [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+  foreach register [launch_registers [$block findInst [get_full_name $sram]]] {
+    set data [get_pins [$register getName]/D]
+    if {[dict exists $seen $register] || [get_property $data slew_max] <= 1.0} {
+      continue
+    }
+    dict set seen $register 1
+    set driver [net_driver [[$register findITerm D] getNet]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[[$register findITerm D] getNet] getName]] \
+      -location [lmap value [[$driver getInst] getLocation] {ord::dbu_to_microns $value}] -buffer_name pin_register_buffer
+    incr pin_register_buffers
+  }
+}
+puts "SRAM pin registers: $pin_register_buffers slow inputs buffered"
 
 # Each reset tree is the net and every buffer net below it.
 set held 0

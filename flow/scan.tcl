@@ -257,3 +257,141 @@ proc scan_stitch {chains_by_clock band_um} {
   }
   return $report
 }
+
+# SCAN ENABLE TREE
+# The scan enable is constant in functional mode and shifts at 25 MHz, so
+# its tree is planned for fanout and slew alone. The loads are taken in runs
+# of the fanout limit along a serpentine, each run under a buffer at its
+# middle, and the buffers the same way level by level up to the port. The
+# bands widen with each level so that a run stays about square.
+set scan_enable_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc build_scan_enable_tree {fanout bands_um} {
+  global scan_enable_port scan_enable_cells
+  set block [ord::get_db_block]
+  set root [port_net $scan_enable_port]
+  set loads [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set buffers 0
+  set level 0
+  while {[llength $loads] > $fanout} {
+    set band [ord::microns_to_dbu [lindex $bands_um [expr {min($level, [llength $bands_um] - 1)}]]]
+    set master [[ord::get_db] findMaster [lindex $scan_enable_cells [expr {min($level, [llength $scan_enable_cells] - 1)}]]]
+    set by_inst {}
+    foreach iterm $loads {
+      dict lappend by_inst [$iterm getInst] $iterm
+    }
+    set ordered {}
+    foreach inst [serpentine [dict keys $by_inst] $band] {
+      lappend ordered {*}[dict get $by_inst $inst]
+    }
+
+    set next {}
+    for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
+      set run [lrange $ordered $first [expr {$first + $fanout - 1}]]
+      incr buffers
+      set buffer [odb::dbInst_create $block $master "scan_enable_buffer_$buffers"]
+      set net [odb::dbNet_create $block "scan_enable_$buffers"]
+      set x 0
+      set y 0
+      foreach iterm $run {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $buffer setLocation [expr {$x / [llength $run]}] [expr {$y / [llength $run]}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm X] connect $net
+      [$buffer findITerm A] connect $root
+      lappend next [$buffer findITerm A]
+    }
+    set loads $next
+    incr level
+  }
+  return [list $buffers $level]
+}
+
+# CHAINS BY CLOCK LEAF
+# Neighbours on a chain that hang on different clock leaves need hold cells
+# on the shift path. Once the tree is built, each chain is stitched again so
+# that the flip-flops of one leaf follow one another, the leaves in the order
+# in which the chain first reached them. Where repair put inverters on a
+# scan path, the chain is taken as stretches between them. Each stretch keeps
+# its first and last flip-flop, so the chain ends stay, and the last is no
+# synchronizer stage. Each scan input is moved to the net that fed the old
+# successor of its new predecessor, so no net's fanout changes.
+proc scan_source {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    lassign [driver_of $net] kind driver
+    if {$kind ne "iterm"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[is_scan_flop $inst]} {
+      return $inst
+    }
+    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc stitch_by_leaf {} {
+  set block [ord::get_db_block]
+  set next {}
+  set heads {}
+  foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} {
+      continue
+    }
+    set source [scan_source [[$inst findITerm SCD] getNet]]
+    if {$source eq ""} {
+      lappend heads $inst
+    } else {
+      dict set next $source $inst
+    }
+  }
+
+  set moved 0
+  set transitions_before 0
+  set transitions_after 0
+  foreach head $heads {
+    set old [list $head]
+    while {[dict exists $next [lindex $old end]]} {
+      lappend old [dict get $next [lindex $old end]]
+    }
+    set groups {}
+    foreach inst [lrange $old 0 end-1] {
+      set clock [[[$inst findITerm CLK] getNet] getName]
+      dict lappend groups $clock $inst
+    }
+    set order [concat {*}[dict values $groups] [list [lindex $old end]]]
+
+    set feeds [list [[$head findITerm SCD] getNet]]
+    for {set index 1} {$index < [llength $old]} {incr index} {
+      dict set feed [lindex $old [expr {$index - 1}]] [[[lindex $old $index] findITerm SCD] getNet]
+    }
+    set previous ""
+    foreach inst $order {
+      set net [expr {$previous eq "" ? [lindex $feeds 0] : [dict get $feed $previous]}]
+      set pin [$inst findITerm SCD]
+      if {[$pin getNet] ne $net} {
+        $pin disconnect
+        $pin connect $net
+        incr moved
+      }
+      set previous $inst
+    }
+    foreach chain [list $old $order] counter {transitions_before transitions_after} {
+      for {set index 1} {$index < [llength $chain]} {incr index} {
+        if {[[[lindex $chain $index] findITerm CLK] getNet] ne [[[lindex $chain [expr {$index - 1}]] findITerm CLK] getNet]} {
+          incr $counter
+        }
+      }
+    }
+  }
+  return [list [llength $heads] $moved $transitions_before $transitions_after]
+}
