@@ -15,10 +15,11 @@ set sram_clocks [detach_sram_clocks]
 # CLOCK TREES
 # Clusters stay within the fanout limit and 160 um across. At 120 um half the
 # leaves held five registers or fewer, and the core clock took 1,452 buffers
-# against 1,310, while both kept the leaf slew near 100 ps. A 220 um leaf net
-# along an SRAM's pin registers once gave 151 ps at the typical corner, over
-# the 150 ps that sign-off allows. The skew bound of 0.3 ns leaves room under
-# the aim of 0.35 ns for routing.
+# against 1,310. At 200 um it took 1,270, but the longer leaf nets raised the
+# workload's power by 0.5 mW, over release 1.0's. A 220 um leaf along an
+# SRAM's pin registers once gave 151 ps of clock slew at the typical corner,
+# over the 150 ps that sign-off allows. The skew bound of 0.3 ns leaves room
+# under the aim of 0.35 ns for routing.
 build_clock_trees $clock_fanout 160 0.3
 report_cts -out_file $out/cts.rpt
 

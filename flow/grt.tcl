@@ -19,7 +19,10 @@ global_route -congestion_report_file $out/congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -few_cells
-repair_timing -hold -hold_margin 0.03
+
+# Hold is repaired without margin, since the rounds after detailed routing
+# repair it on the extracted wires of each corner.
+repair_timing -hold
 detailed_placement
 global_route -end_incremental
 

@@ -24,6 +24,30 @@ read_db $::env(INPUT_DB)
 read_sdc $::env(SDC)
 source $::env(RC_FILE)
 
+# VIA RESISTANCE
+# The platform's RC script sets every cut layer from Via1 up to a tenth of
+# the technology LEF's resistance, and extraction reads the layers' figures.
+# Sign-off extracts with the LEF's (20 ohm a cut from Via1 to Via4), and on
+# release 1.0's layout clock nets read up to seven times the resistance there,
+# so the LEF's figures are put back.
+set file [open $::env(TECH_LEF)]
+set layer ""
+set cut 0
+foreach line [split [read $file] \n] {
+  set line [regsub {#.*$} $line ""]
+  if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set cut 0
+  } elseif {[regexp {^\s+TYPE\s+CUT\s*;} $line]} {
+    set cut 1
+  } elseif {$cut && $layer ne "" && $layer ne "NULL" && [regexp {^\s+RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> resistance]} {
+    $layer setResistance $resistance
+  } elseif {[regexp {^END\s} $line]} {
+    set layer ""
+  }
+}
+close $file
+
 # With the slow and fast corners loaded, their wire estimates take the kit's
 # capacitance scaled as sign-off's max and min RC corners scale the
 # extraction, so that hold is repaired against the fast corner's lighter wires.
