@@ -95,7 +95,7 @@ run (``+case=NAME``), the assertion or the flow record that covers it.
        the bank read paths.
      - moderate
      - Aim at 0.35 ns of spread, each SRAM clock pin on its capture registers' leaf
-       cluster.
+       cluster. Release 1.1 taps the SRAM clock pins early instead (R25 to R27).
      - clock tree record with the project's insertion and skew script (first full
        pass)
    * - R12
@@ -239,6 +239,81 @@ in the specification.
        ring edge after the fall. The refused bit that leaves with the header is the
        one registered decision that the data word and STATUS bit 20 follow.
      - run ``shape_burst`` (headers on ring edges 0 to 4 around a core reset)
+
+For release 1.1 the clock plan changed (SRAM clock pins tapped early, hold margins
+where the corners' wires ask for them, scan chains stitched again by clock leaf, a
+planned scan enable tree). One review of the changed plan by a reviewer who had no
+part in it, against the requirements and the kit's figures, gave five cases. Each is
+fixed in the plan and the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R25
+     - The SRAM taps were chosen for 0.85 ns of offset at the slow corner alone,
+       expected to give 0.42 ns at the fast one. The registers' clocks pass nine to
+       eleven stages and the SRAM's path only a tap and a long wire, so the ratio was
+       2.5 to 3.2, not 2: taps 0.85 ns early at slow were 0.34 ns early at fast, and
+       the repair behind the tree still padded 168 SRAM inputs. The fast figure also
+       took the SRAM's early clock where hold uses the late one.
+     - serious
+     - The tap is chosen against both corners, each SRAM's late clock against the
+       early clock of its own input registers, with the offset needed for its size
+       at each corner. The plan's table gives both corners.
+     - the clock tree stage's tap report and the clock report at both corners, which
+       judges each SRAM's offset (``flow/clock_report.tcl``); hold at sign-off
+       (``slack``); run record 13
+   * - R26
+     - The tap buffer stood at the trunk and drove up to 1.1 mm of leaf wire to the
+       SRAM without the clock rule. On placement estimates the SRAM clock slew
+       reached 0.57 ns at slow and 0.43 ns at fast, over the fast Liberty limit of
+       0.38 ns, so the hold repair behind the tree padded for hold times that the
+       routed layout does not have; the long wire also ran beside read data at
+       single spacing.
+     - moderate
+     - The tap net takes the clock rule of double width and spacing. A second
+       buffer beside the SRAM was tried and cost about 0.1 ns of the offset at the
+       slow corner, so that the two decision SRAMs fell 0.05 ns short; the routed
+       slew at the SRAM pins stays within their limit.
+     - sign-off ``electrical`` (the SRAM clock pins' transition); the clock tree
+       stage's log (``clock rule: 437 trunk, branch and SRAM tap nets``); the
+       stage's hold repair adds no cell in release 1.1. The manufacturability
+       check judges the trunks, not the tap nets. Run record 13, trial t7
+   * - R27
+     - The clock report passed an SRAM that came before the register mean by any
+       amount, and needed only one SRAM pin, so a tap one level too low, or release
+       1.0's own-leaf clocks on some SRAMs, could pass.
+     - moderate
+     - Each SRAM is judged by its late clock against the early clock of its own
+       input registers, with the offset needed for its size at that corner, and all
+       nine SRAM clock pins must be on the core clock.
+     - the clock report, which fails at both corners on release 1.0's final
+       database (run record 13)
+   * - R28
+     - The last hold round after detailed routing was not timed again: after new
+       hold cells were routed, no extraction or report followed, so the stage's
+       timing report read stale wires.
+     - moderate
+     - Rounds of extraction, scaling for the corners, repair and routing run until a
+       round adds no cell, and the reports read the last extraction.
+     - the detailed routing stage's log (``hold on the corners' wires, round N``)
+       and its timing report; run record 13
+   * - R29
+     - Documents lagged the change: R11 still put each SRAM clock on its capture
+       leaf, the Size section kept release 1.0's counts, the scan stitch reported
+       "20 chains" for eight (stretches between inverters that repair put on scan
+       paths), and the table had no word on the typical corner.
+     - minor
+     - R11 points here, the Size section and the stage message are renewed, and the
+       plan states that the typical corner lies between the two.
+     - this table, the plan's Clock tree and Size sections, the stage message;
+       typical hold at sign-off +0.161 ns
 
 Lesser points were settled in the specification: error responses on the fabric, the
 first ring cycle after a reset, ``core_rst_n`` as the AXI ARESETn, cursor shape writes

@@ -6,8 +6,8 @@ abstract, Liberty timing views at the slow, typical and fast corners, the routed
 netlist, SPEF, the constraints of both modes, the manufacturability report and the
 rule scripts. These notes list what the chip must provide and what it can rely on.
 
-Figures come from the layout of release 1.0 and the reports that ``make signoff``
-writes on it (run record ``runs/12_closure.rst``).
+Figures come from the layout of release 1.1 and the reports that ``make signoff``
+writes on it (run record ``runs/13_release_1_1.rst``).
 
 Views
 -----
@@ -45,6 +45,11 @@ any other file. Their port budgets are set from the clock arrival at that pin
 The timing models were written from the functional constraints without the input
 drivers, one corner a session; the chip gives its own drivers and loads. How closely
 they follow flat timing is under Clock insertion and port timing.
+
+The SPEF of each corner is extracted with the kit's via resistance, 20 ohm a cut from
+Via1 to Via4, as sign-off extracts. Release 1.0's SPEF carried a tenth of it, which
+made clock nets with their via stacks read fast; do not mix its parasitics with
+release 1.1's netlist or timing.
 
 Pins
 ----
@@ -108,26 +113,32 @@ derates of the constraints (clock report of the final database,
 ========  ======  ========  ========  ========  ========
 clock     corner  earliest  mean      latest    skew
 ========  ======  ========  ========  ========  ========
-core_clk  slow    1.844 ns  1.942 ns  2.038 ns  0.194 ns
-core_clk  fast    0.719 ns  0.756 ns  0.795 ns  0.076 ns
-ring_clk  slow    0.948 ns  0.977 ns  1.018 ns  0.070 ns
-ring_clk  fast    0.379 ns  0.390 ns  0.396 ns  0.017 ns
+core_clk  slow    1.793 ns  1.868 ns  1.948 ns  0.155 ns
+core_clk  fast    0.768 ns  0.806 ns  0.892 ns  0.124 ns
+ring_clk  slow    0.937 ns  0.966 ns  0.999 ns  0.062 ns
+ring_clk  fast    0.375 ns  0.396 ns  0.410 ns  0.034 ns
 ========  ======  ========  ========  ========  ========
 
-``core_clk`` reaches 6,386 sinks (9 of them SRAM clock pins) and ``ring_clk`` 669.
-The limits are 2.7 ns of insertion and 0.6 ns of skew for ``core_clk``.
+``core_clk`` reaches 6,377 registers and ``ring_clk`` 669. The limits are 2.7 ns of
+insertion and 0.6 ns of register skew for ``core_clk``. The nine SRAM clock pins are
+tapped early on purpose, each by a buffer of its own near the root of the tree, so
+that the SRAMs' input hold is met without padding (plan, Clock tree). They arrive at
+0.34 to 0.97 ns at slow and 0.15 to 0.44 ns at fast, each at least the offset that
+its input hold needs before the early clock of the registers that drive it. This is
+inside the block and changes nothing at its pins.
 
 The Liberty models carry the insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on each clock pin, without derates and from the pin on.
-At the transition that the kit's ``sg13g2_buf_4`` gives the pin:
+The minimum of ``core_clk`` is an SRAM tap, not a register. At the transition that
+the kit's ``sg13g2_buf_4`` gives the pin:
 
 ========  ======  ==========  ================  =============================================
 clock     corner  transition  tree path         clock to ``rec_tvalid`` (model / flat)
 ========  ======  ==========  ================  =============================================
-core_clk  slow    46 ps       1.829 - 2.023 ns  2.984 / 2.983 ns late, 2.653 / 2.652 ns early
-core_clk  fast    20 ps       0.712 - 0.788 ns  1.162 / 1.161 ns late, 1.034 / 1.034 ns early
-ring_clk  slow    181 ps      0.824 - 0.894 ns  --
-ring_clk  fast    71 ps       0.333 - 0.350 ns  --
+core_clk  slow    69 ps       0.306 - 1.916 ns  3.747 / 3.743 ns late, 3.233 / 3.230 ns early
+core_clk  fast    29 ps       0.138 - 0.879 ns  1.488 / 1.485 ns late, 1.295 / 1.293 ns early
+ring_clk  slow    167 ps      0.824 - 0.887 ns  --
+ring_clk  fast    65 ps       0.335 - 0.370 ns  --
 ========  ======  ==========  ================  =============================================
 
 Worst port slack through the models with the functional constraints as handed off
@@ -136,31 +147,31 @@ Worst port slack through the models with the functional constraints as handed of
 ==================  ============  ============  ===========  ===========
 interface           input setup   output setup  input hold   output hold
 ==================  ============  ============  ===========  ===========
-fabric (``fab_``)   1.027         2.790         0.139        0.121
-capture (``cap_``)  1.328         2.547         0.113        0.121
-record (``rec_``)   1.388         2.548         0.214        0.121
-ring (``ring_``)    18.008        20.785        0.097        0.126
-scan inputs         2.497         --            0.141        --
+fabric (``fab_``)   0.999         3.050         0.115        0.081
+capture (``cap_``)  0.975         2.552         0.110        0.137
+record (``rec_``)   1.070         2.526         0.171        0.114
+ring (``ring_``)    18.370        20.828        0.077        0.117
+scan inputs         2.671         --            0.123        --
 ==================  ============  ============  ===========  ===========
 
 How far the models can be trusted (``make view-check-model``):
 
 - With the constraints the models were written from, every port's setup and hold
-  slack through the model equals flat timing of the routed block within 3.4 ps at
-  slow and fast, once the flat path's common-path credit is taken out. The check
-  allows 20 ps.
+  slack through the model equals flat timing of the routed block within 5.8 ps at
+  slow, 2.7 ps at typ and 3.4 ps at fast, once the flat path's common-path credit is
+  taken out. The check allows 20 ps.
 - At outputs the models are pessimistic by that credit, the clock tree that the
-  reference register shares with the launching one: up to 83 ps at slow and 31 ps at
-  fast for ``core_clk`` ports.
+  reference register shares with the launching one: up to 111 ps at slow, 71 ps at
+  typ and 49 ps at fast for ``core_clk`` ports.
 - With the kit's ``sg13g2_buf_4`` driving the inputs, the model reads inputs with long
   port nets later than flat timing, since Liberty gives the pin one lumped
-  capacitance: at ``fab_rdata[46]``, setup 31 ps pessimistic and hold 30 ps
-  optimistic at slow (22 and 19 ps at fast). Keep that much hold margin at the
-  fabric read data, or time hold with the netlist and SPEF.
+  capacitance: at ``fab_rdata[111]``, setup 100 ps pessimistic and hold 86 ps
+  optimistic at slow (71 and 53 ps at typ, 44 and 34 ps at fast). Keep that much
+  hold margin at the fabric read data, or time hold with the netlist and SPEF.
 - ``core_rst_n`` and ``ring_rst_n`` are bounded by ``set_max_delay
   -ignore_clock_latency``. A model's check arcs hold the insertion, which that
-  option cannot remove, so the model reads the bound 2.16 ns (``core_rst_n``) and
-  0.72 ns (``ring_rst_n``) easier than flat timing at slow. Time the reset inputs
+  option cannot remove, so the model reads the bound 2.44 ns (``core_rst_n``) and
+  0.71 ns (``ring_rst_n``) easier than flat timing at slow. Time the reset inputs
   with the netlist and SPEF, or take the insertion off the bound.
 - ``scan_out[7:0]`` and ``scan_en`` have no path in the functional mode.
 
@@ -231,7 +242,7 @@ points only where those straps cross ours of the same net; a different strap
 pattern needs the drop judged again. TopMetal2 is left free for the chip, and one
 Metal5 track in four is kept free across the outline for the chip's own routing.
 
-Power on the workload is 50.1 mW at the typical corner, 1.2 V, that is about 42 mA
+Power on the workload is 49.95 mW at the typical corner, 1.2 V, that is about 42 mA
 from ``VDD``, 21.2 mW of it in the SRAMs and 8.3 mW in the clock tree.
 
 Test

@@ -439,11 +439,93 @@ Clock tree
 ``core_clk`` enters at the southwest corner, runs up the corridor into the SAD
 channel, which holds nearly half of the registers and the four bank clocks, and on
 into the north half. We aim at 2.2 ns of insertion against the limit of 2.7 ns and at
-0.35 ns of arrival spread, since the 5% derates add about 0.2 ns to that against the
-0.6 ns limit. Each SRAM clock pin hangs on the leaf cluster of its own capture
-registers. Trunk and branch nets, down to the last cluster buffers, are routed on
-Metal4 and Metal5 at double width and spacing, and Liberty's fanout limit of 8 holds
-on the tree too.
+0.35 ns of arrival spread between registers, since the 5% derates add about 0.2 ns
+to that against the 0.6 ns limit. Trunk and branch nets, down to the last cluster
+buffers, are routed on Metal4 and Metal5 at double width and spacing, and Liberty's
+fanout limit of 8 holds on the tree too.
+
+The SRAM clock pins are not balanced with the registers. The kit's SRAMs ask for a
+long hold time at their inputs, while the pin registers that drive them switch soon
+after the clock. Read from the kit's hold tables at the slews that the layout gives
+(clock 30 ps and data 40 ps at the fast corner, 60 ps and 100 ps at the slow one),
+and against the scan flip-flop's clock to output at a pin register's light load:
+
+==================================  ===========  ===========
+figure                              fast corner  slow corner
+==================================  ===========  ===========
+SRAM input hold H, 256x64, 64x64    0.39 ns      0.98 ns
+SRAM input hold H, 256x32, 256x16   0.33 ns      0.84 ns
+clock to output t_cq                0.14 ns      0.32 ns
+hold uncertainty u                  0.05 ns      0.05 ns
+offset needed, 256x64 and 64x64     0.30 ns      0.71 ns
+offset needed, 256x32 and 256x16    0.24 ns      0.57 ns
+==================================  ===========  ===========
+
+The offset is the time by which the SRAM's late clock must come before the early
+clock of the earliest register that drives its inputs, H - t_cq + u. The derates
+are in the early and late clocks. The taps aim 0.03 ns further, for the difference
+between the clock tree stage's wire estimates and the extracted wires, and the clock
+report judges the offsets needed on the extracted wires. The typical corner lies between the two
+and is not judged apart; sign-off times it. Clocked from the same
+leaf as their pin registers, as in release 1.0, every SRAM input missed hold by about
+0.25 ns at the fast corner and 0.6 ns at the slow one, and 1,330 hold cells padded
+them.
+
+We therefore clock each SRAM early, by an ``sg13g2_buf_16`` of its own at a tap on
+the SRAM's branch of the tree, beside the tapped net's pin nearest to the SRAM. The
+tap net runs up to 1.5 mm to the single SRAM pin and takes the clock rule of double
+width and spacing. A second buffer beside the SRAM would sharpen the edge at the
+pin, but it cost about 0.1 ns of the offset at the slow corner, more than the hold
+time that the sharper edge gives back (the routed slew at the SRAM stays near
+0.15 ns at the slow corner, within the SRAM's 0.38 ns limit). After the tree is
+built, the tap moves up the branch from the SRAM's capture leaf to the lowest net
+with fewer than eight loads at which both aims for the SRAM's size hold, at the slow
+and at the fast corner, on the placement's wire estimates. The corners must be
+judged apart: the registers' clocks pass nine to eleven stages whose delay grows
+about twice from the fast corner to the slow one, while the SRAM's own path is one
+tap and a long wire, which grow less, so a tap that is 0.85 ns early at the slow
+corner can be only 0.32 ns early at the fast one. Where no net brings both aims,
+the nearest one is taken, the stage's report marks it, and hold repair pads the
+rest. The two decision SRAMs in the northeast corner are the hardest: their best tap
+is a second-level net, since the nets above it reach them only over the die's
+diagonal.
+
+The SRAM input setup paths pay the offset (they had 4.66 ns of slack), the read
+paths gain it, and the read path's hold at the capture registers (1.70 ns at the
+fast corner) loses it. The clock report gives the registers' skew, judged against
+the 0.6 ns limit, and each SRAM's offset ahead of its own input registers, judged
+against the offset needed for its size at that corner. It also requires all nine
+SRAM clock pins on the core clock. The placement's estimates of the long tap wires
+are pessimistic: taps that the clock tree stage marked short of the fast offset by
+up to 0.15 ns met it with room on the extracted wires.
+
+Hold is repaired without margin behind the tree and on the global routes, and on
+the extracted wires first without margin and then in rounds with 0.02 ns until a
+round adds no cell (three at most). Wire estimates and those rounds scale the capacitance by 1.12 at
+the slow corner and 0.88 at the fast one, as sign-off's max and min RC corners scale
+the extraction. Release 1.0 extracted one set of wires for
+both corners, and with a tenth of the kit's via resistance: the platform's RC script
+sets every cut layer from Via1 up to a tenth of the technology LEF's figure, and
+extraction reads the layers' figures, while sign-off extracts with the LEF's 20 ohm a
+cut. A clock leaf net with its via stacks read 109 ohm in the flow and 723 ohm at
+sign-off. Release 1.0 kept 0.1 ns of hold margin everywhere for the difference.
+The flow now puts the LEF's via resistance back before any extraction, so the
+routed repairs, the hand-off SPEF and sign-off read the same wires, and on top of
+that the fast corner's lighter wires read hold up to 57 ps lower than nominal ones
+at the SRAM enables and long data nets, 36 ps at scan paths between distant leaves,
+and under 10 ps at most other ends, which the scaled rounds above cover.
+
+The scan chains are cut from a serpentine of the first placement. Once the tree is
+built, each chain is stitched again so that the flip-flops of one clock leaf follow
+one another, the leaves in the order in which the chain first reached them, with each
+chain's ends kept. A shift path between two leaves then sees their skew, and within a
+leaf none. The scan enable gets a planned tree, since it is constant in the
+functional mode and shifts at 25 MHz: its loads in runs of eight along a serpentine
+of 40 um bands, each run under an ``sg13g2_buf_2`` at its middle, those buffers in
+runs of eight under ``sg13g2_buf_4`` in 120 um bands, then ``sg13g2_buf_8`` in 400 um
+bands and ``sg13g2_buf_16`` above. For 7,155 loads (scan flip-flops, clock gates and
+scan output gates) that is 895, 112, 14 and 2 buffers, 1,023 in all, the least that
+the fanout limit of 8 allows. Its nets are held through the repairs.
 
 Power grid
 ----------
@@ -513,28 +595,30 @@ The SAD array scales with P. The first synthesis counts the cells, and P is then
 within 4 to 8 to come nearest 32,000 placed cells.
 
 At P = 4 we state the size again from the current netlist, counted by
-``flow/cell_count.py`` on the layout of release 1.0 (fill cells and SRAMs left out,
-``make reports``). Synthesis gives 29,164 cells. Placement before the clock tree
-holds 33,792, and the routed block 37,457:
+``flow/cell_count.py`` on the layouts of releases 1.0 and 1.1 (fill cells and SRAMs
+left out, ``make reports``). Synthesis gives 29,164 cells. Release 1.1 holds 33,229
+before the clock tree and 34,952 routed:
 
-=====================  ===============  ============
-cells                  before the tree  routed
-=====================  ===============  ============
-synthesized logic      27,882           27,612
-tie cells              958              958
-scan enable tree       1,502            1,470
-port buffers           347              347
-electrical repair      637              613
-timing repair          2,466            2,512
-clock tree             0                1,582
-hold repair            0                2,277
-antenna diodes         0                86
-total                  33,792           37,457
-=====================  ===============  ============
+=====================  ===========  ===============  ============
+cells                  1.0 routed   1.1 before tree  1.1 routed
+=====================  ===========  ===============  ============
+synthesized logic      27,612       27,869           27,811
+tie cells              958          846              846
+scan enable tree       1,470        1,023            1,023
+port buffers           347          332              332
+electrical repair      613          686              729
+timing repair          2,512        2,473            2,511
+clock tree             1,582        0                1,488
+hold repair            2,277        0                131
+antenna diodes         86           0                82
+total                  37,457       33,229           34,952
+=====================  ===========  ===============  ============
 
-The logic that synthesis maps stays at about 27,600 cells through layout. Ties, the
-scan enable tree, the port buffers and the repairs before the tree add about 5,900,
-and the clock tree, hold repair and antenna diodes another 3,900. We therefore plan
-the block at about 37,500 cells as placed and routed at P = 4, the smallest accepted
-value, 17% over the requirements' estimate of about 32,000. The scan enable tree,
-the clock tree and hold repair alone make 5,300 of the difference.
+The logic that synthesis maps stays at about 27,800 cells through layout. Ties, the
+scan enable tree, the port buffers and the repairs before the tree add about 5,400,
+most of it forced: a tie per eight reset pins of registers without a reset, the
+least scan enable tree that the fanout limit of 8 allows, and the repairs that the
+sequencer's context preparation needs to meet the clock. The clock tree, hold repair
+and antenna diodes add another 1,700. We therefore plan the block at about 35,000
+cells as placed and routed at P = 4, the smallest accepted value, 9% over the
+requirements' estimate of about 32,000.

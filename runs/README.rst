@@ -217,3 +217,25 @@ of each run stands beside this table.
      - 2 gcells
      - 0
      - 2.451
+   * - 13_release_1_1 (trial t9, partial sign-off with the record)
+     - 6535473, flow d052a34
+     - sign-off PARTIAL, every check run passed, hold +0.0005 ns
+     - 4
+     - 34,952
+     - +0.822
+     - 0
+     - +0.001
+     - not recorded
+     - not run
+     - 2.451
+   * - 13_release_1_1 (release 1.1 layout, partial sign-off with the record)
+     - 6535473, flow 469c932
+     - sign-off PARTIAL, every check run passed
+     - 4
+     - 35,041
+     - +0.809
+     - 0
+     - +0.049
+     - 6 gcells
+     - not run
+     - 2.451

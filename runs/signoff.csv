@@ -1,16 +1,16 @@
 name,figure,value
 hoarfrost_me,bench_cycles,93504
 hoarfrost_me,bench_mb_cycles,177
-hoarfrost_me,cell_area_um2,741603
+hoarfrost_me,cell_area_um2,715870
 hoarfrost_me,core_area_um2,2.45122e+06
 hoarfrost_me,die_area_um2,2.52041e+06
 hoarfrost_me,excepted_endpoints,5647
 hoarfrost_me,exceptions,11
-hoarfrost_me,hold_slack_ns,0.083686
+hoarfrost_me,hold_slack_ns,0.04903
 hoarfrost_me,max_delays_ns,47.518
 hoarfrost_me,period_ns,7.518
-hoarfrost_me,power_mw,50.117
-hoarfrost_me,setup_slack_ns,1.02272
+hoarfrost_me,power_mw,49.9496
+hoarfrost_me,setup_slack_ns,0.809163
 hoarfrost_me,synth_cells,29155
 hoarfrost_me,timed_endpoints,33947
-hoarfrost_me,wire_length_um,2.62343e+06
+hoarfrost_me,wire_length_um,2.6967e+06

@@ -17,33 +17,34 @@ in `doc/integration.rst`.
 
 ## Status
 
-Release 1.0 is signed off: `make signoff`, run as one command from a clean checkout of
-commit 1bb1758 beside the project's own, rebuilt every stage to GDS and the hand-off
-views and gave `SIGNOFF PASS` with the release bars, the lock comparison and every
-deck rule, and every check of the project's own that it chains passed on that layout
-(`runs/12_closure.rst`). Nothing stands in `signoff/pending`. Commits after 1bb1758
-change documents, run records, pictures, the script that writes the integration
-notes' pin table, comments, and the code of the view checks and the case generator
-without changing what they do. After them the hand-off views were rebuilt on the same
-layout and equal the release run's but for build-folder names in their headers,
-every view check passes on them again, and the generated cases are unchanged.
+Release 1.1 is the current release: the same RTL, outline and limits as release 1.0,
+with the clock and repair plan reworked to take out cells that served no function or
+a poorly chosen one (`runs/13_release_1_1.rst`). It is signed off by `make signoff`
+run as one command from a clean checkout of the release commit beside the project's
+own (see Releases). Release 1.0 stays buildable from its commit.
 
 RTL freeze was declared at commit 5453e47, and the outline is fixed with it: core
 1,858.08 um x 1,319.22 um, die 1,878.24 um x 1,341.90 um (2.520 mm2), derived in the
 plan and held by the locked die area goal. Two reviews after the freeze changed the
-RTL: the second review of the plan (R15 to R19) and a review of the specification
-and RTL after it (R20 to R24: STATUS at a core reset, shape writes taken by the core,
-the order of repeated shape writes, the fabric error bit of truncated frames, and
-shape writes refused from the moment the core reset falls). Each fault has a directed
-bench run that fails on the RTL before its fix (`doc/design_review.rst`). The present
-netlist starts at 52.3% in the frozen outline.
+RTL (R15 to R24), and a review of release 1.1's clock plan changed the flow (R25 to
+R29). Each fault has a directed bench run, a check or a run that covers it
+(`doc/design_review.rst`). The bench, `design.json` and the generated cases are locked
+from release 1.1 on.
 
-Open points, none of them a failing check:
+Open points:
 
-- The routed block has 37,457 cells against the requirements' "about 32,000", 17%
-  over, with `POSITIONS` at its smallest accepted value. The plan's Size section counts
-  them by origin: the scan enable tree (1,470), the clock tree (1,582) and hold repair
-  (2,277) make most of the difference.
+- **Routed cells 35,041, 41 over release 1.1's target of 35,000** (from 37,457; hold
+  cells 223 against the target of under 1,000). Three trials after the last fix met
+  the count but missed another limit: 200 um clock clusters gave 34,707 cells and
+  50.48 mW, over release 1.0's power; a slower leaf slew aim on top gave 34,916 cells
+  and 49.17 mW but four departures from the clock rule in routing. What limits it is
+  hold repair once the vias are extracted right (223 cells, most of them between
+  registers behind different clock gates) and the clock tree's leaves. The row
+  stands in `tb/pending`, the project's list of open items
+  (`runs/13_release_1_1.rst`).
+- The requirements' "about 32,000 cells as placed": 33,229 before the clock tree and
+  35,041 routed, with `POSITIONS` at its smallest accepted value; the plan's Size
+  section counts them by origin.
 - Two mutants survive with written reasons (`runs/07_mutants.rst`): both remove a
   reset that no port can observe.
 - The fabric bandwidth figures in the plan are measured on the testbench's content,
@@ -59,47 +60,57 @@ Open points, none of them a failing check:
 - A STATUS read or a shape header on the `ring_clk` edge at which the core reset
   falls samples the asynchronous assertion: the read may mix old counts and zeros,
   and the refused bit may go metastable for that one cycle (`runs/12_closure.rst`).
+- Release 1.0's hand-off SPEF carries a tenth of the kit's via resistance, as the
+  flow extracted then (`runs/13_release_1_1.rst`); release 1.1's does not.
+- Only the functional mode's timing models are checked against flat timing (at the
+  slow, typical and fast corners); the shift mode's are not.
 
-## Release 1.0
+## Releases
 
-- Commit 1bb1758, `make signoff` from a clean checkout beside the project's own:
-  `SIGNOFF PASS` with `--release`, the lock and the die area goal, 19 minutes
-  (`runs/12_closure.rst`, `runs/signoff_excerpt.txt`).
-- Closed: every target of the requirements, the three manufacturability rules, the
-  review findings R1 to R24, and the checks of each hand-off view against the layout.
-- Open: the points above, each with its reason.
-- Hand-off: `make handoff` builds `build/handoff/` from a clean checkout (GDS, LEF,
-  Liberty at slow, typ and fast, netlist, SPEF at each corner, the `func` and `shift`
-  constraints, the manufacturability report and the rule scripts) with a manifest of
-  sizes, checksums and the commit. `doc/integration.rst` is the chip team's guide.
+| release | commit | run | cells | setup (slow) | hold (fast) | power | mb cycles | rebuild |
+|---|---|---|---|---|---|---|---|---|
+| 1.0 | 1bb1758 | `make signoff`, SIGNOFF PASS with `--release` (`runs/12_closure.rst`) | 37,457 | +1.023 ns | +0.084 ns | 50.1 mW | 177 | `git checkout 1bb1758 && make signoff` |
+| 1.1 | the release commit in `runs/13_release_1_1.rst` | `make signoff`, verdict in `runs/13_release_1_1.rst` | 35,041 | +0.809 ns | +0.049 ns | 49.95 mW | 177 | `git checkout` that commit `&& make signoff` |
+
+Each row's figures come from its release run on a clean checkout beside the
+project's own. A release's hand-off folder is `make handoff` at its commit.
 
 ## Targets
 
-Figures from the release run on the layout of commit 1bb1758 (`runs/signoff.csv`,
-`runs/signoff_excerpt.txt`) unless the last column says otherwise. Slow corner is
-1.08 V and 125 C with maximum RC, fast is 1.32 V and -40 C with minimum RC, both with
-5% OCV.
+Figures from partial sign-off runs on release 1.1's layout (`runs/signoff.csv`),
+which the release run repeats (`runs/13_release_1_1.rst`), unless the last column
+says otherwise. Slow corner is 1.08 V and 125 C with maximum RC, fast is 1.32 V and -40 C
+with minimum RC, both with 5% OCV.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup (slow, 0.23 ns uncertainty) | 133 MHz, 7.518 ns | +1.023 ns | sign-off `slack` |
-| hold (fast, 50 ps uncertainty) | 0 or more | +0.084 ns | sign-off `slack` |
+| core clock, setup (slow, 0.23 ns uncertainty) | 133 MHz, 7.518 ns | +0.809 ns | sign-off `slack` |
+| hold (fast, 50 ps uncertainty) | 0 or more | +0.049 ns | sign-off `slack` |
 | ring clock, setup and hold | 25 MHz | met in `func` and `shift` | sign-off `slack` |
-| port budgets (fabric 3.0, capture 3.8, record 2.7, ring 18 ns) | from the mean arrival | port registers within 0.099 ns of the mean | sign-off `sdc`, `clocks` |
-| core clock insertion | 2.7 ns at most | 1.933 ns (sign-off), 2.038 ns (own report, SRAM pins included) | sign-off `clocks`, `flow/clock_report.tcl` |
-| core clock skew | 0.6 ns at most | 0.204 ns (sign-off), 0.194 ns (own report) | same |
-| static IR drop per rail | 3% at most | VDD 0.109%, VSS 0.158% | sign-off `ir`, fed at the chip strap crossings |
+| port budgets (fabric 3.0, capture 3.8, record 2.7, ring 18 ns) | from the mean arrival | port registers within 0.068 ns of the mean | sign-off `sdc`, `clocks` |
+| core clock insertion | 2.7 ns at most | 1.821 ns (sign-off), 1.948 ns (own report) | sign-off `clocks`, `flow/clock_report.tcl` |
+| core clock register skew | 0.6 ns at most | 0.187 ns (sign-off), 0.155 ns (own report) | same |
+| SRAM clock offsets (release 1.1) | at least what each SRAM's input hold needs | every SRAM, least margin 0.04 ns (decision SRAMs, fast) | `flow/clock_report.tcl` |
+| static IR drop per rail | 3% at most | in the release run | sign-off `ir`, fed at the chip strap crossings |
 | macroblock rate on the sustained workload | 240 cycles at most | 177 cycles | `FIGURE mb_cycles`, workload run |
 | manufacturability rules | 0 departures | 0 | `make manufacturability` |
 | die area (locked goal) | 2,518,000 to 2,523,000 um2 | 2,520,410 um2 | sign-off `goals` |
 | SRAM area | 600,700 to 600,900 um2 | 600,805 um2 | sign-off `goals` |
-| standard cells as placed | about 32,000 | 37,457 routed, 33,792 before the clock tree | sign-off `placement`, `make reports` |
-| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna, 0 router markers | sign-off `decks`, `layout` |
-| hand-off views against the layout | agree | abstract, model within 20 ps, netlist, SPEF, GDS, constraints | `make view-checks` |
-| coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | sign-off `coverage` |
+| standard cells as placed | about 32,000 | 35,041 routed, 33,229 before the clock tree | sign-off `placement`, `make reports` |
+| routed standard cells (release 1.1) | 35,000 at most, hold cells under 1,000 | 35,041, hold cells 223 (open, see above) | `make reports` |
+| power on the workload, typical corner (release 1.1) | 50.1 mW at most | 49.95 mW | sign-off `power` |
+| DRC, LVS, antennas, routing | clean | in the release run | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| hand-off views against the layout | agree | abstract, models at slow, typ and fast within 20 ps, netlist, SPEF, GDS, constraints | `make view-checks` |
+| coverage | 90% of lines and branches | in the release run | sign-off `coverage` |
 
-Power on the workload run is 50.1 mW at the typical corner, 21.2 mW of it in the SRAMs
-and 8.3 mW in the clock tree.
+Power on the workload run at the typical corner, by class (sign-off `power`):
+
+| class | release 1.0 | release 1.1 |
+|---|---|---|
+| SRAMs | 21.24 mW | 21.24 mW |
+| clock tree | 8.31 mW | 8.34 mW |
+| registers and logic | 20.57 mW | 20.37 mW |
+| total (with leakage) | 50.12 mW | 49.95 mW |
 
 ## Running it
 
@@ -112,12 +123,13 @@ equal to the RTL, and runs the early sign-off on the placed DEF. `.ci/run` calls
 
 `make signoff` rebuilds from the RTL to GDS and the hand-off views, then runs
 `signoff run signoff/hoarfrost_me.toml --release` and the project's own checks: the
-clock insertion and skew report at the slow and fast corners, the manufacturability
+clock report at the slow and fast corners (insertion, register skew and each SRAM's
+clock offset), the manufacturability
 check, the scan shift simulation through every chain, the four-state reset
 simulation and the cursor SRAM input check of the routed netlist, and the check of
 each hand-off view against the layout (`make view-checks`). It then collects the
-hand-off folder (`make handoff`) and writes the path and cell reports (`make
-reports`). Single stages are `make synth`, `floorplan`, `place`, `cts`, `grt`, `drt`,
+hand-off folder (`make handoff`) and writes the path, cell and hold cell reports
+(`make reports`). Single stages are `make synth`, `floorplan`, `place`, `cts`, `grt`, `drt`,
 `final`, `gds`, `views` and `manufacturability`, each redone only when the content of
 its inputs changes. `tb/run.sh all` runs the testbench alone.
 
