@@ -278,9 +278,64 @@ the typical one (734 failures).
 Release run
 -----------
 
-RELEASE_RUN
+``make signoff`` as one command from a clean checkout of commit aac248a beside the
+project's own rebuilt every stage from the RTL, wrote the hand-off views and gave
+(29 minutes)::
+
+    SIGNOFF PASS hoarfrost_me: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+
+with the release bars (``report.json``: release true, nothing left out), the lock
+and the die area goal. Every own check that it chains passed: the clock report at
+both corners, the manufacturability check (0 departures), the scan shift, reset X
+and cursor input simulations, and every view check, the typical model's included.
+The routed DEF is byte for byte the one that the partial runs with ``--record``
+judged before. Figures of the run:
+
+==================================  ===========  ===========
+figure                              release 1.0  release 1.1
+==================================  ===========  ===========
+setup, slow                         +1.023 ns    +0.809 ns
+hold, fast (typ, slow)              +0.084 ns    +0.049 ns (+0.161, +0.283)
+core clock insertion (sign-off)     1.933 ns     1.821 ns
+core clock skew (sign-off)          0.204 ns     0.187 ns
+clock slew at registers, typ        72.8 ps      60.6 ps
+port registers from the mean        0.099 ns     0.068 ns
+IR drop, VDD and VSS                0.109 and    0.138 and
+                                    0.158%       0.201%
+power, typical corner               50.12 mW     49.95 mW
+  SRAMs                             21.24 mW     21.24 mW
+  clock tree                        8.31 mW      8.34 mW
+  registers and logic               20.57 mW     20.37 mW
+routed standard cells               37,457       35,041
+wire length                         2.62 m       2.70 m
+cycles per macroblock               177          177
+==================================  ===========  ===========
+
+The VSS drop's worst point is beside ``clkbuf_sram_7``, one of the SRAM tap buffers
+(2.41 mV).
+
 
 Open
 ----
 
-OPEN_ITEMS
+- Routed cells 35,041 against this release's target of 35,000 (the row in
+  ``tb/pending``). Three trials after the via resistance fix met the count and missed
+  another limit (power over release 1.0's, or four clock-rule departures); the
+  release keeps every limit and misses the count by 41 cells. What limits it: hold
+  repair once the vias are extracted right (223 cells, 139 of them between registers
+  behind different clock gates), and the clock tree's leaves, half of which held five
+  registers or fewer at 120 um clusters.
+- The decision SRAMs' taps are the tightest: 0.04 ns over their offset at the fast
+  corner on the extracted wires, and up to 0.07 ns short of the tap's aim on the
+  clock tree stage's estimates. Their branch reaches no earlier net with room.
+- The review did not check crosstalk on the SRAM tap wires (they take the clock
+  rule's double spacing), the tap buffers' power and electromigration, or an SRAM on
+  a gated clock (none is). The manufacturability check judges the clock trunks, not
+  the SRAM tap nets, which carry the same rule.
+- Release 1.0's hand-off SPEF carries a tenth of the kit's via resistance.
+- Only the functional mode's timing models are checked against flat timing; the
+  shift mode's are not.
+- Unchanged from release 1.0: two surviving mutants with written reasons, no metal
+  fill (density unchecked), capture-mode scan not simulated, 81 of 23,363 RTL compare
+  points on random cycles, the reset-edge races listed in ``runs/12_closure.rst``.

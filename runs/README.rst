@@ -239,3 +239,14 @@ of each run stands beside this table.
      - 6 gcells
      - not run
      - 2.451
+   * - 13_release_1_1 (release run)
+     - aac248a
+     - make signoff --release, SIGNOFF PASS, every deck rule
+     - 4
+     - 35,041
+     - +0.809
+     - 0
+     - +0.049
+     - 6 gcells
+     - 0
+     - 2.451

@@ -19,9 +19,13 @@ in `doc/integration.rst`.
 
 Release 1.1 is the current release: the same RTL, outline and limits as release 1.0,
 with the clock and repair plan reworked to take out cells that served no function or
-a poorly chosen one (`runs/13_release_1_1.rst`). It is signed off by `make signoff`
-run as one command from a clean checkout of the release commit beside the project's
-own (see Releases). Release 1.0 stays buildable from its commit.
+a poorly chosen one (`runs/13_release_1_1.rst`). It is signed off: `make signoff`, run
+as one command from a clean checkout of commit aac248a beside the project's own,
+rebuilt every stage to GDS and the hand-off views and gave `SIGNOFF PASS` with the
+release bars, the lock comparison and every deck rule, and every check of the
+project's own that it chains passed on that layout. Commits after aac248a change
+the run record, the sign-off excerpt and this README only. Release 1.0 stays
+buildable from its commit.
 
 RTL freeze was declared at commit 5453e47, and the outline is fixed with it: core
 1,858.08 um x 1,319.22 um, die 1,878.24 um x 1,341.90 um (2.520 mm2), derived in the
@@ -70,16 +74,15 @@ Open points:
 | release | commit | run | cells | setup (slow) | hold (fast) | power | mb cycles | rebuild |
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | 1bb1758 | `make signoff`, SIGNOFF PASS with `--release` (`runs/12_closure.rst`) | 37,457 | +1.023 ns | +0.084 ns | 50.1 mW | 177 | `git checkout 1bb1758 && make signoff` |
-| 1.1 | the release commit in `runs/13_release_1_1.rst` | `make signoff`, verdict in `runs/13_release_1_1.rst` | 35,041 | +0.809 ns | +0.049 ns | 49.95 mW | 177 | `git checkout` that commit `&& make signoff` |
+| 1.1 | aac248a | `make signoff`, SIGNOFF PASS with `--release` (`runs/13_release_1_1.rst`) | 35,041 | +0.809 ns | +0.049 ns | 49.95 mW | 177 | `git checkout aac248a && make signoff` |
 
 Each row's figures come from its release run on a clean checkout beside the
 project's own. A release's hand-off folder is `make handoff` at its commit.
 
 ## Targets
 
-Figures from partial sign-off runs on release 1.1's layout (`runs/signoff.csv`),
-which the release run repeats (`runs/13_release_1_1.rst`), unless the last column
-says otherwise. Slow corner is 1.08 V and 125 C with maximum RC, fast is 1.32 V and -40 C
+Figures from the release 1.1 run on the layout of commit aac248a (`runs/signoff.csv`,
+`runs/signoff_excerpt.txt`) unless the last column says otherwise. Slow corner is 1.08 V and 125 C with maximum RC, fast is 1.32 V and -40 C
 with minimum RC, both with 5% OCV.
 
 | target | limit | measured | source |
@@ -91,7 +94,7 @@ with minimum RC, both with 5% OCV.
 | core clock insertion | 2.7 ns at most | 1.821 ns (sign-off), 1.948 ns (own report) | sign-off `clocks`, `flow/clock_report.tcl` |
 | core clock register skew | 0.6 ns at most | 0.187 ns (sign-off), 0.155 ns (own report) | same |
 | SRAM clock offsets (release 1.1) | at least what each SRAM's input hold needs | every SRAM, least margin 0.04 ns (decision SRAMs, fast) | `flow/clock_report.tcl` |
-| static IR drop per rail | 3% at most | in the release run | sign-off `ir`, fed at the chip strap crossings |
+| static IR drop per rail | 3% at most | VDD 0.138%, VSS 0.201% | sign-off `ir`, fed at the chip strap crossings |
 | macroblock rate on the sustained workload | 240 cycles at most | 177 cycles | `FIGURE mb_cycles`, workload run |
 | manufacturability rules | 0 departures | 0 | `make manufacturability` |
 | die area (locked goal) | 2,518,000 to 2,523,000 um2 | 2,520,410 um2 | sign-off `goals` |
@@ -99,9 +102,9 @@ with minimum RC, both with 5% OCV.
 | standard cells as placed | about 32,000 | 35,041 routed, 33,229 before the clock tree | sign-off `placement`, `make reports` |
 | routed standard cells (release 1.1) | 35,000 at most, hold cells under 1,000 | 35,041, hold cells 223 (open, see above) | `make reports` |
 | power on the workload, typical corner (release 1.1) | 50.1 mW at most | 49.95 mW | sign-off `power` |
-| DRC, LVS, antennas, routing | clean | in the release run | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna, 0 router markers | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | hand-off views against the layout | agree | abstract, models at slow, typ and fast within 20 ps, netlist, SPEF, GDS, constraints | `make view-checks` |
-| coverage | 90% of lines and branches | in the release run | sign-off `coverage` |
+| coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | sign-off `coverage` |
 
 Power on the workload run at the typical corner, by class (sign-off `power`):
 
