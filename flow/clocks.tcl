@@ -231,11 +231,6 @@ proc scene_arrival {pin_name scene side} {
 # back in hold time.
 set sram_tap_cell sg13g2_buf_16
 
-proc place_near {inst x y} {
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-
 proc tap_sram_clock {tap net sram} {
   lassign [$sram getLocation] sram_x sram_y
   set best ""
@@ -255,7 +250,8 @@ proc tap_sram_clock {tap net sram} {
     $iterm disconnect
   }
   $iterm connect $net
-  place_near $tap {*}$best
+  $tap setLocation {*}$best
+  $tap setPlacementStatus PLACED
   estimate_parasitics -placement
 }
 

@@ -26,8 +26,19 @@ proc cure_antennas {out} {
     }
     if {$method in {hand buffer}} {
       global_route -start_incremental
-      set nets [expr {$method eq "hand" ? [place_diodes $out/antenna_left.rpt] : [buffer_gates $out/antenna_left.rpt]}]
+      set violations [antenna_violations $out/antenna_left.rpt]
+      if {$method eq "hand"} {
+        place_diodes $violations
+      } else {
+        buffer_gates $violations
+      }
       detailed_placement
+      set nets {}
+      foreach item $violations {
+        if {[lindex $item 0] ni $nets} {
+          lappend nets [lindex $item 0]
+        }
+      }
       foreach net $nets {
         if {[$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
@@ -46,12 +57,12 @@ proc cure_antennas {out} {
   }
 }
 
-proc buffer_gates {report} {
+# Net, gate and pin of each gate over its ratio in an antenna report.
+proc antenna_violations {report} {
   set block [ord::get_db_block]
-  set net ""
-  set pin ""
-  set nets {}
-  set buffered 0
+  set net NULL
+  set gate NULL
+  set found {}
   set file [open $report]
   foreach line [split [read $file] \n] {
     if {[regexp {^Net:\s+(\S+)} $line -> name]} {
@@ -59,58 +70,44 @@ proc buffer_gates {report} {
     } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+)} $line -> owner terminal]} {
       set gate [$block findInst [string map {\\ ""} $owner]]
       set pin "$owner/$terminal"
-    } elseif {[string match *VIOLATED* $line] && $net ne "NULL" && $pin ne ""} {
-      if {[regexp {^sg13g2_buf_} [[$gate getMaster] getName]]} {
-        $gate swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
-      } else {
-        lassign [$gate getLocation] x y
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pin] \
-          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_antenna
-      }
-      incr buffered
-      if {[lsearch -exact $nets $net] < 0} {
-        lappend nets $net
-      }
-      set pin ""
-    }
-  }
-  close $file
-  puts "antennas: $buffered gates made larger"
-  return $nets
-}
-
-set hand_diodes 0
-proc place_diodes {report} {
-  set block [ord::get_db_block]
-  set diode [[ord::get_db] findMaster sg13g2_antennanp]
-  set net ""
-  set placed 0
-  set nets {}
-  set file [open $report]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^Net:\s+(\S+)} $line -> name]} {
-      set net [$block findNet [string map {\\ ""} $name]]
-    } elseif {[regexp {^\s+Pin:\s+(\S+)/\S+} $line -> owner]} {
-      set gate [$block findInst [string map {\\ ""} $owner]]
     } elseif {[string match *VIOLATED* $line] && $net ne "NULL" && $gate ne "NULL"} {
-      incr placed
-      set inst [odb::dbInst_create $block $diode "antenna_hand_[incr ::hand_diodes]"]
-      $inst setLocation {*}[$gate getLocation]
-      $inst setPlacementStatus PLACED
-      # Port nets are held against repairs, not against a diode.
-      set held [$net isDoNotTouch]
-      $net setDoNotTouch 0
-      [$inst findITerm A] connect $net
-      $net setDoNotTouch $held
-      if {[lsearch -exact $nets $net] < 0} {
-        lappend nets $net
-      }
+      lappend found [list $net $gate $pin]
       set gate NULL
     }
   }
   close $file
-  puts "antennas: $placed diodes placed by hand"
-  return $nets
+  return $found
+}
+
+proc buffer_gates {violations} {
+  foreach item $violations {
+    lassign $item net gate pin
+    if {[regexp {^sg13g2_buf_} [[$gate getMaster] getName]]} {
+      $gate swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    } else {
+      lassign [$gate getLocation] x y
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_antenna
+    }
+  }
+  puts "antennas: [llength $violations] gates made larger"
+}
+
+set hand_diodes 0
+proc place_diodes {violations} {
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  foreach item $violations {
+    lassign $item net gate
+    set inst [odb::dbInst_create [ord::get_db_block] $diode "antenna_hand_[incr ::hand_diodes]"]
+    $inst setLocation {*}[$gate getLocation]
+    $inst setPlacementStatus PLACED
+    # Port nets are held against repairs, not against a diode.
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$inst findITerm A] connect $net
+    $net setDoNotTouch $held
+  }
+  puts "antennas: [llength $violations] diodes placed by hand"
 }
 
 # DETAILED ROUTE
@@ -132,14 +129,15 @@ cure_antennas $out
 # repairs hold with a small margin and routes the new cells, until a round
 # adds none. The last extraction stays for the reports below.
 proc read_corner_wires {out} {
+  global corners capacitance_scale
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $out/nominal.spef
   set file [open $out/nominal.spef]
   set nominal [read $file]
   close $file
-  foreach {corner scale} {slow 1.12 fast 0.88} {
+  foreach corner $corners {
     set file [open $out/$corner.spef w]
-    puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+    puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF} $nominal "*C_UNIT [dict get $capacitance_scale $corner] PF"]
     close $file
     read_spef -corner $corner $out/$corner.spef
   }
