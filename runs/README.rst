@@ -228,6 +228,28 @@ of each run stands beside this table.
      - not recorded
      - not run
      - 2.451
+   * - 13_release_1_1 (trial t12, clusters 200 um, partial sign-off)
+     - 6535473, flow 469c932 with 200 um clusters
+     - sign-off PARTIAL, every check run passed; power 50.48 mW over release 1.0's
+     - 4
+     - 34,707
+     - +0.972
+     - 0
+     - +0.073
+     - not recorded
+     - not run
+     - 2.451
+   * - 13_release_1_1 (trial t13, slower leaf slew aim, power and own checks)
+     - 6535473, flow 469c932 with 200 um clusters and load ratio 0.8
+     - power 49.17 mW; manufacturability FAIL, 4 clock-rule departures; dropped
+     - 4
+     - 34,916
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not run
+     - 2.451
    * - 13_release_1_1 (release 1.1 layout, partial sign-off with the record)
      - 6535473, flow 469c932
      - sign-off PARTIAL, every check run passed
@@ -249,4 +271,28 @@ of each run stands beside this table.
      - +0.049
      - 6 gcells
      - 0
+     - 2.451
+   * - 13_release_1_1 (make signoff with --release --record, local)
+     - 6535473, flow 2efeec0
+     - SIGNOFF ERROR before any check: a release run may not write the record
+     - 4
+     - 34,952
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2.451
+   * - 13_release_1_1 (whole run with --record, local)
+     - 6535473, flow 2efeec0
+     - stopped after 30 minutes in the kit's extra DRC rules, which only a
+       non-release run executes; every other check had passed; the record was
+       written by partial runs instead
+     - 4
+     - 34,952
+     - --
+     - --
+     - --
+     - --
+     - not finished
      - 2.451

@@ -24,9 +24,10 @@ as one command from a clean checkout of commit aac248a beside the project's own,
 rebuilt every stage to GDS and the hand-off views and gave `SIGNOFF PASS` with the
 release bars, the lock comparison and every deck rule, and every check of the
 project's own that it chains passed on that layout. Commits after aac248a change
-the run record, the run table, the sign-off excerpt and this README only. `.ci/run`
-on a clean clone of commit 3adca88 (after it only this README changed) with an empty
-HOME passes in 6.5 minutes.
+the run record, the run table, the sign-off excerpt and this README, and tidy two
+flow scripts (5b92b85) without changing what they do: the flow rebuilt from them
+gives a final DEF byte-identical to the release run's. `.ci/run` on a clean clone of
+the final commit with an empty HOME passes (CI_TIME).
 Release 1.0 stays buildable from its commit.
 
 RTL freeze was declared at commit 5453e47, and the outline is fixed with it: core
