@@ -27,7 +27,8 @@ project's own that it chains passed on that layout. Commits after aac248a change
 the run record, the run table, the sign-off excerpt and this README, and tidy two
 flow scripts (5b92b85) without changing what they do: the flow rebuilt from them
 gives a final DEF byte-identical to the release run's. `.ci/run` on a clean clone of
-the final commit with an empty HOME passes (CI_TIME).
+commit 6806dc5 with an empty HOME passes in 5 minutes (after it only this README
+changed).
 Release 1.0 stays buildable from its commit.
 
 RTL freeze was declared at commit 5453e47, and the outline is fixed with it: core
