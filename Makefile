@@ -1,4 +1,5 @@
 include flow/flow.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT := build/signoff

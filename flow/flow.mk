@@ -80,7 +80,7 @@ define content_key
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place check-place cursor-inputs equivalence flow early cts grt drt final gds views manufacturability signoff FORCE
+.PHONY: synth floorplan place check-place cursor-inputs equivalence flow early cts grt drt final gds views manufacturability signoff-level FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -197,6 +197,8 @@ $(DRT_DB): $(KEYS)/drt.key
 	INPUT_DB=$(GRT_DB) STAGE_DIR=$(DRT_DIR) CORNERS="slow fast" $(call run_layout,flow/drt.tcl,$(DRT_DIR)/drt.log)
 
 # FILL AND FINAL DATABASE
+# An ECO build takes its final database from the ECO stages instead.
+ifndef ECO
 $(KEYS)/final.key: $(DRT_DB) FORCE
 	$(call content_key,$(DRT_DB) $(SDC_FILES) $(KIT_FILES) flow/final.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION) $(THREADS))
 
@@ -205,6 +207,7 @@ $(FINAL_DB): $(KEYS)/final.key
 	INPUT_DB=$(DRT_DB) STAGE_DIR=$(FINAL_DIR) CORNERS="slow fast" $(call run_layout,flow/final.tcl,$(FINAL_DIR)/final.log)
 	cp $(PLACE_DIR)/scan_chains.rpt $(FINAL_DIR)/scan_chains.rpt
 	$(call draw_layout,$(FINAL_DIR)/final.def,$(FINAL_DIR)/final)
+endif
 
 # GDS
 # KLayout streams the final DEF with the platform's layer map and takes the
@@ -275,8 +278,8 @@ $(VIEW_NETLIST): $(FINAL_DB)
 HANDOFF_DIR := build/handoff
 RULE_SCRIPTS := flow/rules.tcl flow/rules_check.py flow/defread.py flow/lef.py
 
-.PHONY: handoff
-handoff: $(HANDOFF_VIEWS) $(MANUFACTURABILITY_RPT) $(RULE_SCRIPTS) flow/manifest.py
+.PHONY: handoff-level
+handoff-level: $(HANDOFF_VIEWS) $(MANUFACTURABILITY_RPT) $(RULE_SCRIPTS) flow/manifest.py
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/netlist $(HANDOFF_DIR)/spef \
 	  $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/reports $(HANDOFF_DIR)/rules
@@ -302,7 +305,7 @@ MODEL_CHECK_CORNERS := $(VIEW_CORNERS)
 VIEW_PYTHON := $(or $(PYTHON_EXE),python3)
 # The netlist that sign-off compared (its export of the final DEF), where a
 # sign-off run left one.
-SIGNOFF_NETLIST = $(wildcard build/signoff/$(TOP)/layout/final.v)
+SIGNOFF_NETLIST = $(wildcard build/signoff/$(SIGNOFF_NAME)/layout/final.v)
 
 .PHONY: view-checks view-check-abstract view-check-model view-check-netlist view-check-gds view-check-sdc
 view-checks:
@@ -405,6 +408,7 @@ NETLIST_CHECKS := tests/netlist/scan_shift.sh tests/netlist/reset_x.sh tests/net
 
 # The release bars: nothing may stand open.
 SIGNOFF_FLAGS := --release
+SIGNOFF_NAME ?= $(TOP)
 
 # FEED POINTS
 # Sign-off feeds the grid where the chip's straps would cross the block's.
@@ -413,14 +417,14 @@ FEED_POINTS := signoff/$(TOP).power.toml
 $(FEED_POINTS): $(FINAL_GDS) flow/feed_points.py
 	python3 flow/feed_points.py $(FINAL_DIR)/final.def $@
 
-signoff: $(HANDOFF_VIEWS) $(FEED_POINTS)
+signoff-level: $(HANDOFF_VIEWS) $(FEED_POINTS)
 	@status=0; \
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory $(FINAL_CLOCK_REPORTS) || status=1; \
 	$(MAKE) --no-print-directory $(MANUFACTURABILITY_RPT) || status=1; \
 	for check in $(NETLIST_CHECKS); do $$check $(FINAL_DIR)/final.v || status=1; done; \
 	$(MAKE) --no-print-directory view-checks || status=1; \
-	$(MAKE) --no-print-directory handoff reports || status=1; \
+	$(MAKE) --no-print-directory handoff-level reports || status=1; \
 	exit $$status
 
 # PATHS AND CELLS
@@ -428,7 +432,7 @@ signoff: $(HANDOFF_VIEWS) $(FEED_POINTS)
 # on the hand-off parasitics, and the cells counted by what put them there,
 # before the clock tree and routed. Reports for the run records.
 PATH_REPORTS := $(FINAL_DIR)/paths_slow.rpt $(FINAL_DIR)/paths_fast.rpt
-CELL_COUNTS := $(PLACE_DIR)/cell_count.rpt $(FINAL_DIR)/cell_count.rpt
+CELL_COUNTS := $(if $(ECO),,$(PLACE_DIR)/cell_count.rpt) $(FINAL_DIR)/cell_count.rpt
 
 .PHONY: reports
 reports: $(PATH_REPORTS) $(CELL_COUNTS) $(FINAL_DIR)/hold_cells.rpt

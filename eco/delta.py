@@ -1,0 +1,394 @@
+#!/usr/bin/env python3
+"""Netlist delta of a functional ECO: a new synthesis against the routed netlist."""
+import argparse
+import os
+import re
+import sys
+import zlib
+
+import numpy
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "netlist"))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from netlist import Netlist  # noqa: E402
+import defread  # noqa: E402
+
+WORDS = 64                    # 4,096 random patterns a net
+LEAF_CELLS = re.compile(r"sg13g2_(s?df|dl[hl]|slgcp)|RM_IHPSG13")
+HELD_LOW = ("scan_en", "test_mode")
+MAX_FANOUT = 8
+INVERTER = "sg13g2_inv_1"
+
+
+# CELL FUNCTIONS
+def liberty_functions(path):
+    """Output pin functions of every combinational cell, as Python expressions."""
+    functions = {}
+    cell = None
+    pin = None
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+            if found:
+                cell = found.group(1)
+                continue
+            found = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+            if found:
+                pin = found.group(1)
+                continue
+            found = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
+            if found and cell and pin:
+                text = found.group(1).strip()
+                if re.search(r"\bI?QN?\b|int_", text):
+                    continue
+                expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+                if expression in ("0", "1"):
+                    expression = f"constant({expression})"
+                functions.setdefault(cell, {})[pin] = expression
+    return functions
+
+
+# SIMULATION
+class Simulation:
+    """Bit-parallel values of every net on random register and port values."""
+
+    def __init__(self, netlist, functions):
+        self.netlist = netlist
+        self.functions = functions
+        self.values = {}
+        self.compiled = {}
+
+    def leaf(self, key):
+        if key in HELD_LOW:
+            return numpy.zeros(WORDS, dtype=numpy.uint64)
+        generator = numpy.random.default_rng(zlib.crc32(key.encode()))
+        return generator.integers(0, 2**64, size=WORDS, dtype=numpy.uint64)
+
+    def value(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            result, pending = self._evaluate(current)
+            if pending:
+                stack.extend(pending)
+                continue
+            self.values[current] = result
+            stack.pop()
+        return self.values[net]
+
+    def _evaluate(self, net):
+        if net in ("1'b0", "1'b1"):
+            return self._constant(int(net[-1])), []
+        driver = self.netlist.drivers.get(net)
+        if driver is None:
+            return self.leaf(f"undriven {net}"), []
+        name, pin = driver
+        if name == "port":
+            return self.leaf(pin), []
+        cell, pins = self.netlist.instances[name]
+        if LEAF_CELLS.match(cell):
+            return self.leaf(f"{name}/{pin}"), []
+        expression = self.functions.get(cell, {}).get(pin)
+        if expression is None:
+            raise SystemExit(f"no function for {cell}/{pin} ({name})")
+        inputs = [pin_name for pin_name in pins if not self.netlist.is_output(cell, pin_name)]
+        pending = [pins[pin_name] for pin_name in inputs if pins[pin_name] not in self.values]
+        if pending:
+            return None, pending
+        key = (cell, pin)
+        if key not in self.compiled:
+            self.compiled[key] = compile(expression, f"{cell}/{pin}", "eval")
+        scope = {pin_name: self.values[pins[pin_name]] for pin_name in inputs}
+        scope["constant"] = self._constant
+        return numpy.asarray(eval(self.compiled[key], {}, scope), dtype=numpy.uint64), []
+
+    @staticmethod
+    def _constant(bit):
+        return numpy.full(WORDS, 2**64 - 1 if bit else 0, dtype=numpy.uint64)
+
+
+def signature(values):
+    return values.tobytes()
+
+
+def is_flat(values):
+    return not values.any() or not (~values).any()
+
+
+# DELTA
+class Delta:
+    def __init__(self, routed, synthesized, functions, positions, prefix):
+        self.routed = routed
+        self.synthesized = synthesized
+        self.prefix = prefix
+        self.positions = positions
+        self.routed_sim = Simulation(routed, functions)
+        self.new_sim = Simulation(synthesized, functions)
+        self.by_signature = {}
+        for net in routed.drivers:
+            if net in ("1'b0", "1'b1"):
+                continue
+            values = self.routed_sim.value(net)
+            if not is_flat(values):
+                self.by_signature.setdefault(signature(values), []).append(net)
+        self.new_cells = {}          # synthesis name -> (ECO name, cell)
+        self.new_nets = {}           # synthesis net -> ECO net
+        self.connections = []        # (instance, pin, net or None, synthesis net)
+        self.reconnected = []        # (instance, pin, old net, new net)
+        self.added_registers = []
+        self.mapped = {}
+        self.inverters = []
+        self.cone_sizes = []         # (register pin, cells that its cone added)
+
+    def pin_position(self, instance):
+        return self.positions.get(instance)
+
+    def choose(self, candidates, near):
+        """Routed net for a signal: one with room, the nearest to the load."""
+        def distance(net):
+            driver = self.routed.drivers.get(net)
+            position = self.pin_position(driver[0]) if driver and driver[0] != "port" else None
+            if position is None or near is None:
+                return 0.0
+            return abs(position[0] - near[0]) + abs(position[1] - near[1])
+
+        def fanout(net):
+            return len(self.routed.loads.get(net, [])) + len(self.routed.port_of.get(net, []))
+
+        with_room = [net for net in candidates if fanout(net) < MAX_FANOUT]
+        pool = with_room or candidates
+        return min(pool, key=lambda net: (distance(net), net))
+
+    def routed_net(self, net, near):
+        """The routed net that carries a synthesized net's function, or None."""
+        if net in ("1'b0", "1'b1"):
+            return None
+        values = self.new_sim.value(net)
+        if is_flat(values):
+            return None
+        candidates = self.by_signature.get(signature(values))
+        if not candidates:
+            return None
+        return self.choose(candidates, near)
+
+    def build(self, net, near):
+        """Routed or new net for a synthesized net, copying its cone where needed."""
+        if net in self.new_nets:
+            return self.new_nets[net]
+        routed = self.routed_net(net, near)
+        if routed is not None:
+            self.mapped[net] = routed
+            return routed
+        if net in ("1'b0", "1'b1"):
+            return net
+
+        # the complement of a routed net costs one inverter
+        values = self.new_sim.value(net)
+        candidates = None if is_flat(values) else self.by_signature.get(signature(~values))
+        if candidates:
+            source = self.choose(candidates, near)
+            eco_name = f"{self.prefix}_inverter_{len(self.inverters) + 1}"
+            eco_net = f"{self.prefix}_net_{len(self.new_nets) + 1}"
+            self.inverters.append(eco_name)
+            self.new_nets[net] = eco_net
+            self.new_cells[eco_name] = (eco_name, INVERTER)
+            self.connections.append((eco_name, "A", source, None))
+            self.connections.append((eco_name, "Y", eco_net, net))
+            return eco_net
+        driver = self.synthesized.drivers.get(net)
+        if driver is None or driver[0] == "port":
+            raise SystemExit(f"net {net} has no counterpart in the routed netlist")
+        name, pin = driver
+        cell, pins = self.synthesized.instances[name]
+        if LEAF_CELLS.match(cell):
+            raise SystemExit(f"register output {name}/{pin} has no counterpart in the routed netlist")
+        eco_name = f"{self.prefix}_{name.strip('_')}"
+        eco_net = f"{self.prefix}_net_{len(self.new_nets) + 1}"
+        self.new_nets[net] = eco_net
+        self.new_cells[name] = (eco_name, cell)
+        for pin_name, pin_net in pins.items():
+            if pin_name == pin:
+                self.connections.append((eco_name, pin_name, eco_net, net))
+            elif not self.synthesized.is_output(cell, pin_name):
+                self.connections.append((eco_name, pin_name, self.build(pin_net, near), pin_net))
+        return eco_net
+
+    def run(self):
+        changed = []
+        for name, (cell, pins) in sorted(self.synthesized.instances.items()):
+            if not LEAF_CELLS.match(cell):
+                continue
+            if name not in self.routed.instances:
+                self.added_registers.append((name, cell))
+                continue
+            routed_cell, routed_pins = self.routed.instances[name]
+            for pin, net in sorted(pins.items()):
+                if self.synthesized.is_output(cell, pin):
+                    continue
+                routed_pin_net = routed_pins.get(pin)
+                if routed_pin_net is None:
+                    raise SystemExit(f"{name} has no pin {pin} in the routed netlist")
+                new_values = self.new_sim.value(net)
+                if signature(new_values) != signature(self.routed_sim.value(routed_pin_net)):
+                    changed.append((name, pin, routed_pin_net, net))
+        for port, direction in sorted(self.synthesized.ports.items()):
+            if direction != "output":
+                continue
+            if signature(self.new_sim.value(port)) != signature(self.routed_sim.value(port)):
+                raise SystemExit(f"output {port} changes its function; the ECO script edits register inputs only")
+
+        for name, cell in self.added_registers:
+            for pin, net in sorted(self.synthesized.instances[name][1].items()):
+                if self.synthesized.is_output(cell, pin):
+                    self.new_nets[net] = f"{self.prefix}_net_{len(self.new_nets) + 1}"
+                    self.connections.append((name, pin, self.new_nets[net], net))
+        for name, cell in self.added_registers:
+            before = len(self.new_cells)
+            for pin, net in sorted(self.synthesized.instances[name][1].items()):
+                if self.synthesized.is_output(cell, pin):
+                    continue
+                self.connections.append((name, pin, self.build(net, None), net))
+            self.cone_sizes.append((name, len(self.new_cells) - before))
+        for name, pin, old_net, net in changed:
+            before = len(self.new_cells)
+            new_net = self.build(net, self.pin_position(name))
+            self.reconnected.append((name, pin, old_net, new_net))
+            self.cone_sizes.append((f"{name}/{pin}", len(self.new_cells) - before))
+        return changed
+
+    def dead_cells(self):
+        """Routed cells whose every output is left without a load."""
+        removed_loads = {(name, pin) for name, pin, _, _ in self.reconnected}
+        added_loads = {}
+        for instance, pin, net, _ in self.connections:
+            if net in self.routed.drivers:
+                added_loads[net] = added_loads.get(net, 0) + 1
+        dead = set()
+        changed = True
+        while changed:
+            changed = False
+            for name, (cell, pins) in self.routed.instances.items():
+                if name in dead or LEAF_CELLS.match(cell) or cell.startswith("sg13g2_antennanp"):
+                    continue
+                outputs = [net for pin, net in pins.items() if self.routed.is_output(cell, pin)]
+                if not outputs:
+                    continue
+                alive = False
+                for net in outputs:
+                    if self.routed.port_of.get(net) or added_loads.get(net):
+                        alive = True
+                        break
+                    for load, load_pin in self.routed.loads.get(net, []):
+                        if load in dead or (load, load_pin) in removed_loads:
+                            continue
+                        if self.routed.instances[load][0].startswith("sg13g2_antennanp"):
+                            continue
+                        alive = True
+                        break
+                    if alive:
+                        break
+                if not alive:
+                    dead.add(name)
+                    changed = True
+        # diodes left on dead nets
+        dead_nets = set()
+        for name in dead:
+            cell, pins = self.routed.instances[name]
+            dead_nets.update(net for pin, net in pins.items() if self.routed.is_output(cell, pin))
+        for name, (cell, pins) in self.routed.instances.items():
+            if cell.startswith("sg13g2_antennanp") and pins.get("A") in dead_nets:
+                dead.add(name)
+        return sorted(dead)
+
+
+def quote(name):
+    return "{" + name + "}"
+
+
+def write_edits(delta, changed, dead, path, scan_twins):
+    new_cells = sorted(delta.new_cells.values())
+    nets = sorted(set(delta.new_nets.values()), key=lambda net: int(net.rsplit("_", 1)[1]))
+    with open(path, "w") as handle:
+        handle.write("# Generated by eco/delta.py from the ECO's synthesis and the routed netlist.\n\n")
+        handle.write("# NEW REGISTERS\n")
+        for name, cell in delta.added_registers:
+            handle.write(f"add_cell {quote(name)} {scan_twins.get(cell, cell)}\n")
+        handle.write("\n# NEW GATES\n")
+        for name, cell in new_cells:
+            handle.write(f"add_cell {name} {cell}\n")
+        handle.write("\n# NEW NETS\n")
+        for net in nets:
+            handle.write(f"add_net {net}\n")
+        handle.write("\n# PINS OF NEW CELLS\n")
+        for instance, pin, net, _ in delta.connections:
+            if net in ("1'b0", "1'b1"):
+                handle.write(f"tie_pin {quote(instance)} {pin} {net[-1]}\n")
+            else:
+                handle.write(f"connect_pin_to {quote(instance)} {pin} {quote(net)}\n")
+        handle.write("\n# REGISTER INPUTS THAT CHANGE\n")
+        for name, pin, old_net, new_net in delta.reconnected:
+            if new_net in ("1'b0", "1'b1"):
+                handle.write(f"tie_pin {quote(name)} {pin} {new_net[-1]}\n")
+            else:
+                handle.write(f"move_pin {quote(name)} {pin} {quote(old_net)} {quote(new_net)}\n")
+        handle.write("\n# CELLS LEFT WITHOUT LOADS\n")
+        for name in dead:
+            handle.write(f"remove_cell {quote(name)}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--routed", required=True, help="routed netlist")
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF, for positions")
+    parser.add_argument("--synthesized", required=True, help="synthesis of the changed RTL")
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--prefix", required=True)
+    parser.add_argument("--edits", required=True)
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args()
+
+    functions = liberty_functions(arguments.liberty)
+    routed = Netlist(arguments.routed)
+    synthesized = Netlist(arguments.synthesized)
+    positions = {}
+    design = defread.read(arguments.def_file)
+    for name, component in design.components.items():
+        positions[name.replace("\\", "")] = (design.um(component["x"]), design.um(component["y"]))
+    delta = Delta(routed, synthesized, functions, positions, arguments.prefix)
+    changed = delta.run()
+    dead = delta.dead_cells()
+    scan_twins = {cell: re.sub(r"^sg13g2_df", "sg13g2_sdf", cell) for _, cell in delta.added_registers}
+    write_edits(delta, changed, dead, arguments.edits, scan_twins)
+
+    counts = {}
+    for _, cell in delta.new_cells.values():
+        counts[cell] = counts.get(cell, 0) + 1
+    with open(arguments.report, "w") as handle:
+        handle.write(f"registers added        {len(delta.added_registers)}\n")
+        handle.write(f"gates added            {len(delta.new_cells)}\n")
+        handle.write(f"register pins changed  {len(changed)}\n")
+        handle.write(f"signals taken from the layout  {len(delta.mapped)}\n")
+        handle.write(f"inverters of layout signals    {len(delta.inverters)}\n")
+        handle.write(f"cells removed          {len(dead)}\n")
+        handle.write(f"cells added in all     {len(delta.added_registers) + len(delta.new_cells)}\n\n")
+        handle.write("gates added by cell\n")
+        for cell in sorted(counts):
+            handle.write(f"  {cell:24s} {counts[cell]}\n")
+        handle.write("\ngates added for each register input, in the order built\n")
+        for pin, size in delta.cone_sizes:
+            handle.write(f"  {pin:48s} {size}\n")
+        handle.write("\nregisters added\n")
+        for name, cell in delta.added_registers:
+            handle.write(f"  {name} {cell}\n")
+        handle.write("\ncells removed\n")
+        for name in dead:
+            handle.write(f"  {name} {routed.instances[name][0]}\n")
+    with open(arguments.report) as handle:
+        print(handle.read().split("\ngates added by cell")[0])
+
+
+if __name__ == "__main__":
+    main()
