@@ -23,4 +23,4 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # CONTINUOUS INTEGRATION
-ci: model-check cases-check function flow early
+ci: model-check cases-check function eco-cases-check eco-function flow early

@@ -13,11 +13,16 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 from netlist import Netlist  # noqa: E402
 import defread  # noqa: E402
 
-WORDS = 64                    # 4,096 random patterns a net
+WORDS = 64                    # 4,096 random patterns a net, 64 to a word
+# Each word draws its bits with one chance of a 1, so that wide conditions
+# such as a 16-bit field at zero come true on some of the patterns.
+BIASES = (0.5, 0.03, 0.97, 0.5, 0.1, 0.9, 0.5, 0.25, 0.75)
+MINORITY = 64                 # patterns of each value that a matched net needs
 LEAF_CELLS = re.compile(r"sg13g2_(s?df|dl[hl]|slgcp)|RM_IHPSG13")
 HELD_LOW = ("scan_en", "test_mode")
 MAX_FANOUT = 8
 INVERTER = "sg13g2_inv_1"
+TREE_PINS = ("CLK", "RESET_B", "SET_B")     # hung on their tree's branches in layout
 
 
 # CELL FUNCTIONS
@@ -62,7 +67,9 @@ class Simulation:
         if key in HELD_LOW:
             return numpy.zeros(WORDS, dtype=numpy.uint64)
         generator = numpy.random.default_rng(zlib.crc32(key.encode()))
-        return generator.integers(0, 2**64, size=WORDS, dtype=numpy.uint64)
+        chances = numpy.array([BIASES[word % len(BIASES)] for word in range(WORDS)])
+        bits = generator.random((WORDS, 64)) < chances[:, None]
+        return numpy.packbits(bits, axis=1, bitorder="little").view(numpy.uint64).reshape(WORDS)
 
     def value(self, net):
         stack = [net]
@@ -114,8 +121,10 @@ def signature(values):
     return values.tobytes()
 
 
-def is_flat(values):
-    return not values.any() or not (~values).any()
+def matchable(values):
+    """A net that takes each value on enough patterns for its signature to be trusted."""
+    ones = int(numpy.unpackbits(values.view(numpy.uint8)).sum())
+    return MINORITY <= ones <= WORDS * 64 - MINORITY
 
 
 # DELTA
@@ -132,7 +141,7 @@ class Delta:
             if net in ("1'b0", "1'b1"):
                 continue
             values = self.routed_sim.value(net)
-            if not is_flat(values):
+            if matchable(values):
                 self.by_signature.setdefault(signature(values), []).append(net)
         self.new_cells = {}          # synthesis name -> (ECO name, cell)
         self.new_nets = {}           # synthesis net -> ECO net
@@ -142,12 +151,44 @@ class Delta:
         self.mapped = {}
         self.inverters = []
         self.cone_sizes = []         # (register pin, cells that its cone added)
+        self.added_loads = {}        # routed net -> loads that new cells put on it
+        self.branch_pins = []        # (register, pin, routed net of its tree)
+        self.levels = {}
 
     def pin_position(self, instance):
         return self.positions.get(instance)
 
+    def level(self, net):
+        """Cells between a routed net and the registers and ports that feed it."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.levels:
+                stack.pop()
+                continue
+            driver = self.routed.drivers.get(current)
+            if driver is None or driver[0] == "port":
+                self.levels[current] = 0
+                stack.pop()
+                continue
+            cell, pins = self.routed.instances[driver[0]]
+            if LEAF_CELLS.match(cell):
+                self.levels[current] = 0
+                stack.pop()
+                continue
+            inputs = [pin_net for pin, pin_net in pins.items() if not self.routed.is_output(cell, pin)]
+            pending = [pin_net for pin_net in inputs if pin_net not in self.levels]
+            if pending:
+                stack.extend(pending)
+                continue
+            self.levels[current] = 1 + max((self.levels[pin_net] for pin_net in inputs), default=0)
+            stack.pop()
+        return self.levels[net]
+
     def choose(self, candidates, near):
-        """Routed net for a signal: one with room, the nearest to the load."""
+        """Routed net for a signal: one with room after the loads already added,
+        at the fewest cells from its registers, with 25 um of distance to the
+        load counted as one cell."""
         def distance(net):
             driver = self.routed.drivers.get(net)
             position = self.pin_position(driver[0]) if driver and driver[0] != "port" else None
@@ -156,18 +197,28 @@ class Delta:
             return abs(position[0] - near[0]) + abs(position[1] - near[1])
 
         def fanout(net):
-            return len(self.routed.loads.get(net, [])) + len(self.routed.port_of.get(net, []))
+            return (len(self.routed.loads.get(net, [])) + len(self.routed.port_of.get(net, []))
+                    + self.added_loads.get(net, 0))
 
-        with_room = [net for net in candidates if fanout(net) < MAX_FANOUT]
-        pool = with_room or candidates
-        return min(pool, key=lambda net: (distance(net), net))
+        # an input port reaches new logic through its own buffer only
+        inside = [net for net in candidates if self.routed.drivers.get(net, ("",))[0] != "port"]
+        if not inside:
+            raise SystemExit(f"only the port {candidates[0]} carries a signal that new logic reads")
+        with_room = [net for net in inside if fanout(net) < MAX_FANOUT]
+        def cost(net):
+            return (self.level(net) + distance(net) / 25.0, net)
+
+        # where every branch is full, repair buffers the one taken
+        chosen = min(with_room or inside, key=cost)
+        self.added_loads[chosen] = self.added_loads.get(chosen, 0) + 1
+        return chosen
 
     def routed_net(self, net, near):
         """The routed net that carries a synthesized net's function, or None."""
         if net in ("1'b0", "1'b1"):
             return None
         values = self.new_sim.value(net)
-        if is_flat(values):
+        if not matchable(values):
             return None
         candidates = self.by_signature.get(signature(values))
         if not candidates:
@@ -187,7 +238,7 @@ class Delta:
 
         # the complement of a routed net costs one inverter
         values = self.new_sim.value(net)
-        candidates = None if is_flat(values) else self.by_signature.get(signature(~values))
+        candidates = self.by_signature.get(signature(~values)) if matchable(values) else None
         if candidates:
             source = self.choose(candidates, near)
             eco_name = f"{self.prefix}_inverter_{len(self.inverters) + 1}"
@@ -247,10 +298,14 @@ class Delta:
                     self.connections.append((name, pin, self.new_nets[net], net))
         for name, cell in self.added_registers:
             before = len(self.new_cells)
+            near = self.forward_position(name)
             for pin, net in sorted(self.synthesized.instances[name][1].items()):
                 if self.synthesized.is_output(cell, pin):
                     continue
-                self.connections.append((name, pin, self.build(net, None), net))
+                if pin in TREE_PINS:
+                    self.branch_pins.append((name, pin, self.sibling_net(name, pin, net)))
+                    continue
+                self.connections.append((name, pin, self.build(net, near), net))
             self.cone_sizes.append((name, len(self.new_cells) - before))
         for name, pin, old_net, net in changed:
             before = len(self.new_cells)
@@ -258,6 +313,40 @@ class Delta:
             self.reconnected.append((name, pin, old_net, new_net))
             self.cone_sizes.append((f"{name}/{pin}", len(self.new_cells) - before))
         return changed
+
+    def sibling_net(self, name, pin, net):
+        """The routed net on the same pin of a register that shares the synthesized net."""
+        for load, load_pin in sorted(self.synthesized.loads.get(net, [])):
+            if load_pin == pin and load != name and load in self.routed.instances:
+                routed_net = self.routed.instances[load][1].get(pin)
+                if routed_net is not None:
+                    return routed_net
+        raise SystemExit(f"no register of the start shares {name}/{pin}")
+
+    def forward_position(self, name):
+        """Mean position of the start registers that a new register's output reaches."""
+        cell, pins = self.synthesized.instances[name]
+        frontier = [net for pin, net in pins.items() if self.synthesized.is_output(cell, pin)]
+        found = []
+        seen = set()
+        for _ in range(8):
+            following = []
+            for net in frontier:
+                for load, _ in self.synthesized.loads.get(net, []):
+                    if load in seen:
+                        continue
+                    seen.add(load)
+                    load_cell, load_pins = self.synthesized.instances[load]
+                    if LEAF_CELLS.match(load_cell):
+                        if load in self.positions and load in self.routed.instances:
+                            found.append(self.positions[load])
+                    else:
+                        following.extend(net for pin, net in load_pins.items()
+                                         if self.synthesized.is_output(load_cell, pin))
+            frontier = following
+        if not found:
+            return None
+        return (sum(x for x, _ in found) / len(found), sum(y for _, y in found) / len(found))
 
     def dead_cells(self):
         """Routed cells whose every output is left without a load."""
@@ -328,6 +417,9 @@ def write_edits(delta, changed, dead, path, scan_twins):
                 handle.write(f"tie_pin {quote(instance)} {pin} {net[-1]}\n")
             else:
                 handle.write(f"connect_pin_to {quote(instance)} {pin} {quote(net)}\n")
+        handle.write("\n# CLOCK AND RESET PINS, ON A BRANCH OF THESE TREES\n")
+        for name, pin, net in delta.branch_pins:
+            handle.write(f"branch_pin {quote(name)} {pin} {quote(net)}\n")
         handle.write("\n# REGISTER INPUTS THAT CHANGE\n")
         for name, pin, old_net, new_net in delta.reconnected:
             if new_net in ("1'b0", "1'b1"):
@@ -356,7 +448,7 @@ def main():
     positions = {}
     design = defread.read(arguments.def_file)
     for name, component in design.components.items():
-        positions[name.replace("\\", "")] = (design.um(component["x"]), design.um(component["y"]))
+        positions[name] = (component["x"], component["y"])
     delta = Delta(routed, synthesized, functions, positions, arguments.prefix)
     changed = delta.run()
     dead = delta.dead_cells()

@@ -91,7 +91,26 @@ $(EDIT_DIR)/edit.odb: $(KEYS)/edit.key
 	INPUT_DB=$(START_FINAL)/final.odb STAGE_DIR=$(EDIT_DIR) EDITS=$(EDITS) ECO_NAME=$(ECO) START_CHAINS=$(START_FINAL)/scan_chains.rpt \
 	  CORNERS="slow fast" $(call run_layout,eco/edit.tcl,$(EDIT_DIR)/edit.log)
 
-$(KEYS)/repair.key: $(EDIT_DIR)/edit.odb FORCE
+# Before repair, sign-off's equivalence check proves the edit stage's layout
+# against the ECO's synthesis, so that a wrong match of the delta stops the
+# ECO here. The proof folder holds the two files that the check reads.
+EDIT_PROOF := $(EDIT_DIR)/proof
+
+$(KEYS)/edit_equivalence.key: $(EDIT_DIR)/edit.odb FORCE
+	$(call content_key,$(EDIT_DIR)/edit.def $(SYNTH_NETLIST) signoff/$(SIGNOFF_NAME).toml,$(ECO))
+
+$(EDIT_DIR)/equivalence.ok: $(KEYS)/edit_equivalence.key
+	@rm -f $@
+	rm -rf $(EDIT_PROOF)
+	mkdir -p $(EDIT_PROOF)/final $(EDIT_PROOF)/synth
+	cp $(EDIT_DIR)/edit.def $(EDIT_PROOF)/final/final.def
+	cp $(SYNTH_NETLIST) $(EDIT_PROOF)/synth/$(TOP).v
+	signoff run signoff/$(SIGNOFF_NAME).toml --only equiv -D flow=$(EDIT_PROOF) --out $(SIGNOFF_OUT)/$(ECO)_edit_equiv \
+	  > $(EDIT_DIR)/equivalence.log 2>&1 || { cat $(EDIT_DIR)/equivalence.log; exit 1; }
+	grep -q "^PASS  equiv" $(EDIT_DIR)/equivalence.log || { cat $(EDIT_DIR)/equivalence.log; exit 1; }
+	touch $@
+
+$(KEYS)/repair.key: $(EDIT_DIR)/edit.odb $(EDIT_DIR)/equivalence.ok FORCE
 	$(call content_key,$(EDIT_DIR)/edit.odb $(SDC_FILES) $(KIT_FILES) eco/repair.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION) $(THREADS))
 
 $(REPAIR_DIR)/repair.odb: $(KEYS)/repair.key
@@ -106,4 +125,17 @@ $(FINAL_DB): $(KEYS)/final.key
 	INPUT_DB=$(REPAIR_DIR)/repair.odb STAGE_DIR=$(FINAL_DIR) CORNERS="slow fast" $(call run_layout,flow/final.tcl,$(FINAL_DIR)/final.log)
 	cp $(EDIT_DIR)/scan_chains.rpt $(FINAL_DIR)/scan_chains.rpt
 	$(call draw_layout,$(FINAL_DIR)/final.def,$(FINAL_DIR)/final)
+endif
+
+ifdef ECO
+# PICTURE OF THE NEW CELLS
+$(FINAL_DIR)/new_cells.txt: $(FINAL_DB) eco/new_cells.py
+	python3 eco/new_cells.py $(START_FINAL)/final.def $(FINAL_DIR)/final.def > $@.new
+	mv -f $@.new $@
+
+$(FINAL_DIR)/eco_cells.png: $(FINAL_DIR)/new_cells.txt eco/picture.py
+	python3 eco/picture.py --def $(FINAL_DIR)/final.def --lef $(TECH_LEF) $(STD_LEF) $(SRAM_LEFS) \
+	  --new-cells $(FINAL_DIR)/new_cells.txt --png $@
+
+reports: $(FINAL_DIR)/eco_cells.png
 endif

@@ -14,7 +14,8 @@ read_sdc $::env(SDC)
 set block [ord::get_db_block]
 set start_insts [$block getInsts]
 set eco_cells {}
-set touched_nets {}
+set start_pins {}
+set branch_pins {}
 
 # OBJECTS BY NAME
 # Names that came from escaped identifiers keep their brackets escaped in the
@@ -30,15 +31,36 @@ proc find_object {kind name} {
   error "no [string tolower $kind] $name"
 }
 
-proc mark_touched {net} {
-  if {$net ne "NULL" && $net ni $::touched_nets} {
-    lappend ::touched_nets $net
+# The pins of each net before its first edit. A net is routed again only
+# if its pins differ at the end.
+proc pin_names {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
+  return [lsort $names]
+}
+
+proc mark_touched {net} {
+  if {$net ne "NULL" && ![dict exists $::start_pins $net]} {
+    dict set ::start_pins $net [pin_names $net]
+  }
+}
+
+proc changed_nets {} {
+  set changed {}
+  dict for {net pins} $::start_pins {
+    if {[pin_names $net] ne $pins} {
+      lappend changed $net
+    }
+  }
+  return $changed
 }
 
 # Nets held against repairs, the scan enable and resets among them, are
 # released for the moment of each edit.
 proc attach {iterm net} {
+  mark_touched $net
   set held [$net isDoNotTouch]
   $net setDoNotTouch 0
   $iterm connect $net
@@ -50,6 +72,7 @@ proc detach {iterm} {
   if {$net eq "NULL"} {
     return
   }
+  mark_touched $net
   set held [$net isDoNotTouch]
   $net setDoNotTouch 0
   $iterm disconnect
@@ -68,14 +91,19 @@ proc add_cell {name master_name} {
 }
 
 proc add_net {name} {
-  odb::dbNet_create [ord::get_db_block] $name
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  dict set ::start_pins $net {}
+  return $net
 }
 
 proc connect_pin_to {inst_name pin net_name} {
   set iterm [[find_object Inst $inst_name] findITerm $pin]
-  set net [find_object Net $net_name]
-  attach $iterm $net
-  mark_touched $net
+  attach $iterm [find_object Net $net_name]
+}
+
+# A clock or reset pin joins a branch of the given net's tree after placement.
+proc branch_pin {inst_name pin net_name} {
+  lappend ::branch_pins [list [[find_object Inst $inst_name] findITerm $pin] [find_object Net $net_name]]
 }
 
 proc move_pin {inst_name pin old_name new_name} {
@@ -85,10 +113,7 @@ proc move_pin {inst_name pin old_name new_name} {
     error "$inst_name/$pin is not on $old_name"
   }
   detach $iterm
-  set net [find_object Net $new_name]
-  attach $iterm $net
-  mark_touched $old
-  mark_touched $net
+  attach $iterm [find_object Net $new_name]
 }
 
 proc remove_cell {name} {
@@ -96,7 +121,6 @@ proc remove_cell {name} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-      mark_touched $net
       detach $iterm
     }
   }
@@ -113,9 +137,9 @@ global_route -start_incremental
 # NETLIST EDITS
 source $::env(EDITS)
 set removed_nets 0
-foreach net $touched_nets {
+foreach net [dict keys $start_pins] {
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    set touched_nets [lsearch -all -inline -not -exact $touched_nets $net]
+    dict unset start_pins $net
     odb::dbNet_destroy $net
     incr removed_nets
   }
@@ -123,10 +147,10 @@ foreach net $touched_nets {
 puts "edits: [llength $eco_cells] cells added, $removed_nets nets left empty and removed"
 
 # POSITIONS OF THE NEW CELLS
-# Each new cell starts at the mean position of the placed cells that share
-# its data nets, and new cells that meet only new cells follow them over a
-# few passes. Clock, reset and scan enable nets are left out, since their
-# branches are chosen after placement.
+# Each new cell starts at the mean position of the cells that it meets: the
+# driver of each input net and the loads of its output. New cells that meet
+# only new cells follow them over a few passes. Clock, reset and scan enable
+# nets are left out, since their branches are chosen after placement.
 proc data_pins {inst} {
   set pins {}
   foreach iterm [$inst getITerms] {
@@ -153,10 +177,15 @@ for {set pass 0} {$pass < 6} {incr pass} {
     set count 0
     foreach iterm [data_pins $inst] {
       set net [$iterm getNet]
-      if {[llength [$net getITerms]] > 2 * $clock_fanout} {
-        continue
+      if {[$iterm isOutputSignal]} {
+        set others [net_loads $net]
+      } else {
+        set others [net_driver $net]
       }
-      foreach other [$net getITerms] {
+      foreach other $others {
+        if {$other eq "NULL"} {
+          continue
+        }
         set owner [$other getInst]
         if {$owner eq $inst || ![placed $owner] && [lsearch -exact $eco_cells $owner] < 0} {
           continue
@@ -208,10 +237,13 @@ proc place_new_cells {cells positions} {
 place_new_cells $eco_cells [array get position]
 
 # BRANCHES OF CLOCK, RESET AND SCAN ENABLE
-# A new register hangs on the nearest net of the same buffer tree that has
-# room under the fanout limit. Where none lies within reach, a copy of the
-# nearest branch's buffer is placed beside the register, on the parent of
-# that branch if the parent has room.
+# A new register hangs on the nearest net of its buffer tree that has room
+# under the fanout limit. Where none lies within reach, a copy of the
+# nearest branch's buffer is placed beside the register. A clock branch
+# goes on the nearest parent with room, so that every clock sink keeps the
+# same number of stages. Other trees take the nearest branch's parent if it
+# has room, else the buffer goes behind that branch with one of its loads.
+
 proc fanout_of {net} {
   return [llength [net_loads $net]]
 }
@@ -269,15 +301,15 @@ proc distance_to {net x y} {
 }
 
 set branch_buffers {}
-proc hang_on_branch {iterm reach_um} {
+proc hang_on_branch {iterm tree reach_um} {
   global clock_fanout
   set pin_name [[$iterm getMTerm] getName]
   set inst [$iterm getInst]
   lassign [$inst getLocation] x y
-  set current [$iterm getNet]
+  set nets [tree_nets [tree_root $tree]]
   set candidates {}
-  foreach net [tree_nets [tree_root $current]] {
-    if {$net ne $current && [drives_pin $net $pin_name]} {
+  foreach net $nets {
+    if {[drives_pin $net $pin_name]} {
       lappend candidates [list [distance_to $net $x $y] $net]
     }
   }
@@ -285,8 +317,6 @@ proc hang_on_branch {iterm reach_um} {
   if {![llength $candidates]} {
     error "no branch for [$inst getName]/$pin_name"
   }
-  detach $iterm
-  mark_touched $current
   foreach candidate $candidates {
     lassign $candidate distance net
     if {$distance > [ord::microns_to_dbu $reach_um]} {
@@ -294,26 +324,41 @@ proc hang_on_branch {iterm reach_um} {
     }
     if {[fanout_of $net] < $clock_fanout} {
       attach $iterm $net
-      mark_touched $net
       return
     }
   }
 
   # a new buffer beside the register
   set nearest [lindex $candidates 0 1]
-  set driver [net_driver $nearest]
-  set master [[$driver getInst] getMaster]
-  set parent [[[$driver getInst] findITerm A] getNet]
-  set buffer [odb::dbInst_create [ord::get_db_block] $master "$::env(ECO_NAME)_branch_[llength $::branch_buffers]"]
-  set output [odb::dbNet_create [ord::get_db_block] "$::env(ECO_NAME)_branch_net_[llength $::branch_buffers]"]
+  set master [[[net_driver $nearest] getInst] getMaster]
+  set parent ""
+  if {$pin_name eq "CLK"} {
+    set parents {}
+    foreach candidate $candidates {
+      set above [[[[net_driver [lindex $candidate 1]] getInst] findITerm A] getNet]
+      if {[fanout_of $above] < $clock_fanout} {
+        lappend parents [list [distance_to $above $x $y] $above]
+      }
+    }
+    if {![llength $parents]} {
+      error "no clock branch with room for [$inst getName]"
+    }
+    set parent [lindex [lsort -real -index 0 $parents] 0 1]
+  } else {
+    set above [[[[net_driver $nearest] getInst] findITerm A] getNet]
+    if {[fanout_of $above] < $clock_fanout} {
+      set parent $above
+    }
+  }
+  set index [llength $::branch_buffers]
+  set buffer [odb::dbInst_create [ord::get_db_block] $master "$::env(ECO_NAME)_branch_$index"]
+  set output [add_net "$::env(ECO_NAME)_branch_net_$index"]
   lappend ::branch_buffers $buffer
   lappend ::eco_cells $buffer
   attach [$buffer findITerm X] $output
-  if {[fanout_of $parent] < $clock_fanout} {
+  if {$parent ne ""} {
     attach [$buffer findITerm A] $parent
-    mark_touched $parent
   } else {
-    # one load of the full branch moves behind the new buffer
     set moved [lindex [lsort -real -index 0 [lmap load [net_loads $nearest] {
       lassign [[$load getInst] getLocation] lx ly
       list [expr {abs($lx - $x) + abs($ly - $y)}] $load
@@ -321,31 +366,19 @@ proc hang_on_branch {iterm reach_um} {
     detach $moved
     attach $moved $output
     attach [$buffer findITerm A] $nearest
-    mark_touched $nearest
   }
   attach $iterm $output
-  mark_touched $output
   place_new_cells [list $buffer] [dict create $buffer [$inst getLocation]]
 }
 
 set new_registers [lmap inst $eco_cells {expr {[is_scan_flop $inst] ? $inst : [continue]}}]
 set enable [port_net $scan_enable_port]
 foreach inst $new_registers {
-  # a scan flip-flop of the start as the first enable branch
-  set nearest ""
-  lassign [$inst getLocation] x y
-  foreach net [tree_nets $enable] {
-    if {[drives_pin $net SCE]} {
-      set distance [distance_to $net $x $y]
-      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-        set nearest [list $distance $net]
-      }
-    }
-  }
-  attach [$inst findITerm SCE] [lindex $nearest 1]
-  hang_on_branch [$inst findITerm SCE] 100
-  hang_on_branch [$inst findITerm RESET_B] 100
-  hang_on_branch [$inst findITerm CLK] 60
+  hang_on_branch [$inst findITerm SCE] $enable 100
+}
+foreach item $branch_pins {
+  lassign $item iterm tree
+  hang_on_branch $iterm $tree [expr {[[$iterm getMTerm] getName] eq "CLK" ? 60 : 100}]
 }
 puts "branches: [llength $branch_buffers] buffers added"
 
@@ -415,8 +448,6 @@ foreach inst $new_registers {
   attach [$inst findITerm SCD] $feed
   detach [$successor findITerm SCD]
   attach [$successor findITerm SCD] [output_net $inst]
-  mark_touched $feed
-  mark_touched [output_net $inst]
   dict set next $previous $inst
   dict set next $inst $successor
   puts "scan: [$inst getName] after [$previous getName]"
@@ -446,16 +477,19 @@ close $file
 global_connect
 check_placement -verbose
 
-# ROUTING OF THE TOUCHED NETS
-# Their old wires go, and the global router gives them new guides alone.
+# ROUTING OF THE CHANGED NETS
+# Nets whose pins changed lose their wires, and the global router gives them
+# new guides alone. A net that an edit left with its start pins keeps its
+# wires.
+set changed [changed_nets]
 set rerouted 0
-foreach net $touched_nets {
+foreach net $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
 }
-puts "routing: [llength $touched_nets] nets touched, $rerouted had wires"
+puts "routing: [dict size $start_pins] nets edited, [llength $changed] with new pins, $rerouted of them had wires"
 global_route -end_incremental
 route_in_detail $out/drc.rpt
 
@@ -466,11 +500,14 @@ foreach inst $eco_cells {
   puts $file "[$inst getName] [[$inst getMaster] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
 }
 close $file
-set file [open $out/touched_nets.txt w]
-foreach net $touched_nets {
+set file [open $out/changed_nets.txt w]
+foreach net $changed {
   puts $file [$net getName]
 }
 close $file
+
+# The edited netlist, for the proof against the changed RTL before repair.
+write_verilog -remove_cells {sg13g2_fill_*} $out/edit.v
 
 # RESULTS
 write_db $out/edit.odb

@@ -62,8 +62,8 @@ proc read_corner_wires {out} {
 cure_antennas $out
 read_corner_wires $out
 report_corner_slacks $out/timing_before.rpt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 >> $out/timing_before.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $out/timing_before.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 5 -format full_clock_expanded -digits 3 >> $out/timing_before.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 5 -format full_clock_expanded -digits 3 >> $out/timing_before.rpt
 
 # SETUP AND HOLD ON EXTRACTED WIRES
 # The closure flow's repair on the extracted wires, then hold rounds on the
