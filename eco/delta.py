@@ -17,12 +17,19 @@ WORDS = 64                    # 4,096 random patterns a net, 64 to a word
 # Each word draws its bits with one chance of a 1, so that wide conditions
 # such as a 16-bit field at zero come true on some of the patterns.
 BIASES = (0.5, 0.03, 0.97, 0.5, 0.1, 0.9, 0.5, 0.25, 0.75)
+# A second draw checks each mending point on 131,072 patterns. In each word,
+# the bits of one register or port bus share a chance of 0.01, 0.5 or 0.99,
+# drawn per bus, so that decodes of several buses come true together.
+CHECK_BIASES = (0.01, 0.5, 0.99)
+CHECK_WORDS = 2048
 MINORITY = 64                 # patterns of each value that a matched net needs
 LEAF_CELLS = re.compile(r"sg13g2_(s?df|dl[hl]|slgcp)|RM_IHPSG13")
 HELD_LOW = ("scan_en", "test_mode")
 MAX_FANOUT = 8
 INVERTER = "sg13g2_inv_1"
 TREE_PINS = ("CLK", "RESET_B", "SET_B")     # hung on their tree's branches in layout
+RECTIFY_DEPTH = 5             # gate levels searched back from a changed register input
+EXHAUSTIVE_LEAVES = 22        # inputs up to which a mending point is tried on every value
 
 
 # CELL FUNCTIONS
@@ -57,19 +64,32 @@ def liberty_functions(path):
 class Simulation:
     """Bit-parallel values of every net on random register and port values."""
 
-    def __init__(self, netlist, functions):
+    def __init__(self, netlist, functions, salt="", biases=BIASES, leaves=None):
         self.netlist = netlist
         self.functions = functions
+        self.salt = salt
+        self.biases = biases
+        self.leaves = leaves         # given values of every leaf, for an exhaustive run
+        self.words = WORDS if leaves is None else len(next(iter(leaves.values())))
+        if salt:
+            self.words = CHECK_WORDS
         self.values = {}
         self.compiled = {}
 
     def leaf(self, key):
         if key in HELD_LOW:
-            return numpy.zeros(WORDS, dtype=numpy.uint64)
-        generator = numpy.random.default_rng(zlib.crc32(key.encode()))
-        chances = numpy.array([BIASES[word % len(BIASES)] for word in range(WORDS)])
-        bits = generator.random((WORDS, 64)) < chances[:, None]
-        return numpy.packbits(bits, axis=1, bitorder="little").view(numpy.uint64).reshape(WORDS)
+            return numpy.zeros(self.words, dtype=numpy.uint64)
+        if self.leaves is not None:
+            return self.leaves[key]
+        generator = numpy.random.default_rng(zlib.crc32((self.salt + key).encode()))
+        if self.salt:
+            bus = re.sub(r"\[\d+\]", "", key)
+            choices = numpy.random.default_rng(zlib.crc32((self.salt + bus).encode()))
+            chances = numpy.array(self.biases)[choices.integers(0, len(self.biases), size=self.words)]
+        else:
+            chances = numpy.array([self.biases[word % len(self.biases)] for word in range(self.words)])
+        bits = generator.random((self.words, 64)) < chances[:, None]
+        return numpy.packbits(bits, axis=1, bitorder="little").view(numpy.uint64).reshape(self.words)
 
     def value(self, net):
         stack = [net]
@@ -112,9 +132,8 @@ class Simulation:
         scope["constant"] = self._constant
         return numpy.asarray(eval(self.compiled[key], {}, scope), dtype=numpy.uint64), []
 
-    @staticmethod
-    def _constant(bit):
-        return numpy.full(WORDS, 2**64 - 1 if bit else 0, dtype=numpy.uint64)
+    def _constant(self, bit):
+        return numpy.full(self.words, 2**64 - 1 if bit else 0, dtype=numpy.uint64)
 
 
 def signature(values):
@@ -136,6 +155,10 @@ class Delta:
         self.positions = positions
         self.routed_sim = Simulation(routed, functions)
         self.new_sim = Simulation(synthesized, functions)
+        self.routed_check = Simulation(routed, functions, "check ", CHECK_BIASES)
+        self.new_check = Simulation(synthesized, functions, "check ", CHECK_BIASES)
+        self.fixed_check = {}        # routed gate pin -> the same under the second draw
+        self.fixed_sources = {}      # routed gate pin -> the synthesized net that now feeds it
         self.by_signature = {}
         for net in routed.drivers:
             if net in ("1'b0", "1'b1"):
@@ -154,6 +177,9 @@ class Delta:
         self.added_loads = {}        # routed net -> loads that new cells put on it
         self.branch_pins = []        # (register, pin, routed net of its tree)
         self.levels = {}
+        self.fixed_values = {}       # routed gate pin -> values of the net that now feeds it
+        self.fixed_nets = set()      # routed nets downstream of those pins
+        self.fix_points = []         # (register pin, routed net replaced, gate pins moved, new gates)
 
     def pin_position(self, instance):
         return self.positions.get(instance)
@@ -200,8 +226,10 @@ class Delta:
             return (len(self.routed.loads.get(net, [])) + len(self.routed.port_of.get(net, []))
                     + self.added_loads.get(net, 0))
 
-        # an input port reaches new logic through its own buffer only
-        inside = [net for net in candidates if self.routed.drivers.get(net, ("",))[0] != "port"]
+        # an input port reaches new logic through its own buffer only, and a net
+        # that an earlier fix changed no longer carries its old function
+        inside = [net for net in candidates
+                  if self.routed.drivers.get(net, ("",))[0] != "port" and net not in self.fixed_nets]
         if not inside:
             raise SystemExit(f"only the port {candidates[0]} carries a signal that new logic reads")
         with_room = [net for net in inside if fanout(net) < MAX_FANOUT]
@@ -309,10 +337,253 @@ class Delta:
             self.cone_sizes.append((name, len(self.new_cells) - before))
         for name, pin, old_net, net in changed:
             before = len(self.new_cells)
-            new_net = self.build(net, self.pin_position(name))
-            self.reconnected.append((name, pin, old_net, new_net))
+            self.rectify(name, pin, old_net, net)
             self.cone_sizes.append((f"{name}/{pin}", len(self.new_cells) - before))
         return changed
+
+    # RECTIFICATION
+    # A changed register input is mended at the routed net nearest the
+    # register whose replacement by a net of the new synthesis gives the new
+    # function, at the least cost in copied gates. Every register and port
+    # that the moved pins reach must then read the new synthesis's function.
+    # The register input itself is the fallback.
+    def cone_nets(self, netlist, net, depth):
+        found = [net]
+        seen = {net}
+        frontier = [net]
+        for _ in range(depth):
+            following = []
+            for current in frontier:
+                driver = netlist.drivers.get(current)
+                if driver is None or driver[0] == "port":
+                    continue
+                cell, pins = netlist.instances[driver[0]]
+                if LEAF_CELLS.match(cell):
+                    continue
+                for pin, pin_net in pins.items():
+                    if not netlist.is_output(cell, pin) and pin_net not in seen and pin_net not in ("1'b0", "1'b1"):
+                        seen.add(pin_net)
+                        found.append(pin_net)
+                        following.append(pin_net)
+            frontier = following
+        return found
+
+    def forward(self, pins):
+        """Routed nets and register or port pins downstream of some gate pins."""
+        nets = set()
+        ends = set()
+        pending = [instance for instance, _ in pins]
+        seen = set()
+        while pending:
+            instance = pending.pop()
+            if instance in seen:
+                continue
+            seen.add(instance)
+            cell, instance_pins = self.routed.instances[instance]
+            for pin, net in instance_pins.items():
+                if not self.routed.is_output(cell, pin) or net in nets:
+                    continue
+                nets.add(net)
+                for port in self.routed.port_of.get(net, []):
+                    ends.add(("port", port))
+                for load, load_pin in self.routed.loads.get(net, []):
+                    load_cell = self.routed.instances[load][0]
+                    if LEAF_CELLS.match(load_cell) or load_cell.startswith("sg13g2_antennanp"):
+                        ends.add((load, load_pin))
+                    else:
+                        pending.append(load)
+        return nets, ends
+
+    def fixed_value(self, net, substitutes, affected, memo, routed_sim=None):
+        """A routed net's values with some gate pins fed from elsewhere."""
+        routed_sim = routed_sim or self.routed_sim
+        if net not in affected:
+            return routed_sim.value(net)
+        if net in memo:
+            return memo[net]
+        name, pin = self.routed.drivers[net]
+        cell, pins = self.routed.instances[name]
+        scope = {}
+        for pin_name, pin_net in pins.items():
+            if self.routed.is_output(cell, pin_name):
+                continue
+            if (name, pin_name) in substitutes:
+                scope[pin_name] = substitutes[(name, pin_name)]
+            else:
+                scope[pin_name] = self.fixed_value(pin_net, substitutes, affected, memo, routed_sim)
+        scope["constant"] = routed_sim._constant
+        expression = self.routed_sim.functions[cell][pin]
+        memo[net] = numpy.asarray(eval(compile(expression, cell, "eval"), {}, scope), dtype=numpy.uint64)
+        return memo[net]
+
+    def end_value(self, end, substitutes, affected, memo, routed_sim=None):
+        name, pin = end
+        if name == "port":
+            net = pin
+        else:
+            if (name, pin) in substitutes:
+                return substitutes[(name, pin)]
+            net = self.routed.instances[name][1][pin]
+        return self.fixed_value(net, substitutes, affected, memo, routed_sim)
+
+    def required_value(self, end, new_sim=None):
+        new_sim = new_sim or self.new_sim
+        name, pin = end
+        if name == "port":
+            return new_sim.value(pin)
+        if name not in self.synthesized.instances:
+            return None
+        net = self.synthesized.instances[name][1].get(pin)
+        return None if net is None else new_sim.value(net)
+
+    def mends(self, ends, moved, candidate, reach, second):
+        """Every end reads the new function with the moved pins fed by the candidate."""
+        routed_sim, new_sim, fixed = ((self.routed_check, self.new_check, self.fixed_check) if second
+                                      else (self.routed_sim, self.new_sim, self.fixed_values))
+        values = new_sim.value(candidate)
+        substitutes = dict(fixed)
+        for moved_pin in moved:
+            substitutes[moved_pin] = values
+        memo = {}
+        for end in ends:
+            required = self.required_value(end, new_sim)
+            if required is None:
+                return False
+            if signature(self.end_value(end, substitutes, reach, memo, routed_sim)) != signature(required):
+                return False
+        return True
+
+    def copy_cost(self, net, seen):
+        if net in seen or net in self.new_nets or net in ("1'b0", "1'b1"):
+            return 0
+        seen.add(net)
+        values = self.new_sim.value(net)
+        if matchable(values):
+            for candidates in (self.by_signature.get(signature(values)), self.by_signature.get(signature(~values))):
+                usable = [candidate for candidate in candidates or []
+                          if candidate not in self.fixed_nets and self.routed.drivers[candidate][0] != "port"]
+                if usable:
+                    return 0 if candidates is self.by_signature.get(signature(values)) else 1
+        driver = self.synthesized.drivers.get(net)
+        if driver is None or driver[0] == "port" or LEAF_CELLS.match(self.synthesized.instances[driver[0]][0]):
+            return 10**6
+        cell, pins = self.synthesized.instances[driver[0]]
+        return 1 + sum(self.copy_cost(pin_net, seen) for pin, pin_net in pins.items()
+                       if not self.synthesized.is_output(cell, pin))
+
+    def leaves_of(self, netlist, nets, stop=()):
+        """Register, SRAM and port outputs that some nets depend on."""
+        found = set()
+        seen = set()
+        pending = list(nets)
+        while pending:
+            net = pending.pop()
+            if net in seen or net in ("1'b0", "1'b1"):
+                continue
+            seen.add(net)
+            driver = netlist.drivers.get(net)
+            if driver is None:
+                found.add(f"undriven {net}")
+                continue
+            if driver[0] == "port":
+                found.add(driver[1])
+                continue
+            cell, pins = netlist.instances[driver[0]]
+            if LEAF_CELLS.match(cell):
+                found.add(f"{driver[0]}/{driver[1]}")
+                continue
+            pending.extend(pin_net for pin, pin_net in pins.items()
+                           if not netlist.is_output(cell, pin) and (driver[0], pin) not in stop)
+        return found
+
+    def exhaustive(self, ends, moved, candidate, reach):
+        """Every end reads the new function on every value of its inputs, or None
+        where they are too many to try."""
+        stop = set(self.fixed_sources) | set(moved)
+        routed_nets = []
+        new_nets = [candidate] + list(self.fixed_sources.values())
+        for name, pin in ends:
+            if name == "port":
+                routed_nets.append(pin)
+                new_nets.append(pin)
+                continue
+            if (name, pin) not in moved:
+                routed_nets.append(self.routed.instances[name][1][pin])
+            new_net = self.synthesized.instances.get(name, (None, {}))[1].get(pin)
+            if new_net is None:
+                return False
+            new_nets.append(new_net)
+        support = self.leaves_of(self.routed, routed_nets, stop) | self.leaves_of(self.synthesized, new_nets)
+        support -= set(HELD_LOW)
+        if len(support) > EXHAUSTIVE_LEAVES:
+            return None
+        count = 1 << len(support)
+        words = max(count // 64, 1)
+        index = numpy.arange(words * 64, dtype=numpy.uint64)
+        leaves = {}
+        for bit, key in enumerate(sorted(support)):
+            bits = ((index >> numpy.uint64(bit)) & numpy.uint64(1)).astype(bool).reshape(words, 64)
+            leaves[key] = numpy.packbits(bits, axis=1, bitorder="little").view(numpy.uint64).reshape(words)
+        routed_sim = Simulation(self.routed, self.routed_sim.functions, leaves=leaves)
+        new_sim = Simulation(self.synthesized, self.new_sim.functions, leaves=leaves)
+        substitutes = {pin: new_sim.value(source) for pin, source in self.fixed_sources.items()}
+        values = new_sim.value(candidate)
+        for moved_pin in moved:
+            substitutes[moved_pin] = values
+        memo = {}
+        for end in ends:
+            required = self.required_value(end, new_sim)
+            if signature(self.end_value(end, substitutes, reach, memo, routed_sim)) != signature(required):
+                return False
+        return True
+
+    def rectify(self, name, pin, old_net, net):
+        target = signature(self.new_sim.value(net))
+        affected = self.fixed_nets
+        if (signature(self.fixed_value(old_net, self.fixed_values, affected, {})) == target
+                and signature(self.fixed_value(old_net, self.fixed_check, affected, {}, self.routed_check))
+                == signature(self.new_check.value(net))):
+            return
+        best = None
+        routed_cone = self.cone_nets(self.routed, old_net, RECTIFY_DEPTH)
+        cone_gates = set()
+        for cone_net in routed_cone:
+            driver = self.routed.drivers.get(cone_net)
+            if driver and driver[0] != "port" and not LEAF_CELLS.match(self.routed.instances[driver[0]][0]):
+                cone_gates.add(driver[0])
+        new_cone = self.cone_nets(self.synthesized, net, RECTIFY_DEPTH)
+        costs = {candidate: self.copy_cost(candidate, set()) for candidate in new_cone}
+        for order, replaced in enumerate(routed_cone):
+            if replaced == old_net:
+                moved = [(name, pin)]
+            else:
+                moved = [(load, load_pin) for load, load_pin in self.routed.loads.get(replaced, [])
+                         if load in cone_gates and (load, load_pin) not in self.fixed_values]
+            if not moved:
+                continue
+            nets, ends = self.forward([(load, load_pin) for load, load_pin in moved if load != name])
+            ends.update((load, load_pin) for load, load_pin in moved if load == name)
+            for candidate in sorted(new_cone, key=lambda candidate: costs[candidate]):
+                if costs[candidate] >= 10**6 or (best is not None and costs[candidate] >= best[0]):
+                    break
+                reach = affected | nets
+                if (self.mends(ends, moved, candidate, reach, False) and self.mends(ends, moved, candidate, reach, True)
+                        and self.exhaustive(ends, moved, candidate, reach) is not False):
+                    best = (costs[candidate], order, replaced, moved, candidate, nets)
+                    break
+        if best is None:
+            raise SystemExit(f"no mending point for {name}/{pin}")
+        cost, _, replaced, moved, candidate, nets = best
+        before = len(self.new_cells)
+        new_net = self.build(candidate, self.pin_position(name))
+        values = self.new_sim.value(candidate)
+        for instance, moved_pin in moved:
+            self.reconnected.append((instance, moved_pin, replaced, new_net))
+            self.fixed_values[(instance, moved_pin)] = values
+            self.fixed_check[(instance, moved_pin)] = self.new_check.value(candidate)
+            self.fixed_sources[(instance, moved_pin)] = candidate
+        self.fixed_nets |= nets
+        self.fix_points.append((f"{name}/{pin}", replaced, len(moved), len(self.new_cells) - before))
 
     def sibling_net(self, name, pin, net):
         """The routed net on the same pin of a register that shares the synthesized net."""
@@ -472,6 +743,9 @@ def main():
         handle.write("\ngates added for each register input, in the order built\n")
         for pin, size in delta.cone_sizes:
             handle.write(f"  {pin:48s} {size}\n")
+        handle.write("\nmending points: register input, routed net replaced, gate pins moved, gates added\n")
+        for pin, replaced, moved, added in delta.fix_points:
+            handle.write(f"  {pin:48s} {replaced:24s} {moved:3d} {added:3d}\n")
         handle.write("\nregisters added\n")
         for name, cell in delta.added_registers:
             handle.write(f"  {name} {cell}\n")

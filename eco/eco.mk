@@ -111,11 +111,12 @@ $(EDIT_DIR)/equivalence.ok: $(KEYS)/edit_equivalence.key
 	touch $@
 
 $(KEYS)/repair.key: $(EDIT_DIR)/edit.odb $(EDIT_DIR)/equivalence.ok FORCE
-	$(call content_key,$(EDIT_DIR)/edit.odb $(SDC_FILES) $(KIT_FILES) eco/repair.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION) $(THREADS))
+	$(call content_key,$(EDIT_DIR)/edit.odb $(EDIT_DIR)/eco_cells.txt $(SDC_FILES) $(KIT_FILES) eco/repair.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION) $(THREADS))
 
 $(REPAIR_DIR)/repair.odb: $(KEYS)/repair.key
 	@mkdir -p $(REPAIR_DIR)
-	INPUT_DB=$(EDIT_DIR)/edit.odb STAGE_DIR=$(REPAIR_DIR) CORNERS="slow fast" $(call run_layout,eco/repair.tcl,$(REPAIR_DIR)/repair.log)
+	INPUT_DB=$(EDIT_DIR)/edit.odb NEW_CELLS=$(EDIT_DIR)/eco_cells.txt STAGE_DIR=$(REPAIR_DIR) CORNERS="slow fast" \
+	  $(call run_layout,eco/repair.tcl,$(REPAIR_DIR)/repair.log)
 
 $(KEYS)/final.key: $(REPAIR_DIR)/repair.odb FORCE
 	$(call content_key,$(REPAIR_DIR)/repair.odb $(SDC_FILES) $(KIT_FILES) flow/final.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION) $(THREADS))

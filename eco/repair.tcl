@@ -9,11 +9,18 @@ apply_cell_padding
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-# Every placed cell is locked for the stage, so that repairs and their
-# legalization put new cells in free sites and move none of the others.
+# The start's cells are locked for the stage, so that repairs and their
+# legalization move none of them. The edit stage's new cells stay free to
+# be sized and moved.
+set file [open $::env(NEW_CELLS)]
+set new_cells {}
+foreach line [split [string trim [read $file]] \n] {
+  dict set new_cells [lindex [split $line " "] 0] 1
+}
+close $file
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -70,6 +77,26 @@ report_checks -path_delay min -sort_by_slack -group_path_count 5 -format full_cl
 # corners' scaled wires until a round adds nothing.
 repair_routed 0.0 $::env(RCX_RULES) $out/drc.rpt
 cure_antennas $out
+
+# SETUP ON THE CORNERS' WIRES
+# The routed repair times its extraction unscaled, while sign-off's slow
+# corner takes the capacitance 1.12 times, so setup is repaired again on
+# the corners' scaled wires until it is met.
+for {set round 1} {$round <= 3} {incr round} {
+  read_corner_wires $out
+  set slack [worst_slack -max]
+  puts "setup on the corners' wires, round $round: worst slack [format %.3f $slack] ns"
+  if {$slack >= 0} {
+    break
+  }
+  repair_timing -setup -setup_margin 0.02
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  global_connect
+  route_in_detail $out/drc.rpt
+  cure_antennas $out
+}
 for {set round 1} {$round <= 3} {incr round} {
   read_corner_wires $out
   set before [count_insts hold*]

@@ -18,32 +18,13 @@ start = "$start/final/final.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
 reason = "eco1 adds the frame-end decision counts and the new ID; the cells below are the old record and read-back logic of the changed register inputs, which the netlist delta leaves without loads and removes (build/eco1/delta/delta.rpt)"
 except = [
-  "_27985_", "_27991_", "_27993_", "_27994_", "_27995_", "_27998_",
-  "_28003_", "_28008_", "_28009_", "_28010_", "_28011_", "_28017_",
-  "_28021_", "_28022_", "_28025_", "_28026_", "_28027_", "_28028_",
-  "_28029_", "_28030_", "_28031_", "_29241_", "_29242_", "_29243_",
-  "_29244_", "_29245_", "_29246_", "_29247_", "_29248_", "_29249_",
-  "_29250_", "_29251_", "_29252_", "_29253_", "_29254_", "_29255_",
-  "_29256_", "_29257_", "_29258_", "_29259_", "_29260_", "_29261_",
-  "_29262_", "_29263_", "_29264_", "_29265_", "_29266_", "_29267_",
-  "_29272_", "_29275_", "_29276_", "_29278_", "_29279_", "_29280_",
-  "_29282_", "_29283_", "_29284_", "_29286_", "_29287_", "_29288_",
-  "_29290_", "_29291_", "_29292_", "_29294_", "_29295_", "_29296_",
-  "_29298_", "_29299_", "_29300_", "_29301_", "_29302_", "_29304_",
-  "_29306_", "_29307_", "_29308_", "_29309_", "_29310_", "_29312_",
-  "_29314_", "_29315_", "_29316_", "_29318_", "_29319_", "_29320_",
-  "_29322_", "_29323_", "_29324_", "_29325_", "_29326_", "_29328_",
-  "_29329_", "_29330_", "_29331_", "_29333_", "_29335_", "_29336_",
-  "_29337_", "_29339_", "_29340_", "_29341_", "_29343_", "_29344_",
-  "_29345_", "_29347_", "_29348_", "_29349_", "_29389_", "_29551_",
-  "_29553_", "_29556_", "_29557_", "_29559_", "_29561_", "_29562_",
-  "_29564_", "_29566_", "_29567_", "_29568_", "_29570_", "_29571_",
-  "_29572_", "_29573_", "_29574_", "_29575_", "_29576_", "_29577_",
-  "_29580_", "_29581_", "_29582_", "_29583_", "_29584_", "_29585_",
-  "_29586_", "_29587_", "_29588_", "_29589_", "_29590_", "_29591_",
-  "_29592_", "_29593_", "_29594_", "_29596_", "_29597_", "_29598_",
-  "_29599_", "_29600_", "_29601_", "_29602_", "_29603_", "_29604_",
-  "_29605_", "_29606_", "_29607_", "_29608_", "_29609_", "rebuffer7536",
+  "_28017_", "_29241_", "_29244_", "_29247_", "_29248_", "_29249_",
+  "_29250_", "_29253_", "_29256_", "_29259_", "_29262_", "_29265_",
+  "_29272_", "_29278_", "_29282_", "_29286_", "_29290_", "_29294_",
+  "_29298_", "_29301_", "_29306_", "_29309_", "_29314_", "_29318_",
+  "_29322_", "_29325_", "_29330_", "_29335_", "_29339_", "_29343_",
+  "_29347_", "_29389_", "_29556_", "_29557_", "_29602_", "_29603_",
+  "_29606_", "_29607_", "_29608_", "_29609_",
 ]
 
 # TARGETS OF THE ECO
