@@ -14,3 +14,18 @@ hoarfrost_me,setup_slack_ns,0.809163
 hoarfrost_me,synth_cells,29155
 hoarfrost_me,timed_endpoints,33947
 hoarfrost_me,wire_length_um,2.6967e+06
+hoarfrost_me_eco1,bench_cycles,93504
+hoarfrost_me_eco1,bench_mb_cycles,177
+hoarfrost_me_eco1,cell_area_um2,720377
+hoarfrost_me_eco1,core_area_um2,2.45122e+06
+hoarfrost_me_eco1,die_area_um2,2.52041e+06
+hoarfrost_me_eco1,excepted_endpoints,5703
+hoarfrost_me_eco1,exceptions,11
+hoarfrost_me_eco1,hold_slack_ns,0.049223
+hoarfrost_me_eco1,max_delays_ns,47.518
+hoarfrost_me_eco1,period_ns,7.518
+hoarfrost_me_eco1,power_mw,50.1381
+hoarfrost_me_eco1,setup_slack_ns,0.799017
+hoarfrost_me_eco1,synth_cells,29349
+hoarfrost_me_eco1,timed_endpoints,34115
+hoarfrost_me_eco1,wire_length_um,2.73081e+06
