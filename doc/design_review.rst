@@ -314,6 +314,83 @@ fixed in the plan and the flow.
        plan states that the typical corner lies between the two.
      - this table, the plan's Clock tree and Size sections, the stage message;
        typical hold at sign-off +0.161 ns
+   * - R30
+     - eco1's netlist delta judged a routed net's room on the start netlist alone
+       and took the nearest branch of a repair tree: 13 nets ended over the fanout
+       of 8 (one buffer output at 30 loads), and the path to
+       ``u_decision.rec_tdata[49]`` ran through nine repair stages, -0.545 ns at
+       the slow corner before repair.
+     - moderate
+     - The delta counts the loads that it adds and takes, among nets with room, the
+       one fewest cells from its registers with 25 um of distance counted as a
+       cell (buffer stages alone missed the repair trees' inverter pairs and put
+       the slow corner at -1.48 ns). New registers' cones are placed by the
+       registers that they feed, and new cells start between their inputs'
+       drivers and their outputs' loads.
+     - the ECO's repair stage (``timing_before.rpt``, fanout repairs in its log),
+       run record 14
+   * - R31
+     - New registers' clock and reset pins were first wired to the trees' roots
+       (``clknet_0_core_clk``) and moved to branches later, so the root clock net,
+       which feeds two SRAM taps, lost its wires and was routed again, as were four
+       scan enable nets whose pins ended as they began.
+     - moderate
+     - The delta leaves clock and reset pins to the layout stage, which hangs them
+       on a branch directly, and only nets whose pins differ from the start lose
+       their wires.
+     - the edit stage's log (nets edited, nets with new pins); the start and ECO
+       routes of ``clknet_0_core_clk``; run record 14
+   * - R32
+     - A match by 4,096 random patterns is no proof: nets set on one pattern in
+       4,096 match other rare nets, and nothing checked the edits before sign-off.
+       The first eco1 layout, matched without a bound, failed sign-off's
+       equivalence on 38 registers: both counts and record bits 28 to 32, all of
+       them behind the unchanged decision.
+     - serious
+     - A net is matched only if it takes each value on at least 64 patterns from
+       words of biased chances, each mending point is checked on a second draw in
+       which whole buses lean to 0 or 1, clock and reset pins follow a start
+       register on the same synthesized net, and sign-off's equivalence check
+       proves the edit stage's layout against the new synthesis before repair.
+     - the ECO's proof before repair, which failed on the bound alone (40
+       registers), on a mending point of the ring read-back that the first draw
+       passed (1 register) and on a forced swap of two record bits (2 registers);
+       sign-off ``equiv`` and ``rtl``; run record 14
+   * - R33
+     - The plan did not say what counts as a rerouted net: new nets and neighbours
+       that the router moved read 755 under one count against the limit of 713.
+       Sign-off counts new, removed, re-pinned and rerouted nets, and the first
+       layout after the other fixes read 1,090.
+     - serious
+     - The figure is sign-off's ``nets_rerouted``. The delta mends each changed
+       input at the routed net nearest the register instead of copying the
+       input's whole cone, so 40 cells go instead of 156 and 230 come instead of
+       376.
+     - sign-off ``goals``; run record 14
+   * - R34
+     - Where a clock leaf's parent is full, a new buffer behind the leaf would give
+       that leaf net a buffer to drive without the clock rule, and the moved sinks
+       one stage more than their neighbours.
+     - minor
+     - A clock branch buffer goes only on a parent with room (a trunk net with the
+       rule), and the stage stops if none has room.
+     - the edit stage; the manufacturability check and the clock report on the ECO
+       database
+   * - R35
+     - The interface's register table still gave ``ID`` as 0x48460001.
+     - minor
+     - The table gives 0x48460002, and a note keeps the earlier releases' value.
+     - the interface; cases ``errors``, ``ring_reset`` and ``shape_burst`` read
+       ``ID``
+   * - R36
+     - No case reaches bits 11 to 13 of the three counts (at most 1,440 records in
+       a frame), so a counter cut to 11 bits would pass every bench run.
+     - minor
+     - Not fixed in the bench: a frame of 2,048 or more macroblocks costs from 8 to
+       40 s of simulation, and all runs together must stay under 40 s for the
+       mutant runs. The widths (14 bits for at most 9,000 records) are in the RTL
+       beside ``frame_records``, and sign-off's RTL check ties the layout to them.
+     - open (README)
 
 Lesser points were settled in the specification: error responses on the fabric, the
 first ring cycle after a reset, ``core_rst_n`` as the AXI ARESETn, cursor shape writes

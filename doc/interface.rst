@@ -216,9 +216,16 @@ bits     field
 23       a macroblock of this frame had a framing error
 24       truncated by an early ``cap_tuser``
 25       drag usable in this frame
-62:26    0
+39:26    macroblock records of this frame with mode 1 (unchanged)
+53:40    macroblock records of this frame with mode 2 (intra)
+62:54    0
 63       1
 =======  =============================================================
+
+Bits 39:26 and 53:40 count exactly the records that bits 13:0 count, truncated
+frames included, so their sum never exceeds bits 13:0. They and the ``ID`` value
+0x48460002 are as of release 1.2. In releases 1.0 and 1.1 the bits 53:26 are 0 and
+``ID`` reads 0x48460001.
 
 The first frame after a core reset has number 0. Every frame whose ``cap_tuser``
 beat was accepted gives a frame-end record, truncated ones included.

@@ -622,3 +622,103 @@ sequencer's context preparation needs to meet the clock. The clock tree, hold re
 and antenna diodes add another 1,700. We therefore plan the block at about 35,000
 cells as placed and routed at P = 4, the smallest accepted value, 9% over the
 requirements' estimate of about 32,000.
+
+ECOs
+----
+
+A change that arrives after the layout is closed is made as an ECO on the closed
+release. Its RTL, scripts and settings stay as they are, so that make rebuilds the
+release's final database, which is the ECO's start. The ECO's RTL and test change is
+a patch in ``eco/``. Make applies it to a copy of the sources (``build/eco1/src`` for
+eco1) and writes the copy's design file, whose bench runs read the copy's cases with
+``+case_dir=``. The patched model must pass its self-test and the patched generator
+must write exactly the patched cases.
+
+The netlist delta comes from a synthesis of the copy, by the flow's own synthesis
+script, against the routed netlist of the start. The two netlists share their
+register, clock gate and SRAM names but none of their gate names, and synthesis
+restructures logic far from the change: for eco1, a comparison of gate structure
+found 3,962 register inputs changed, where the change reaches 58. The delta
+therefore matches nets by function:
+
+- Every net of both netlists is simulated on 4,096 random patterns of the register,
+  clock gate and SRAM outputs and the input ports, with ``scan_en`` and ``test_mode``
+  held at 0. Each word of 64 patterns draws its bits with one chance of a 1, from
+  0.03 to 0.97, so that wide conditions such as a 16-bit field at zero come true. A
+  register input whose values differ from the routed register's is changed, and a
+  register that the start lacks is new. An output port that changes stops the
+  delta, since the ECO edits register inputs only.
+- A changed input is mended at the routed net nearest the register whose
+  replacement by a net of the new synthesis gives the register the new function, at
+  the least cost in copied gates, searched five gate levels back on both sides.
+  Every register and port that the moved pins reach must then read the new
+  synthesis's function on both this draw and a second one of 131,072 patterns, in
+  which the bits of each bus share a chance of 0.01, 0.5 or 0.99 in each word, so
+  that decodes of several buses come true together. The register input itself is
+  the fallback.
+- The net that a mending point takes is built from the new synthesis back to the
+  nets that a routed net already carries. A net is matched only if it takes each
+  value on at least 64 of the patterns, since rare nets share their few ones with
+  other rare nets, so the cone of a rare or constant net is copied. Where several
+  routed nets carry the function (branches of a repair buffer tree), the one with
+  room under the fanout limit of 8, counting the loads that the delta adds, that
+  lies the fewest cells from its registers is taken, with 25 um of distance to the
+  load counted as one cell, because repair trees carry long chains of inverter pairs
+  and new logic on a far branch runs long wires. The complement of a routed net
+  costs one inverter.
+- The clock and reset pins of a new register follow a start register on the same
+  synthesized net, and the layout stage hangs them on a branch of that register's
+  tree.
+- Routed cells whose loads all go are removed, with any diode on their nets.
+
+Simulation only proposes the match. Before repair starts, sign-off's equivalence
+check proves the edit stage's layout against the new synthesis (the equivalence
+checker that proves the placed netlist gave no answer on the routed one, see
+``tools/``), and at sign-off the same check proves the final layout, and the RTL
+check proves it against the patched RTL.
+
+The layout stages work on the start database:
+
+1. Fill is removed and the global router is started in incremental mode, so that it
+   follows every edit.
+2. The edits (``build/eco1/delta/edits.tcl``) add and remove cells and nets and move
+   the changed register pins. New registers are created as their scan twins.
+3. Each new cell starts at the mean position of the placed cells on its data nets,
+   and is legalized with every start cell locked and the padding rule applied, so new
+   cells take free sites and no start cell moves.
+4. A new register's clock, reset and scan enable pins go to the nearest net of the
+   same buffer tree with room under the fanout of 8, within 60 um for the clock and
+   100 um for the others. Where none has room, a copy of the nearest branch's buffer
+   is placed beside the register. A clock branch buffer goes on the nearest parent
+   with room, a trunk net that carries the clock rule, so every clock sink keeps
+   its number of stages, and the stage stops if no parent has room. Other trees take
+   the nearest branch's parent if it has room, else the buffer goes behind that
+   branch with one of its loads.
+5. A new register joins the scan chain after a flip-flop on its own clock leaf that
+   is not the last of its chain, so chain ends and ports stay. Each chain is then
+   walked from its head, which must still reach its tail, and the chain report is
+   written again.
+6. The wires of every net whose pins differ from the start are removed, the global
+   router gives them new guides, and the detailed router routes them. The stage
+   writes its netlist, which is proved equal to the patched RTL.
+7. With the start's cells locked and the new cells free, antennas are cured, setup
+   and hold are repaired on the extracted wires as in the closure flow, setup again
+   on the corners' scaled wires until it is met (the closure flow's repair times the
+   extraction unscaled, and sign-off's slow corner takes the capacitance 1.12
+   times), and hold on the corners' wires until a round adds nothing.
+8. The flow's final stage adds fill and writes the final database, and the flow's
+   GDS, views, reports and checks follow unchanged.
+
+Each stage saves its database (``delta``, ``edit``, ``repair`` and ``final`` under
+``build/eco1``) and reruns only when the patch, its script or its start changes.
+
+Before the first layout of eco1, its delta added 28 registers and 310 gates (9 of
+them inverters of routed nets), changed 58 register inputs (the record's bits 26 to
+53 in the output and spare registers, and ring read-back bits 0 and 1) and removed
+157 cells. With about 40 more for branch buffers, hold repair and diodes, we
+estimated 380 added cells. The ECO's targets are at most twice that, no moved cell
+and at most 2% of the start's 35,670 nets rerouted (713), where a rerouted net is
+sign-off's ``nets_rerouted``. The edit stage reports the nets whose pins changed
+beside it, and the router also moves some neighbours' wires. The review's fixes
+(R30 to R34) and the count of rerouted nets changed the delta afterwards: mended at
+the nearest point, eco1 adds 28 registers and 202 gates and removes 40 cells.
