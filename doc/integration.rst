@@ -6,8 +6,12 @@ abstract, Liberty timing views at the slow, typical and fast corners, the routed
 netlist, SPEF, the constraints of both modes, the manufacturability report and the
 rule scripts. These notes list what the chip must provide and what it can rely on.
 
-Figures come from the layout of release 1.1 and the reports that ``make signoff``
-writes on it (run record ``runs/13_release_1_1.rst``).
+Figures come from the layout of release 1.2 and the reports that ``make signoff``
+writes on it (run record ``runs/14_eco1.rst``). Release 1.2 is release 1.1's routed
+block with the ECO eco1, which adds the frame's unchanged and intra counts to the
+frame-end record and makes ``ID`` read 0x48460002 (interface, Records). Ports, pins,
+outline, placement of every earlier cell and the port budgets are those of release
+1.1.
 
 Views
 -----
@@ -113,17 +117,17 @@ derates of the constraints (clock report of the final database,
 ========  ======  ========  ========  ========  ========
 clock     corner  earliest  mean      latest    skew
 ========  ======  ========  ========  ========  ========
-core_clk  slow    1.793 ns  1.868 ns  1.948 ns  0.155 ns
+core_clk  slow    1.793 ns  1.869 ns  1.949 ns  0.156 ns
 core_clk  fast    0.768 ns  0.806 ns  0.892 ns  0.124 ns
 ring_clk  slow    0.937 ns  0.966 ns  0.999 ns  0.062 ns
-ring_clk  fast    0.375 ns  0.396 ns  0.410 ns  0.034 ns
+ring_clk  fast    0.376 ns  0.396 ns  0.410 ns  0.034 ns
 ========  ======  ========  ========  ========  ========
 
-``core_clk`` reaches 6,377 registers and ``ring_clk`` 669. The limits are 2.7 ns of
+``core_clk`` reaches 6,405 registers and ``ring_clk`` 669. The limits are 2.7 ns of
 insertion and 0.6 ns of register skew for ``core_clk``. The nine SRAM clock pins are
 tapped early on purpose, each by a buffer of its own near the root of the tree, so
 that the SRAMs' input hold is met without padding (plan, Clock tree). They arrive at
-0.34 to 0.97 ns at slow and 0.15 to 0.44 ns at fast, each at least the offset that
+0.34 to 0.98 ns at slow and 0.15 to 0.44 ns at fast, each at least the offset that
 its input hold needs before the early clock of the registers that drive it. This is
 inside the block and changes nothing at its pins.
 
@@ -135,9 +139,9 @@ the kit's ``sg13g2_buf_4`` gives the pin:
 ========  ======  ==========  ================  =============================================
 clock     corner  transition  tree path         clock to ``rec_tvalid`` (model / flat)
 ========  ======  ==========  ================  =============================================
-core_clk  slow    69 ps       0.306 - 1.916 ns  3.747 / 3.743 ns late, 3.233 / 3.230 ns early
-core_clk  fast    29 ps       0.138 - 0.879 ns  1.488 / 1.485 ns late, 1.295 / 1.293 ns early
-ring_clk  slow    167 ps      0.824 - 0.887 ns  --
+core_clk  slow    69 ps       0.306 - 1.917 ns  3.759 / 3.755 ns late, 3.243 / 3.240 ns early
+core_clk  fast    29 ps       0.138 - 0.879 ns  1.491 / 1.489 ns late, 1.297 / 1.296 ns early
+ring_clk  slow    168 ps      0.824 - 0.887 ns  --
 ring_clk  fast    65 ps       0.335 - 0.370 ns  --
 ========  ======  ==========  ================  =============================================
 
@@ -147,11 +151,11 @@ Worst port slack through the models with the functional constraints as handed of
 ==================  ============  ============  ===========  ===========
 interface           input setup   output setup  input hold   output hold
 ==================  ============  ============  ===========  ===========
-fabric (``fab_``)   0.999         3.050         0.115        0.081
-capture (``cap_``)  0.975         2.552         0.110        0.137
-record (``rec_``)   1.070         2.526         0.171        0.114
-ring (``ring_``)    18.370        20.828        0.077        0.117
-scan inputs         2.671         --            0.123        --
+fabric (``fab_``)   0.999         3.050         0.116        0.081
+capture (``cap_``)  0.975         2.552         0.110        0.138
+record (``rec_``)   0.869         2.415         0.170        0.115
+ring (``ring_``)    18.370        20.821        0.077        0.117
+scan inputs         2.670         --            0.124        --
 ==================  ============  ============  ===========  ===========
 
 How far the models can be trusted (``make view-check-model``):
@@ -242,8 +246,9 @@ points only where those straps cross ours of the same net; a different strap
 pattern needs the drop judged again. TopMetal2 is left free for the chip, and one
 Metal5 track in four is kept free across the outline for the chip's own routing.
 
-Power on the workload is 49.95 mW at the typical corner, 1.2 V, that is about 42 mA
-from ``VDD``, 21.2 mW of it in the SRAMs and 8.3 mW in the clock tree.
+Power on the workload is 50.14 mW at the typical corner, 1.2 V, that is about 42 mA
+from ``VDD``, 21.2 mW of it in the SRAMs and 8.4 mW in the clock tree (release 1.1:
+49.95 mW).
 
 Test
 ----
@@ -262,9 +267,9 @@ chain  ports                              clock     flops
 1      ``scan_in[1]`` to ``scan_out[1]``  core_clk  911
 2      ``scan_in[2]`` to ``scan_out[2]``  core_clk  911
 3      ``scan_in[3]`` to ``scan_out[3]``  core_clk  911
-4      ``scan_in[4]`` to ``scan_out[4]``  core_clk  911
-5      ``scan_in[5]`` to ``scan_out[5]``  core_clk  911
-6      ``scan_in[6]`` to ``scan_out[6]``  core_clk  911
+4      ``scan_in[4]`` to ``scan_out[4]``  core_clk  925
+5      ``scan_in[5]`` to ``scan_out[5]``  core_clk  919
+6      ``scan_in[6]`` to ``scan_out[6]``  core_clk  917
 7      ``scan_in[7]`` to ``scan_out[7]``  ring_clk  669
 =====  =================================  ========  =====
 

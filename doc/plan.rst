@@ -595,24 +595,25 @@ The SAD array scales with P. The first synthesis counts the cells, and P is then
 within 4 to 8 to come nearest 32,000 placed cells.
 
 At P = 4 we state the size again from the current netlist, counted by
-``flow/cell_count.py`` on the layouts of releases 1.0 and 1.1 (fill cells and SRAMs
-left out, ``make reports``). Synthesis gives 29,164 cells. Release 1.1 holds 33,229
+``flow/cell_count.py`` on the layouts of releases 1.0, 1.1 and 1.2 (fill cells and
+SRAMs left out, ``make reports``). Release 1.2 is release 1.1 with the ECO eco1,
+whose cells the script sorts by the same rules. Synthesis gives 29,164 cells. Release 1.1 holds 33,229
 before the clock tree and 34,952 routed:
 
-=====================  ===========  ===============  ============
-cells                  1.0 routed   1.1 before tree  1.1 routed
-=====================  ===========  ===============  ============
-synthesized logic      27,612       27,869           27,811
-tie cells              958          846              846
-scan enable tree       1,470        1,023            1,023
-port buffers           347          332              332
-electrical repair      613          686              729
-timing repair          2,512        2,473            2,511
-clock tree             1,582        0                1,488
-hold repair            2,277        0                131
-antenna diodes         86           0                82
-total                  37,457       33,229           34,952
-=====================  ===========  ===============  ============
+=====================  ===========  ===============  ============  ============
+cells                  1.0 routed   1.1 before tree  1.1 routed    1.2 routed
+=====================  ===========  ===============  ============  ============
+synthesized logic      27,612       27,869           27,811        27,998
+tie cells              958          846              846           846
+scan enable tree       1,470        1,023            1,023         1,028
+port buffers           347          332              332           332
+electrical repair      613          686              729           735
+timing repair          2,512        2,473            2,511         2,613
+clock tree             1,582        0                1,488         1,488
+hold repair            2,277        0                131           225
+antenna diodes         86           0                82            87
+total                  37,457       33,229           34,952        35,352
+=====================  ===========  ===============  ============  ============
 
 The logic that synthesis maps stays at about 27,800 cells through layout. Ties, the
 scan enable tree, the port buffers and the repairs before the tree add about 5,400,

@@ -74,7 +74,7 @@ so the delta matches nets by function instead (plan, ECOs). Its course:
   shows the difference, which no independent bit draw reaches, so the second draw
   now gives each bus one chance per word. The point moved to ``_06017_``.
 - The delta of the release: 28 registers and 202 gates (2 of them inverters of
-  routed nets), 58 register inputs mended at 57 routed nets, 40 cells removed.
+  routed nets), 58 register inputs mended at 35 routed nets, 40 cells removed.
 
 The layout runs
 ---------------
@@ -125,20 +125,107 @@ repair met +0.083 ns on its own unscaled extraction, while the corners' scaled w
 read -0.476 ns at slow. Setup rounds on the scaled wires then sized 2 cells and
 added 102 buffers, and the slow corner read +0.688 ns.
 
+The release run
+---------------
+
+``make signoff`` from a clean checkout of commit 1dc3d14 beside the project's own
+took 44 min 50 s at 8 threads. It rebuilt release 1.1's level, whose final DEF and
+figures equal release 1.1's, and the ECO, whose final DEF is byte-identical to the
+layout recorded below. Lines from it (``runs/signoff_excerpt.txt``):
+
+::
+
+  SIGNOFF PASS hoarfrost_me: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  frozen       6 of 6 items passed, 359 s
+          note: placement: frozen.except allows 40 changes
+  PASS  faults       1 of 1 items passed, 35 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS hoarfrost_me_eco1: 32 passed; not applicable: rebuilt, levels
+  manifest: build/handoff/MANIFEST.txt, 16 files, commit 1dc3d14, tree clean
+  MAKE SIGNOFF EXIT 0
+
+The fault was caught by the workload run: ``BENCH FAIL frame-end record
+80000000ec000080 counts 59 unchanged and 0 intra, but 42 and 17 arrived``.
+``runs/pictures/eco1_cells.png`` marks the ECO's new cells on the release layout
+(``eco/picture.py``, written by ``make reports`` in the ECO's build): the record
+logic, the counters and 78 of the setup buffers beside the decision SRAMs in the
+east, the read-back mending (24 gates) in the ring's block in the west, and 24 setup
+buffers and a hold buffer in the middle of the die.
+
 Release 1.2's figures
 ---------------------
 
-The ECO's own reports on its final database:
+Sign-off of the release layout (the release run's figures equal those of the
+partial runs with ``--record`` on the same layout):
 
-- Delta: 376 cells. Branch buffers: 7 (scan enable and reset trees; every new
-  register's clock found a leaf with room within 60 um). Edit stage: 667 nets with
-  new pins, 284 of them with wires at the start.
-- Repair on extracted wires: 13 buffers in the 10 nets over the fanout limit, 79
-  setup buffers, 1 hold buffer, 1 diode.
-- Scan: chains 4, 5 and 6 grow to 928, 919 and 914 flip-flops; every chain still
-  runs from its own head to its own tail. The scan shift simulation, the four-state
-  reset simulation and the cursor SRAM input check pass on the ECO netlist.
-- Clock report: ``core_clk`` insertion 1.949 ns and register skew 0.156 ns at slow
-  (1.948 and 0.155 ns in release 1.1), 6,405 registers, and every SRAM offset met
-  as before.
-- Manufacturability: 0 departures. Every hand-off view check passes.
+=====================================  ==================  ==================
+figure                                 release 1.1         release 1.2
+=====================================  ==================  ==================
+setup, slow                            +0.809 ns           +0.799 ns
+hold, fast (typ, slow)                 +0.049 ns (+0.161,  +0.049 ns (+0.161,
+                                       +0.283)             +0.300)
+core clock insertion, skew             1.821 ns, 0.187 ns  1.822 ns, 0.187 ns
+port registers from the mean arrival   0.068 ns            0.069 ns
+power on the workload, typical         49.95 mW            50.14 mW
+  SRAMs, clock tree, registers and     21.24, 8.34,        21.24, 8.38,
+  logic                                20.37 mW            20.52 mW
+placed standard cells                  35,041              35,352
+synthesized cells                      29,155              29,349
+wire length                            2,696,700 um        2,730,811 um
+=====================================  ==================  ==================
+
+The frozen comparison with release 1.1's final DEF (``[frozen]`` keeps ports,
+placement, pins, pin order and outline; all pass):
+
+==================  ======  ====================================================
+figure              value   target
+==================  ======  ====================================================
+cells_added         348     at most 760, twice the plan's estimate of 380
+cells_removed       40      each named in ``except`` (the delta's removed list)
+cells_resized       0       --
+cells_moved         0       0
+nets_rerouted       657     at most 713, 2% of the start's 35,670 nets
+==================  ======  ====================================================
+
+``cells_added`` leaves the three new diodes out: the ECO's own list has 351 new
+cells, 200 gates and 2 inverters of the delta, 28 registers, 7 branch buffers (5 on
+the scan enable tree, 1 on a reset tree, and 1 clock leaf buffer, ``eco1_branch_6``
+with 7 of the new registers, on a trunk net that had room and carries the clock
+rule), 7 fanout and 102 setup buffers, 2 hold buffers
+and 3 diodes. The edit stage gave 388 nets new pins, 151 of them with wires at the
+start; a comparison of the DEFs counts 348 new, 40 removed, 165 re-pinned and 104
+rerouted nets, which is sign-off's 657.
+
+The ECO's own checks on its final database, by ``make`` in the ECO's build:
+
+- Clock report: ``core_clk`` insertion 1.949 ns and register skew 0.156 ns at slow,
+  0.892 and 0.124 ns at fast, over 6,405 registers, and every SRAM clock offset met
+  (least margin 0.042 ns, the decision SRAMs at fast, as in release 1.1).
+- Manufacturability: 0 departures.
+- Scan: chains 4, 5 and 6 hold 925, 919 and 917 flip-flops; every chain runs from
+  its own head to its own tail. The scan shift simulation, the four-state reset
+  simulation and the cursor SRAM input check pass on the ECO netlist.
+- Every hand-off view check passes; the timing models agree with flat timing within
+  5.8 ps at slow, 2.7 ps at typ and 3.4 ps at fast. The record's input setup
+  through the model fell from 1.070 to 0.869 ns (``rec_tready`` into the new record
+  logic).
+
+Checks that the ECO flow adds, each seen to fail on a bad input:
+
+- The patched cases check, on a copy with one record of the workload case changed
+  (``Files ... workload/records.hex ... differ``).
+- The delta's stop on a changed output, on a synthesized netlist with the drivers
+  of ``rec_tvalid`` and ``rec_tlast`` swapped (``output rec_tlast changes its
+  function; the ECO script edits register inputs only``).
+- The chain walk, on a start chain report whose chain 2 names another tail
+  (``chain 2 now ends on u_fetch.g_slot\[1\].g_word\[0\].address\[1\]$_DFF_P_, not on
+  u_decision.frame_records\[0\]$_DFFE_PP0P_``).
+- The proof before repair, on edits with the new nets of ``rec_tdata[26]`` and
+  ``rec_tdata[27]`` swapped (``2 of 7074 registers' next states differ``), besides
+  the two real failures above.
+
+Not checked: the proof before repair rests on sign-off's equivalence check, not on
+the equivalence checker that proves the placed netlist (``tools/README.rst``); no
+bench run reaches bits 11 to 13 of the counts (R36); the edit stage's stops for a
+clock branch with no parent with room and for a new cell that meets no placed cell
+were not reached.

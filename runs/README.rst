@@ -296,3 +296,74 @@ of each run stands beside this table.
      - --
      - not finished
      - 2.451
+   * - 14_eco1 (run 1, ECO layout, partial sign-off)
+     - aac248a + eco1 patch, ECO bcea4b2
+     - ECO final database; sign-off ``electrical`` fails: new logic on the input
+       port net ``ring_in_data[1]``
+     - 4
+     - 35,267
+     - +0.693
+     - 0
+     - met
+     - --
+     - --
+     - 2.451
+   * - 14_eco1 (run 2, partial sign-off)
+     - aac248a + eco1 patch
+     - sign-off ``equiv`` fails on 38 registers and ``gatesim`` on the workload:
+       matches that differ only when the SAD is zero
+     - 4
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2.451
+   * - 14_eco1 (run 6, release bars)
+     - aac248a + eco1 patch, ECO 2d68d65
+     - every check passes but ``goals``: ``nets_rerouted`` 1,090 over 713
+     - 4
+     - 35,362
+     - +0.49 (flow)
+     - --
+     - +0.082 (flow)
+     - --
+     - 0
+     - 2.451
+   * - 14_eco1 (run 7, mending points)
+     - aac248a + eco1 patch
+     - the proof before repair fails on ``u_ring.ring_out_data[1]``
+     - 4
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2.451
+   * - 14_eco1 (run 10, release layout, partial sign-offs with the record)
+     - aac248a + eco1 patch, ECO 911682f
+     - every check but ``drc`` and ``faults`` passes (the non-release run's extra
+       DRC rules were stopped); figures recorded
+     - 4
+     - 35,352
+     - +0.799
+     - 0
+     - +0.049
+     - --
+     - --
+     - 2.451
+   * - 14_eco1 (release run)
+     - 1dc3d14 (release 1.1's RTL + eco1 patch)
+     - make signoff --release from a clean checkout: SIGNOFF PASS for
+       ``hoarfrost_me`` and ``hoarfrost_me_eco1``, every deck rule, own checks
+       pass; 44 min 50 s
+     - 4
+     - 35,352
+     - +0.799
+     - 0
+     - +0.049
+     - --
+     - 0
+     - 2.451

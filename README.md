@@ -17,31 +17,50 @@ in `doc/integration.rst`.
 
 ## Status
 
-Release 1.1 is the current release: the same RTL, outline and limits as release 1.0,
-with the clock and repair plan reworked to take out cells that served no function or
-a poorly chosen one (`runs/13_release_1_1.rst`). It is signed off: `make signoff`, run
-as one command from a clean checkout of commit aac248a beside the project's own,
-rebuilt every stage to GDS and the hand-off views and gave `SIGNOFF PASS` with the
-release bars, the lock comparison and every deck rule, and every check of the
-project's own that it chains passed on that layout. Commits after aac248a change
-the run record, the run table, the sign-off excerpt and this README, and tidy two
-flow scripts (5b92b85) without changing what they do: the flow rebuilt from them
-gives a final DEF byte-identical to the release run's. `.ci/run` on a clean clone of
-commit 6806dc5 with an empty HOME passes in 5 minutes (after it only this README
-changed).
-Release 1.0 stays buildable from its commit.
+Release 1.2 is the current release. It is release 1.1's routed block with one
+functional ECO, eco1: the frame-end record now counts the frame's unchanged (mode 1)
+and intra (mode 2) macroblock records in bits 39:26 and 53:40, and `ID` reads
+0x48460002 (`doc/interface.rst`). Release 1.1's RTL, scripts and settings are
+unchanged and make rebuilds its final database, which is the ECO's start. The RTL
+and test change is `eco/eco1.patch`, applied to a copy of the sources, and the ECO
+stages in `eco/` edit the start database with the netlist delta between a
+synthesis of that copy and the routed netlist (plan, ECOs; `runs/14_eco1.rst`).
+The ECO has its own sign-off configuration, `signoff/hoarfrost_me_eco1.toml`, with
+the block's limits, a `[frozen]` table and its own goals.
+
+It is signed off: `make signoff`, run as one command from a clean checkout of
+commit 1dc3d14 beside the project's own, rebuilt release 1.1's level and gave
+`SIGNOFF PASS` for `hoarfrost_me`, then built the ECO to GDS and the hand-off views
+and gave `SIGNOFF PASS` for `hoarfrost_me_eco1`, both with the release bars and the
+lock comparison, and every check of the project's own that it chains passed on both
+layouts. Commits after 1dc3d14 change only documents, the run table, the sign-off
+excerpt and the pictures. `.ci/run` on a clean clone of commit 1dc3d14 with an
+empty HOME passes in 9 minutes 22 seconds, run beside the release run.
+Releases 1.0 and 1.1 stay buildable from their commits.
 
 RTL freeze was declared at commit 5453e47, and the outline is fixed with it: core
 1,858.08 um x 1,319.22 um, die 1,878.24 um x 1,341.90 um (2.520 mm2), derived in the
 plan and held by the locked die area goal. Two reviews after the freeze changed the
-RTL (R15 to R24), and a review of release 1.1's clock plan changed the flow (R25 to
-R29). Each fault has a directed bench run, a check or a run that covers it
+RTL (R15 to R24), a review of release 1.1's clock plan changed the flow (R25 to
+R29), and a review of the ECO plan changed the ECO scripts (R30 to R36). Each fault
+has a directed bench run, a check or a run that covers it, or stands open below
 (`doc/design_review.rst`). The bench, `design.json` and the generated cases are locked
-from release 1.1 on.
+from release 1.1 on; release 1.2's bench and cases are the patched copy's.
 
 Open points:
 
-- **Routed cells 35,041, 41 over release 1.1's target of 35,000** (from 37,457; hold
+- Release 1.2 holds 35,352 routed standard cells: eco1 added 351 (28 registers, 202
+  gates of the netlist delta, 7 tree branch buffers and 114 repair cells) and removed
+  40, where the plan estimated 380 added.
+- No bench run reaches bits 11 to 13 of the frame-end counts (R36): the largest
+  frame in a case has 1,440 records, and a frame of 2,048 or more would cost 8 to
+  40 s of the 40 s that all runs may take together. A counter cut to 11 bits would
+  pass every run; the RTL's widths and sign-off's RTL check stand in.
+- The ECO's netlist delta proposes its matches by simulation. Its proof before repair
+  is sign-off's equivalence check on the edit stage's layout, because the
+  equivalence checker that proves the placed netlist gave no answer on the routed
+  one in 12 minutes (`tools/README.rst`).
+- Release 1.1's target on routed cells: **35,041, 41 over its target of 35,000** (from 37,457; hold
   cells 223 against the target of under 1,000). Three trials after the last fix met
   the count but missed another limit: 200 um clock clusters gave 34,707 cells and
   50.48 mW, over release 1.0's power; a slower leaf slew aim on top gave 34,916 cells
@@ -79,66 +98,81 @@ Open points:
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | 1bb1758 | `make signoff`, SIGNOFF PASS with `--release` (`runs/12_closure.rst`) | 37,457 | +1.023 ns | +0.084 ns | 50.1 mW | 177 | `git checkout 1bb1758 && make signoff` |
 | 1.1 | aac248a | `make signoff`, SIGNOFF PASS with `--release` (`runs/13_release_1_1.rst`) | 35,041 | +0.809 ns | +0.049 ns | 49.95 mW | 177 | `git checkout aac248a && make signoff` |
+| 1.2 | 1dc3d14 | `make signoff`, SIGNOFF PASS for `hoarfrost_me` and `hoarfrost_me_eco1` with `--release` (`runs/14_eco1.rst`) | 35,352 | +0.799 ns | +0.049 ns | 50.14 mW | 177 | `git checkout 1dc3d14 && make signoff` |
 
 Each row's figures come from its release run on a clean checkout beside the
-project's own. A release's hand-off folder is `make handoff` at its commit.
+project's own. A release's hand-off folder is `make handoff` at its commit; from
+release 1.2 on it holds the ECO's views.
 
 ## Targets
 
-Figures from the release 1.1 run on the layout of commit aac248a (`runs/signoff.csv`,
-`runs/signoff_excerpt.txt`) unless the last column says otherwise. Slow corner is 1.08 V and 125 C with maximum RC, fast is 1.32 V and -40 C
-with minimum RC, both with 5% OCV.
+Figures from the release 1.2 run on the ECO layout of commit 1dc3d14
+(`runs/signoff.csv`, `runs/signoff_excerpt.txt`) unless the last column says
+otherwise. Slow corner is 1.08 V and 125 C with maximum RC, fast is 1.32 V and
+-40 C with minimum RC, both with 5% OCV.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup (slow, 0.23 ns uncertainty) | 133 MHz, 7.518 ns | +0.809 ns | sign-off `slack` |
+| core clock, setup (slow, 0.23 ns uncertainty) | 133 MHz, 7.518 ns | +0.799 ns | sign-off `slack` |
 | hold (fast, 50 ps uncertainty) | 0 or more | +0.049 ns | sign-off `slack` |
 | ring clock, setup and hold | 25 MHz | met in `func` and `shift` | sign-off `slack` |
-| port budgets (fabric 3.0, capture 3.8, record 2.7, ring 18 ns) | from the mean arrival | port registers within 0.068 ns of the mean | sign-off `sdc`, `clocks` |
-| core clock insertion | 2.7 ns at most | 1.821 ns (sign-off), 1.948 ns (own report) | sign-off `clocks`, `flow/clock_report.tcl` |
-| core clock register skew | 0.6 ns at most | 0.187 ns (sign-off), 0.155 ns (own report) | same |
-| SRAM clock offsets (release 1.1) | at least what each SRAM's input hold needs | every SRAM, least margin 0.04 ns (decision SRAMs, fast) | `flow/clock_report.tcl` |
+| port budgets (fabric 3.0, capture 3.8, record 2.7, ring 18 ns) | from the mean arrival | port registers within 0.069 ns of the mean | sign-off `sdc`, `clocks` |
+| core clock insertion | 2.7 ns at most | 1.822 ns (sign-off), 1.949 ns (own report) | sign-off `clocks`, `flow/clock_report.tcl` |
+| core clock register skew | 0.6 ns at most | 0.187 ns (sign-off), 0.156 ns (own report) | same |
+| SRAM clock offsets | at least what each SRAM's input hold needs | every SRAM, least margin 0.042 ns (fast) | `flow/clock_report.tcl` |
 | static IR drop per rail | 3% at most | VDD 0.138%, VSS 0.201% | sign-off `ir`, fed at the chip strap crossings |
 | macroblock rate on the sustained workload | 240 cycles at most | 177 cycles | `FIGURE mb_cycles`, workload run |
 | manufacturability rules | 0 departures | 0 | `make manufacturability` |
 | die area (locked goal) | 2,518,000 to 2,523,000 um2 | 2,520,410 um2 | sign-off `goals` |
 | SRAM area | 600,700 to 600,900 um2 | 600,805 um2 | sign-off `goals` |
-| standard cells as placed | about 32,000 | 35,041 routed, 33,229 before the clock tree | sign-off `placement`, `make reports` |
-| routed standard cells (release 1.1) | 35,000 at most, hold cells under 1,000 | 35,041, hold cells 223 (open, see above) | `make reports` |
-| power on the workload, typical corner (release 1.1) | 50.1 mW at most | 49.95 mW | sign-off `power` |
+| standard cells as placed | about 32,000 | 35,352 routed | sign-off `placement`, `make reports` |
+| ECO cells added (eco1) | twice the plan's estimate of 380, 760 | 348 (diodes aside) | sign-off `frozen`, `goals` |
+| ECO cells moved (eco1) | 0 | 0; 40 removed, each named in `[frozen]` | sign-off `frozen`, `goals` |
+| ECO nets rerouted (eco1) | 2% of 35,670, 713 | 657 | sign-off `frozen`, `goals` |
+| ECO equivalence (eco1) | the new synthesis and the patched RTL | proved, RTL check passes | sign-off `equiv`, `rtl` |
+| routed standard cells (release 1.1) | 35,000 at most, hold cells under 1,000 | 35,041, hold cells 223 (open, see above) | release 1.1 run, `make reports` |
+| power on the workload, typical corner | not a limit of release 1.2 | 50.14 mW (release 1.1: 49.95 mW) | sign-off `power` |
 | DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna, 0 router markers | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | hand-off views against the layout | agree | abstract, models at slow, typ and fast within 20 ps, netlist, SPEF, GDS, constraints | `make view-checks` |
-| coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | sign-off `coverage` |
+| coverage | 90% of lines and branches | 99.7% lines, 99.0% branches (the patched copy) | sign-off `coverage` |
 
 Power on the workload run at the typical corner, by class (sign-off `power`):
 
-| class | release 1.0 | release 1.1 |
-|---|---|---|
-| SRAMs | 21.24 mW | 21.24 mW |
-| clock tree | 8.31 mW | 8.34 mW |
-| registers and logic | 20.57 mW | 20.37 mW |
-| total (with leakage) | 50.12 mW | 49.95 mW |
+| class | release 1.0 | release 1.1 | release 1.2 |
+|---|---|---|---|
+| SRAMs | 21.24 mW | 21.24 mW | 21.24 mW |
+| clock tree | 8.31 mW | 8.34 mW | 8.38 mW |
+| registers and logic | 20.57 mW | 20.37 mW | 20.52 mW |
+| total (with leakage) | 50.12 mW | 49.95 mW | 50.14 mW |
 
 ## Running it
 
 `make ci` is the test command. It runs the model's self-test, checks that the
 committed cases are what the generator writes, runs the sign-off command's lock,
-design, bench, coverage and mutant checks, takes the design through synthesis,
+design, bench, coverage and mutant checks, applies the ECO patch to a copy of the
+sources and runs the same checks of the ECO's configuration on it (with the patched
+model's self-test and cases), takes the design through synthesis,
 floorplan, scan and global placement with its checks (the cursor SRAM input check
 among them), proves the placed netlist
 equal to the RTL, and runs the early sign-off on the placed DEF. `.ci/run` calls it.
 
-`make signoff` rebuilds from the RTL to GDS and the hand-off views, then runs
-`signoff run signoff/hoarfrost_me.toml --release` and the project's own checks: the
-clock report at the slow and fast corners (insertion, register skew and each SRAM's
-clock offset), the manufacturability
-check, the scan shift simulation through every chain, the four-state reset
-simulation and the cursor SRAM input check of the routed netlist, and the check of
-each hand-off view against the layout (`make view-checks`). It then collects the
-hand-off folder (`make handoff`) and writes the path, cell and hold cell reports
-(`make reports`). Single stages are `make synth`, `floorplan`, `place`, `cts`, `grt`, `drt`,
-`final`, `gds`, `views` and `manufacturability`, each redone only when the content of
-its inputs changes. `tb/run.sh all` runs the testbench alone.
+`make signoff` rebuilds release 1.1's level from the RTL to GDS and the hand-off
+views, then runs `signoff run signoff/hoarfrost_me.toml --release` and the project's
+own checks: the clock report at the slow and fast corners (insertion, register skew
+and each SRAM's clock offset), the manufacturability check, the scan shift
+simulation through every chain, the four-state reset simulation and the cursor SRAM
+input check of the routed netlist, and the check of each hand-off view against the
+layout (`make view-checks`). It then builds the ECO (`make eco`: the patched copy,
+its synthesis, the netlist delta, the edit stage with its proof, repair and the
+final database), its GDS and views, runs `signoff run
+signoff/hoarfrost_me_eco1.toml --release` and the same own checks on the ECO's
+database. `make handoff` collects the ECO's views, and `make reports` writes the
+path, cell and hold cell reports and, for the ECO, the picture of its new cells.
+Single stages are `make synth`, `floorplan`, `place`, `cts`, `grt`, `drt`, `final`,
+`gds`, `views` and `manufacturability`, each redone only when the content of its
+inputs changes; the ECO's are reached through `make eco`, with the stages in
+`build/eco1/` (`delta`, `edit`, `repair`, `final`). `tb/run.sh all` runs the
+testbench alone.
 
 The level is flat, so flat timing across a hierarchy has nothing to join.
 
@@ -159,6 +193,7 @@ Verilator, Yosys, OpenROAD, KLayout, ImageMagick and Python 3 with NumPy.
 | `tests/views/` | checks of the hand-off views against the routed layout |
 | `constraints/` | SDC by mode (`func`, `shift`) and interface |
 | `flow/` | floorplan, pins, power grid, rules, scan, placement, clock tree, routing and check scripts |
+| `eco/` | ECO patches (`eco1.patch`), their faults, and the ECO scripts: netlist delta, edit and repair stages, make rules, picture |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | the run table, a record of each run that decided something, pictures |
