@@ -226,6 +226,8 @@ Checks that the ECO flow adds, each seen to fail on a bad input:
 
 Not checked: the proof before repair rests on sign-off's equivalence check, not on
 the equivalence checker that proves the placed netlist (``tools/README.rst``); no
-bench run reaches bits 11 to 13 of the counts (R36); the edit stage's stops for a
-clock branch with no parent with room and for a new cell that meets no placed cell
-were not reached.
+bench run reaches bits 11 to 13 of the counts (R36). These stops of the ECO scripts
+were never reached and were not tried on a bad input: the delta's for a net with no
+counterpart in the routed netlist and for a register input with no mending point,
+and the edit stage's for a moved pin that is not on its start net, a clock branch
+with no parent with room and a new cell that meets no placed cell.
