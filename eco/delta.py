@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Netlist delta of a functional ECO: a new synthesis against the routed netlist."""
 import argparse
 import os
 import re

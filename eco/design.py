@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Design file of an ECO's patched copy, with every path inside the copy."""
 import json
 import sys
 

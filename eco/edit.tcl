@@ -506,8 +506,6 @@ foreach net $changed {
 }
 close $file
 
-# The edited netlist, for the proof against the changed RTL before repair.
-write_verilog -remove_cells {sg13g2_fill_*} $out/edit.v
 
 # RESULTS
 write_db $out/edit.odb

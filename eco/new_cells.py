@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Cells of an ECO's final DEF that its start lacks, fill left out."""
 import os
 import re
 import sys

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Picture of an ECO's placement: SRAMs, start cells and the cells that the ECO added."""
 import argparse
 import os
 import sys

@@ -73,8 +73,6 @@ report_checks -path_delay max -sort_by_slack -group_path_count 5 -format full_cl
 report_checks -path_delay min -sort_by_slack -group_path_count 5 -format full_clock_expanded -digits 3 >> $out/timing_before.rpt
 
 # SETUP AND HOLD ON EXTRACTED WIRES
-# The closure flow's repair on the extracted wires, then hold rounds on the
-# corners' scaled wires until a round adds nothing.
 repair_routed 0.0 $::env(RCX_RULES) $out/drc.rpt
 cure_antennas $out
 

@@ -51,7 +51,8 @@ Open points:
 
 - Release 1.2 holds 35,352 routed standard cells: eco1 added 351 (28 registers, 202
   gates of the netlist delta, 7 tree branch buffers and 114 repair cells) and removed
-  40, where the plan estimated 380 added.
+  40, where the plan estimated 380 added. Sign-off's `cells_added` leaves the 3
+  diodes out and reads 348.
 - No bench run reaches bits 11 to 13 of the frame-end counts (R36): the largest
   frame in a case has 1,440 records, and a frame of 2,048 or more would cost 8 to
   40 s of the 40 s that all runs may take together. A counter cut to 11 bits would
@@ -69,9 +70,11 @@ Open points:
   registers behind different clock gates) and the clock tree's leaves. The row
   stands in `tb/pending`, the project's list of open items
   (`runs/13_release_1_1.rst`).
-- The requirements' "about 32,000 cells as placed": 33,229 before the clock tree and
-  35,041 routed, with `POSITIONS` at its smallest accepted value; the plan's Size
-  section counts them by origin.
+- The requirements' "about 32,000 cells as placed": 35,352 routed in release 1.2
+  (release 1.1: 33,229 before the clock tree and 35,041 routed), with `POSITIONS` at
+  its smallest accepted value; the plan's Size section counts them by origin.
+- `make -n signoff` is no dry run: its recipes call make recursively, and make runs
+  such lines under `-n`, sign-off included.
 - Two mutants survive with written reasons (`runs/07_mutants.rst`): both remove a
   reset that no port can observe.
 - The fabric bandwidth figures in the plan are measured on the testbench's content,
