@@ -36,7 +36,8 @@ lock comparison, and every check of the project's own that it chains passed on b
 layouts. Commits after 1dc3d14 change only documents, the run table, the sign-off
 excerpt and the pictures, apart from one tidy of the ECO scripts (be2ddd9) from which
 make rebuilds byte-identical edits, repair database and final DEF. `.ci/run` on a clean clone of commit 1dc3d14 with an
-empty HOME passes in 9 minutes 22 seconds, run beside the release run.
+empty HOME passes in 9 minutes 22 seconds, run beside the release run, and on one
+of commit 748eaa9 in 7 minutes 56 seconds (after it only this README changed).
 Releases 1.0 and 1.1 stay buildable from their commits.
 
 RTL freeze was declared at commit 5453e47, and the outline is fixed with it: core
