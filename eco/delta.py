@@ -124,12 +124,14 @@ class Simulation:
         pending = [pins[pin_name] for pin_name in inputs if pins[pin_name] not in self.values]
         if pending:
             return None, pending
-        key = (cell, pin)
-        if key not in self.compiled:
-            self.compiled[key] = compile(expression, f"{cell}/{pin}", "eval")
         scope = {pin_name: self.values[pins[pin_name]] for pin_name in inputs}
         scope["constant"] = self._constant
-        return numpy.asarray(eval(self.compiled[key], {}, scope), dtype=numpy.uint64), []
+        return numpy.asarray(eval(self.code(cell, pin), {}, scope), dtype=numpy.uint64), []
+
+    def code(self, cell, pin):
+        if (cell, pin) not in self.compiled:
+            self.compiled[(cell, pin)] = compile(self.functions[cell][pin], f"{cell}/{pin}", "eval")
+        return self.compiled[(cell, pin)]
 
     def _constant(self, bit):
         return numpy.full(self.words, 2**64 - 1 if bit else 0, dtype=numpy.uint64)
@@ -156,7 +158,6 @@ class Delta:
         self.new_sim = Simulation(synthesized, functions)
         self.routed_check = Simulation(routed, functions, "check ", CHECK_BIASES)
         self.new_check = Simulation(synthesized, functions, "check ", CHECK_BIASES)
-        self.fixed_check = {}        # routed gate pin -> the same under the second draw
         self.fixed_sources = {}      # routed gate pin -> the synthesized net that now feeds it
         self.by_signature = {}
         for net in routed.drivers:
@@ -176,7 +177,6 @@ class Delta:
         self.added_loads = {}        # routed net -> loads that new cells put on it
         self.branch_pins = []        # (register, pin, routed net of its tree)
         self.levels = {}
-        self.fixed_values = {}       # routed gate pin -> values of the net that now feeds it
         self.fixed_nets = set()      # routed nets downstream of those pins
         self.fix_points = []         # (register pin, routed net replaced, gate pins moved, new gates)
 
@@ -210,6 +210,13 @@ class Delta:
             stack.pop()
         return self.levels[net]
 
+    def usable(self, candidates):
+        """Routed nets that new logic may read. An input port reaches new logic
+        through its own buffer only, and a net that an earlier mending point
+        changed no longer carries its old function."""
+        return [net for net in candidates or []
+                if self.routed.drivers.get(net, ("",))[0] != "port" and net not in self.fixed_nets]
+
     def choose(self, candidates, near):
         """Routed net for a signal: one with room after the loads already added,
         at the fewest cells from its registers, with 25 um of distance to the
@@ -225,10 +232,7 @@ class Delta:
             return (len(self.routed.loads.get(net, [])) + len(self.routed.port_of.get(net, []))
                     + self.added_loads.get(net, 0))
 
-        # an input port reaches new logic through its own buffer only, and a net
-        # that an earlier fix changed no longer carries its old function
-        inside = [net for net in candidates
-                  if self.routed.drivers.get(net, ("",))[0] != "port" and net not in self.fixed_nets]
+        inside = self.usable(candidates)
         if not inside:
             raise SystemExit(f"only the port {candidates[0]} carries a signal that new logic reads")
         with_room = [net for net in inside if fanout(net) < MAX_FANOUT]
@@ -260,8 +264,9 @@ class Delta:
         if routed is not None:
             self.mapped[net] = routed
             return routed
+        # the edit stage places no tie cells
         if net in ("1'b0", "1'b1"):
-            return net
+            raise SystemExit(f"new logic needs the constant {net}, and the edit stage places no tie cell")
 
         # the complement of a routed net costs one inverter
         values = self.new_sim.value(net)
@@ -411,8 +416,7 @@ class Delta:
             else:
                 scope[pin_name] = self.fixed_value(pin_net, substitutes, affected, memo, routed_sim)
         scope["constant"] = routed_sim._constant
-        expression = self.routed_sim.functions[cell][pin]
-        memo[net] = numpy.asarray(eval(compile(expression, cell, "eval"), {}, scope), dtype=numpy.uint64)
+        memo[net] = numpy.asarray(eval(self.routed_sim.code(cell, pin), {}, scope), dtype=numpy.uint64)
         return memo[net]
 
     def end_value(self, end, substitutes, affected, memo, routed_sim=None):
@@ -435,12 +439,15 @@ class Delta:
         net = self.synthesized.instances[name][1].get(pin)
         return None if net is None else new_sim.value(net)
 
+    def fixed_values(self, new_sim):
+        """Values that the pins moved so far receive, under one draw."""
+        return {pin: new_sim.value(source) for pin, source in self.fixed_sources.items()}
+
     def mends(self, ends, moved, candidate, reach, second):
         """Every end reads the new function with the moved pins fed by the candidate."""
-        routed_sim, new_sim, fixed = ((self.routed_check, self.new_check, self.fixed_check) if second
-                                      else (self.routed_sim, self.new_sim, self.fixed_values))
+        routed_sim, new_sim = (self.routed_check, self.new_check) if second else (self.routed_sim, self.new_sim)
         values = new_sim.value(candidate)
-        substitutes = dict(fixed)
+        substitutes = self.fixed_values(new_sim)
         for moved_pin in moved:
             substitutes[moved_pin] = values
         memo = {}
@@ -453,16 +460,17 @@ class Delta:
         return True
 
     def copy_cost(self, net, seen):
-        if net in seen or net in self.new_nets or net in ("1'b0", "1'b1"):
+        if net in ("1'b0", "1'b1"):
+            return 10**6
+        if net in seen or net in self.new_nets:
             return 0
         seen.add(net)
         values = self.new_sim.value(net)
         if matchable(values):
-            for candidates in (self.by_signature.get(signature(values)), self.by_signature.get(signature(~values))):
-                usable = [candidate for candidate in candidates or []
-                          if candidate not in self.fixed_nets and self.routed.drivers[candidate][0] != "port"]
-                if usable:
-                    return 0 if candidates is self.by_signature.get(signature(values)) else 1
+            if self.usable(self.by_signature.get(signature(values))):
+                return 0
+            if self.usable(self.by_signature.get(signature(~values))):
+                return 1
         driver = self.synthesized.drivers.get(net)
         if driver is None or driver[0] == "port" or LEAF_CELLS.match(self.synthesized.instances[driver[0]][0]):
             return 10**6
@@ -525,7 +533,7 @@ class Delta:
             leaves[key] = numpy.packbits(bits, axis=1, bitorder="little").view(numpy.uint64).reshape(words)
         routed_sim = Simulation(self.routed, self.routed_sim.functions, leaves=leaves)
         new_sim = Simulation(self.synthesized, self.new_sim.functions, leaves=leaves)
-        substitutes = {pin: new_sim.value(source) for pin, source in self.fixed_sources.items()}
+        substitutes = self.fixed_values(new_sim)
         values = new_sim.value(candidate)
         for moved_pin in moved:
             substitutes[moved_pin] = values
@@ -539,8 +547,9 @@ class Delta:
     def rectify(self, name, pin, old_net, net):
         target = signature(self.new_sim.value(net))
         affected = self.fixed_nets
-        if (signature(self.fixed_value(old_net, self.fixed_values, affected, {})) == target
-                and signature(self.fixed_value(old_net, self.fixed_check, affected, {}, self.routed_check))
+        if (signature(self.fixed_value(old_net, self.fixed_values(self.new_sim), affected, {})) == target
+                and signature(self.fixed_value(old_net, self.fixed_values(self.new_check), affected, {},
+                                               self.routed_check))
                 == signature(self.new_check.value(net))):
             return
         best = None
@@ -557,7 +566,7 @@ class Delta:
                 moved = [(name, pin)]
             else:
                 moved = [(load, load_pin) for load, load_pin in self.routed.loads.get(replaced, [])
-                         if load in cone_gates and (load, load_pin) not in self.fixed_values]
+                         if load in cone_gates and (load, load_pin) not in self.fixed_sources]
             if not moved:
                 continue
             nets, ends = self.forward([(load, load_pin) for load, load_pin in moved if load != name])
@@ -575,11 +584,8 @@ class Delta:
         cost, _, replaced, moved, candidate, nets = best
         before = len(self.new_cells)
         new_net = self.build(candidate, self.pin_position(name))
-        values = self.new_sim.value(candidate)
         for instance, moved_pin in moved:
             self.reconnected.append((instance, moved_pin, replaced, new_net))
-            self.fixed_values[(instance, moved_pin)] = values
-            self.fixed_check[(instance, moved_pin)] = self.new_check.value(candidate)
             self.fixed_sources[(instance, moved_pin)] = candidate
         self.fixed_nets |= nets
         self.fix_points.append((f"{name}/{pin}", replaced, len(moved), len(self.new_cells) - before))
@@ -683,19 +689,13 @@ def write_edits(delta, changed, dead, path, scan_twins):
             handle.write(f"add_net {net}\n")
         handle.write("\n# PINS OF NEW CELLS\n")
         for instance, pin, net, _ in delta.connections:
-            if net in ("1'b0", "1'b1"):
-                handle.write(f"tie_pin {quote(instance)} {pin} {net[-1]}\n")
-            else:
-                handle.write(f"connect_pin_to {quote(instance)} {pin} {quote(net)}\n")
+            handle.write(f"connect_pin_to {quote(instance)} {pin} {quote(net)}\n")
         handle.write("\n# CLOCK AND RESET PINS, ON A BRANCH OF THESE TREES\n")
         for name, pin, net in delta.branch_pins:
             handle.write(f"branch_pin {quote(name)} {pin} {quote(net)}\n")
         handle.write("\n# REGISTER INPUTS THAT CHANGE\n")
         for name, pin, old_net, new_net in delta.reconnected:
-            if new_net in ("1'b0", "1'b1"):
-                handle.write(f"tie_pin {quote(name)} {pin} {new_net[-1]}\n")
-            else:
-                handle.write(f"move_pin {quote(name)} {pin} {quote(old_net)} {quote(new_net)}\n")
+            handle.write(f"move_pin {quote(name)} {pin} {quote(old_net)} {quote(new_net)}\n")
         handle.write("\n# CELLS LEFT WITHOUT LOADS\n")
         for name in dead:
             handle.write(f"remove_cell {quote(name)}\n")

@@ -11,8 +11,6 @@ apply_cell_padding
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-set block [ord::get_db_block]
-set start_insts [$block getInsts]
 set eco_cells {}
 set start_pins {}
 set branch_pins {}

@@ -76,6 +76,17 @@ report_checks -path_delay min -sort_by_slack -group_path_count 5 -format full_cl
 repair_routed 0.0 $::env(RCX_RULES) $out/drc.rpt
 cure_antennas $out
 
+# A round's new and resized cells are legalized among the locked ones and
+# routed from incremental guides.
+proc route_repairs {out} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  global_connect
+  route_in_detail $out/drc.rpt
+  cure_antennas $out
+}
+
 # SETUP ON THE CORNERS' WIRES
 # The routed repair times its extraction unscaled, while sign-off's slow
 # corner takes the capacitance 1.12 times, so setup is repaired again on
@@ -88,12 +99,7 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   repair_timing -setup -setup_margin 0.02
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental
-  global_connect
-  route_in_detail $out/drc.rpt
-  cure_antennas $out
+  route_repairs $out
 }
 for {set round 1} {$round <= 3} {incr round} {
   read_corner_wires $out
@@ -104,12 +110,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {!$added} {
     break
   }
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental
-  global_connect
-  route_in_detail $out/drc.rpt
-  cure_antennas $out
+  route_repairs $out
 }
 if {$added} {
   read_corner_wires $out
