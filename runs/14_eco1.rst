@@ -230,4 +230,11 @@ bench run reaches bits 11 to 13 of the counts (R36). These stops of the ECO scri
 were never reached and were not tried on a bad input: the delta's for a net with no
 counterpart in the routed netlist and for a register input with no mending point,
 and the edit stage's for a moved pin that is not on its start net, a clock branch
-with no parent with room and a new cell that meets no placed cell.
+with no parent with room and a new cell that meets no placed cell. The delta also
+stops where new logic would need a constant, since the edit stage places no tie
+cells; eco1 needs none.
+
+Left as it is: the repair stage repeats the closure flow's extraction for the
+corners, its hold rounds and a shorter antenna cure (``flow/drt.tcl``) in its own
+file, because release 1.1's scripts stay unchanged so that make rebuilds its
+database.

@@ -34,8 +34,10 @@ commit 1dc3d14 beside the project's own, rebuilt release 1.1's level and gave
 and gave `SIGNOFF PASS` for `hoarfrost_me_eco1`, both with the release bars and the
 lock comparison, and every check of the project's own that it chains passed on both
 layouts. Commits after 1dc3d14 change only documents, the run table, the sign-off
-excerpt and the pictures, apart from one tidy of the ECO scripts (be2ddd9) from which
-make rebuilds byte-identical edits, repair database and final DEF. `.ci/run` on a clean clone of commit 1dc3d14 with an
+excerpt and the pictures, apart from two tidies of the ECO scripts (be2ddd9 and
+d663a30), from which make rebuilds byte-identical edits, edit, repair and final
+databases. The second also makes the delta stop where new logic would need a
+constant, since the edit stage places no tie cells; eco1 needs none. `.ci/run` on a clean clone of commit 1dc3d14 with an
 empty HOME passes in 9 minutes 22 seconds, run beside the release run, and on one
 of commit 748eaa9 in 7 minutes 56 seconds (after it only this README changed).
 Releases 1.0 and 1.1 stay buildable from their commits.
