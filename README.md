@@ -39,7 +39,8 @@ d663a30), from which make rebuilds byte-identical edits, edit, repair and final
 databases. The second also makes the delta stop where new logic would need a
 constant, since the edit stage places no tie cells; eco1 needs none. `.ci/run` on a clean clone of commit 1dc3d14 with an
 empty HOME passes in 9 minutes 22 seconds, run beside the release run, and on one
-of commit 748eaa9 in 7 minutes 56 seconds (after it only this README changed).
+of commit 748eaa9 in 7 minutes 56 seconds, and on one of commit d663a30, after the
+second tidy, in 8 minutes 21 seconds (after it only documents changed).
 Releases 1.0 and 1.1 stay buildable from their commits.
 
 RTL freeze was declared at commit 5453e47, and the outline is fixed with it: core
