@@ -30,7 +30,7 @@ foreach dir $::env(RTL_INCLUDES) {
 }
 read_rtl -top $top {*}$::env(RTL_FILES)
 link_design
-read_sdc -read_dir /opt/signoff $::env(SDC)
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $::env(SDC)
 
 # An always-enabled clock gate would be dissolved without this.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
