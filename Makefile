@@ -1,10 +1,11 @@
 include flow/flow.mk
 include eco/eco.mk
+include grades/grades.mk
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: model-check cases-check bench function ci
+.PHONY: model-check cases-check bench function release-defs signoff ci
 
 # MODEL AND CASES
 model-check:
@@ -21,6 +22,23 @@ bench:
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# RELEASE
+# Release 1.1's level and its sign-off, the eco1 ECO's and the 160 MHz
+# grade's. Releases 1.1 and 1.2 must rebuild to the final DEFs that were
+# signed off.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-level || status=1; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	$(MAKE) --no-print-directory release-defs || status=1; \
+	$(ECO_MAKE) signoff-level || status=1; \
+	$(MAKE) --no-print-directory grade || status=1; \
+	$(GRADE_MAKE) signoff-level || status=1; \
+	exit $$status
+
+release-defs:
+	sha256sum -c signoff/release_defs.sha256
 
 # CONTINUOUS INTEGRATION
 ci: model-check cases-check function eco-cases-check eco-function flow early

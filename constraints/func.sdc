@@ -1,27 +1,3 @@
 set core_period 7.518
 set ring_period 40.0
-set here [file dirname [file normalize [info script]]]
-
-source [file join $here clocks.sdc]
-
-# Functional mode: scan shift and the reset bypass are off.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
-
-source [file join $here environment.sdc]
-
-# PORT BUDGETS
-set fabric_budget 3.0
-set capture_budget 3.8
-set record_budget 2.7
-set ring_budget 18.0
-set core_scan_budget [expr {0.4 * $core_period}]
-set ring_scan_budget [expr {0.4 * $ring_period}]
-set core_reset_budget [expr {0.4 * $core_period}]
-set ring_reset_budget [expr {0.4 * $ring_period}]
-
-source /opt/signoff/sdc.tcl
-source [file join $here core_ports.sdc]
-source [file join $here ring_ports.sdc]
-source [file join $here scan_ports.sdc]
-source [file join $here crossings.sdc]
+source [file join [file dirname [file normalize [info script]]] func_mode.sdc]

@@ -15,7 +15,7 @@ START_BUILD := build/flow
 ECO_MAKE = $(MAKE) --no-print-directory ECO=$(ECO_NAME) DESIGN_JSON=$(ECO_DESIGN) FLOW_BUILD=$(ECO_BUILD) \
   SIGNOFF_NAME=$(TOP)_$(ECO_NAME) START_BUILD=$(START_BUILD)
 
-.PHONY: eco-source eco-synth eco eco-views eco-signoff handoff signoff
+.PHONY: eco-source eco-synth eco eco-views eco-signoff handoff
 
 ifndef ECO
 # PATCHED COPY
@@ -49,14 +49,6 @@ eco: eco-synth final
 
 eco-views: eco
 	$(ECO_MAKE) views
-
-# Release 1.1's level and its sign-off, then the ECO's.
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-level || status=1; \
-	$(MAKE) --no-print-directory eco || status=1; \
-	$(ECO_MAKE) signoff-level || status=1; \
-	exit $$status
 
 handoff: eco
 	$(ECO_MAKE) handoff-level

@@ -36,8 +36,13 @@ export RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_p
 KIT_FILES := $(TECH_LEF) $(STD_LEF) $(SRAM_LEFS) $(STD_LIB_SLOW) $(STD_LIB_FAST) $(SRAM_LIBS_SLOW) $(SRAM_LIBS_FAST) $(RC_FILE)
 
 # CONSTRAINTS
-export SDC := constraints/func.sdc
-SDC_FILES := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+# The functional mode's file sets the core period; a speed grade names its
+# own. Each mode's file, by name.
+FUNC_SDC ?= constraints/func.sdc
+export SDC := $(FUNC_SDC)
+SDC_FILES := $(sort $(wildcard constraints/*.sdc) $(FUNC_SDC)) /opt/signoff/sdc.tcl
+MODE_SDC_func := $(FUNC_SDC)
+MODE_SDC_shift := constraints/shift.sdc
 
 export TOP THREADS
 export PYTHONDONTWRITEBYTECODE := 1
@@ -255,8 +260,8 @@ $(VIEW_LEF): $(VIEWS_DIR)/abstract_written.lef flow/abstract.py flow/rules_check
 
 $(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL_DB) $(VIEWS_DIR)/slow.spef $(VIEWS_DIR)/fast.spef $(SDC_FILES) flow/mode_sdc.tcl
 	@mkdir -p $(@D)
-	@test -f constraints/$*.sdc || { echo "no mode $* in constraints/"; exit 1; }
-	INPUT_DB=$(FINAL_DB) SPEF_SLOW=$(VIEWS_DIR)/slow.spef SPEF_FAST=$(VIEWS_DIR)/fast.spef MODE_SDC=constraints/$*.sdc \
+	@test -f "$(MODE_SDC_$*)" || { echo "no constraints for mode $*"; exit 1; }
+	INPUT_DB=$(FINAL_DB) SPEF_SLOW=$(VIEWS_DIR)/slow.spef SPEF_FAST=$(VIEWS_DIR)/fast.spef MODE_SDC=$(MODE_SDC_$*) \
 	  OUTPUT=$@ $(call run_layout,flow/mode_sdc.tcl,$(VIEWS_DIR)/sdc_$*.log)
 
 $(VIEW_MODEL_SDC): $(VIEWS_DIR)/$(TOP)_func.sdc
@@ -275,7 +280,7 @@ $(VIEW_NETLIST): $(FINAL_DB)
 # The views, the manufacturability report and the rule scripts with the
 # readers that the checker imports, and a manifest of sizes, checksums and the
 # commit. The folder is made anew each time.
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR ?= build/handoff
 RULE_SCRIPTS := flow/rules.tcl flow/rules_check.py flow/defread.py flow/lef.py
 
 .PHONY: handoff-level
@@ -362,7 +367,7 @@ view-check-sdc: $(VIEW_SDCS)
 	@mkdir -p $(VIEW_CHECK_DIR)/slow
 	SESSION=flat CORNER=slow INPUT_DB=$(FINAL_DB) SPEF=$(VIEWS_DIR)/slow.spef VIEW_SDC=$(VIEWS_DIR)/$(TOP)_shift.sdc \
 	  OUTPUT=$(VIEW_CHECK_DIR)/slow/flat_shift.txt $(call run_layout,tests/views/model_timing.tcl,$(VIEW_CHECK_DIR)/slow/flat_shift.log)
-	python3 tests/views/check_sdc.py $(foreach mode,$(VIEW_MODES),--mode $(mode) $(VIEWS_DIR)/$(TOP)_$(mode).sdc constraints/$(mode).sdc) \
+	python3 tests/views/check_sdc.py $(foreach mode,$(VIEW_MODES),--mode $(mode) $(VIEWS_DIR)/$(TOP)_$(mode).sdc $(MODE_SDC_$(mode))) \
 	  --report $(VIEW_CHECK_DIR)/sdc.rpt
 
 # MANUFACTURABILITY
@@ -404,7 +409,11 @@ $(FINAL_DIR)/clock_%.rpt: $(FINAL_DB) $(VIEWS_DIR)/%.spef flow/clock_report.tcl 
 # simulations and the checks of each hand-off view against the layout. All of
 # them run, and the target fails if any fails.
 FINAL_CLOCK_REPORTS := $(FINAL_DIR)/clock_slow.rpt $(FINAL_DIR)/clock_fast.rpt
+# The reset simulation clocks the core at the level's period; scan shift has
+# its own clock of 40 ns.
+CORE_PERIOD ?= 7.518
 NETLIST_CHECKS := tests/netlist/scan_shift.sh tests/netlist/reset_x.sh tests/netlist/cursor_inputs.py
+NETLIST_ARGS_reset_x.sh := +core_period_ns=$(CORE_PERIOD)
 
 # The release bars: nothing may stand open.
 SIGNOFF_FLAGS := --release
@@ -412,7 +421,7 @@ SIGNOFF_NAME ?= $(TOP)
 
 # FEED POINTS
 # Sign-off feeds the grid where the chip's straps would cross the block's.
-FEED_POINTS := signoff/$(TOP).power.toml
+FEED_POINTS ?= signoff/$(TOP).power.toml
 
 $(FEED_POINTS): $(FINAL_GDS) flow/feed_points.py
 	python3 flow/feed_points.py $(FINAL_DIR)/final.def $@
@@ -422,7 +431,7 @@ signoff-level: $(HANDOFF_VIEWS) $(FEED_POINTS)
 	signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory $(FINAL_CLOCK_REPORTS) || status=1; \
 	$(MAKE) --no-print-directory $(MANUFACTURABILITY_RPT) || status=1; \
-	for check in $(NETLIST_CHECKS); do $$check $(FINAL_DIR)/final.v || status=1; done; \
+	$(foreach check,$(NETLIST_CHECKS),$(check) $(FINAL_DIR)/final.v $(NETLIST_ARGS_$(notdir $(check))) || status=1;) \
 	$(MAKE) --no-print-directory view-checks || status=1; \
 	$(MAKE) --no-print-directory handoff-level reports || status=1; \
 	exit $$status
@@ -442,6 +451,14 @@ $(FINAL_DIR)/paths_%.rpt: $(FINAL_DB) $(VIEWS_DIR)/%.spef flow/path_report.tcl
 	  $(call run_layout,flow/path_report.tcl,$(FINAL_DIR)/paths_$*.log)
 	mv -f $@.new $@
 
+# The same classes at placement, on its estimates with ideal clocks.
+.PHONY: place-paths
+place-paths: $(PLACE_DIR)/paths_slow.rpt
+
+$(PLACE_DIR)/paths_slow.rpt: $(PLACE_DB) flow/path_report.tcl
+	INPUT_DB=$(PLACE_DB) CORNER=slow REPORT=$@.new $(call run_layout,flow/path_report.tcl,$(PLACE_DIR)/paths_slow.log)
+	mv -f $@.new $@
+
 $(PLACE_DIR)/cell_count.rpt: $(PLACE_DB) flow/cell_count.py flow/defread.py
 	python3 flow/cell_count.py $(PLACE_DIR)/place.def --report $@
 
@@ -453,6 +470,6 @@ $(FINAL_DIR)/hold_cells.rpt: $(FINAL_DB) flow/hold_report.py flow/defread.py
 
 # SIGN-OFF BEFORE ROUTING
 early: $(PLACE_DB)
-	signoff run signoff/$(TOP).toml --early $(PLACE_DIR)/place.def
+	signoff run signoff/$(SIGNOFF_NAME).toml --early $(PLACE_DIR)/place.def
 
 FORCE:

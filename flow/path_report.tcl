@@ -1,16 +1,24 @@
-# LIBRARIES OF ONE CORNER
+# ONE CORNER
+# A routed design is timed on its extracted wires behind the tree. A placed
+# one is loaded as its stage loads it and timed on the placement's estimates
+# with ideal clocks, so that the SRAMs' early clocks are not yet counted.
 set corner $::env(CORNER)
-set kind [string toupper $corner]
-foreach lib [list $::env(STD_LIB_$kind) {*}$::env(SRAM_LIBS_$kind)] {
-  read_liberty $lib
+set routed [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
+if {$routed} {
+  set kind [string toupper $corner]
+  foreach lib [list $::env(STD_LIB_$kind) {*}$::env(SRAM_LIBS_$kind)] {
+    read_liberty $lib
+  }
+  read_db $::env(INPUT_DB)
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  read_spef $::env(SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  set ::env(CORNERS) $corner
+  source [file join [file dirname [file normalize [info script]]] load.tcl]
+  estimate_parasitics -placement
 }
-
-# ROUTED DESIGN
-read_db $::env(INPUT_DB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-read_spef $::env(SPEF)
-set_propagated_clock [all_clocks]
 
 # CLASSES
 # Each class is a pair of from and to lists; an empty list leaves that side
@@ -31,8 +39,29 @@ set bank_addresses [get_pins -of_objects [get_cells -hierarchical -filter "ref_n
 set address_registers [get_fanin -to $bank_addresses -startpoints_only -only_cells]
 set address_register_data [get_pins -of_objects $address_registers -filter "direction == input && name != CLK && name != RESET_B"]
 
+proc data_pins {patterns} {
+  global flops
+  set cells {}
+  foreach cell $flops {
+    foreach pattern $patterns {
+      if {[string match $pattern [get_full_name $cell]]} {
+        lappend cells $cell
+        break
+      }
+    }
+  }
+  if {![llength $cells]} {
+    error "no register matches $patterns"
+  }
+  get_pins -of_objects $cells -filter "direction == input && name != CLK && name != RESET_B"
+}
+
 set classes [list \
   "register to register" [list $flops $flop_data] \
+  "sequencer context" [list {} [data_pins {u_seq.context_*}]] \
+  "slice accumulate" [list {} [data_pins {u_sad.g_position*.sum*}]] \
+  "best of eight" [list {} [data_pins {u_sad.pair_* u_sad.result_sad* u_sad.result_index*}]] \
+  "decision cost add" [list {} [data_pins {u_decision.cost* u_decision.total*}]] \
   "SRAM read" [list $srams $flop_data] \
   "SRAM inputs" [list {} $sram_inputs] \
   "bank address registers" [list {} $address_register_data] \
@@ -67,7 +96,7 @@ proc worst {from to delay} {
 }
 
 set file [open $::env(REPORT) w]
-puts $file "corner $corner, constraints [file tail $::env(SDC)], parasitics [file tail $::env(SPEF)]"
+puts $file "corner $corner, constraints $::env(SDC), parasitics [expr {$routed ? [file tail $::env(SPEF)] : "estimated from placement"}]"
 puts $file ""
 puts $file [format "%-24s %9s %9s  %s" class setup hold "worst setup path (start -> end); worst hold endpoint"]
 set missing {}

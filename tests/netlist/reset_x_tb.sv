@@ -2,7 +2,9 @@
 
 module reset_x_tb;
 
-  localparam real CORE_PERIOD_NS = 7.518;
+  // The core period is the block's unless +core_period_ns= gives a speed
+  // grade's.
+  real core_period_ns = 7.518;
   localparam real RING_PERIOD_NS = 40.0;
   localparam real RING_PHASE_NS = 13.378;
   localparam int RESET_RING_CYCLES = 4;
@@ -16,7 +18,11 @@ module reset_x_tb;
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
 
-  always #(CORE_PERIOD_NS / 2) core_clk = ~core_clk;
+  initial begin
+    void'($value$plusargs("core_period_ns=%f", core_period_ns));
+    $display("core period %0.3f ns", core_period_ns);
+    forever #(core_period_ns / 2) core_clk = ~core_clk;
+  end
 
   initial begin
     #(RING_PHASE_NS);

@@ -1,0 +1,55 @@
+# SPEED GRADES
+# A grade lays release 1.2's function out anew at a shorter core period. Its
+# sources are the ECO's patched copy with the grade's own RTL patch where it
+# has one, its settings are grades/GRADE.mk, it builds in build/GRADE and
+# signs off with signoff/TOP_GRADE.toml.
+GRADE_NAME := s160
+include grades/$(GRADE_NAME).mk
+
+GRADE_BUILD := build/$(GRADE_NAME)
+GRADE_SOURCE := $(GRADE_BUILD)/src
+GRADE_DESIGN := $(GRADE_BUILD)/design.json
+GRADE_PATCH := $(wildcard grades/$(GRADE_NAME).patch)
+
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE=$(GRADE_NAME) DESIGN_JSON=$(GRADE_DESIGN) FLOW_BUILD=$(GRADE_BUILD) \
+  SIGNOFF_NAME=$(TOP)_$(GRADE_NAME) FEED_POINTS=signoff/$(TOP)_$(GRADE_NAME).power.toml \
+  HANDOFF_DIR=build/handoff_$(GRADE_NAME) $($(GRADE_NAME)_SETTINGS)
+
+.PHONY: grade-source grade-place grade grade-views grade-signoff grade-handoff grade-function grade-flow
+
+ifndef GRADE
+# SOURCES OF THE GRADE
+$(GRADE_BUILD)/keys/source.key: FORCE
+	$(call content_key,$(ECO_PATCH) $(ECO_COPIED) eco/design.py $(GRADE_PATCH) grades/design.py grades/$(GRADE_NAME).mk,)
+
+$(GRADE_DESIGN): $(GRADE_BUILD)/keys/source.key $(ECO_DESIGN)
+	rm -rf $(GRADE_SOURCE)
+	cp -r $(ECO_SOURCE) $(GRADE_SOURCE)
+	$(if $(GRADE_PATCH),patch -p1 -s -d $(GRADE_SOURCE) < $(GRADE_PATCH))
+	python3 eco/design.py $(GRADE_SOURCE) | python3 grades/design.py --core-period $($(GRADE_NAME)_CORE_PERIOD) \
+	  --sdc $($(GRADE_NAME)_FUNC_SDC) > $@.new
+	mv -f $@.new $@
+
+grade-source: $(GRADE_DESIGN)
+
+grade-place: $(GRADE_DESIGN)
+	$(GRADE_MAKE) place
+
+grade: $(GRADE_DESIGN)
+	$(GRADE_MAKE) final
+
+grade-views: grade
+	$(GRADE_MAKE) views
+
+grade-signoff: grade
+	$(GRADE_MAKE) signoff-level
+
+grade-handoff: grade
+	$(GRADE_MAKE) handoff-level
+
+grade-function: $(GRADE_DESIGN)
+	signoff run signoff/$(TOP)_$(GRADE_NAME).toml --only lock,design,bench --out $(SIGNOFF_OUT)/$(GRADE_NAME)_function
+
+grade-flow: $(GRADE_DESIGN)
+	$(GRADE_MAKE) flow early
+endif

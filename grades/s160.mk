@@ -1,0 +1,7 @@
+# THE 160 MHz SPEED GRADE
+# The core clock at 6.25 ns; everything else is the block's. The settings in
+# which the grade's stages differ from the block's are passed to make by name.
+s160_CORE_PERIOD := 6.25
+s160_FUNC_SDC := constraints/s160/func.sdc
+s160_SETTINGS := CORE_PERIOD=$(s160_CORE_PERIOD) FUNC_SDC=$(s160_FUNC_SDC)
+
