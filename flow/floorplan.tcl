@@ -100,7 +100,8 @@ foreach bterm [$block getBTerms] {
 puts "scan: [scan_swap] flip-flops replaced by scan flip-flops"
 
 # SRAM PIN REGISTERS
-puts "pins: [place_pin_registers $plan_halo] SRAM registers placed at their pins"
+set free_pin_registers [expr {[info exists ::env(FREE_PIN_REGISTERS)] ? $::env(FREE_PIN_REGISTERS) : {}}]
+puts "pins: [place_pin_registers $plan_halo $free_pin_registers] SRAM registers placed at their pins"
 
 # RESET SYNCHRONIZERS
 puts "pins: [place_reset_synchronizers] reset synchronizer cells placed at their pins"

@@ -112,24 +112,27 @@ $(SYNTH_NETLIST): $(KEYS)/synth.key
 	$(call run_synthesis,$(SYNTH_DIR))
 
 # FLOORPLAN
+# Pin registers that a grade leaves to the placer, by name pattern.
+FREE_PIN_REGISTERS ?=
+
 $(KEYS)/floorplan.key: $(SYNTH_NETLIST) FORCE
-	$(call content_key,$(SYNTH_NETLIST) $(SDC_FILES) $(KIT_FILES) flow/plan.py flow/lef.py flow/floorplan.tcl flow/pin_registers.tcl flow/pdn.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION) $(THREADS))
+	$(call content_key,$(SYNTH_NETLIST) $(SDC_FILES) $(KIT_FILES) flow/plan.py flow/lef.py flow/floorplan.tcl flow/pin_registers.tcl flow/pdn.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION) $(THREADS)$(if $(FREE_PIN_REGISTERS), free $(FREE_PIN_REGISTERS)))
 
 $(FLOORPLAN_DB): $(KEYS)/floorplan.key
 	@mkdir -p $(FLOORPLAN_DIR)
 	python3 flow/plan.py --netlist $(SYNTH_NETLIST) --lef $(TECH_LEF) $(STD_LEF) $(SRAM_LEFS) \
 	  --json $(FLOORPLAN_DIR)/plan.json --tcl $(FLOORPLAN_DIR)/plan.tcl
-	NETLIST=$(SYNTH_NETLIST) PLAN_TCL=$(FLOORPLAN_DIR)/plan.tcl STAGE_DIR=$(FLOORPLAN_DIR) \
+	NETLIST=$(SYNTH_NETLIST) PLAN_TCL=$(FLOORPLAN_DIR)/plan.tcl STAGE_DIR=$(FLOORPLAN_DIR) FREE_PIN_REGISTERS='$(FREE_PIN_REGISTERS)' \
 	  $(call run_layout,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log)
 	$(call draw_layout,$(FLOORPLAN_DIR)/floorplan.def,$(FLOORPLAN_DIR)/floorplan)
 
 # GLOBAL PLACEMENT
 $(KEYS)/place.key: $(FLOORPLAN_DB) FORCE
-	$(call content_key,$(FLOORPLAN_DB) $(SDC_FILES) $(KIT_FILES) flow/place.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION) $(THREADS))
+	$(call content_key,$(FLOORPLAN_DB) $(SDC_FILES) $(KIT_FILES) flow/place.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION) $(THREADS)$(if $(FREE_PIN_REGISTERS), free $(FREE_PIN_REGISTERS)))
 
 $(PLACE_DB): $(KEYS)/place.key
 	@mkdir -p $(PLACE_DIR)
-	INPUT_DB=$(FLOORPLAN_DB) STAGE_DIR=$(PLACE_DIR) $(call run_layout,flow/place.tcl,$(PLACE_DIR)/place.log)
+	INPUT_DB=$(FLOORPLAN_DB) STAGE_DIR=$(PLACE_DIR) FREE_PIN_REGISTERS='$(FREE_PIN_REGISTERS)' $(call run_layout,flow/place.tcl,$(PLACE_DIR)/place.log)
 	$(call draw_layout,$(PLACE_DIR)/place.def,$(PLACE_DIR)/place)
 
 # PLACEMENT CHECK

@@ -46,7 +46,8 @@ proc row_covering {rows y x1 x2} {
   return ""
 }
 
-proc place_pin_registers {halo_um} {
+# Registers whose names match a pattern in free are left to the placer.
+proc place_pin_registers {halo_um {free {}}} {
   set block [ord::get_db_block]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -77,7 +78,13 @@ proc place_pin_registers {halo_um} {
       lassign [$iterm getAvgXY] found x y
       lappend pin_y $y
       foreach register $registers {
-        if {[$register getPlacementStatus] eq "NONE" || [$register getPlacementStatus] eq "UNPLACED"} {
+        set left_free 0
+        foreach pattern $free {
+          if {[string match $pattern [$register getName]]} {
+            set left_free 1
+          }
+        }
+        if {!$left_free && [$register getPlacementStatus] in {NONE UNPLACED}} {
           dict lappend targets $register $x
         }
       }

@@ -83,6 +83,35 @@ foreach name $reset_nets {
 set_dont_touch [get_nets $scan_enable_port]
 global_placement -timing_driven -routability_driven -density 0.6 -random_seed 1
 
+# PIN REGISTERS BY THEIR DRIVERS
+# SRAM pin registers that the floorplan left free stand on the row nearest the
+# gate that drives them, past any buffers, and are held there until the last
+# legalization, so that the long wire to the SRAM pin comes after the
+# register, where the path has slack.
+set free_pin_registers [expr {[info exists ::env(FREE_PIN_REGISTERS)] ? $::env(FREE_PIN_REGISTERS) : {}}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set core [$block getCoreArea]
+set held_registers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match sg13g2_*df* [[$inst getMaster] getName]]
+      || ![llength [lmap pattern $free_pin_registers {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
+    continue
+  }
+  set driver [net_driver [[$inst findITerm D] getNet]]
+  while {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+  }
+  lassign [[$driver getInst] getLocation] x y
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+  set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend held_registers $inst
+}
+puts "pin registers: [llength $held_registers] placed by their drivers"
+
 # SCAN CHAINS
 # Seven chains on core_clk and one on ring_clk, cut from a serpentine of the
 # first placement, then placed again with their new wires.
@@ -186,6 +215,9 @@ while {[llength $nets]} {
   }
 }
 puts "reset trees: $held nets kept"
+foreach inst $held_registers {
+  $inst setPlacementStatus PLACED
+}
 detailed_placement
 global_connect
 check_placement -verbose

@@ -5,3 +5,7 @@ s160_CORE_PERIOD := 6.25
 s160_FUNC_SDC := constraints/s160/func.sdc
 s160_SETTINGS := CORE_PERIOD=$(s160_CORE_PERIOD) FUNC_SDC=$(s160_FUNC_SDC)
 
+# FLOORPLAN
+# The bank address registers sit by their multiplexers instead of at the bank
+# pins, since their input cone lies between the bank rows.
+s160_SETTINGS += FREE_PIN_REGISTERS='u_banks.address*'
