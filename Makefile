@@ -26,7 +26,7 @@ function:
 # RELEASE
 # Release 1.1's level and its sign-off, the eco1 ECO's and the 160 MHz
 # grade's. Releases 1.1 and 1.2 must rebuild to the final DEFs that were
-# signed off.
+# signed off, and the grade's pin table must be release 1.2's.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-level || status=1; \
@@ -39,6 +39,8 @@ signoff:
 
 release-defs:
 	sha256sum -c signoff/release_defs.sha256
+	python3 flow/pin_positions.py build/eco1/final/final.def build/release_1_2_pins.txt --source "release 1.2's final DEF"
+	diff build/release_1_2_pins.txt grades/release_1_2_pins.txt
 
 # CONTINUOUS INTEGRATION
-ci: model-check cases-check function eco-cases-check eco-function flow early
+ci: model-check cases-check function eco-cases-check eco-function flow early grade-function grade-flow

@@ -81,15 +81,30 @@ lassign [lmap value $plan_corridor {ord::microns_to_dbu $value}] x1 y1 x2 y2
 [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setSoft
 
 # PINS
-foreach region $plan_pins {
-  lassign $region edge from to patterns
-  set names [lsort -unique [lmap port [get_ports $patterns] {get_full_name $port}]]
-  if {![llength $names]} {
-    error "no port matches $patterns"
+# A layout that must fit an earlier one's place in the chip takes each pin
+# from that layout's table, since the pin placer orders pins by the netlist's
+# connections.
+if {[info exists ::env(PIN_POSITIONS)] && $::env(PIN_POSITIONS) ne ""} {
+  set file [open $::env(PIN_POSITIONS)]
+  foreach line [split [read $file] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
   }
-  set_io_pin_constraint -pin_names $names -region $edge:$from-$to
+  close $file
+} else {
+  foreach region $plan_pins {
+    lassign $region edge from to patterns
+    set names [lsort -unique [lmap port [get_ports $patterns] {get_full_name $port}]]
+    if {![llength $names]} {
+      error "no port matches $patterns"
+    }
+    set_io_pin_constraint -pin_names $names -region $edge:$from-$to
+  }
+  place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 }
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
     error "port [$bterm getName] has no place"

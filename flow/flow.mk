@@ -112,17 +112,19 @@ $(SYNTH_NETLIST): $(KEYS)/synth.key
 	$(call run_synthesis,$(SYNTH_DIR))
 
 # FLOORPLAN
-# Pin registers that a grade leaves to the placer, by name pattern.
+# Pin registers that a grade leaves to the placer, by name pattern, and the
+# table of pin positions that a grade takes from an earlier layout.
 FREE_PIN_REGISTERS ?=
+PIN_POSITIONS ?=
 
 $(KEYS)/floorplan.key: $(SYNTH_NETLIST) FORCE
-	$(call content_key,$(SYNTH_NETLIST) $(SDC_FILES) $(KIT_FILES) flow/plan.py flow/lef.py flow/floorplan.tcl flow/pin_registers.tcl flow/pdn.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION) $(THREADS)$(if $(FREE_PIN_REGISTERS), free $(FREE_PIN_REGISTERS)))
+	$(call content_key,$(SYNTH_NETLIST) $(SDC_FILES) $(KIT_FILES) $(PIN_POSITIONS) flow/plan.py flow/lef.py flow/floorplan.tcl flow/pin_registers.tcl flow/pdn.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION) $(THREADS)$(if $(FREE_PIN_REGISTERS), free $(FREE_PIN_REGISTERS)))
 
 $(FLOORPLAN_DB): $(KEYS)/floorplan.key
 	@mkdir -p $(FLOORPLAN_DIR)
 	python3 flow/plan.py --netlist $(SYNTH_NETLIST) --lef $(TECH_LEF) $(STD_LEF) $(SRAM_LEFS) \
 	  --json $(FLOORPLAN_DIR)/plan.json --tcl $(FLOORPLAN_DIR)/plan.tcl
-	NETLIST=$(SYNTH_NETLIST) PLAN_TCL=$(FLOORPLAN_DIR)/plan.tcl STAGE_DIR=$(FLOORPLAN_DIR) FREE_PIN_REGISTERS='$(FREE_PIN_REGISTERS)' \
+	NETLIST=$(SYNTH_NETLIST) PLAN_TCL=$(FLOORPLAN_DIR)/plan.tcl STAGE_DIR=$(FLOORPLAN_DIR) FREE_PIN_REGISTERS='$(FREE_PIN_REGISTERS)' PIN_POSITIONS=$(PIN_POSITIONS) \
 	  $(call run_layout,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log)
 	$(call draw_layout,$(FLOORPLAN_DIR)/floorplan.def,$(FLOORPLAN_DIR)/floorplan)
 

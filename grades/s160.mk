@@ -9,3 +9,9 @@ s160_SETTINGS := CORE_PERIOD=$(s160_CORE_PERIOD) FUNC_SDC=$(s160_FUNC_SDC)
 # The bank address registers sit by their multiplexers instead of at the bank
 # pins, since their input cone lies between the bank rows.
 s160_SETTINGS += FREE_PIN_REGISTERS='u_banks.address*'
+
+# PINS
+# Every pin where release 1.2 has it (grades/release_1_2_pins.txt, written
+# from release 1.2's final DEF by flow/pin_positions.py).
+s160_PINS := grades/release_1_2_pins.txt
+s160_SETTINGS += PIN_POSITIONS=$(s160_PINS)

@@ -2,14 +2,24 @@ include = ["signoff/hoarfrost_me_s160.limits.toml", "signoff/hoarfrost_me_s160.p
 design = "build/s160/design.json"
 patience = 3
 
-# The grade's build folder, which a trial build may change with -D.
+# The grade's build folder, which a trial build may change with -D, and
+# release 1.2's, whose place in the chip the grade takes.
 [vars]
 flow = "build/s160"
+release = "build/eco1"
 
 [files]
 synth = "$flow/synth/hoarfrost_me.v"
 def = "$flow/final/final.def"
 gds = "$flow/final/hoarfrost_me.gds"
+
+# THE CHIP'S VIEW
+# The grade is a new layout, so its cells are not compared, only what the
+# chip sees of it.
+[frozen]
+start = "$release/final/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 160 MHz grade drops into the chip in place of release 1.2, so its ports, pin shapes, pin order and outline are release 1.2's"
 
 # MEMORIES
 [[macro]]
