@@ -35,6 +35,7 @@ signoff:
 	$(ECO_MAKE) signoff-level || status=1; \
 	$(MAKE) --no-print-directory grade || status=1; \
 	$(GRADE_MAKE) signoff-level || status=1; \
+	$(MAKE) --no-print-directory grade-latency || status=1; \
 	exit $$status
 
 release-defs:
@@ -43,4 +44,4 @@ release-defs:
 	diff build/release_1_2_pins.txt grades/release_1_2_pins.txt
 
 # CONTINUOUS INTEGRATION
-ci: model-check cases-check function eco-cases-check eco-function flow early grade-function grade-flow
+ci: model-check cases-check function eco-cases-check eco-function flow early grade-function grade-flow grade-latency

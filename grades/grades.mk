@@ -15,7 +15,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory GRADE=$(GRADE_NAME) DESIGN_JSON=$(GRAD
   SIGNOFF_NAME=$(TOP)_$(GRADE_NAME) FEED_POINTS=signoff/$(TOP)_$(GRADE_NAME).power.toml \
   HANDOFF_DIR=build/handoff_$(GRADE_NAME) $($(GRADE_NAME)_SETTINGS)
 
-.PHONY: grade-source grade-place grade grade-views grade-signoff grade-handoff grade-function grade-flow
+.PHONY: grade-source grade-place grade grade-views grade-signoff grade-handoff grade-function grade-flow grade-latency
 
 ifndef GRADE
 # SOURCES OF THE GRADE
@@ -52,4 +52,24 @@ grade-function: $(GRADE_DESIGN)
 
 grade-flow: $(GRADE_DESIGN)
 	$(GRADE_MAKE) flow early
+
+# FABRIC LATENCY IN TIME
+# The workload run at the first-beat latency that the bench's 64 cycles at
+# 133 MHz become at the grade's clock, and at 96 cycles, each within 240
+# cycles a macroblock.
+GRADE_LATENCIES := 77 96
+
+grade-latency: $(GRADE_DESIGN)
+	cd $(GRADE_SOURCE) && BUILD_DIR=$(abspath $(GRADE_BUILD))/latency tb/run.sh build
+	@status=0; \
+	for latency in $(GRADE_LATENCIES); do \
+	  (cd $(GRADE_SOURCE) && BUILD_DIR=$(abspath $(GRADE_BUILD))/latency PERIOD_NS=$($(GRADE_NAME)_CORE_PERIOD) \
+	    tb/run.sh run +case=workload +latency=$$latency +rgap=15 +workload +seed=1 +case_dir=tests/cases/workload) \
+	    > $(GRADE_BUILD)/latency/workload_$$latency.log 2>&1 || status=1; \
+	  cycles=$$(sed -n 's/^FIGURE mb_cycles //p' $(GRADE_BUILD)/latency/workload_$$latency.log); \
+	  grep -q '^BENCH PASS' $(GRADE_BUILD)/latency/workload_$$latency.log || status=1; \
+	  echo "latency $$latency cycles: $${cycles:-none} cycles a macroblock"; \
+	  awk -v cycles="$$cycles" 'BEGIN { exit !(cycles != "" && cycles <= 240) }' || status=1; \
+	done; \
+	exit $$status
 endif
