@@ -391,6 +391,51 @@ fixed in the plan and the flow.
        mutant runs. The widths (14 bits for at most 9,000 records) are in the RTL
        beside ``frame_records``, and sign-off's RTL check ties the layout to them.
      - open (README)
+   * - R37
+     - The grade's floorplan placed the pins again for its own netlist: 378 of
+       the 400 signal pins stood up to 180 um from release 1.2's places on the
+       same edge (``cap_tdata[0]`` at x = 986.88 um against 1,018.56 um), so the
+       grade's abstract put other signals where the chip routes release 1.2's.
+     - serious
+     - The floorplan takes every pin from a table written from release 1.2's final
+       DEF (``PIN_POSITIONS``), the release run writes the table again from the
+       rebuilt DEF and compares, and the grade's sign-off configuration freezes
+       ports, pins, pin order and outline against release 1.2's final DEF.
+     - sign-off ``frozen`` on the grade (fails on the earlier layout: 378 pin and
+       325 pin-order changes); ``make release-defs``; run record 15
+   * - R38
+     - The budget's "before" column mixed layouts: the stored first layout had
+       been rebuilt with the address registers already out of the pin rows, and
+       the placement figures came from a database that no longer existed, so the
+       address fix's gain could not be repeated.
+     - minor
+     - The "before" layout was built again from the commit ahead of both layout
+       settings, in a folder of its own, and the plan's placed and routed columns
+       and the first layout's figures come from it alone.
+     - the plan's budget table; run record 15
+   * - R39
+     - The plan's cell estimate (35,650) disagreed with the layout it named.
+     - minor
+     - The plan gives the counts of release 1.2, the first grade layout and the
+       grade by origin, and says that the estimate came after the first layout.
+     - ``make reports`` (cell counts); the plan's Size and power
+   * - R40
+     - The interface notes still gave ``core_clk`` at 133 MHz, with nothing on the
+       grade.
+     - minor
+     - A note under Ports: the grade runs ``core_clk`` at 160 MHz and nothing else
+       in the interface changes.
+     - the interface
+   * - R41
+     - The 240-cycle rate assumes the fabric's first beat within 64 cycles. A
+       fabric whose latency is fixed in time takes 77 cycles at 160 MHz, near the
+       80 cycles that the left area's fetch has.
+     - minor
+     - None needed: the workload run on the grade's RTL at ``+latency=77`` takes
+       187.0 cycles a macroblock and at ``+latency=96`` 203.1, against 240. The
+       integration notes give the figure.
+     - ``make grade-latency`` (workload runs at ``+latency=77`` and ``96``, each
+       within 240 cycles; fails at ``+latency=400``, 617.3 cycles); run record 15
 
 Lesser points were settled in the specification: error responses on the fabric, the
 first ring cycle after a reset, ``core_rst_n`` as the AXI ARESETn, cursor shape writes

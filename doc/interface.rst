@@ -54,6 +54,11 @@ of the period in both modes. The fabric port issues INCR bursts of full 16-byte
 beats with one ID, so ARSIZE, ARBURST and the ID take their AXI4 defaults and are
 not pins. No burst crosses a 4 KB boundary.
 
+The speed grade s160 (plan, Speed grade s160) runs ``core_clk`` at 160 MHz
+(6.25 ns). Nothing in this note changes for it: its ports and pin positions, port
+budgets in ns, registers, ring packets and records are those given here, and its
+scan ports take 40% of its own period.
+
 Ring packets
 ------------
 

@@ -7,7 +7,8 @@ chooses a motion vector or marks the block unchanged or intra. Pixels under the
 chip's own OSD rectangles and under the emulated hardware cursor are left out of
 every sum of absolute differences (SAD). The block is one flat level,
 ``hoarfrost_me``, closed in IHP SG13G2 at 133 MHz (``core_clk``, 7.518 ns), with a
-register ring at 25 MHz (``ring_clk``, 40 ns) that is asynchronous to the core.
+register ring at 25 MHz (``ring_clk``, 40 ns) that is asynchronous to the core. A
+160 MHz speed grade of the same block is described at the end.
 
 We take three ideas from *Adaptive Computationally Scalable Motion Estimation for
 the Hardware H.264/AVC Encoder*: reference memories interleaved by column so that
@@ -723,3 +724,131 @@ sign-off's ``nets_rerouted``. The edit stage reports the nets whose pins changed
 beside it, and the router also moves some neighbours' wires. The review's fixes
 (R30 to R34) and the count of rerouted nets changed the delta afterwards: mended at
 the nearest point, eco1 adds 28 registers and 202 gates and removes 40 cells.
+
+Speed grade s160
+----------------
+
+The grade s160 is release 1.2's function laid out again with ``core_clk`` at
+160 MHz (6.25 ns), which carries 1920x1200 capture at 72 frames/s at the worst case
+of 240 cycles a macroblock (9,000 x 72 x 240 = 155.5 M cycles/s). It drops into the
+chip in place of release 1.2: same outline, SRAM sites, pin sides and pin positions,
+the same ring clock, port budgets in ns, uncertainty, derates and limits. Only the
+core period changes.
+
+The grade is built from synthesis in ``build/s160``, from the eco1 copy of the
+sources. Its functional constraints (``constraints/s160/func.sdc``) set the period
+and source the block's functional mode. The settings in which its stages differ
+from the block's are in ``grades/s160.mk``, and the shared stage scripts take them
+from there:
+
+- ``PIN_POSITIONS``: every pin is placed where release 1.2 has it, from a table
+  that ``flow/pin_positions.py`` writes from release 1.2's final DEF. The pin placer
+  orders pins by the netlist's connections, and left to it the grade's netlist moved
+  378 of the 400 signal pins by up to 180 um along their edges.
+- ``FREE_PIN_REGISTERS``: the 32 bank address registers stand by their
+  multiplexers instead of in the pin rows at the banks (below).
+
+It has its own sign-off configuration, ``signoff/hoarfrost_me_s160.toml``, which
+also compares the grade's ports, pins, pin order and outline with release 1.2's
+final DEF.
+
+Timing budget at 6.25 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register-to-register path has 6.02 ns after the 0.23 ns setup uncertainty, with
+the 5% derates on top. Before any change we synthesized, placed and routed release
+1.2's function with the grade's constraints and release 1.2's flow and settings.
+Synthesis, which now maps for 6.25 ns, estimated the clock met with 0.11 ns to spare
+at 29,363 cells (release 1.2: 29,349 at 7.518 ns). The table gives the worst setup
+slack of each class at the slow corner: on that placement's estimates with ideal
+clocks, on the same layout routed to the end (extracted wires, propagated clocks),
+and on the grade's layout with its two settings. The classes are those of
+``flow/path_report.tcl``:
+
+============================  ==========  ==========  ==========  ========================
+class (worst endpoint)        placed      routed      grade       plan
+============================  ==========  ==========  ==========  ========================
+SRAM read                     +0.248 ns   +1.299 ns   +1.250 ns   early SRAM clocks, taps
+                                                                  as in release 1.1
+SRAM inputs                   +3.898 ns   +1.871 ns   +2.322 ns   pays the SRAM offsets
+bank address registers        +1.339 ns   +1.709 ns   +1.446 ns   registers by their
+                                                                  multiplexers
+sequencer context             +0.044 ns   +0.402 ns   +0.548 ns   placement and tree
+                                                                  repairs
+per-slice accumulate          +0.949 ns   +1.193 ns   +0.925 ns   none
+best of eight                 +1.369 ns   +1.471 ns   +1.346 ns   none, nine-cycle
+                                                                  latency kept
+decision cost add             +0.519 ns   +1.030 ns   +0.952 ns   none
+capture inputs                +0.438 ns   +0.555 ns   +0.480 ns   none
+record input (``rec_tready``) -0.894 ns   +0.643 ns   +0.614 ns   repair behind the tree
+fabric inputs                 +0.094 ns   +0.347 ns   +0.359 ns   none
+============================  ==========  ==========  ==========  ========================
+
+Placement times the SRAM read without the early clock. The kit's read access is
+5.15 to 5.29 ns at the slow corner, 5.41 to 5.55 ns with the 5% derate, which leaves
+0.47 to 0.61 ns of the 6.02 ns for the capture register's setup and wire. The early
+SRAM clock adds its offset to that. The offsets' lower bounds come from the SRAMs'
+hold times and do not depend on the period (Clock tree). Their upper bound is the
+setup of the SRAM input paths, which pay the offset: those had +3.90 ns on the
+placement with ideal clocks and keep +1.87 ns routed with the offsets paid, so the
+taps keep release 1.1's aims.
+
+The bank address multiplexers sit between the bank rows with their select and
+address inputs, while the floorplan fixes the address registers in the pin rows at
+the banks. In the routed layout the multiplexer's ``nand3_1`` drove the far register
+through an ``sg13g2_buf_1`` with 0.093 pF at 0.48 ns of slew (release 1.2: 0.116 pF
+at 0.73 ns). In the grade the floorplan leaves those 32 registers out of the pin rows
+and placement sets each beside the gate that drives it, past any buffer, until the
+last legalization. The multiplexer then drives 0.008 pF at 0.09 ns, and the long
+wire to the bank comes after the register, on the SRAM input path, whose address
+pins keep over 2 ns of setup. The class's worst path is now the select's fanout from
+``u_seq.bank_write`` to the 32 multiplexers, at +1.446 ns.
+
+The context preparation (``u_seq.prepare_state`` to ``u_seq.context_*``) was the
+worst path at placement, as in release 1.1. Scaling release 1.1's +0.739 ns at
+7.518 ns gives about -0.53 ns at 6.25 ns, but synthesis now maps the path for the
+shorter period, and the timing-driven placement's repairs and the repair behind the
+tree take it to +0.55 ns routed. The record input path runs from ``rec_tready``
+through the record handshake into the 16-bit ``frames_done`` increment, and at
+placement a ``nand3_1`` drove its enable at 0.81 ns of slew. The repair behind the
+tree sized it, and it reads +0.61 ns routed. The grade therefore needs no RTL change,
+and the group latency table stays as it is.
+
+Hold is unchanged by the period: +0.094 ns at the fast corner in the flow's report,
+and the SRAM offsets met at both corners.
+
+The first-beat latency of the fabric is 64 cycles in the workload run. If the chip's
+fabric answers in a fixed time instead, 64 cycles at 133 MHz are 77 at 160 MHz. The
+workload run at ``+latency=77`` on the grade's RTL takes 187.0 cycles a macroblock,
+and 203.1 at ``+latency=96``, against the limit of 240.
+
+Size and power
+~~~~~~~~~~~~~~
+
+Routed standard cells by origin (``flow/cell_count.py``), release 1.2 against the
+grade's layout before its two settings and with them:
+
+=====================  ============  ============  ============
+cells                  1.2 routed    s160 first    s160 routed
+=====================  ============  ============  ============
+synthesized logic      27,998        27,890        27,796
+tie cells              846           848           848
+scan enable tree       1,028         1,028         1,028
+port buffers           332           386           384
+electrical repair      735           1,028         680
+timing repair          2,613         2,674         2,748
+clock tree             1,488         1,624         1,434
+hold repair            225           44            79
+antenna diodes         87            119           103
+total                  35,352        35,641        35,100
+=====================  ============  ============  ============
+
+We had estimated the grade at release 1.2's 35,352 cells plus about 300 for the
+timing repair of the shorter period, 35,650. That estimate was set after the first
+layout of the grade, which came to 35,641. The grade's layout with its two settings
+holds 35,100, 252 under release 1.2. Its timing repair is 135 cells over release
+1.2's, and it needs 348 fewer electrical repair cells and 190 fewer clock tree
+buffers than the first layout. We have not separated the two settings' shares.
+
+Power on the workload scales with the clock: release 1.2's 50.14 mW at 7.518 ns is
+60.3 mW at 6.25 ns, and we allow 5% for the sizing that the period needs, 63.3 mW.
