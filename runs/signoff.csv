@@ -29,3 +29,18 @@ hoarfrost_me_eco1,setup_slack_ns,0.799017
 hoarfrost_me_eco1,synth_cells,29349
 hoarfrost_me_eco1,timed_endpoints,34115
 hoarfrost_me_eco1,wire_length_um,2.73081e+06
+hoarfrost_me_s160,bench_cycles,93521
+hoarfrost_me_s160,bench_mb_cycles,176.9
+hoarfrost_me_s160,cell_area_um2,720028
+hoarfrost_me_s160,core_area_um2,2.45122e+06
+hoarfrost_me_s160,die_area_um2,2.52041e+06
+hoarfrost_me_s160,excepted_endpoints,5703
+hoarfrost_me_s160,exceptions,11
+hoarfrost_me_s160,hold_slack_ns,0.075209
+hoarfrost_me_s160,max_delays_ns,46.25
+hoarfrost_me_s160,period_ns,6.25
+hoarfrost_me_s160,power_mw,60.6914
+hoarfrost_me_s160,setup_slack_ns,0.366378
+hoarfrost_me_s160,synth_cells,29354
+hoarfrost_me_s160,timed_endpoints,34115
+hoarfrost_me_s160,wire_length_um,2.68504e+06
