@@ -45,7 +45,7 @@ grade-signoff: grade
 	$(GRADE_MAKE) signoff-level
 
 grade-handoff: grade
-	$(GRADE_MAKE) handoff-level
+	$(GRADE_MAKE) view-checks handoff-level
 
 grade-function: $(GRADE_DESIGN)
 	signoff run signoff/$(TOP)_$(GRADE_NAME).toml --only lock,design,bench --out $(SIGNOFF_OUT)/$(GRADE_NAME)_function
