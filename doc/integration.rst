@@ -13,6 +13,12 @@ frame-end record and makes ``ID`` read 0x48460002 (interface, Records). Ports, p
 outline, placement of every earlier cell and the port budgets are those of release
 1.1.
 
+The block also comes as the speed grade s160, which runs ``core_clk`` at 160 MHz
+(6.25 ns) and is otherwise a drop-in for release 1.2: the same function, outline,
+pins, supply straps, ring clock and port budgets in ns. A chip whose core clock
+runs at 133 MHz takes release 1.2. One that runs it faster, up to 160 MHz, takes
+s160, whose views and figures are under Speed grade s160 at the end.
+
 Views
 -----
 
@@ -272,6 +278,72 @@ chain  ports                              clock     flops
 6      ``scan_in[6]`` to ``scan_out[6]``  core_clk  917
 7      ``scan_in[7]`` to ``scan_out[7]``  ring_clk  669
 =====  =================================  ========  =====
+
+Speed grade s160
+----------------
+
+``make grade-handoff`` checks the grade's views against its layout and collects them
+in ``build/handoff_s160/``, laid out as above: GDS, abstract, Liberty models at the
+three corners at 6.25 ns, routed netlist, SPEF, the ``func`` (core 6.25 ns, ring 40
+ns) and ``shift`` constraints, the manufacturability report and the rule scripts.
+The grade is a layout of its own, so its cells, wires, tree and chains differ from
+release 1.2's. Its ports, pin shapes, pin order and outline equal release 1.2's,
+which its sign-off compares, so the chip's routing to the block, the supply straps
+and the reserved Metal5 tracks stay as they are. Only the timing views change. Its
+floorplan is release 1.2's with one difference inside the block: the 32 bank address
+registers stand by their multiplexers between the bank rows instead of in the pin
+rows at the banks, since the path from the multiplexer to the far bank's register
+ran through a ``buf_1`` with 0.093 pF at 0.48 ns of slew (plan, Speed grade s160).
+Figures come from the grade's layout and the reports that ``make signoff`` writes on
+it (run record ``runs/15_s160.rst``).
+
+Clock arrivals inside the grade (clock report of its final database):
+
+========  ======  ========  ========  ========  ========
+clock     corner  earliest  mean      latest    skew
+========  ======  ========  ========  ========  ========
+core_clk  slow    1.929 ns  2.020 ns  2.158 ns  0.229 ns
+core_clk  fast    0.819 ns  0.868 ns  0.936 ns  0.117 ns
+ring_clk  slow    0.941 ns  0.964 ns  0.981 ns  0.040 ns
+ring_clk  fast    0.380 ns  0.398 ns  0.413 ns  0.033 ns
+========  ======  ========  ========  ========  ========
+
+The SRAM clock pins arrive at 0.39 to 1.01 ns at slow and 0.17 to 0.46 ns at fast,
+each at least its offset ahead of its input registers. The models' clock tree paths
+on ``core_clk`` are 0.372 to 2.138 ns at slow (54 ps at the pin), 0.237 to 1.361 ns
+at typ and 0.160 to 0.928 ns at fast, and ``rec_tvalid`` leaves 3.674 ns after the
+clock pin at slow (late) and 1.283 ns at fast (early), within 2 ps of flat timing.
+
+Worst port slack through the grade's models with the functional constraints as
+handed off (setup at slow, hold at fast, in ns):
+
+==================  ============  ============  ===========  ===========
+interface           input setup   output setup  input hold   output hold
+==================  ============  ============  ===========  ===========
+fabric (``fab_``)   0.350         2.100         0.118        0.049
+capture (``cap_``)  0.472         1.267         0.118        0.131
+record (``rec_``)   0.604         1.211         0.205        0.109
+ring (``ring_``)    18.482        20.927        0.079        0.113
+scan inputs         2.043         --            0.139        --
+==================  ============  ============  ===========  ===========
+
+The models follow flat timing as release 1.2's do: within 3.0 ps with the
+constraints they were written from, pessimistic at outputs by up to 71 ps of
+common-path credit at slow, and with the kit's drivers at the inputs up to 58 ps
+pessimistic in setup and 51 ps optimistic in hold at ``fab_rdata[124]`` at slow
+(46 and 39 ps at typ, 32 and 26 ps at fast). Keep that hold margin at the fabric
+read data. The reset inputs read 2.22 ns (``core_rst_n``) and 0.78 ns
+(``ring_rst_n``) easier through the models than flat at slow, for the reason given
+above.
+
+Power on the workload at 160 MHz is 60.69 mW at the typical corner, 25.54 mW of it
+in the SRAMs and 10.29 mW in the clock tree, and the static IR drop is 0.19% on
+``VDD`` and 0.21% on ``VSS``. With a fabric whose first beat returns in a fixed
+time, 64 cycles at 133 MHz are 77 at 160 MHz, and the workload then takes 187.0
+cycles a macroblock (203.1 at 96 cycles), within the 240 of the sustained rate.
+
+The grade's scan chains hold 915 flip-flops each on ``core_clk`` (chains 0 to 6)
+and 669 on ``ring_clk``, on the same ports.
 
 What the chip provides
 ----------------------

@@ -17,43 +17,57 @@ in `doc/integration.rst`.
 
 ## Status
 
-Release 1.2 is the current release. It is release 1.1's routed block with one
-functional ECO, eco1: the frame-end record now counts the frame's unchanged (mode 1)
-and intra (mode 2) macroblock records in bits 39:26 and 53:40, and `ID` reads
-0x48460002 (`doc/interface.rst`). Release 1.1's RTL, scripts and settings are
-unchanged and make rebuilds its final database, which is the ECO's start. The RTL
-and test change is `eco/eco1.patch`, applied to a copy of the sources, and the ECO
-stages in `eco/` edit the start database with the netlist delta between a
-synthesis of that copy and the routed netlist (plan, ECOs; `runs/14_eco1.rst`).
-The ECO has its own sign-off configuration, `signoff/hoarfrost_me_eco1.toml`, with
-the block's limits, a `[frozen]` table and its own goals.
+Release 1.3 adds the speed grade s160, the block with `core_clk` at 160 MHz
+(6.25 ns), beside release 1.2 at 133 MHz. The grade is release 1.2's function laid
+out anew from synthesis as a drop-in for release 1.2: the same outline, SRAM sites,
+pins, ring clock, port budgets in ns and limits (plan, Speed grade s160;
+`runs/15_s160.rst`). It needs no RTL change. It builds in `build/s160` from the
+eco1 copy of the sources, with its own design file, functional constraints
+(`constraints/s160/func.sdc`), settings (`grades/s160.mk`) and sign-off
+configuration (`signoff/hoarfrost_me_s160.toml`), which also freezes its ports, pins,
+pin order and outline against release 1.2's final DEF. Two settings differ from
+release 1.2's flow: every pin is placed from a table of release 1.2's pin positions,
+and the 32 bank address registers stand by their multiplexers instead of at the bank
+pins.
 
-It is signed off: `make signoff`, run as one command from a clean checkout of
-commit 1dc3d14 beside the project's own, rebuilt release 1.1's level and gave
-`SIGNOFF PASS` for `hoarfrost_me`, then built the ECO to GDS and the hand-off views
-and gave `SIGNOFF PASS` for `hoarfrost_me_eco1`, both with the release bars and the
-lock comparison, and every check of the project's own that it chains passed on both
-layouts. Commits after 1dc3d14 change only documents, the run table, the sign-off
-excerpt and the pictures, apart from two tidies of the ECO scripts (be2ddd9 and
-d663a30), from which make rebuilds byte-identical edits, edit, repair and final
-databases. The second also makes the delta stop where new logic would need a
-constant, since the edit stage places no tie cells; eco1 needs none. `.ci/run` on a clean clone of commit 1dc3d14 with an
-empty HOME passes in 9 minutes 22 seconds, run beside the release run, and on one
-of commit 748eaa9 in 7 minutes 56 seconds, and on one of commit d663a30, after the
-second tidy, in 8 minutes 21 seconds (after it only documents changed).
-Releases 1.0 and 1.1 stay buildable from their commits.
+Release 1.2 is release 1.1's routed block with one functional ECO, eco1: the
+frame-end record counts the frame's unchanged (mode 1) and intra (mode 2) macroblock
+records in bits 39:26 and 53:40, and `ID` reads 0x48460002 (`doc/interface.rst`).
+Release 1.1's RTL, scripts and settings give the same final database as before, which
+is the ECO's start. The RTL and test change is `eco/eco1.patch`, applied to a copy
+of the sources, and the ECO stages in `eco/` edit the start database with the netlist
+delta between a synthesis of that copy and the routed netlist (plan, ECOs;
+`runs/14_eco1.rst`). The ECO has its own sign-off configuration,
+`signoff/hoarfrost_me_eco1.toml`, with the block's limits, a `[frozen]` table and its
+own goals. The release run checks that releases 1.1 and 1.2 rebuild to the final
+DEFs that were signed off (`signoff/release_defs.sha256`).
+
+Release 1.3's sign-off state is given under Releases. Release 1.2 was signed off
+at commit 1dc3d14 (`make signoff` from a clean checkout: `SIGNOFF PASS` for
+`hoarfrost_me` and `hoarfrost_me_eco1`), and releases 1.0 and 1.1 stay buildable
+from their commits.
 
 RTL freeze was declared at commit 5453e47, and the outline is fixed with it: core
 1,858.08 um x 1,319.22 um, die 1,878.24 um x 1,341.90 um (2.520 mm2), derived in the
 plan and held by the locked die area goal. Two reviews after the freeze changed the
 RTL (R15 to R24), a review of release 1.1's clock plan changed the flow (R25 to
-R29), and a review of the ECO plan changed the ECO scripts (R30 to R36). Each fault
-has a directed bench run, a check or a run that covers it, or stands open below
-(`doc/design_review.rst`). The bench, `design.json` and the generated cases are locked
-from release 1.1 on; release 1.2's bench and cases are the patched copy's.
+R29), a review of the ECO plan changed the ECO scripts (R30 to R36), and a review
+of the grade's timing budget and layout changes placed its pins from release 1.2's
+table, rebuilt the budget's first layout and added the latency run (R37 to R41).
+Each fault has a directed bench run, a check or a run that covers it, or stands open
+below (`doc/design_review.rst`). The bench, `design.json` and the generated cases are
+locked from release 1.1 on, and `eco/eco1.patch` from release 1.3 on; the bench and
+cases of release 1.2 and of the grade are the patched copy's.
 
 Open points:
 
+- The grade's first estimate of its size (35,650 routed cells) was written after its
+  first layout, not before it (R39). The grade holds 35,100, release 1.2 35,352.
+- The grade's bank address class reads +1.446 ns against +1.709 ns before the
+  address registers moved: the long wire after the multiplexer is gone (0.008 pF
+  where a `buf_1` drove 0.093 pF), and the worst path is now the select's fanout,
+  where a `nand2_1` drives 0.074 pF at 0.69 ns. The slack needs no more work, and
+  the select was not restructured.
 - Release 1.2 holds 35,352 routed standard cells: eco1 added 351 (28 registers, 202
   gates of the netlist delta, 7 tree branch buffers and 114 repair cells) and removed
   40, where the plan estimated 380 added. Sign-off's `cells_added` leaves the 3
@@ -114,44 +128,63 @@ release 1.2 on it holds the ECO's views.
 
 ## Targets
 
-Figures from the release 1.2 run on the ECO layout of commit 1dc3d14
-(`runs/signoff.csv`, `runs/signoff_excerpt.txt`) unless the last column says
-otherwise. Slow corner is 1.08 V and 125 C with maximum RC, fast is 1.32 V and
--40 C with minimum RC, both with 5% OCV.
+By grade: release 1.2 at 133 MHz from its release run on the ECO layout of commit
+1dc3d14, and the grade s160 at 160 MHz from the partial sign-off runs on its layout
+(`runs/15_s160.rst`; its release run is under Releases). Figures are in
+`runs/signoff.csv` and `runs/signoff_excerpt.txt`. Slow corner is 1.08 V and 125 C
+with maximum RC, fast is 1.32 V and -40 C with minimum RC, both with 5% OCV. The
+limits are the same for both grades apart from the core period.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| core clock, setup (slow, 0.23 ns uncertainty) | 133 MHz, 7.518 ns | +0.799 ns | sign-off `slack` |
-| hold (fast, 50 ps uncertainty) | 0 or more | +0.049 ns | sign-off `slack` |
-| ring clock, setup and hold | 25 MHz | met in `func` and `shift` | sign-off `slack` |
-| port budgets (fabric 3.0, capture 3.8, record 2.7, ring 18 ns) | from the mean arrival | port registers within 0.069 ns of the mean | sign-off `sdc`, `clocks` |
-| core clock insertion | 2.7 ns at most | 1.822 ns (sign-off), 1.949 ns (own report) | sign-off `clocks`, `flow/clock_report.tcl` |
-| core clock register skew | 0.6 ns at most | 0.187 ns (sign-off), 0.156 ns (own report) | same |
-| SRAM clock offsets | at least what each SRAM's input hold needs | every SRAM, least margin 0.042 ns (fast) | `flow/clock_report.tcl` |
-| static IR drop per rail | 3% at most | VDD 0.138%, VSS 0.201% | sign-off `ir`, fed at the chip strap crossings |
-| macroblock rate on the sustained workload | 240 cycles at most | 177 cycles | `FIGURE mb_cycles`, workload run |
-| manufacturability rules | 0 departures | 0 | `make manufacturability` |
-| die area (locked goal) | 2,518,000 to 2,523,000 um2 | 2,520,410 um2 | sign-off `goals` |
-| SRAM area | 600,700 to 600,900 um2 | 600,805 um2 | sign-off `goals` |
-| standard cells as placed | about 32,000 | 35,352 routed | sign-off `placement`, `make reports` |
-| ECO cells added (eco1) | twice the plan's estimate of 380, 760 | 348 (diodes aside) | sign-off `frozen`, `goals` |
-| ECO cells moved (eco1) | 0 | 0; 40 removed, each named in `[frozen]` | sign-off `frozen`, `goals` |
-| ECO nets rerouted (eco1) | 2% of 35,670, 713 | 657 | sign-off `frozen`, `goals` |
-| ECO equivalence (eco1) | the new synthesis and the patched RTL | proved, RTL check passes | sign-off `equiv`, `rtl` |
-| routed standard cells (release 1.1) | 35,000 at most, hold cells under 1,000 | 35,041, hold cells 223 (open, see above) | release 1.1 run, `make reports` |
-| power on the workload, typical corner | not a limit of release 1.2 | 50.14 mW (release 1.1: 49.95 mW) | sign-off `power` |
-| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna, 0 router markers | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| hand-off views against the layout | agree | abstract, models at slow, typ and fast within 20 ps, netlist, SPEF, GDS, constraints | `make view-checks` |
-| coverage | 90% of lines and branches | 99.7% lines, 99.0% branches (the patched copy) | sign-off `coverage` |
+| target | limit | release 1.2 | s160 | source |
+|---|---|---|---|---|
+| core clock, setup (slow, 0.23 ns uncertainty) | 7.518 ns (1.2), 6.25 ns (s160) | +0.799 ns | +0.366 ns | sign-off `slack` |
+| hold (fast, 50 ps uncertainty) | 0 or more | +0.049 ns | +0.075 ns | sign-off `slack` |
+| ring clock, setup and hold | 25 MHz | met in `func` and `shift` | met in `func` and `shift` | sign-off `slack` |
+| port budgets (fabric 3.0, capture 3.8, record 2.7, ring 18 ns) | from the mean arrival | port registers within 0.069 ns of the mean | within 0.095 ns | sign-off `sdc`, `clocks` |
+| core clock insertion | 2.7 ns at most | 1.822 ns (sign-off), 1.949 ns (own report) | 1.961 ns (sign-off), 2.158 ns (own report) | sign-off `clocks`, `flow/clock_report.tcl` |
+| core clock register skew | 0.6 ns at most | 0.187 ns (sign-off), 0.156 ns (own report) | 0.229 ns (sign-off), 0.229 ns (own report) | same |
+| SRAM clock offsets | at least what each SRAM's input hold needs | every SRAM, least margin 0.042 ns (fast) | every SRAM, least margin 0.086 ns (fast) | `flow/clock_report.tcl` |
+| static IR drop per rail | 3% at most | VDD 0.138%, VSS 0.201% | VDD 0.19%, VSS 0.21% | sign-off `ir`, fed at the chip strap crossings |
+| macroblock rate on the sustained workload | 240 cycles at most | 177 cycles | 177 cycles; 187.0 at a 77-cycle fabric latency | `FIGURE mb_cycles`, workload run; `make grade-latency` |
+| manufacturability rules | 0 departures | 0 | 0 | `make manufacturability` |
+| die area (locked goal) | 2,518,000 to 2,523,000 um2 | 2,520,410 um2 | 2,520,410 um2 | sign-off `goals` |
+| SRAM area | 600,700 to 600,900 um2 | 600,805 um2 | 600,805 um2 | sign-off `goals` |
+| ports, pins, pin order, outline | release 1.2's (s160) | -- | equal | sign-off `frozen` |
+| standard cells as placed | about 32,000 | 35,352 routed | 35,100 routed | sign-off `placement`, `make reports` |
+| power on the workload, typical corner | s160: 63.3 mW at most | 50.14 mW | 60.69 mW | sign-off `power` |
+| ECO cells added (eco1) | twice the plan's estimate of 380, 760 | 348 (diodes aside) | -- | sign-off `frozen`, `goals` |
+| ECO cells moved (eco1) | 0 | 0; 40 removed, each named in `[frozen]` | -- | sign-off `frozen`, `goals` |
+| ECO nets rerouted (eco1) | 2% of 35,670, 713 | 657 | -- | sign-off `frozen`, `goals` |
+| ECO equivalence (eco1) | the new synthesis and the patched RTL | proved, RTL check passes | -- | sign-off `equiv`, `rtl` |
+| routed standard cells (release 1.1) | 35,000 at most, hold cells under 1,000 | 35,041, hold cells 223 (open, see above) | -- | release 1.1 run, `make reports` |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna, 0 router markers | see Releases | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| hand-off views against the layout | agree | abstract, models at slow, typ and fast within 20 ps, netlist, SPEF, GDS, constraints | the same, models within 3.0 ps | `make view-checks` |
+| scan shift, four-state reset (at the grade's period), cursor SRAM inputs | pass | pass | see Releases | `tests/netlist/` |
+| coverage | 90% of lines and branches | 99.7% lines, 99.0% branches (the patched copy) | the same RTL | sign-off `coverage` |
 
 Power on the workload run at the typical corner, by class (sign-off `power`):
 
-| class | release 1.0 | release 1.1 | release 1.2 |
-|---|---|---|---|
-| SRAMs | 21.24 mW | 21.24 mW | 21.24 mW |
-| clock tree | 8.31 mW | 8.34 mW | 8.38 mW |
-| registers and logic | 20.57 mW | 20.37 mW | 20.52 mW |
-| total (with leakage) | 50.12 mW | 49.95 mW | 50.14 mW |
+| class | release 1.0 | release 1.1 | release 1.2 | s160 (160 MHz) |
+|---|---|---|---|---|
+| SRAMs | 21.24 mW | 21.24 mW | 21.24 mW | 25.54 mW |
+| clock tree | 8.31 mW | 8.34 mW | 8.38 mW | 10.29 mW |
+| registers and logic | 20.57 mW | 20.37 mW | 20.52 mW | 24.86 mW |
+| total (with leakage) | 50.12 mW | 49.95 mW | 50.14 mW | 60.69 mW |
+
+Routed standard cells by origin (`flow/cell_count.py`):
+
+| cells | release 1.2 | s160 |
+|---|---|---|
+| synthesized logic | 27,998 | 27,796 |
+| tie cells | 846 | 848 |
+| scan enable tree | 1,028 | 1,028 |
+| port buffers | 332 | 384 |
+| electrical repair | 735 | 680 |
+| timing repair | 2,613 | 2,748 |
+| clock tree | 1,488 | 1,434 |
+| hold repair | 225 | 79 |
+| antenna diodes | 87 | 103 |
+| total | 35,352 | 35,100 |
 
 ## Running it
 
@@ -162,7 +195,12 @@ sources and runs the same checks of the ECO's configuration on it (with the patc
 model's self-test and cases), takes the design through synthesis,
 floorplan, scan and global placement with its checks (the cursor SRAM input check
 among them), proves the placed netlist
-equal to the RTL, and runs the early sign-off on the placed DEF. `.ci/run` calls it.
+equal to the RTL, and runs the early sign-off on the placed DEF. It then does the
+same for the grade s160 (lock, design and bench on its copy, its flow through
+global placement with the equivalence proof and the early sign-off) and runs the
+grade's workload at fabric latencies of 77 and 96 cycles (`make grade-latency`).
+`.ci/run` calls it. Coverage and mutants are not run again on the grade, whose RTL
+is the eco1 copy that the ECO's checks cover.
 
 `make signoff` rebuilds release 1.1's level from the RTL to GDS and the hand-off
 views, then runs `signoff run signoff/hoarfrost_me.toml --release` and the project's
@@ -174,7 +212,13 @@ layout (`make view-checks`). It then builds the ECO (`make eco`: the patched cop
 its synthesis, the netlist delta, the edit stage with its proof, repair and the
 final database), its GDS and views, runs `signoff run
 signoff/hoarfrost_me_eco1.toml --release` and the same own checks on the ECO's
-database. `make handoff` collects the ECO's views, and `make reports` writes the
+database. It checks that releases 1.1 and 1.2 rebuilt to their recorded final
+DEFs and that the grade's pin table is release 1.2's (`make release-defs`), builds
+the grade (`make grade`), its GDS and views, runs `signoff run
+signoff/hoarfrost_me_s160.toml --release` and the same own checks on it (the reset
+simulation at 6.25 ns), and `make grade-latency`. The target fails if any of these
+fails. `make handoff` collects the ECO's views and `make grade-handoff` the grade's
+(in `build/handoff_s160/`), and `make reports` writes the
 path, cell and hold cell reports and, for the ECO, the picture of its new cells.
 Single stages are `make synth`, `floorplan`, `place`, `cts`, `grt`, `drt`, `final`,
 `gds`, `views` and `manufacturability`, each redone only when the content of its
@@ -199,9 +243,10 @@ Verilator, Yosys, OpenROAD, KLayout, ImageMagick and Python 3 with NumPy.
 | `tests/cases/` | generated test cases with their generator |
 | `tests/netlist/` | scan shift and four-state reset simulations, and the cursor SRAM input check, of a netlist |
 | `tests/views/` | checks of the hand-off views against the routed layout |
-| `constraints/` | SDC by mode (`func`, `shift`) and interface |
+| `constraints/` | SDC by mode (`func`, `shift`) and interface; `s160/` holds the grade's functional mode |
 | `flow/` | floorplan, pins, power grid, rules, scan, placement, clock tree, routing and check scripts |
 | `eco/` | ECO patches (`eco1.patch`), their faults, and the ECO scripts: netlist delta, edit and repair stages, make rules, picture |
+| `grades/` | speed grades: make rules, the s160 settings, its design file writer and release 1.2's pin table |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | the run table, a record of each run that decided something, pictures |
