@@ -367,3 +367,61 @@ of each run stands beside this table.
      - --
      - 0
      - 2.451
+   * - 15_s160 (first layout)
+     - 67b7139 (eco1 copy, no grade settings), rebuilt after the review
+     - final database, partial sign-off (slack, electrical, clocks, power pass)
+     - 4
+     - 35,641
+     - +0.389
+     - 0
+     - +0.061
+     - 29 at global route, 0 routed
+     - 0 (router)
+     - 2.451
+   * - 15_s160 (t2)
+     - f3b4537's pin register setting without the placement hold
+     - global route
+     - 4
+     - 35,046 (global route)
+     - +0.030 (global route)
+     - 0
+     - +0.079 (global route)
+     - 2
+     - --
+     - 2.451
+   * - 15_s160 (t3)
+     - a58cbba (address registers by their drivers)
+     - final database; sign-off ``frozen`` fails (378 pins moved)
+     - 4
+     - 35,147
+     - +0.403 (flow report)
+     - 0
+     - +0.091 (flow report)
+     - 2 at global route
+     - 0 (router)
+     - 2.451
+   * - 15_s160 (grade, record)
+     - f3b4537 (t3 with release 1.2's pins)
+     - final database, partial sign-off with ``--record``: 19 checks pass, and
+       design, gatesim, equiv, rtl, structure, crossings, lvs pass
+     - 4
+     - 35,100
+     - +0.366
+     - 0
+     - +0.075
+     - 0 routed
+     - 0 (router)
+     - 2.451
+   * - 15_s160 (release run)
+     - d5ea0ec (release 1.2's RTL + eco1 patch, grade settings)
+     - make signoff --release from a clean checkout: SIGNOFF PASS for
+       ``hoarfrost_me``, ``hoarfrost_me_eco1`` and ``hoarfrost_me_s160``, release
+       DEFs equal, own checks pass; 66 min 29 s
+     - 4
+     - 35,100
+     - +0.366
+     - 0
+     - +0.075
+     - --
+     - 0
+     - 2.451

@@ -7,9 +7,12 @@ pixel under the chip's OSD rectangles and its emulated hardware cursor. It reads
 reference windows over a 128-bit AXI4 port, takes the capture on a 64-bit
 AXI4-Stream, writes one 64-bit record per macroblock, and is configured over a
 25 MHz register ring. The block is one flat level, `hoarfrost_me`, in IHP SG13G2
-at 133 MHz, with nine SRAMs.
+at 133 MHz, with nine SRAMs, and comes also as the speed grade s160 at 160 MHz.
 
-<img src="runs/pictures/layout.png" width="480" alt="routed hoarfrost_me">
+<img src="runs/pictures/layout.png" width="400" alt="routed hoarfrost_me, release 1.2"> <img src="runs/pictures/s160_layout.png" width="400" alt="routed hoarfrost_me, grade s160">
+
+Release 1.2 at 133 MHz (left) and the grade s160 at 160 MHz (right), both from the
+release 1.3 run.
 
 The specification is `doc/plan.rst` with `doc/interface.rst`, the review findings
 and what covers them are in `doc/design_review.rst`, and the chip team's notes are
@@ -42,10 +45,17 @@ delta between a synthesis of that copy and the routed netlist (plan, ECOs;
 own goals. The release run checks that releases 1.1 and 1.2 rebuild to the final
 DEFs that were signed off (`signoff/release_defs.sha256`).
 
-Release 1.3's sign-off state is given under Releases. Release 1.2 was signed off
-at commit 1dc3d14 (`make signoff` from a clean checkout: `SIGNOFF PASS` for
-`hoarfrost_me` and `hoarfrost_me_eco1`), and releases 1.0 and 1.1 stay buildable
-from their commits.
+Release 1.3 is signed off: `make signoff`, run as one command from a clean checkout
+of commit d5ea0ec beside the project's own, rebuilt release 1.1's level and gave
+`SIGNOFF PASS` for `hoarfrost_me`, built eco1 and gave `SIGNOFF PASS` for
+`hoarfrost_me_eco1`, found both final DEFs equal to the recorded hashes, then built
+the grade to GDS and its views and gave `SIGNOFF PASS` for `hoarfrost_me_s160`, all
+with the release bars and the lock comparison, and every check of the project's own
+that it chains passed on the three layouts (66 minutes 29 seconds,
+`runs/15_s160.rst`). Commits after d5ea0ec change only documents, the run table, the
+sign-off excerpt and the pictures. `.ci/run` on a clean clone of commit d5ea0ec with
+an empty HOME passes in 12 minutes 17 seconds, run beside the release run. Releases
+1.0 to 1.2 stay buildable from their commits.
 
 RTL freeze was declared at commit 5453e47, and the outline is fixed with it: core
 1,858.08 um x 1,319.22 um, die 1,878.24 um x 1,341.90 um (2.520 mm2), derived in the
@@ -121,16 +131,20 @@ Open points:
 | 1.0 | 1bb1758 | `make signoff`, SIGNOFF PASS with `--release` (`runs/12_closure.rst`) | 37,457 | +1.023 ns | +0.084 ns | 50.1 mW | 177 | `git checkout 1bb1758 && make signoff` |
 | 1.1 | aac248a | `make signoff`, SIGNOFF PASS with `--release` (`runs/13_release_1_1.rst`) | 35,041 | +0.809 ns | +0.049 ns | 49.95 mW | 177 | `git checkout aac248a && make signoff` |
 | 1.2 | 1dc3d14 | `make signoff`, SIGNOFF PASS for `hoarfrost_me` and `hoarfrost_me_eco1` with `--release` (`runs/14_eco1.rst`) | 35,352 | +0.799 ns | +0.049 ns | 50.14 mW | 177 | `git checkout 1dc3d14 && make signoff` |
+| 1.3 | d5ea0ec | `make signoff`, SIGNOFF PASS for `hoarfrost_me`, `hoarfrost_me_eco1` and `hoarfrost_me_s160` with `--release` (`runs/15_s160.rst`); the row gives the grade s160 at 160 MHz | 35,100 | +0.366 ns | +0.075 ns | 60.69 mW | 177 | `git checkout d5ea0ec && make signoff` |
 
 Each row's figures come from its release run on a clean checkout beside the
 project's own. A release's hand-off folder is `make handoff` at its commit; from
-release 1.2 on it holds the ECO's views.
+release 1.2 on it holds the ECO's views, and from release 1.3 on `make
+grade-handoff` collects the grade's in `build/handoff_s160/`. Release 1.3 carries
+release 1.2 unchanged (its final DEF is byte-identical) beside the grade.
 
 ## Targets
 
 By grade: release 1.2 at 133 MHz from its release run on the ECO layout of commit
-1dc3d14, and the grade s160 at 160 MHz from the partial sign-off runs on its layout
-(`runs/15_s160.rst`; its release run is under Releases). Figures are in
+1dc3d14, and the grade s160 at 160 MHz from the release 1.3 run of commit d5ea0ec
+(`runs/15_s160.rst`), whose figures equal those of the partial runs with `--record`
+on the same layout. Figures are in
 `runs/signoff.csv` and `runs/signoff_excerpt.txt`. Slow corner is 1.08 V and 125 C
 with maximum RC, fast is 1.32 V and -40 C with minimum RC, both with 5% OCV. The
 limits are the same for both grades apart from the core period.
@@ -157,10 +171,10 @@ limits are the same for both grades apart from the core period.
 | ECO nets rerouted (eco1) | 2% of 35,670, 713 | 657 | -- | sign-off `frozen`, `goals` |
 | ECO equivalence (eco1) | the new synthesis and the patched RTL | proved, RTL check passes | -- | sign-off `equiv`, `rtl` |
 | routed standard cells (release 1.1) | 35,000 at most, hold cells under 1,000 | 35,041, hold cells 223 (open, see above) | -- | release 1.1 run, `make reports` |
-| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna, 0 router markers | see Releases | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna, 0 router markers | the same | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | hand-off views against the layout | agree | abstract, models at slow, typ and fast within 20 ps, netlist, SPEF, GDS, constraints | the same, models within 3.0 ps | `make view-checks` |
-| scan shift, four-state reset (at the grade's period), cursor SRAM inputs | pass | pass | see Releases | `tests/netlist/` |
-| coverage | 90% of lines and branches | 99.7% lines, 99.0% branches (the patched copy) | the same RTL | sign-off `coverage` |
+| scan shift, four-state reset (at the grade's period), cursor SRAM inputs | pass | pass | pass (reset at 6.25 ns) | `tests/netlist/` |
+| coverage | 90% of lines and branches | 99.7% lines, 99.0% branches (the patched copy) | 99.65% lines, 99.03% branches (the same RTL) | sign-off `coverage` |
 
 Power on the workload run at the typical corner, by class (sign-off `power`):
 
