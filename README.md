@@ -54,7 +54,8 @@ with the release bars and the lock comparison, and every check of the project's 
 that it chains passed on the three layouts (66 minutes 29 seconds,
 `runs/15_s160.rst`). Commits after d5ea0ec change only documents, the run table, the
 sign-off excerpt and the pictures. `.ci/run` on a clean clone of commit d5ea0ec with
-an empty HOME passes in 12 minutes 17 seconds, run beside the release run. Releases
+an empty HOME passes in 12 minutes 17 seconds, run beside the release run, and on
+one of commit b58447f, which records the release, in 11 minutes 14 seconds. Releases
 1.0 to 1.2 stay buildable from their commits.
 
 RTL freeze was declared at commit 5453e47, and the outline is fixed with it: core
