@@ -5,6 +5,7 @@ FLOW_BUILD ?= build/flow
 THREADS ?= 8
 
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_JSON) $(1) 2>/dev/null)
+design_period = $(shell python3 -c 'import json, sys; print(next(clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == sys.argv[2]))' $(2) $(1) 2>/dev/null)
 export RTL_FILES := $(call design_list,files)
 export RTL_INCLUDES := $(call design_list,inc)
 
@@ -414,11 +415,10 @@ $(FINAL_DIR)/clock_%.rpt: $(FINAL_DB) $(VIEWS_DIR)/%.spef flow/clock_report.tcl 
 # simulations and the checks of each hand-off view against the layout. All of
 # them run, and the target fails if any fails.
 FINAL_CLOCK_REPORTS := $(FINAL_DIR)/clock_slow.rpt $(FINAL_DIR)/clock_fast.rpt
-# The reset simulation clocks the core at the level's period; scan shift has
-# its own clock of 40 ns.
-CORE_PERIOD ?= 7.518
+# The reset simulation clocks the core at the design file's period; scan
+# shift has its own clock of 40 ns.
 NETLIST_CHECKS := tests/netlist/scan_shift.sh tests/netlist/reset_x.sh tests/netlist/cursor_inputs.py
-NETLIST_ARGS_reset_x.sh := +core_period_ns=$(CORE_PERIOD)
+NETLIST_ARGS_reset_x.sh = +core_period_ns=$(or $(call design_period,core_clk,$(DESIGN_JSON)),$(error no core_clk period in $(DESIGN_JSON)))
 
 # The release bars: nothing may stand open.
 SIGNOFF_FLAGS := --release

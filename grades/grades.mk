@@ -54,17 +54,21 @@ grade-flow: $(GRADE_DESIGN)
 	$(GRADE_MAKE) flow early
 
 # FABRIC LATENCY IN TIME
-# The workload run at the first-beat latency that the bench's 64 cycles at
-# 133 MHz become at the grade's clock, and at 96 cycles, each within 240
+# The copy's workload run at the first-beat latency that the bench's 64 cycles
+# at 133 MHz become at the grade's clock, and at 96 cycles, each within 240
 # cycles a macroblock.
 GRADE_LATENCIES := 77 96
+WORKLOAD_RUN := python3 -c 'import json, sys; print(next(run for run in json.load(open(sys.argv[1]))["bench"]["plusargs"] if "+case=workload" in run.split()))'
 
 grade-latency: $(GRADE_DESIGN)
 	cd $(GRADE_SOURCE) && BUILD_DIR=$(abspath $(GRADE_BUILD))/latency tb/run.sh build
 	@status=0; \
+	run=$$($(WORKLOAD_RUN) $(GRADE_SOURCE)/design.json) || exit 1; \
 	for latency in $(GRADE_LATENCIES); do \
-	  (cd $(GRADE_SOURCE) && BUILD_DIR=$(abspath $(GRADE_BUILD))/latency PERIOD_NS=$($(GRADE_NAME)_CORE_PERIOD) \
-	    tb/run.sh run +case=workload +latency=$$latency +rgap=15 +workload +seed=1 +case_dir=tests/cases/workload) \
+	  arguments=$$(echo "$$run" | sed "s/+latency=[0-9]*/+latency=$$latency/"); \
+	  case " $$arguments " in *" +latency=$$latency "*) ;; *) echo "no latency in the workload run: $$run"; exit 1 ;; esac; \
+	  (cd $(GRADE_SOURCE) && BUILD_DIR=$(abspath $(GRADE_BUILD))/latency \
+	    PERIOD_NS=$(call design_period,core_clk,$(GRADE_DESIGN)) tb/run.sh run $$arguments) \
 	    > $(GRADE_BUILD)/latency/workload_$$latency.log 2>&1 || status=1; \
 	  cycles=$$(sed -n 's/^FIGURE mb_cycles //p' $(GRADE_BUILD)/latency/workload_$$latency.log); \
 	  grep -q '^BENCH PASS' $(GRADE_BUILD)/latency/workload_$$latency.log || status=1; \

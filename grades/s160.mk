@@ -3,7 +3,7 @@
 # which the grade's stages differ from the block's are passed to make by name.
 s160_CORE_PERIOD := 6.25
 s160_FUNC_SDC := constraints/s160/func.sdc
-s160_SETTINGS := CORE_PERIOD=$(s160_CORE_PERIOD) FUNC_SDC=$(s160_FUNC_SDC)
+s160_SETTINGS := FUNC_SDC=$(s160_FUNC_SDC)
 
 # FLOORPLAN
 # The bank address registers sit by their multiplexers instead of at the bank
