@@ -53,7 +53,11 @@ the grade to GDS and its views and gave `SIGNOFF PASS` for `hoarfrost_me_s160`, 
 with the release bars and the lock comparison, and every check of the project's own
 that it chains passed on the three layouts (66 minutes 29 seconds,
 `runs/15_s160.rst`). Commits after d5ea0ec change only documents, the run table, the
-sign-off excerpt and the pictures. `.ci/run` on a clean clone of commit d5ea0ec with
+sign-off excerpt and the pictures, apart from one tidy of the make files (ea3544a):
+the reset simulation's core period and the latency runs' arguments are now read
+from the design files instead of being written again. It touches no layout input;
+the reset check still runs at 7.518 and 6.25 ns and the latency runs give 187.0 and
+203.1 cycles. `.ci/run` on a clean clone of commit d5ea0ec with
 an empty HOME passes in 12 minutes 17 seconds, run beside the release run, and on
 one of commit b58447f, which records the release, in 11 minutes 14 seconds. Releases
 1.0 to 1.2 stay buildable from their commits.
