@@ -51,10 +51,12 @@ No RTL change was needed. Two layout settings of the grade, each a variable of
        1    0.093    0.481    0.499    5.884 v rebuffer8089/X (sg13g2_buf_1)
                      0.483    0.027    5.911 v u_banks.address[31]$_DFF_P_/D
 
-   A first trial only left the registers out of the pin rows. The placer then set
-   them half way, and the path still ended in a ``buf_1`` with 0.112 pF at 0.71 ns
-   (trial t2, placement). Held beside the gate that drives them until the last
-   legalization, the registers take 0.005 pF at placement, and routed::
+   The first try of the move stopped in placement, since the name pattern also
+   matched tie cells named after the registers, which have no D pin; only flip-flops
+   are moved now. A trial that only left the registers out of the pin rows let the
+   placer set them half way, and the path still ended in a ``buf_1`` with 0.112 pF
+   at 0.71 ns (trial t2, placement). Held beside the gate that drives them until the
+   last legalization, the registers take 0.005 pF at placement, and routed::
 
        1    0.005    0.155    0.246    6.063 v _40366_/Y (sg13g2_a22oi_1)
        1    0.008    0.093    0.139    6.202 ^ _40368_/Y (sg13g2_nand3_1)

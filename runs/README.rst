@@ -367,6 +367,31 @@ of each run stands beside this table.
      - --
      - 0
      - 2.451
+   * - 15_s160 (first synthesis)
+     - db61899 (eco1 copy, grade constraints)
+     - synthesis failed: the grade's SDC could not source the shared functional
+       mode from the folder above, so nothing was timed; synthesis now opens the
+       constraints folder
+     - 4
+     - 29,088 (synthesis)
+     - not timed
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - 15_s160 (t3, first try)
+     - the uncommitted state that became a58cbba, before its flip-flop filter
+     - placement stopped: the pattern ``u_banks.address*`` also matched tie cells
+       named after the registers, which have no D pin; only flip-flops are moved now
+     - 4
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2.451
    * - 15_s160 (first layout)
      - 67b7139 (eco1 copy, no grade settings), rebuilt after the review
      - final database, partial sign-off (slack, electrical, clocks, power pass)
