@@ -59,7 +59,8 @@ from the design files instead of being written again. It touches no layout input
 the reset check still runs at 7.518 and 6.25 ns and the latency runs give 187.0 and
 203.1 cycles. `.ci/run` on a clean clone of commit d5ea0ec with
 an empty HOME passes in 12 minutes 17 seconds, run beside the release run, and on
-one of commit b58447f, which records the release, in 11 minutes 14 seconds. Releases
+one of commit b58447f, which records the release, in 11 minutes 14 seconds, and
+on one of commit cb3eb2b, after the tidy, in 11 minutes 13 seconds. Releases
 1.0 to 1.2 stay buildable from their commits.
 
 RTL freeze was declared at commit 5453e47, and the outline is fixed with it: core
