@@ -53,3 +53,8 @@ define run_equivalence
 	cd "$$(realpath $(2))" && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  tail -3 eqcheck.out; test $$status -eq 0
 endef
+
+# ROUTING OF CHANGED NETS
+# The metal levels' router runs in a scratch session of laypnr, which takes
+# the script's path after these options.
+ROUTE_COMMAND = laypnr -threads $(THREADS) -exit
