@@ -131,7 +131,7 @@ $(FLOORPLAN_DB): $(KEYS)/floorplan.key
 
 # GLOBAL PLACEMENT
 $(KEYS)/place.key: $(FLOORPLAN_DB) FORCE
-	$(call content_key,$(FLOORPLAN_DB) $(SDC_FILES) $(KIT_FILES) flow/place.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION) $(THREADS)$(if $(FREE_PIN_REGISTERS), free $(FREE_PIN_REGISTERS)))
+	$(call content_key,$(FLOORPLAN_DB) $(SDC_FILES) $(KIT_FILES) flow/place.tcl flow/pin_registers.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION) $(THREADS)$(if $(FREE_PIN_REGISTERS), free $(FREE_PIN_REGISTERS)))
 
 $(PLACE_DB): $(KEYS)/place.key
 	@mkdir -p $(PLACE_DIR)

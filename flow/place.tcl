@@ -4,6 +4,7 @@ source $scripts/rules.tcl
 source $scripts/scan.tcl
 source $scripts/checks.tcl
 source $scripts/clocks.tcl
+source $scripts/pin_registers.tcl
 set_thread_count $::env(THREADS)
 source $scripts/load.tcl
 apply_cell_padding
@@ -92,11 +93,30 @@ set free_pin_registers [expr {[info exists ::env(FREE_PIN_REGISTERS)] ? $::env(F
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set core [$block getCoreArea]
+set sram_pin_registers {}
+foreach sram $srams {
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] eq "A_CLK"} {
+      continue
+    }
+    foreach register [register_through_buffers $net [expr {[$iterm isOutputSignal] ? "load" : "driver"}]] {
+      dict set sram_pin_registers [$register getName] 1
+    }
+  }
+}
 set held_registers {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match sg13g2_*df* [[$inst getMaster] getName]]
-      || ![llength [lmap pattern $free_pin_registers {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
+  set left_free 0
+  if {[dict exists $sram_pin_registers $name]} {
+    foreach pattern $free_pin_registers {
+      if {[string match $pattern $name]} {
+        set left_free 1
+      }
+    }
+  }
+  if {!$left_free} {
     continue
   }
   set driver [net_driver [[$inst findITerm D] getNet]]
