@@ -29,6 +29,9 @@ INVERTER = "sg13g2_inv_1"
 TREE_PINS = ("CLK", "RESET_B", "SET_B")     # hung on their tree's branches in layout
 RECTIFY_DEPTH = 5             # gate levels searched back from a changed register input
 EXHAUSTIVE_LEAVES = 22        # inputs up to which a mending point is tried on every value
+JUSTIFY_LEAVES = 20           # inputs up to which a rare net's conditions are enumerated
+JUSTIFY_WORDS = 2             # words added to the first draw for each rare net
+JUSTIFY_CHECK_WORDS = 16      # and to the check draw
 
 
 # CELL FUNCTIONS
@@ -63,15 +66,17 @@ def liberty_functions(path):
 class Simulation:
     """Bit-parallel values of every net on random register and port values."""
 
-    def __init__(self, netlist, functions, salt="", biases=BIASES, leaves=None):
+    def __init__(self, netlist, functions, salt="", biases=BIASES, leaves=None, forced=None):
         self.netlist = netlist
         self.functions = functions
         self.salt = salt
         self.biases = biases
         self.leaves = leaves         # given values of every leaf, for an exhaustive run
-        self.words = WORDS if leaves is None else len(next(iter(leaves.values())))
+        self.drawn = WORDS if leaves is None else len(next(iter(leaves.values())))
         if salt:
-            self.words = CHECK_WORDS
+            self.drawn = CHECK_WORDS
+        self.forced = forced         # (words added, {leaf: (mask, bits)}) that hold rare conditions
+        self.words = self.drawn + (forced[0] if forced else 0)
         self.values = {}
         self.compiled = {}
 
@@ -80,15 +85,26 @@ class Simulation:
             return numpy.zeros(self.words, dtype=numpy.uint64)
         if self.leaves is not None:
             return self.leaves[key]
-        generator = numpy.random.default_rng(zlib.crc32((self.salt + key).encode()))
+        values = self.draw(self.salt, key, self.drawn)
+        if not self.forced:
+            return values
+        words, pins = self.forced
+        added = self.draw("justify " + self.salt, key, words)
+        if key in pins:
+            mask, bits = pins[key]
+            added = (added & ~mask) | bits
+        return numpy.concatenate([values, added])
+
+    def draw(self, seed, key, words):
+        generator = numpy.random.default_rng(zlib.crc32((seed + key).encode()))
         if self.salt:
             bus = re.sub(r"\[\d+\]", "", key)
-            choices = numpy.random.default_rng(zlib.crc32((self.salt + bus).encode()))
-            chances = numpy.array(self.biases)[choices.integers(0, len(self.biases), size=self.words)]
+            choices = numpy.random.default_rng(zlib.crc32((seed + bus).encode()))
+            chances = numpy.array(self.biases)[choices.integers(0, len(self.biases), size=words)]
         else:
-            chances = numpy.array([self.biases[word % len(self.biases)] for word in range(self.words)])
-        bits = generator.random((self.words, 64)) < chances[:, None]
-        return numpy.packbits(bits, axis=1, bitorder="little").view(numpy.uint64).reshape(self.words)
+            chances = numpy.array([self.biases[word % len(self.biases)] for word in range(words)])
+        bits = generator.random((words, 64)) < chances[:, None]
+        return numpy.packbits(bits, axis=1, bitorder="little").view(numpy.uint64).reshape(words)
 
     def value(self, net):
         stack = [net]
@@ -141,31 +157,42 @@ def signature(values):
     return values.tobytes()
 
 
+def ones(values):
+    return int(numpy.unpackbits(values.view(numpy.uint8)).sum())
+
+
 def matchable(values):
     """A net that takes each value on enough patterns for its signature to be trusted."""
-    ones = int(numpy.unpackbits(values.view(numpy.uint8)).sum())
-    return MINORITY <= ones <= WORDS * 64 - MINORITY
+    return MINORITY <= ones(values) <= values.size * 64 - MINORITY
+
+
+def enumeration(support):
+    """Leaf values that take every assignment of the support, pattern i holding the
+    bits of i in the sorted order of the leaves."""
+    count = 1 << len(support)
+    words = max(count // 64, 1)
+    index = numpy.arange(words * 64, dtype=numpy.uint64)
+    leaves = {}
+    for bit, key in enumerate(sorted(support)):
+        bits = ((index >> numpy.uint64(bit)) & numpy.uint64(1)).astype(bool).reshape(words, 64)
+        leaves[key] = numpy.packbits(bits, axis=1, bitorder="little").view(numpy.uint64).reshape(words)
+    return leaves
 
 
 # DELTA
 class Delta:
-    def __init__(self, routed, synthesized, functions, positions, prefix):
+    def __init__(self, routed, synthesized, functions, positions, prefix, justify_rare=False):
         self.routed = routed
         self.synthesized = synthesized
+        self.functions = functions
         self.prefix = prefix
         self.positions = positions
-        self.routed_sim = Simulation(routed, functions)
-        self.new_sim = Simulation(synthesized, functions)
-        self.routed_check = Simulation(routed, functions, "check ", CHECK_BIASES)
-        self.new_check = Simulation(synthesized, functions, "check ", CHECK_BIASES)
+        self.justify_rare = justify_rare
+        self.conditions = {}         # rare net -> (its leaves, enumerated patterns that give the rare value)
+        self.rare_nets = 0
+        self.unenumerated = 0        # rare nets with too many leaves to enumerate
+        self.simulate()
         self.fixed_sources = {}      # routed gate pin -> the synthesized net that now feeds it
-        self.by_signature = {}
-        for net in routed.drivers:
-            if net in ("1'b0", "1'b1"):
-                continue
-            values = self.routed_sim.value(net)
-            if matchable(values):
-                self.by_signature.setdefault(signature(values), []).append(net)
         self.new_cells = {}          # synthesis name -> (ECO name, cell)
         self.new_nets = {}           # synthesis net -> ECO net
         self.connections = []        # (instance, pin, net or None, synthesis net)
@@ -179,6 +206,20 @@ class Delta:
         self.levels = {}
         self.fixed_nets = set()      # routed nets downstream of those pins
         self.fix_points = []         # (register pin, routed net replaced, gate pins moved, new gates)
+
+    def simulate(self, forced=None, check_forced=None):
+        """Both draws of both netlists, and the routed nets by signature."""
+        self.routed_sim = Simulation(self.routed, self.functions, forced=forced)
+        self.new_sim = Simulation(self.synthesized, self.functions, forced=forced)
+        self.routed_check = Simulation(self.routed, self.functions, "check ", CHECK_BIASES, forced=check_forced)
+        self.new_check = Simulation(self.synthesized, self.functions, "check ", CHECK_BIASES, forced=check_forced)
+        self.by_signature = {}
+        for net in self.routed.drivers:
+            if net in ("1'b0", "1'b1"):
+                continue
+            values = self.routed_sim.value(net)
+            if matchable(values):
+                self.by_signature.setdefault(signature(values), []).append(net)
 
     def pin_position(self, instance):
         return self.positions.get(instance)
@@ -251,10 +292,21 @@ class Delta:
         values = self.new_sim.value(net)
         if not matchable(values):
             return None
-        candidates = self.by_signature.get(signature(values))
+        candidates = self.counterparts(net)
         if not candidates:
             return None
         return self.choose(candidates, near)
+
+    def counterparts(self, net, inverted=False):
+        """Routed nets with the signature of a synthesized net or of its complement.
+        Where rare conditions are justified, the check draw has to agree as well."""
+        values = self.new_sim.value(net)
+        candidates = self.by_signature.get(signature(~values if inverted else values))
+        if not self.justify_rare or not candidates:
+            return candidates
+        check = self.new_check.value(net)
+        required = signature(~check if inverted else check)
+        return [routed for routed in candidates if signature(self.routed_check.value(routed)) == required]
 
     def build(self, net, near):
         """Routed or new net for a synthesized net, copying its cone where needed."""
@@ -270,7 +322,7 @@ class Delta:
 
         # the complement of a routed net costs one inverter
         values = self.new_sim.value(net)
-        candidates = self.by_signature.get(signature(~values)) if matchable(values) else None
+        candidates = self.counterparts(net, True) if matchable(values) else None
         if candidates:
             source = self.choose(candidates, near)
             eco_name = f"{self.prefix}_inverter_{len(self.inverters) + 1}"
@@ -300,23 +352,12 @@ class Delta:
         return eco_net
 
     def run(self):
-        changed = []
         for name, (cell, pins) in sorted(self.synthesized.instances.items()):
-            if not LEAF_CELLS.match(cell):
-                continue
-            if name not in self.routed.instances:
+            if LEAF_CELLS.match(cell) and name not in self.routed.instances:
                 self.added_registers.append((name, cell))
-                continue
-            routed_cell, routed_pins = self.routed.instances[name]
-            for pin, net in sorted(pins.items()):
-                if self.synthesized.is_output(cell, pin):
-                    continue
-                routed_pin_net = routed_pins.get(pin)
-                if routed_pin_net is None:
-                    raise SystemExit(f"{name} has no pin {pin} in the routed netlist")
-                new_values = self.new_sim.value(net)
-                if signature(new_values) != signature(self.routed_sim.value(routed_pin_net)):
-                    changed.append((name, pin, routed_pin_net, net))
+        changed = self.changed_pins()
+        if self.justify_rare:
+            changed = self.justify(changed)
         for port, direction in sorted(self.synthesized.ports.items()):
             if direction != "output":
                 continue
@@ -344,6 +385,134 @@ class Delta:
             self.rectify(name, pin, old_net, net)
             self.cone_sizes.append((f"{name}/{pin}", len(self.new_cells) - before))
         return changed
+
+    def changed_pins(self):
+        """Register inputs whose signature differs, and those that read a new register."""
+        changed = []
+        for name, (cell, pins) in sorted(self.synthesized.instances.items()):
+            if not LEAF_CELLS.match(cell) or name not in self.routed.instances:
+                continue
+            routed_cell, routed_pins = self.routed.instances[name]
+            for pin, net in sorted(pins.items()):
+                if self.synthesized.is_output(cell, pin):
+                    continue
+                routed_pin_net = routed_pins.get(pin)
+                if routed_pin_net is None:
+                    raise SystemExit(f"{name} has no pin {pin} in the routed netlist")
+                new_values = self.new_sim.value(net)
+                if signature(new_values) != signature(self.routed_sim.value(routed_pin_net)):
+                    changed.append((name, pin, routed_pin_net, net))
+        # A new register's output can come true on too few random patterns
+        # for the signatures to differ, as a decode of one address does, so
+        # every register input that reads a new register is taken as changed.
+        known = {(name, pin) for name, pin, _, _ in changed}
+        for name, pin in sorted(self.reading_added_registers()):
+            if (name, pin) not in known and name in self.routed.instances:
+                net = self.synthesized.instances[name][1][pin]
+                changed.append((name, pin, self.routed.instances[name][1][pin], net))
+        changed.sort()
+        return changed
+
+    def reading_added_registers(self):
+        """Register input pins of the new synthesis that a new register's output reaches through gates."""
+        added = {name for name, _ in self.added_registers}
+        pending = [net for name in added for pin, net in self.synthesized.instances[name][1].items()
+                   if self.synthesized.is_output(self.synthesized.instances[name][0], pin)]
+        seen, ends = set(), set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for load, load_pin in self.synthesized.loads.get(net, []):
+                cell, pins = self.synthesized.instances[load]
+                if LEAF_CELLS.match(cell):
+                    if load not in added and load_pin not in TREE_PINS:
+                        ends.add((load, load_pin))
+                    continue
+                pending += [out for out_pin, out in pins.items() if self.synthesized.is_output(cell, out_pin)]
+        return ends
+
+    # RARE CONDITIONS
+    # A decode of one address is true on too few random patterns to tell a
+    # mending point from the old net. Each rare net in the changed cones whose
+    # leaves can be enumerated gets words in both draws where its leaves give
+    # the rare value. These can show further changed inputs, justified in turn.
+    def justify(self, changed):
+        tried = set()
+        while True:
+            ends = [net for _, _, _, net in changed]
+            for name, cell in self.added_registers:
+                ends += [net for pin, net in self.synthesized.instances[name][1].items()
+                         if not self.synthesized.is_output(cell, pin) and pin not in TREE_PINS]
+            rare = sorted(net for net in self.cone_of(self.synthesized, ends)
+                          if net not in tried and not matchable(self.new_sim.value(net)))
+            tried.update(rare)
+            found = self.rare_conditions(rare)
+            if not found:
+                return changed
+            self.conditions.update(found)
+            self.simulate(self.forcing(JUSTIFY_WORDS, ""), self.forcing(JUSTIFY_CHECK_WORDS, "check "))
+            changed = self.changed_pins()
+
+    def cone_of(self, netlist, nets):
+        """Gate outputs that some nets depend on, back to the registers and ports."""
+        found = set()
+        pending = list(nets)
+        while pending:
+            net = pending.pop()
+            if net in found:
+                continue
+            driver = netlist.drivers.get(net)
+            if driver is None or driver[0] == "port":
+                continue
+            cell, pins = netlist.instances[driver[0]]
+            if LEAF_CELLS.match(cell):
+                continue
+            found.add(net)
+            pending.extend(pin_net for pin, pin_net in pins.items() if not netlist.is_output(cell, pin))
+        return found
+
+    def rare_conditions(self, nets):
+        """Leaves of each rare net, and the enumerated patterns that give its rare value."""
+        groups = {}
+        for net in nets:
+            support = self.leaves_of(self.synthesized, [net]) - set(HELD_LOW)
+            self.rare_nets += 1
+            if len(support) > JUSTIFY_LEAVES:
+                self.unenumerated += 1
+            elif support:
+                groups.setdefault(tuple(sorted(support)), []).append(net)
+        found = {}
+        for support, group in sorted(groups.items()):
+            simulation = Simulation(self.synthesized, self.functions, leaves=enumeration(support))
+            for net in group:
+                rare_value = ones(self.new_sim.value(net)) < MINORITY
+                patterns = numpy.unpackbits(simulation.value(net).view(numpy.uint8), bitorder="little")
+                hits = numpy.flatnonzero(patterns == rare_value)
+                if hits.size:
+                    found[net] = (support, hits.astype(numpy.uint64))
+        return found
+
+    def forcing(self, words, salt):
+        """Words added to one draw, a block for each rare net in which its leaves
+        take patterns that give the rare value."""
+        nets = sorted(self.conditions)
+        total = words * len(nets)
+        pins = {}
+        for block, net in enumerate(nets):
+            support, hits = self.conditions[net]
+            generator = numpy.random.default_rng(zlib.crc32((salt + "justify " + net).encode()))
+            chosen = hits[generator.integers(0, hits.size, size=words * 64)]
+            span = slice(block * words, (block + 1) * words)
+            for bit, key in enumerate(support):
+                if key not in pins:
+                    pins[key] = (numpy.zeros(total, dtype=numpy.uint64), numpy.zeros(total, dtype=numpy.uint64))
+                mask, values = pins[key]
+                bits = ((chosen >> numpy.uint64(bit)) & numpy.uint64(1)).astype(bool).reshape(words, 64)
+                mask[span] = numpy.uint64(2**64 - 1)
+                values[span] = numpy.packbits(bits, axis=1, bitorder="little").view(numpy.uint64).reshape(words)
+        return total, pins
 
     # RECTIFICATION
     # A changed register input is mended at the routed net nearest the
@@ -467,9 +636,9 @@ class Delta:
         seen.add(net)
         values = self.new_sim.value(net)
         if matchable(values):
-            if self.usable(self.by_signature.get(signature(values))):
+            if self.usable(self.counterparts(net)):
                 return 0
-            if self.usable(self.by_signature.get(signature(~values))):
+            if self.usable(self.counterparts(net, True)):
                 return 1
         driver = self.synthesized.drivers.get(net)
         if driver is None or driver[0] == "port" or LEAF_CELLS.match(self.synthesized.instances[driver[0]][0]):
@@ -524,13 +693,7 @@ class Delta:
         support -= set(HELD_LOW)
         if len(support) > EXHAUSTIVE_LEAVES:
             return None
-        count = 1 << len(support)
-        words = max(count // 64, 1)
-        index = numpy.arange(words * 64, dtype=numpy.uint64)
-        leaves = {}
-        for bit, key in enumerate(sorted(support)):
-            bits = ((index >> numpy.uint64(bit)) & numpy.uint64(1)).astype(bool).reshape(words, 64)
-            leaves[key] = numpy.packbits(bits, axis=1, bitorder="little").view(numpy.uint64).reshape(words)
+        leaves = enumeration(support)
         routed_sim = Simulation(self.routed, self.routed_sim.functions, leaves=leaves)
         new_sim = Simulation(self.synthesized, self.new_sim.functions, leaves=leaves)
         substitutes = self.fixed_values(new_sim)
@@ -584,6 +747,12 @@ class Delta:
         cost, _, replaced, moved, candidate, nets = best
         before = len(self.new_cells)
         new_net = self.build(candidate, self.pin_position(name))
+        # A candidate built back onto the net it replaces changes nothing. It
+        # passed because the first draw never held the rare condition that
+        # tells the two apart, so the old function stays wrong.
+        if new_net == replaced:
+            raise SystemExit(f"no mending point for {name}/{pin}: the one found is {replaced} itself "
+                             "(see --justify-rare)")
         for instance, moved_pin in moved:
             self.reconnected.append((instance, moved_pin, replaced, new_net))
             self.fixed_sources[(instance, moved_pin)] = candidate
@@ -710,6 +879,8 @@ def main():
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--edits", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--justify-rare", action="store_true",
+                        help="add patterns that hold the rare conditions of the changed cones")
     arguments = parser.parse_args()
 
     functions = liberty_functions(arguments.liberty)
@@ -719,7 +890,7 @@ def main():
     design = defread.read(arguments.def_file)
     for name, component in design.components.items():
         positions[name] = (component["x"], component["y"])
-    delta = Delta(routed, synthesized, functions, positions, arguments.prefix)
+    delta = Delta(routed, synthesized, functions, positions, arguments.prefix, arguments.justify_rare)
     changed = delta.run()
     dead = delta.dead_cells()
     scan_twins = {cell: re.sub(r"^sg13g2_df", "sg13g2_sdf", cell) for _, cell in delta.added_registers}
@@ -735,7 +906,11 @@ def main():
         handle.write(f"signals taken from the layout  {len(delta.mapped)}\n")
         handle.write(f"inverters of layout signals    {len(delta.inverters)}\n")
         handle.write(f"cells removed          {len(dead)}\n")
-        handle.write(f"cells added in all     {len(delta.added_registers) + len(delta.new_cells)}\n\n")
+        handle.write(f"cells added in all     {len(delta.added_registers) + len(delta.new_cells)}\n")
+        if delta.justify_rare:
+            handle.write(f"rare nets justified    {len(delta.conditions)} of {delta.rare_nets}, "
+                         f"{delta.unenumerated} with over {JUSTIFY_LEAVES} leaves\n")
+        handle.write("\n")
         handle.write("gates added by cell\n")
         for cell in sorted(counts):
             handle.write(f"  {cell:24s} {counts[cell]}\n")
