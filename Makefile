@@ -1,5 +1,6 @@
 include flow/flow.mk
 include eco/eco.mk
+include eco/metal.mk
 include grades/grades.mk
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
@@ -24,18 +25,23 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # RELEASE
-# Release 1.1's level and its sign-off, the eco1 ECO's and the 160 MHz
-# grade's. Releases 1.1 and 1.2 must rebuild to the final DEFs that were
-# signed off, and the grade's pin table must be release 1.2's.
+# Release 1.1's level and its sign-off, the eco1 ECO's, the 160 MHz grade's,
+# the spares layout's and eco2's. Releases 1.1, 1.2 and 1.3 must rebuild to
+# the final DEFs that were signed off, and the grade's pin table must be
+# release 1.2's.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-level || status=1; \
 	$(MAKE) --no-print-directory eco || status=1; \
-	$(MAKE) --no-print-directory release-defs || status=1; \
 	$(ECO_MAKE) signoff-level || status=1; \
 	$(MAKE) --no-print-directory grade || status=1; \
+	$(MAKE) --no-print-directory release-defs || status=1; \
 	$(GRADE_MAKE) signoff-level || status=1; \
 	$(MAKE) --no-print-directory grade-latency || status=1; \
+	$(MAKE) --no-print-directory spares || status=1; \
+	$(SPARES_MAKE) signoff-level || status=1; \
+	$(MAKE) --no-print-directory eco2 || status=1; \
+	$(ECO2_MAKE) signoff-level || status=1; \
 	exit $$status
 
 release-defs:
@@ -44,4 +50,4 @@ release-defs:
 	diff build/release_1_2_pins.txt grades/release_1_2_pins.txt
 
 # CONTINUOUS INTEGRATION
-ci: model-check cases-check function eco-cases-check eco-function flow early grade-function grade-flow grade-latency
+ci: model-check cases-check function eco-cases-check eco-function eco2-cases-check eco2-function flow early grade-function grade-flow grade-latency

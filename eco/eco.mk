@@ -53,10 +53,11 @@ eco-views: eco
 handoff: eco
 	$(ECO_MAKE) handoff-level
 
+# eco2's copy holds eco1's change, and CI draws the mutants on eco2's RTL.
 eco-function: $(ECO_DESIGN)
-	signoff run signoff/$(TOP)_$(ECO_NAME).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(ECO_NAME)_function
+	signoff run signoff/$(TOP)_$(ECO_NAME).toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/$(ECO_NAME)_function
 
-else
+else ifeq ($(ECO),$(ECO_NAME))
 # ECO STAGES
 # Under ECO, FLOW_BUILD is the ECO's folder and the start comes from
 # START_BUILD.
@@ -120,7 +121,7 @@ $(FINAL_DB): $(KEYS)/final.key
 	$(call draw_layout,$(FINAL_DIR)/final.def,$(FINAL_DIR)/final)
 endif
 
-ifdef ECO
+ifneq ($(filter $(ECO),$(ECO_NAME) spares),)
 # PICTURE OF THE NEW CELLS
 $(FINAL_DIR)/new_cells.txt: $(FINAL_DB) eco/new_cells.py
 	python3 eco/new_cells.py $(START_FINAL)/final.def $(FINAL_DIR)/final.def > $@.new

@@ -287,10 +287,11 @@ $(VIEW_NETLIST): $(FINAL_DB)
 # readers that the checker imports, and a manifest of sizes, checksums and the
 # commit. The folder is made anew each time.
 HANDOFF_DIR ?= build/handoff
+HANDOFF_REPORTS ?=
 RULE_SCRIPTS := flow/rules.tcl flow/rules_check.py flow/defread.py flow/lef.py
 
 .PHONY: handoff-level
-handoff-level: $(HANDOFF_VIEWS) $(MANUFACTURABILITY_RPT) $(RULE_SCRIPTS) flow/manifest.py
+handoff-level: $(HANDOFF_VIEWS) $(MANUFACTURABILITY_RPT) $(RULE_SCRIPTS) $(HANDOFF_REPORTS) flow/manifest.py
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/netlist $(HANDOFF_DIR)/spef \
 	  $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/reports $(HANDOFF_DIR)/rules
@@ -302,6 +303,7 @@ handoff-level: $(HANDOFF_VIEWS) $(MANUFACTURABILITY_RPT) $(RULE_SCRIPTS) flow/ma
 	cp $(VIEW_SDCS) $(HANDOFF_DIR)/sdc/
 	cp $(MANUFACTURABILITY_RPT) $(HANDOFF_DIR)/reports/
 	cp $(RULE_SCRIPTS) $(HANDOFF_DIR)/rules/
+	$(if $(HANDOFF_REPORTS),cp $(HANDOFF_REPORTS) $(HANDOFF_DIR)/reports/)
 	python3 flow/manifest.py $(HANDOFF_DIR) $(HANDOFF_DIR)/MANIFEST.txt
 
 # VIEW CHECKS

@@ -153,7 +153,16 @@ def main():
                 if entry is not None and len(entry[0]) != length:
                     faults.append(f"chain {chain} has {len(entry[0])} flip-flops, the stitching step reported {length}")
 
-    missing = sorted(scan_flops - stitched)
+    # Spare flip-flops hold their scan enable and reset on tie cells and sit
+    # on no chain until a metal change puts them to use.
+    spares = set()
+    for name in scan_flops - stitched:
+        pins = netlist.instances[name][1]
+        tied = [source(netlist, pins.get(pin))[0] for pin in ("SCE", "RESET_B")]
+        if all(driver and "/" in driver and netlist.instances[driver.split("/")[0]][0].startswith("sg13g2_tie")
+               for driver in tied):
+            spares.add(name)
+    missing = sorted(scan_flops - stitched - spares)
     if missing:
         faults.append(f"{len(missing)} scan flip-flops are on no chain, for example {missing[0]}")
 
@@ -166,7 +175,8 @@ def main():
         members, clock, inverted = entry
         ends = f"{members[0]} / {members[-1]}" if members else "-"
         print(f"{chain:>5}  {clock or '-':<9} {len(members):>6}  {'yes' if inverted else 'no':<8}  {ends}")
-    print(f"{len(stitched)} of {len(scan_flops)} scan flip-flops on chains, {clock_gates} clock gates")
+    print(f"{len(stitched)} of {len(scan_flops)} scan flip-flops on chains, {len(spares)} spares with tied scan enable "
+          f"and reset, {clock_gates} clock gates")
 
     if arguments.plusargs and not faults:
         with open(arguments.plusargs, "w") as handle:
