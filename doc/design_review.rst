@@ -437,6 +437,80 @@ fixed in the plan and the flow.
      - ``make grade-latency`` (workload runs at ``+latency=77`` and ``96``, each
        within 240 cycles; fails at ``+latency=400``, 617.3 cycles); run record 15
 
+For release 1.4 one review of the spare plan, the mapping onto spares and the
+metal-only routing, by a reviewer who had no part in them and worked from the
+requirements, the plan and the interface, gave seven cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R42
+     - Four nets that eco2 extends (``_00934_``, ``_05983_``, ``_06254_``,
+       ``u_ring.intra_bias[6]``) run on Metal5. Routed within Metal1 to Metal4, the
+       router laid them again and dropped 434 um of Metal5 and ten Via4s, so the
+       plan's kept Metal5 could not hold.
+     - major
+     - eco2's layer range is Metal1 to Metal5, and the plan's Masks section says so
+       with the reason. TopMetal1 and up are kept, and the router's check stops a
+       route that moves or cuts an extended net's old wiring.
+     - eco2's route stage (its check of the old wiring of every extended net);
+       sign-off's frozen layers on eco2
+   * - R43
+     - The nets that the mapping cuts back to their driver (``_06008_``,
+       ``_06253_``) failed the route stage's comparison with the start.
+     - minor
+     - The route stage takes them as trimmed: held as the patched layout has them
+       and left out of the comparison.
+     - eco2's route stage
+   * - R44
+     - The scan chain trace failed on the spares netlist: 94 scan flip-flops on no
+       chain.
+     - minor
+     - Flip-flops whose scan enable and reset come from tie cells are counted as
+       spares, apart from the chains. Any other flip-flop off the chains still
+       fails.
+     - ``tests/netlist/scan_shift.sh`` on the spares and eco2 netlists; fails on
+       eco1's netlist with one chain link cut
+   * - R45
+     - The spare check found no island with every type free, since each spare
+       flop's clock is on a leaf net, not a tie.
+     - minor
+     - A spare flop's clock on a clock leaf counts as free.
+     - ``eco/spare_check.py`` on both layouts; fails on a map entry moved from its
+       place
+   * - R46
+     - The plan tied the spare flops' clocks low and kept the tree's power, but the
+       layout put them on clock leaves, one 307 um from its leaf's other pins.
+     - minor
+     - The plan gives the clock on the nearest leaf with room and its reason (the
+       frozen clock tree counted tied flops as added) and the power. All leaves may
+       now take a spare flop, since each is routed anew, so the nearest with room is
+       taken.
+     - spares sign-off (power, slack, frozen); the run record's leaf distances
+   * - R47
+     - The stage stopped adding islands at the first cell without room, (1559.3,
+       1124.6), leaving 890 cells beyond 150 um, though islands fit at other far
+       cells.
+     - minor
+     - A place without room is set aside and the islands go on elsewhere, and the
+       report gives the cells beyond the bound and the places set aside. The miss
+       is listed in the README.
+     - ``build/spares/changes/spares.rpt``; ``eco/spare_check.py``
+   * - R48
+     - The estimates were under the figures (70 islands against 94, 280 routed
+       nets against 462), and the plan expected a scan enable branch with room near
+       the register, where 1,023 of 1,029 such nets carry eight loads.
+     - minor
+     - The run record gives every estimate beside its figure. The plan says that a
+       spare buffer takes one load off a full scan enable net to make the branch.
+     - run record 16
+
 Lesser points were settled in the specification: error responses on the fabric, the
 first ring cycle after a reset, ``core_rst_n`` as the AXI ARESETn, cursor shape writes
 in mid-frame, short and long macroblocks, the frame end after an early ``cap_tuser``,

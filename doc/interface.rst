@@ -98,7 +98,7 @@ Registers
 =======  ================  ====  ===================  ========================================
 addr     name              type  default              fields
 =======  ================  ====  ===================  ========================================
-0x00     ``ID``            RO    0x48460001
+0x00     ``ID``            RO    see below
 0x01     ``FRAME_SIZE``    RW    width 1920, h 1080   10:4 width/16, 26:16 height
 0x02     ``REF_BASE``      RW    0                    31:4 byte address of pixel (0, 0)
 0x03     ``REF_STRIDE``    RW    1920                 15:4 line stride in bytes
@@ -110,6 +110,16 @@ addr     name              type  default              fields
 0x09+2i  ``OSD_B(i)``      RW    0                    10:0 x1, 26:16 y1
 0x10     ``STATUS``        RO                         see below
 =======  ================  ====  ===================  ========================================
+
+``ID`` tells the function apart:
+
+==========  ======================================================
+``ID``      layouts
+==========  ======================================================
+0x48460001  releases 1.0 and 1.1
+0x48460002  release 1.2 (eco1), the grade s160 and the spares layout
+0x48460003  eco2, on the spares layout
+==========  ======================================================
 
 Unlisted bits read 0 and are ignored on writes. Values outside the plan's frame
 limits (W from 64 to 1920, H from 32 to 1200, stride at least W) give undefined
@@ -148,11 +158,21 @@ bits     field
 19       a cursor shape write is pending
 20       a cursor shape write was refused since the ring reset
 21       the core is in reset
+22       a cursor shape write was refused since ``STATUS`` was last read
 =======  ==============================================================
 
 Bits 0 to 18 come from the core through the status handshake and are at most
 about 16 ``ring_clk`` cycles old. Each read gives them from one transfer, never a mix
-of two. Bits 19 to 21 belong to the ring domain.
+of two. Bits 19 to 22 belong to the ring domain.
+
+Bit 22 is set by the same refusal that sets bit 20, and is cleared when the data word
+of a ``STATUS`` read is loaded, so the read that clears it returns 1. A refusal in
+the same ``ring_clk`` cycle as that load would leave it set, but the node cannot load
+a ``STATUS`` word on the edge after a refused header, since its packet registers then
+still hold the refused write. Reads of other registers leave it alone, and the ring
+reset clears it. Software that polls ``STATUS`` sees in bit 22 whether a shape write
+needs to be sent again since its last poll. Bit 22 is as of eco2, the metal-only
+change of release 1.4 (below). In every earlier release it reads 0.
 
 Bit 21 is set as soon as ``core_rst_n`` falls and clears with the second ``ring_clk``
 rising edge after the core leaves reset. It also reads 1 for the first two

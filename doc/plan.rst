@@ -852,3 +852,166 @@ buffers than the first layout. We have not separated the two settings' shares.
 
 Power on the workload scales with the clock: release 1.2's 50.14 mW at 7.518 ns is
 60.3 mW at 6.25 ns, and we allow 5% for the sizing that the period needs, 63.3 mW.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.2 is the block that a 133 MHz chip takes, and it holds no spare cells, so
+any change after the base masks would need new base masks. The spares layout adds
+spare cells to release 1.2's routed database in free sites, and later changes are
+made on it in metal alone. eco2 is the first such change.
+
+Spare mix
+~~~~~~~~~
+
+The mix follows what eco1's netlist delta needed: 28 registers and 202 gates, of
+which ``o21ai_1`` 43, ``nand2_1`` 42, ``inv_1`` 32, ``a22oi_1`` 31, ``xnor2_1`` 11,
+``nor2b_1`` 10, ``nand3_1`` 8, ``nor2_1`` 5, buffers 5, ``nand2b_1`` 4,
+``a21oi_1`` 3 and eight others once or twice. A changed register bit needs a
+register, its next-state gates (an ``o21ai_1`` or ``a21oi_1`` with an inverter), and
+a gate in the read or record path (``a22oi_1`` or ``nand2_1``). A status bit needs
+the same. A constant changes by moving its pin to a tie cell.
+
+Each island holds ten spares and four tie cells:
+
+=====================  =====  ================================================
+cell                   count  use
+=====================  =====  ================================================
+``sg13g2_sdfrbpq_1``   1      register, the block's scan flop with reset
+``sg13g2_nand2_1``     2      decodes, read multiplexers
+``sg13g2_o21ai_1``     1      next state (set or hold)
+``sg13g2_a21oi_1``     1      next state, read multiplexers
+``sg13g2_a22oi_1``     1      read and record multiplexers
+``sg13g2_nor2_1``      1      decodes, with the ``nand2_1`` an ``and4``
+``sg13g2_inv_1``       1      complements
+``sg13g2_xnor2_1``     1      counters and compares
+``sg13g2_buf_2``       1      repair of setup or slew
+``sg13g2_tielo``       3      the spares' inputs, eight pins each
+``sg13g2_tiehi``       1      no load, eight pins free for a constant 1
+=====================  =====  ================================================
+
+A gate type that no island holds is mapped onto a few island cells of the same
+function, for example an ``and4_1`` onto two ``nand2_1`` and a ``nor2_1``, and an
+``and2_1`` onto a ``nand2_1`` and the ``inv_1``.
+
+The spare flop's data, scan and reset inputs are tied low, so it sits in reset and
+reads 0. The first plan tied its clock low too, so that the clock tree and its power
+would stay release 1.2's, but sign-off's frozen clock tree then counted the 94 spare
+flops of that layout as flops added to the tree. Each spare flop's clock is
+therefore on the nearest clock leaf net with room under the fanout of eight, the
+leaf is routed anew, and the spares configuration leaves the clock tree out of its
+frozen table. The flops' clock pins cost about 0.3 mW on the workload. Every gate
+input is tied, and outputs are left open. The flop has six signal pins and keeps the
+padding rule.
+
+Islands
+~~~~~~~
+
+Islands stand on a lattice of diamonds of radius 135 um over the core, so that a
+cell is at most 135 um from the nearest lattice point. Each spare goes into free
+sites within 30 um of its island's point (the flop, the widest, within 60 um), in
+place of filler cells, where no Metal1 wire of the routed layout crosses it, no
+Metal2 wire covers one of its pins, and the padding rule holds against its
+neighbours. A lattice point without room moves up to 20 um, and one that still finds
+none, on an SRAM or among crowded pin registers, is left out. Further islands are
+then added at the cell farthest from a full island, moved up to 120 um where it has
+no room, until every standard cell is within 150 um of one. A place where no island
+finds room within 120 um is set aside with the cells within 30 um of it, and the
+bound is missed there. The distance is measured from the cell's
+centre to the farthest of the island's ten spares, so that every type is within
+the bound. eco1's new cells sat up to 157 um from their starts, and setup repair then
+added 102 buffers.
+
+Estimates
+~~~~~~~~~
+
+These were set before the spares stage ran.
+
+============================  =========  =============================================
+figure                        estimate   basis
+============================  =========  =============================================
+islands                       70         75 lattice points, 17 of them at SRAMs, and
+                                         about 12 added for the bound
+spare cells                   700        2.0% of the 35,352 cells
+tie cells                     280        four an island
+tie nets                      280        every spare input on a tie, eight a tie
+cells added                   980        spares and ties; fillers come on top
+fillers removed               2,000      about two for each new cell
+nets rerouted                 280        the new tie nets; the router holds every
+                                         other wire
+largest distance to an island 150 um     the bound
+power                         +0.01 mW   leakage of 980 cells; nothing toggles
+============================  =========  =============================================
+
+The sign-off configuration's goals take twice these estimates: ``cells_added`` at
+most 1,960 and ``nets_rerouted`` at most 560.
+
+Routing in metal alone
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both the spares layout and eco2 route only the nets that they change. The router
+works on a copy of the layout in which every other net's wiring is fixed metal of its
+own net, and the new wiring is spliced into the layout, so that every other net keeps
+its wires and vias exactly. The router would otherwise move neighbouring wires and
+clock trunks too.
+
+eco2 in metal
+~~~~~~~~~~~~~
+
+eco2 adds ``STATUS`` bit 22 and the ``ID`` 0x48460003 (see the interface). The netlist
+delta against the spares layout's routed netlist is one register and seven gates:
+``nand2_1``, ``a21oi_1``, two ``a22oi_1``, ``and4_1``, ``inv_1`` and ``o21ai_1``.
+The register's next state is set by the refusal and cleared by the ``STATUS`` read
+decode, which the layout already has, ``ring_out_data[22]`` reads the register under
+that decode, and ``ring_out_data[0]`` takes the new ``ID`` bit. No island holds an
+``and4_1``, so it maps onto two ``nand2_1`` and a ``nor2_1``. Two gates lose their
+loads, and they stay where they are.
+
+The used spare flop is hung on the nearest ``ring_clk`` leaf net with fewer than eight
+sinks and on a net of the ring reset's tree with room, and is stitched into chain 7
+between two neighbouring flops of that chain. Nearly every scan enable net carries
+eight loads, so a spare ``buf_2`` of the same island hangs on the nearest one, takes
+one of its loads, and drives that load and the new register's scan enable.
+
+Masks
+^^^^^
+
+The first plan let eco2 change Metal1 to Metal4 and Via1 to Via3 only. The mapping
+then found that four nets that gain loads (``_00934_``, ``_05983_``, ``_06254_`` and
+``u_ring.intra_bias[6]``) run on Metal5 today, and the delta leaves no other net
+with their function. The router keeps a net's wires only on the layers of its
+range, and on its first eco2 route it laid these four nets again within Metal1 to
+Metal4 and dropped their Metal5. eco2 may therefore change Metal1 to Metal5 and
+Via1 to Via4, and the router keeps off the reserved Metal5 tracks as the flow does.
+TopMetal1, TopVia1, TopMetal2 and TopVia2 are kept, and the eco2 configuration names
+them under ``[frozen] layers``, so that sign-off proves them unchanged along with the
+base layers. The masks that eco2 changes are Metal1 to Metal5 and Via1 to Via4.
+
+The clock rule binds only the trunk and branch nets from the ports through the last
+cluster buffers. The spare flop joins a ``ring_clk`` leaf net, which the rule does
+not cover, so the clock connection needs no double width. A net that only gains pins
+keeps its wiring, and the router adds to it. A net that loses a pin is routed anew,
+and a net left with its driver alone has its wires cut back.
+
+Estimates
+^^^^^^^^^
+
+These were set before the mapping stage ran.
+
+=====================  =========  =================================================
+figure                 estimate   basis
+=====================  =========  =================================================
+spares used            10         the register, six gates, and three for the
+                                  ``and4_1``
+islands used           2          only one ``a22oi_1`` an island
+new nets               10         the delta's eight and two inside the ``and4_1``
+nets that gain pins    20         the gates' inputs, clock, reset, scan enable and
+                                  the chain
+nets routed anew       10         the used spares' tie nets, two nets that lose a
+                                  register pin, the chain's
+nets rerouted          40         the sum
+cells added or moved   0          a metal-only change
+power                  +0.01 mW   one register on ``ring_clk`` at 25 MHz
+=====================  =========  =================================================
+
+The configuration's goal for ``nets_rerouted`` is twice the estimate, 80.
