@@ -456,9 +456,10 @@ requirements, the plan and the interface, gave seven cases.
        router laid them again and dropped 434 um of Metal5 and ten Via4s, so the
        plan's kept Metal5 could not hold.
      - major
-     - eco2's layer range is Metal1 to Metal5, and the plan's Masks section says so
-       with the reason. TopMetal1 and up are kept, and the router's check stops a
-       route that moves or cuts an extended net's old wiring.
+     - The router's range takes Metal5 in, so that extended nets keep their
+       wiring, while nets routed anew or cut back must lie within Metal1 to Metal4.
+       The router's check stops a route that moves or cuts an extended net's old
+       wiring, and Via4 and Metal5 stay under the frozen layers.
      - eco2's route stage (its check of the old wiring of every extended net);
        sign-off's frozen layers on eco2
    * - R43

@@ -976,22 +976,24 @@ one of its loads, and drives that load and the new register's scan enable.
 Masks
 ^^^^^
 
-The first plan let eco2 change Metal1 to Metal4 and Via1 to Via3 only. The mapping
-then found that four nets that gain loads (``_00934_``, ``_05983_``, ``_06254_`` and
-``u_ring.intra_bias[6]``) run on Metal5 today, and the delta leaves no other net
-with their function. The router keeps a net's wires only on the layers of its
-range, and on its first eco2 route it laid these four nets again within Metal1 to
-Metal4 and dropped their Metal5. eco2 may therefore change Metal1 to Metal5 and
-Via1 to Via4, and the router keeps off the reserved Metal5 tracks as the flow does.
-TopMetal1, TopVia1, TopMetal2 and TopVia2 are kept, and the eco2 configuration names
-them under ``[frozen] layers``, so that sign-off proves them unchanged along with the
-base layers. The masks that eco2 changes are Metal1 to Metal5 and Via1 to Via4.
+eco2 may change Metal1 to Metal4 and Via1 to Via3. Metal1 to Metal3 carry the tie
+nets and the short local nets, and Metal4 is left to the router for the longer
+connections across the ring registers. Four nets that gain loads (``_00934_``,
+``_05983_``, ``_06254_`` and ``u_ring.intra_bias[6]``) run on Metal5 today, and the
+delta leaves no other net with their function. The router keeps a net's wires only
+on the layers of its range: on a first route within Metal1 to Metal4 it laid these
+four nets again and dropped their Metal5. Its range therefore takes Metal5 in, while
+every net that is routed anew or cut back must lie within Metal1 to Metal4, and a
+net that only gains pins keeps its wiring. Via4, Metal5, TopVia1, TopMetal1, TopVia2
+and TopMetal2 are kept, and the eco2 configuration names them under ``[frozen]
+layers``, so that sign-off proves them unchanged along with the base layers. The
+masks that eco2 changes are Metal1 to Metal4 and Via1 to Via3.
 
 The clock rule binds only the trunk and branch nets from the ports through the last
 cluster buffers. The spare flop joins a ``ring_clk`` leaf net, which the rule does
-not cover, so the clock connection needs no double width. A net that only gains pins
-keeps its wiring, and the router adds to it. A net that loses a pin is routed anew,
-and a net left with its driver alone has its wires cut back.
+not cover, so the clock connection needs neither Metal5 nor the double width. A net
+that loses a pin is routed anew, and a net left with its driver alone has its wires
+cut back to the layers above the range.
 
 Estimates
 ^^^^^^^^^

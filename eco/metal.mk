@@ -106,8 +106,11 @@ ifeq ($(ECO),$(ECO2_NAME))
 # The delta justifies the rare nets of the changed cones, which eco2's STATUS
 # read decode needs, and the mapping puts it onto free spares within the
 # islands' bound, in metal on the layers that the plan lets eco2 change.
-# Four nets that gain loads run on Metal5, and the router keeps a net's wires
-# only within its layer range, so the range takes Metal5 in.
+# eco2 changes Metal1 to Metal4. Four nets that gain loads run on Metal5, and
+# the router keeps a net's wires only within its range, so its range takes
+# Metal5 in, while nets are routed anew or cut back only within Metal1 to
+# Metal4. Sign-off holds Metal5 and above unchanged.
+MAP_LAYERS := Metal1-Metal4
 METAL_LAYERS := Metal1-Metal5
 DELTA_DIR := $(FLOW_BUILD)/delta
 
@@ -122,13 +125,13 @@ $(DELTA_DIR)/edits.tcl: $(KEYS)/delta.key
 
 $(KEYS)/changes.key: $(DELTA_DIR)/edits.tcl FORCE
 	$(call content_key,$(DELTA_DIR)/edits.tcl $(START_FINAL)/final.def $(SPARE_MAP) $(START_FINAL)/scan_chains.rpt $(ROUTE_LEFS) $(STD_LIB_SLOW) \
-	  eco/map_spares.py flow/defread.py flow/lef.py flow/rules_check.py,$(SPARE_BOUND) $(METAL_LAYERS))
+	  eco/map_spares.py flow/defread.py flow/lef.py flow/rules_check.py,$(SPARE_BOUND) $(MAP_LAYERS))
 
 $(METAL_CHANGES)/patched.def: $(KEYS)/changes.key
 	rm -rf $(METAL_CHANGES) $(METAL_CHANGES).new
 	python3 eco/map_spares.py --edits $(DELTA_DIR)/edits.tcl --def $(START_FINAL)/final.def --spare-map $(SPARE_MAP) \
 	  --chains $(START_FINAL)/scan_chains.rpt --lef $(ROUTE_LEFS) --liberty $(STD_LIB_SLOW) --bound $(SPARE_BOUND) \
-	  --layers $(METAL_LAYERS) --out $(METAL_CHANGES).new > $(FLOW_BUILD)/map.log 2>&1 || { tail -20 $(FLOW_BUILD)/map.log; exit 1; }
+	  --layers $(MAP_LAYERS) --out $(METAL_CHANGES).new > $(FLOW_BUILD)/map.log 2>&1 || { tail -20 $(FLOW_BUILD)/map.log; exit 1; }
 	mv $(METAL_CHANGES).new $(METAL_CHANGES)
 endif
 

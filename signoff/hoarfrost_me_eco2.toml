@@ -13,12 +13,12 @@ def = "$flow/final/final.def"
 gds = "$flow/final/hoarfrost_me.gds"
 
 # FROZEN LAYOUT
-# A metal-only change: the base layers and the plan's kept masks, TopMetal1
-# and above, stay as the spares layout has them.
+# A metal-only change: the base layers and the plan's kept masks, Via4,
+# Metal5 and above, stay as the spares layout has them.
 [frozen]
 start = "$start/final/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # TARGETS OF THE ECO
 # The plan's estimate is 40 rerouted nets.
