@@ -40,6 +40,7 @@ TIE_FANOUT = 8
 HIGH_INPUTS = set()
 CLOCK_PIN = ("flop", "CLK")
 LEAF_NET = re.compile(r"^clknet_leaf_")
+REGISTER = re.compile(r"^sg13g2_s?df")
 
 SITE = 0.48
 ROW_HEIGHT = 3.78
@@ -365,11 +366,15 @@ def main():
         macro = library.macros.get(component["master"])
         if macro is not None and component["x"] is not None:
             positions[name] = (component["x"] + macro.width / 2, component["y"] + macro.height / 2)
-    # The router moves a leaf's wires where a branch joins them, so each leaf
-    # that takes a spare flop is routed anew.
+    # Only leaves that drive registers alone take a spare flop: a leaf that
+    # drives tree buffers is a trunk under the clock rule, and one that drives
+    # clock gates comes early. The router moves a leaf's wires where a branch
+    # joins them, so each leaf that takes a spare flop is routed anew.
     leaves = {}
     for net, pins in design.nets.items():
-        if LEAF_NET.match(net):
+        loads = [(owner, pin) for owner, pin in pins if pin != "X"]
+        if LEAF_NET.match(net) and all(pin == "CLK" and owner in design.components
+                                       and REGISTER.match(design.components[owner]["master"]) for owner, pin in loads):
             sinks = [positions[owner] for owner, pin in pins if owner in positions and pin == "CLK"]
             leaves[net] = {"sinks": sinks, "loads": len(pins) - 1}
     sink_points = [(net, x, y) for net, leaf in leaves.items() for x, y in leaf["sinks"]]

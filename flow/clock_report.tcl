@@ -26,13 +26,29 @@ source [file dirname [file normalize [info script]]]/clocks.tcl
 
 # ARRIVALS
 # Every rising-edge register and every SRAM clock pin counts, at the middle of
-# its early and late arrival. Clock gates are no sinks.
+# its early and late arrival. Clock gates are no sinks, and neither are spare
+# flip-flops, whose scan enable comes from a tie cell: they hang on the
+# nearest leaf, gated or not, and hold no state of the design.
+proc is_spare_flop {cell} {
+  set inst [sta::sta_to_db_inst $cell]
+  set iterm [$inst findITerm SCE]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  set driver [net_driver [$iterm getNet]]
+  return [expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
 proc arrivals {clock} {
   set head "([get_name $clock] ^) r "
   set found {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [$pin instance]
     if {[get_property $cell is_clock_gate]} {
+      continue
+    }
+    if {[is_spare_flop $cell]} {
+      incr ::spare_flops
       continue
     }
     with_output_to_variable text [list report_arrival -digits 6 $pin]
@@ -46,6 +62,7 @@ proc arrivals {clock} {
 }
 
 set failures {}
+set spare_flops 0
 set file [open $::env(REPORT) w]
 puts $file "corner $corner, parasitics [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne "" ? [file tail $::env(SPEF)] : "estimated from placement"}]"
 puts $file "limits for $judged_clock: insertion $insertion_limit ns, register skew $skew_limit ns, SRAM clock offsets by size $sram_offsets ns"
@@ -119,6 +136,9 @@ foreach clock [all_clocks] {
 }
 if {[lsearch -exact [lmap clock [all_clocks] {get_name $clock}] $judged_clock] < 0} {
   lappend failures "no clock $judged_clock"
+}
+if {$spare_flops} {
+  puts $file "spare flip-flops left out: $spare_flops clock pins"
 }
 puts $file ""
 foreach line $failures {
