@@ -32,12 +32,14 @@ TIE_LOW = ("sg13g2_tielo", "L_LO")
 TIE_HIGH = ("sg13g2_tiehi", "L_HI")
 TIE_FANOUT = 8
 
-# Every input is held low, and the high tie has no load, so that each island
-# has a tie high with room for a constant that an ECO changes to 1. The flop
-# is held in reset, so that it reads 0. Its clock goes on the nearest clock
-# leaf net with room, since sign-off's frozen clock tree takes a flop with a
-# tied clock for an added one.
+# Every input is held low, and the high tie keeps room for a constant that an
+# ECO changes to 1. The flop is held in reset, so that it reads 0. Its clock
+# goes on the nearest register leaf with room within LEAF_REACH um, since
+# sign-off's frozen clock tree took tied ones for added flops; a longer branch
+# broke the clock slew limit (150.64 ps at typical), so a flop with no such
+# leaf keeps its clock on the high tie.
 HIGH_INPUTS = set()
+LEAF_REACH = 40.0
 CLOCK_PIN = ("flop", "CLK")
 LEAF_NET = re.compile(r"^clknet_leaf_")
 REGISTER = re.compile(r"^sg13g2_s?df")
@@ -333,33 +335,6 @@ def main():
         else:
             blocked.append(cell)
 
-    # TIES
-    nets = []
-    for island in islands:
-        names = {kind: name for name, kind, _, _, _, _ in island["cells"]}
-        low = [names["tielo0"], names["tielo1"], names["tielo2"]]
-        loads = {low_tie: [] for low_tie in low}
-        high = []
-        slot = 0
-        for kind, master in ISLAND:
-            macro = library.macros[master]
-            for pin in sorted(name for name, (direction, _) in macro.pins.items() if direction == "INPUT"):
-                if (kind, pin) == CLOCK_PIN:
-                    continue
-                if (kind, pin) in HIGH_INPUTS:
-                    high.append((names[kind], pin))
-                    continue
-                tie = low[slot // TIE_FANOUT]
-                loads[tie].append((names[kind], pin))
-                slot += 1
-        if slot > len(low) * TIE_FANOUT:
-            sys.exit("an island has more tied inputs than its ties can drive")
-        for index, tie in enumerate(low):
-            nets.append((f"spare_{island['number']:03d}_low{index}", (tie, TIE_LOW[1]), loads[tie]))
-        if high:
-            nets.append((f"spare_{island['number']:03d}_high", (names["tiehi"], TIE_HIGH[1]), high))
-        new_components.extend(island["cells"])
-
     # CLOCK LEAVES
     positions = {}
     for name, component in design.components.items():
@@ -380,20 +355,51 @@ def main():
     sink_points = [(net, x, y) for net, leaf in leaves.items() for x, y in leaf["sinks"]]
     sink_array = numpy.array([(x, y) for _, x, y in sink_points])
     clock_pins = defaultdict(list)
+    hung = set()
     for island in islands:
         for name, kind, master, x, y, orient in island["cells"]:
             if kind != "flop":
                 continue
             centre = numpy.array(island["types"]["flop"])
-            order = numpy.argsort(numpy.abs(sink_array - centre).sum(axis=1), kind="stable")
-            for index in order:
+            distances = numpy.abs(sink_array - centre).sum(axis=1)
+            for index in numpy.argsort(distances, kind="stable"):
                 net = sink_points[index][0]
+                if distances[index] > LEAF_REACH:
+                    break
                 if leaves[net]["loads"] < TIE_FANOUT:
                     leaves[net]["loads"] += 1
                     clock_pins[net].append(f"( {name} CLK )")
+                    hung.add(name)
                     break
-            else:
-                sys.exit(f"no clock leaf net with room for {name}")
+
+    # TIES
+    nets = []
+    for island in islands:
+        names = {kind: name for name, kind, _, _, _, _ in island["cells"]}
+        low = [names["tielo0"], names["tielo1"], names["tielo2"]]
+        loads = {low_tie: [] for low_tie in low}
+        high = []
+        slot = 0
+        for kind, master in ISLAND:
+            macro = library.macros[master]
+            for pin in sorted(name for name, (direction, _) in macro.pins.items() if direction == "INPUT"):
+                if (kind, pin) == CLOCK_PIN:
+                    if names[kind] not in hung:
+                        high.append((names[kind], pin))
+                    continue
+                if (kind, pin) in HIGH_INPUTS:
+                    high.append((names[kind], pin))
+                    continue
+                tie = low[slot // TIE_FANOUT]
+                loads[tie].append((names[kind], pin))
+                slot += 1
+        if slot > len(low) * TIE_FANOUT:
+            sys.exit("an island has more tied inputs than its ties can drive")
+        for index, tie in enumerate(low):
+            nets.append((f"spare_{island['number']:03d}_low{index}", (tie, TIE_LOW[1]), loads[tie]))
+        if high:
+            nets.append((f"spare_{island['number']:03d}_high", (names["tiehi"], TIE_HIGH[1]), high))
+        new_components.extend(island["cells"])
 
     # PATCHED DEF
     gone = set(removed_fillers)
@@ -449,7 +455,8 @@ def main():
         f"spare cells: {spares} ({100.0 * spares / len(cells):.2f}% of the {len(cells)} placed cells), tie cells: "
         f"{len(new_components) - spares}, tie nets: {len(nets)}",
         f"fillers removed: {len(gone)}",
-        f"clock leaf nets that gain a spare flop: {len(clock_pins)}",
+        f"clock leaf nets that gain a spare flop: {len(clock_pins)}, spare flops on a leaf: {len(hung)}, "
+        f"on the high tie: {len(islands) - len(hung)}",
         f"sites used: {round(area / ROW_HEIGHT / SITE)} ({area:.1f} um2)",
         f"largest distance from a cell to a full island: {reach:.1f} um at ({cell[0]:.1f}, {cell[1]:.1f}), bound {args.bound:g} um, "
         f"{int((reaches(cells, islands) > args.bound).sum())} cells beyond it",
