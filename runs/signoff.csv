@@ -29,6 +29,21 @@ hoarfrost_me_eco1,setup_slack_ns,0.799017
 hoarfrost_me_eco1,synth_cells,29349
 hoarfrost_me_eco1,timed_endpoints,34115
 hoarfrost_me_eco1,wire_length_um,2.73081e+06
+hoarfrost_me_eco2,bench_cycles,93504
+hoarfrost_me_eco2,bench_mb_cycles,177
+hoarfrost_me_eco2,cell_area_um2,742095
+hoarfrost_me_eco2,core_area_um2,2.45122e+06
+hoarfrost_me_eco2,die_area_um2,2.52041e+06
+hoarfrost_me_eco2,excepted_endpoints,5705
+hoarfrost_me_eco2,exceptions,11
+hoarfrost_me_eco2,hold_slack_ns,0.049212
+hoarfrost_me_eco2,max_delays_ns,47.518
+hoarfrost_me_eco2,period_ns,7.518
+hoarfrost_me_eco2,power_mw,50.4376
+hoarfrost_me_eco2,setup_slack_ns,0.793096
+hoarfrost_me_eco2,synth_cells,29217
+hoarfrost_me_eco2,timed_endpoints,34121
+hoarfrost_me_eco2,wire_length_um,2.75011e+06
 hoarfrost_me_s160,bench_cycles,93521
 hoarfrost_me_s160,bench_mb_cycles,176.9
 hoarfrost_me_s160,cell_area_um2,720028
@@ -44,3 +59,18 @@ hoarfrost_me_s160,setup_slack_ns,0.366378
 hoarfrost_me_s160,synth_cells,29354
 hoarfrost_me_s160,timed_endpoints,34115
 hoarfrost_me_s160,wire_length_um,2.68504e+06
+hoarfrost_me_spares,bench_cycles,93504
+hoarfrost_me_spares,bench_mb_cycles,177
+hoarfrost_me_spares,cell_area_um2,742095
+hoarfrost_me_spares,core_area_um2,2.45122e+06
+hoarfrost_me_spares,die_area_um2,2.52041e+06
+hoarfrost_me_spares,excepted_endpoints,5703
+hoarfrost_me_spares,exceptions,11
+hoarfrost_me_spares,hold_slack_ns,0.049212
+hoarfrost_me_spares,max_delays_ns,47.518
+hoarfrost_me_spares,period_ns,7.518
+hoarfrost_me_spares,power_mw,50.4419
+hoarfrost_me_spares,setup_slack_ns,0.793096
+hoarfrost_me_spares,synth_cells,29349
+hoarfrost_me_spares,timed_endpoints,34115
+hoarfrost_me_spares,wire_length_um,2.74788e+06
