@@ -489,10 +489,10 @@ requirements, the plan and the interface, gave seven cases.
      - The plan tied the spare flops' clocks low and kept the tree's power, but the
        layout put them on clock leaves, one 307 um from its leaf's other pins.
      - minor
-     - The plan gives the clock on the nearest leaf with room and its reason (the
-       frozen clock tree counted tied flops as added) and the power. All leaves may
-       now take a spare flop, since each is routed anew, so the nearest with room is
-       taken.
+     - The plan gives the clock on the nearest register leaf with room and its
+       reason (the frozen clock tree counted tied flops as added). A flop whose
+       nearest such leaf is over 40 um away keeps its clock on the high tie, since
+       longer branches broke sign-off's clock slew limit.
      - spares sign-off (power, slack, frozen); the run record's leaf distances
    * - R47
      - The stage stopped adding islands at the first cell without room, (1559.3,

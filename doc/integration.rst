@@ -345,6 +345,41 @@ cycles a macroblock (203.1 at 96 cycles), within the 240 of the sustained rate.
 The grade's scan chains hold 915 flip-flops each on ``core_clk`` (chains 0 to 6)
 and 669 on ``ring_clk``, on the same ports.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.4 makes the 133 MHz block ready for changes in metal alone. The spares
+layout (``hoarfrost_me_spares``) is release 1.2's routed block with 126 islands of
+spare cells in free sites, and eco2 (``hoarfrost_me_eco2``) is one such change made
+on it. A chip whose core clock runs at 133 MHz takes the spares layout, so that a
+later fix needs new metal masks only, or eco2 if it wants ``STATUS`` bit 22 and
+``ID`` 0x48460003 (interface). Both keep release 1.2's ports, pin shapes, pin order,
+outline, supply straps and reserved Metal5 tracks, which their sign-off compares,
+and eco2 keeps every base layer and Via4 to TopMetal2 of the spares layout. Figures
+come from their layouts and the reports that ``make signoff`` writes on them (run
+record ``runs/16_spares_eco2.rst``).
+
+``make spares-handoff`` and ``make eco2-handoff`` check each level's views against
+its layout and collect them in ``build/handoff_spares/`` and ``build/handoff_eco2/``,
+laid out as above. The spares hand-off also holds the spare map
+(``reports/spare_map.txt``): each spare and tie cell with its type, island and
+place. Each island holds an ``sg13g2_sdfrbpq_1``, two ``nand2_1``, an ``o21ai_1``,
+an ``a21oi_1``, an ``a22oi_1``, a ``nor2_1``, an ``inv_1``, an ``xnor2_1`` and a
+``buf_2``, three ``tielo`` that tie every spare input low, and a ``tiehi`` that
+holds only the clock of a spare flop that no register leaf within 40 um could
+take. The spare flops sit in reset and hold no state; the others hang on their
+nearest register leaf and add a little clock load.
+
+A later metal-only change is made as eco2 was: the RTL and test change as a patch
+after eco2's in ``eco/``, its synthesis, the netlist delta against the spares or eco2
+layout's routed netlist, the mapping onto free spares within 150 um of their loads
+(``eco/map_spares.py``, which stops and names the type and place that it lacks), the
+router on the changed nets alone with every other wire held, and sign-off with the
+block's limits and a frozen table that keeps the base layers and the masks that
+the change must not touch. eco2 changed Metal1 to Metal4 and Via1 to Via3 only, so
+a chip that takes eco2 over the spares layout needs new masks for those seven
+layers.
+
 What the chip provides
 ----------------------
 

@@ -887,7 +887,8 @@ cell                   count  use
 ``sg13g2_xnor2_1``     1      counters and compares
 ``sg13g2_buf_2``       1      repair of setup or slew
 ``sg13g2_tielo``       3      the spares' inputs, eight pins each
-``sg13g2_tiehi``       1      no load, eight pins free for a constant 1
+``sg13g2_tiehi``       1      the flop's clock where no leaf is near, and
+                                    seven pins free for a constant 1
 =====================  =====  ================================================
 
 A gate type that no island holds is mapped onto a few island cells of the same
@@ -898,11 +899,14 @@ The spare flop's data, scan and reset inputs are tied low, so it sits in reset a
 reads 0. The first plan tied its clock low too, so that the clock tree and its power
 would stay release 1.2's, but sign-off's frozen clock tree then counted the 94 spare
 flops of that layout as flops added to the tree. Each spare flop's clock is
-therefore on the nearest clock leaf net with room under the fanout of eight, the
-leaf is routed anew, and the spares configuration leaves the clock tree out of its
-frozen table. The flops' clock pins cost about 0.3 mW on the workload. Every gate
-input is tied, and outputs are left open. The flop has six signal pins and keeps the
-padding rule.
+therefore on the nearest leaf net with room under the fanout of eight that drives
+registers alone, where one lies within 40 um, and the leaf is routed anew. With
+every spare flop on a leaf, some up to 300 um away, sign-off's clock slew limit
+failed at a spare flop (150.64 ps at typical) and the workload's power rose by
+0.45 mW, so a flop with no leaf within 40 um keeps its clock on the island's high
+tie. The spares configuration leaves the clock tree out of its frozen table. Every
+gate input is tied, and outputs are left open. The flop has six signal pins and
+keeps the padding rule.
 
 Islands
 ~~~~~~~

@@ -450,3 +450,75 @@ of each run stands beside this table.
      - --
      - 0
      - 2.451
+   * - 16_spares_eco2 (spares, first layout)
+     - eco1's layout + 94 islands, spare flops' clocks tied
+     - spares final database; partial sign-off (frozen, equiv, rtl): frozen
+       fails, clock_tree counts 94 spare flops as added
+     - 4
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 0 (router)
+     - 2.451
+   * - 16_spares_eco2 (spares, 94 islands on leaves)
+     - eco1's layout + 94 islands, spare flops on their nearest leaves
+     - full sign-off: every check passes but record; power 50.46 mW, 1,316 cells
+       added, 462 nets rerouted, 890 cells beyond 150 um (review R47)
+     - 4
+     - 36,668 placed
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - 2.451
+   * - 16_spares_eco2 (spares, record before the leaf reach)
+     - d198d5a to 6647844 (126 islands, every spare flop on a leaf)
+     - partial sign-off with ``--record``: clocks fails, slew 150.64 ps at
+       ``spare_095_flop/CLK``; power 50.592 mW
+     - 4
+     - 37,116 placed
+     - +0.794
+     - 0
+     - +0.049
+     - --
+     - 0 (router)
+     - 2.451
+   * - 16_spares_eco2 (eco2, first route)
+     - eco2 delta on the spares layout, mapping and router within Metal1 to Metal4
+     - route stage stops: the four extended nets on Metal5 laid again within
+       Metal4 (``_00934_: the router moved or cut the old wiring``)
+     - 4
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2.451
+   * - 16_spares_eco2 (spares, record)
+     - 82ab9db (spare flops on leaves within 40 um)
+     - partial sign-off with ``--record``, 21 checks pass; own clock report and
+       manufacturability pass
+     - 4
+     - 37,116 placed
+     - +0.793
+     - 0
+     - +0.049
+     - --
+     - 0 (router)
+     - 2.451
+   * - 16_spares_eco2 (eco2, record)
+     - 82ab9db (eco2 patch, mapping within Metal1 to Metal4, router to Metal5)
+     - partial sign-off with ``--record``, 21 checks pass, frozen 11 of 11;
+       own clock report, manufacturability and scan shift pass
+     - 4
+     - 37,116 placed
+     - +0.793
+     - 0
+     - +0.049
+     - --
+     - 0 (router)
+     - 2.451

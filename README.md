@@ -12,13 +12,42 @@ at 133 MHz, with nine SRAMs, and comes also as the speed grade s160 at 160 MHz.
 <img src="runs/pictures/layout.png" width="400" alt="routed hoarfrost_me, release 1.2"> <img src="runs/pictures/s160_layout.png" width="400" alt="routed hoarfrost_me, grade s160">
 
 Release 1.2 at 133 MHz (left) and the grade s160 at 160 MHz (right), both from the
-release 1.3 run.
+release 1.3 run. The spare islands of release 1.4 and eco2's used spares and routed
+nets are in `runs/pictures/spares_islands.png` and `runs/pictures/eco2_spares.png`.
 
 The specification is `doc/plan.rst` with `doc/interface.rst`, the review findings
 and what covers them are in `doc/design_review.rst`, and the chip team's notes are
 in `doc/integration.rst`.
 
 ## Status
+
+Release 1.4 makes the 133 MHz block ready for changes in metal alone and proves it
+with one (plan, Spare cells and metal-only changes; `runs/16_spares_eco2.rst`). The
+spares layout, `hoarfrost_me_spares` in `build/spares`, is release 1.2's routed
+database with 126 islands of ten spare cells and four ties in free sites, in place
+of filler cells, with no start cell moved or resized (`eco/spares.py`); the spare
+map is part of its hand-off. eco2, `hoarfrost_me_eco2` in `build/eco2`, adds
+`STATUS` bit 22 (a cursor shape write was refused since `STATUS` was last read) and
+`ID` 0x48460003 as a patch after eco1's (`eco/eco2.patch`), and its layout maps the
+netlist delta onto free spares and routes only the changed nets, so that it changes
+Metal1 to Metal4 and Via1 to Via3 and no cell (`eco/map_spares.py`,
+`eco/route_nets.py`). Each has its own sign-off configuration with the block's
+limits and a `[frozen]` table: the spares layout keeps placement, ports, pins, pin
+order and outline, eco2 the base layers and Via4 to TopMetal2 besides.
+
+**Release 1.4 is not signed off yet.** Its release run, `make signoff` as one
+command from a clean checkout of commit 82ab9db beside the project's own, started at
+04:26 UTC and was still running when this landed; the clone was moved on to commit
+8717f93, which adds only the two levels' rows to `runs/signoff.csv`, before its
+sign-off of the spares layout reads them. Its verdicts are not recorded here. The
+spares layout and eco2 each passed a partial sign-off with `--record` on 21 checks
+of their final layouts (setup +0.793 ns, hold +0.049 ns, power 50.442 and 50.438 mW,
+clock slew 78.3 ps, frozen tables with no start cell moved and, for eco2, no cell
+added, removed or resized and Via4 to TopMetal2 unchanged), and their own clock
+reports, manufacturability checks and eco2's scan shift simulation pass
+(`runs/16_spares_eco2.rst`). Releases 1.1, 1.2 and 1.3 rebuilt to their recorded
+final DEFs after the one shared script change, and the release run compares all
+three.
 
 Release 1.3 adds the speed grade s160, the block with `core_clk` at 160 MHz
 (6.25 ns), beside release 1.2 at 133 MHz. The grade is release 1.2's function laid
@@ -77,6 +106,27 @@ cases of release 1.2 and of the grade are the patched copy's.
 
 Open points:
 
+- Release 1.4's release run had not finished when this landed (above); until it
+  passes, the spares layout and eco2 are not signed off.
+- The plan's aim of 150 um from every cell to a full island is missed at one place,
+  the channel between the two vote SRAMs, where no island finds room within 120 um:
+  six cells stay up to 163.8 um from one. Reaching the other far cells took 67
+  islands beyond the lattice's 59, so the layout holds 1,260 spares, 3.56% of the
+  cells, against the plan's estimate of 700 (about 2%). An island's spares spread up
+  to 60 um where rows are crowded, and the distance is measured to the farthest one.
+- 38 of the 126 spare flops keep their clocks on a tie, since no register leaf with
+  room lies within 40 um; a change that uses one hangs its clock in metal, as eco2
+  did. The spares configuration leaves the clock tree out of its frozen table,
+  because sign-off counted the first layout's tied spare flops as flops added to the
+  tree.
+- The directed check of a refusal in the same `ring_clk` cycle as a `STATUS` load
+  is unreachable: the node's packet registers hold the refused write on the edge
+  after its header. `shape_burst` reaches the two nearest timings.
+- eco2's netlist delta needs `--justify-rare` (the `STATUS` read decode is true on
+  too few random words), and one rare net with more than 20 leaves is not
+  justified; sign-off's equivalence check on the final layout is the proof.
+- The mapping's path for a constant (a tie of the right polarity with room) was not
+  exercised; eco2 needs none.
 - The grade's first estimate of its size (35,650 routed cells) was written after its
   first layout, not before it (R39). The grade holds 35,100, release 1.2 35,352.
 - The grade's bank address class reads +1.446 ns against +1.709 ns before the
@@ -138,6 +188,7 @@ Open points:
 | 1.1 | aac248a | `make signoff`, SIGNOFF PASS with `--release` (`runs/13_release_1_1.rst`) | 35,041 | +0.809 ns | +0.049 ns | 49.95 mW | 177 | `git checkout aac248a && make signoff` |
 | 1.2 | 1dc3d14 | `make signoff`, SIGNOFF PASS for `hoarfrost_me` and `hoarfrost_me_eco1` with `--release` (`runs/14_eco1.rst`) | 35,352 | +0.799 ns | +0.049 ns | 50.14 mW | 177 | `git checkout 1dc3d14 && make signoff` |
 | 1.3 | d5ea0ec | `make signoff`, SIGNOFF PASS for `hoarfrost_me`, `hoarfrost_me_eco1` and `hoarfrost_me_s160` with `--release` (`runs/15_s160.rst`); the row gives the grade s160 at 160 MHz | 35,100 | +0.366 ns | +0.075 ns | 60.69 mW | 177 | `git checkout d5ea0ec && make signoff` |
+| 1.4 | 82ab9db | release run started, not finished when this landed; partial runs with `--record` pass 21 checks on each level (`runs/16_spares_eco2.rst`); the row gives the spares layout and eco2 | 37,116 placed | +0.793 ns | +0.049 ns | 50.44 mW | 177 | `git checkout 82ab9db && make signoff` |
 
 Each row's figures come from its release run on a clean checkout beside the
 project's own. A release's hand-off folder is `make handoff` at its commit; from
@@ -182,6 +233,24 @@ limits are the same for both grades apart from the core period.
 | scan shift, four-state reset (at the grade's period), cursor SRAM inputs | pass | pass | pass (reset at 6.25 ns) | `tests/netlist/` |
 | coverage | 90% of lines and branches | 99.7% lines, 99.0% branches (the patched copy) | 99.65% lines, 99.03% branches (the same RTL) | sign-off `coverage` |
 
+The metal levels of release 1.4 against the same limits, from the partial runs with
+`--record` on their layouts (`runs/16_spares_eco2.rst`):
+
+| target | limit | spares | eco2 | source |
+|---|---|---|---|---|
+| core clock, setup (slow) | 7.518 ns | +0.793 ns | +0.793 ns | sign-off `slack` |
+| hold (fast) | 0 or more | +0.049 ns | +0.049 ns | sign-off `slack` |
+| core clock insertion / skew | 2.7 / 0.6 ns at most | 1.823 / 0.187 ns (sign-off), 1.960 / 0.167 ns (own report, spare flops apart) | the same | sign-off `clocks`, `flow/clock_report.tcl` |
+| clock slew | 150 ps at most | 78.3 ps | 78.3 ps | sign-off `clocks` |
+| static IR drop, worst rail | 3% at most | 0.201% | 0.201% | sign-off `ir` |
+| power on the workload, typical | within 1% of 50.14 mW (spares), of the spares layout's (eco2) | 50.442 mW (+0.60%) | 50.438 mW (-0.01%) | sign-off `power` |
+| cells added, removed, moved, resized | spares: added at most 1,960, moved and resized 0; eco2: all 0 | 1,676, 0, 0, 0 | 0, 0, 0, 0 | sign-off `frozen`, `goals` |
+| nets rerouted | twice the plan's estimate: 560 (spares), 80 (eco2) | 501 | 41 | sign-off `frozen`, `goals` |
+| kept masks | eco2: base layers, Via4 to TopMetal2 | -- | unchanged | sign-off `frozen` |
+| manufacturability rules | 0 departures | 0 | 0 | `make manufacturability` |
+| spare islands, largest distance from a cell to a full island | plan's aim 150 um | 126 islands, 1,260 spares (3.56%), 163.8 um, 6 cells beyond 150 um | 123 islands left full, 205.4 um | `eco/spares.py`, `eco/spare_check.py` |
+| macroblock rate | 240 cycles at most | 177 | 177 | workload run |
+
 Power on the workload run at the typical corner, by class (sign-off `power`):
 
 | class | release 1.0 | release 1.1 | release 1.2 | s160 (160 MHz) |
@@ -218,9 +287,15 @@ among them), proves the placed netlist
 equal to the RTL, and runs the early sign-off on the placed DEF. It then does the
 same for the grade s160 (lock, design and bench on its copy, its flow through
 global placement with the equivalence proof and the early sign-off) and runs the
-grade's workload at fabric latencies of 77 and 96 cycles (`make grade-latency`).
-`.ci/run` calls it. Coverage and mutants are not run again on the grade, whose RTL
-is the eco1 copy that the ECO's checks cover.
+grade's workload at fabric latencies of 77 and 96 cycles (`make grade-latency`),
+and applies eco2's patch after eco1's to a copy and runs its model's self-test, its
+cases check and the lock, design, bench, coverage, mutant and fault checks of
+`signoff/hoarfrost_me_eco2.toml` on it. `.ci/run` calls it. Mutants are drawn on
+eco2's copy, which holds eco1's change, and no longer on eco1's, and coverage and
+mutants are not run again on the grade, whose RTL is the eco1 copy. CI builds no
+routed layout, so the spare islands, the mapping onto spares (and its stop on a
+delta that needs more of a type than an island holds) and the routing of changed
+nets run only in `make signoff`.
 
 `make signoff` rebuilds release 1.1's level from the RTL to GDS and the hand-off
 views, then runs `signoff run signoff/hoarfrost_me.toml --release` and the project's
@@ -236,9 +311,16 @@ database. It checks that releases 1.1 and 1.2 rebuilt to their recorded final
 DEFs and that the grade's pin table is release 1.2's (`make release-defs`), builds
 the grade (`make grade`), its GDS and views, runs `signoff run
 signoff/hoarfrost_me_s160.toml --release` and the same own checks on it (the reset
-simulation at 6.25 ns), and `make grade-latency`. The target fails if any of these
-fails. `make handoff` collects the ECO's views and `make grade-handoff` the grade's
-(in `build/handoff_s160/`), and `make reports` writes the
+simulation at 6.25 ns), and `make grade-latency`. It then builds the spares layout
+(`make spares`: the islands, the routing of their new nets and the final database),
+its GDS and views, runs `signoff run signoff/hoarfrost_me_spares.toml --release`
+and the same own checks with the spare check (`eco/spare_check.py`), and does the
+same for eco2 (`make eco2`: the patched copy's synthesis, the delta, the mapping onto
+spares, the routing of the changed nets and the final database). The target fails
+if any of these fails. `make handoff` collects the ECO's views, `make grade-handoff` the grade's
+(in `build/handoff_s160/`), `make spares-handoff` the spares layout's with the spare
+map (in `build/handoff_spares/`) and `make eco2-handoff` eco2's (in
+`build/handoff_eco2/`), and `make reports` writes the
 path, cell and hold cell reports and, for the ECO, the picture of its new cells.
 Single stages are `make synth`, `floorplan`, `place`, `cts`, `grt`, `drt`, `final`,
 `gds`, `views` and `manufacturability`, each redone only when the content of its
@@ -265,7 +347,7 @@ Verilator, Yosys, OpenROAD, KLayout, ImageMagick and Python 3 with NumPy.
 | `tests/views/` | checks of the hand-off views against the routed layout |
 | `constraints/` | SDC by mode (`func`, `shift`) and interface; `s160/` holds the grade's functional mode |
 | `flow/` | floorplan, pins, power grid, rules, scan, placement, clock tree, routing and check scripts |
-| `eco/` | ECO patches (`eco1.patch`), their faults, and the ECO scripts: netlist delta, edit and repair stages, make rules, picture |
+| `eco/` | ECO patches (`eco1.patch`, `eco2.patch`), their faults, and the ECO scripts: netlist delta, edit and repair stages, spare islands, mapping onto spares, routing of changed nets, make rules, pictures |
 | `grades/` | speed grades: make rules, the s160 settings, its design file writer and release 1.2's pin table |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
