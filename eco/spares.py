@@ -54,10 +54,6 @@ BLOCKED_REACH = 30.0
 BUCKET = 10.0
 
 
-def island_types():
-    return [kind for kind, _ in ISLAND]
-
-
 class Rows:
     def __init__(self, design, library):
         self.rows = {}
