@@ -48,8 +48,10 @@ reports, manufacturability checks and eco2's scan shift simulation pass
 (`runs/16_spares_eco2.rst`). Releases 1.1, 1.2 and 1.3 rebuilt to their recorded
 final DEFs after the one shared script change, and the release run compares all
 three. `.ci/run` on a clean clone of commit 82ab9db with an empty HOME passes in 18
-minutes 29 seconds, run beside the release run and the two record runs; later
-commits change only the run table, documents and pictures.
+minutes 29 seconds, run beside the release run and the two record runs. Later
+commits change only the run table, documents and pictures, apart from 4604eb4,
+which drops an unused helper from `eco/spares.py`; the stage then wrote a
+byte-identical patched DEF and spare map.
 
 Release 1.3 adds the speed grade s160, the block with `core_clk` at 160 MHz
 (6.25 ns), beside release 1.2 at 133 MHz. The grade is release 1.2's function laid
