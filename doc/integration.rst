@@ -357,7 +357,24 @@ later fix needs new metal masks only, or eco2 if it wants ``STATUS`` bit 22 and
 outline, supply straps and reserved Metal5 tracks, which their sign-off compares,
 and eco2 keeps every base layer and Via4 to TopMetal2 of the spares layout. Figures
 come from their layouts and the reports that ``make signoff`` writes on them (run
-record ``runs/16_spares_eco2.rst``).
+record ``runs/16_spares_eco2.rst``), here from the release 1.4 run of commit 9a9e356,
+which signed off both:
+
+===========================================  ==================  ==================
+figure (sign-off unless named)               spares              eco2
+===========================================  ==================  ==================
+setup at slow, hold at fast                  +0.793 / +0.049 ns  +0.793 / +0.049 ns
+core clock insertion / skew                  1.823 / 0.187 ns    1.823 / 0.187 ns
+own clock report at slow, spare flops apart  1.949 / 0.156 ns    1.949 / 0.156 ns
+port skew                                    0.069 ns            0.069 ns
+worst clock slew, typical                    78.3 ps             78.3 ps
+static IR drop, worst rail                   0.201%              0.201%
+power on the workload, typical               50.442 mW           50.438 mW
+scan chain 7 (``ring_clk``)                  669                 670
+===========================================  ==================  ==================
+
+Scan chains 0 to 6 keep release 1.2's lengths, and the ports, pins and outline are
+release 1.2's, which sign-off's frozen tables compare.
 
 ``make spares-handoff`` and ``make eco2-handoff`` check each level's views against
 its layout and collect them in ``build/handoff_spares/`` and ``build/handoff_eco2/``,

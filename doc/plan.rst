@@ -765,24 +765,24 @@ clocks, on the same layout routed to the end (extracted wires, propagated clocks
 and on the grade's layout with its two settings. The classes are those of
 ``flow/path_report.tcl``:
 
-============================  ==========  ==========  ==========  ========================
-class (worst endpoint)        placed      routed      grade       plan
-============================  ==========  ==========  ==========  ========================
-SRAM read                     +0.248 ns   +1.299 ns   +1.250 ns   early SRAM clocks, taps
-                                                                  as in release 1.1
-SRAM inputs                   +3.898 ns   +1.871 ns   +2.322 ns   pays the SRAM offsets
-bank address registers        +1.339 ns   +1.709 ns   +1.446 ns   registers by their
-                                                                  multiplexers
-sequencer context             +0.044 ns   +0.402 ns   +0.548 ns   placement and tree
-                                                                  repairs
-per-slice accumulate          +0.949 ns   +1.193 ns   +0.925 ns   none
-best of eight                 +1.369 ns   +1.471 ns   +1.346 ns   none, nine-cycle
-                                                                  latency kept
-decision cost add             +0.519 ns   +1.030 ns   +0.952 ns   none
-capture inputs                +0.438 ns   +0.555 ns   +0.480 ns   none
-record input (``rec_tready``) -0.894 ns   +0.643 ns   +0.614 ns   repair behind the tree
-fabric inputs                 +0.094 ns   +0.347 ns   +0.359 ns   none
-============================  ==========  ==========  ==========  ========================
+==============================  ==========  ==========  ==========  ========================
+class (worst endpoint)          placed      routed      grade       plan
+==============================  ==========  ==========  ==========  ========================
+SRAM read                       +0.248 ns   +1.299 ns   +1.250 ns   early SRAM clocks, taps
+                                                                    as in release 1.1
+SRAM inputs                     +3.898 ns   +1.871 ns   +2.322 ns   pays the SRAM offsets
+bank address registers          +1.339 ns   +1.709 ns   +1.446 ns   registers by their
+                                                                    multiplexers
+sequencer context               +0.044 ns   +0.402 ns   +0.548 ns   placement and tree
+                                                                    repairs
+per-slice accumulate            +0.949 ns   +1.193 ns   +0.925 ns   none
+best of eight                   +1.369 ns   +1.471 ns   +1.346 ns   none, nine-cycle
+                                                                    latency kept
+decision cost add               +0.519 ns   +1.030 ns   +0.952 ns   none
+capture inputs                  +0.438 ns   +0.555 ns   +0.480 ns   none
+record input (``rec_tready``)   -0.894 ns   +0.643 ns   +0.614 ns   repair behind the tree
+fabric inputs                   +0.094 ns   +0.347 ns   +0.359 ns   none
+==============================  ==========  ==========  ==========  ========================
 
 Placement times the SRAM read without the early clock. The kit's read access is
 5.15 to 5.29 ns at the slow corner, 5.41 to 5.55 ns with the 5% derate, which leaves
@@ -931,24 +931,53 @@ Estimates
 
 These were set before the spares stage ran.
 
-============================  =========  =============================================
-figure                        estimate   basis
-============================  =========  =============================================
-islands                       70         75 lattice points, 17 of them at SRAMs, and
-                                         about 12 added for the bound
-spare cells                   700        2.0% of the 35,352 cells
-tie cells                     280        four an island
-tie nets                      280        every spare input on a tie, eight a tie
-cells added                   980        spares and ties; fillers come on top
-fillers removed               2,000      about two for each new cell
-nets rerouted                 280        the new tie nets; the router holds every
-                                         other wire
-largest distance to an island 150 um     the bound
-power                         +0.01 mW   leakage of 980 cells; nothing toggles
-============================  =========  =============================================
+==============================  =========  =============================================
+figure                          estimate   basis
+==============================  =========  =============================================
+islands                         70         75 lattice points, 17 of them at SRAMs, and
+                                           about 12 added for the bound
+spare cells                     700        2.0% of the 35,352 cells
+tie cells                       280        four an island
+tie nets                        280        every spare input on a tie, eight a tie
+cells added                     980        spares and ties; fillers come on top
+fillers removed                 2,000      about two for each new cell
+nets rerouted                   280        the new tie nets; the router holds every
+                                           other wire
+largest distance to an island   150 um     the bound
+power                           +0.01 mW   leakage of 980 cells; nothing toggles
+==============================  =========  =============================================
 
 The sign-off configuration's goals take twice these estimates: ``cells_added`` at
 most 1,960 and ``nets_rerouted`` at most 560.
+
+Spare map
+~~~~~~~~~
+
+The spares stage writes the spare map, each spare and tie cell with its type, island
+and place, into ``build/spares/changes/spare_map.txt``, and the spares hand-off
+carries it. Its figures, from the stage's report and ``eco/spare_check.py`` in the
+release 1.4 run of commit 9a9e356 (run record of release 1.4, Sign-off):
+
+=====================================  =================================================
+figure                                 spares layout
+=====================================  =================================================
+islands                                126: 59 on the lattice, 67 added for the bound;
+                                       16 lattice points had no room
+spares by type                         126 each of ``sdfrbpq_1``, ``o21ai_1``,
+                                       ``a21oi_1``, ``a22oi_1``, ``nor2_1``, ``inv_1``,
+                                       ``xnor2_1``, ``buf_2``; 252 ``nand2_1``;
+                                       1,260 in all, 3.56% of 35,352 cells
+tie cells                              378 ``tielo``, 126 ``tiehi``
+spare flop clocks                      88 on register leaves within 40 um (85 leaves),
+                                       38 on the island's ``tiehi``
+sites and area used                    11,970 sites, 21,718.4 um2 (0.89% of the core)
+fillers removed                        2,298
+largest distance, cell to full island  163.8 um at (1559.3, 1124.6); 6 of 35,352
+                                       cells beyond 150 um
+=====================================  =================================================
+
+After eco2, 1,249 spares are free and 123 islands still hold every type; the
+largest distance to a full island is then 205.4 um.
 
 Routing in metal alone
 ~~~~~~~~~~~~~~~~~~~~~~

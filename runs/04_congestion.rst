@@ -8,16 +8,16 @@ with 24 tracks of capacity and 42 in use per edge.
 
 Attempts, judged at global route:
 
-==================================================================  ========
-change                                                              overflow
-==================================================================  ========
-east SRAMs flush with the core edge                                 538
-a placement region keeping other cells out of the SAD channel       31,302
-SRAM pin registers in rows at the pins, 20 um channel east of SRAMs 136
-and routability-driven placement, Metal3 adjustment 0.4             16
-density 0.55 in place of 0.6                                        255
-Metal2 adjustment 0.6                                               86
-==================================================================  ========
+=======================================================================  ========
+change                                                                   overflow
+=======================================================================  ========
+east SRAMs flush with the core edge                                      538
+a placement region keeping other cells out of the SAD channel            31,302
+SRAM pin registers in rows at the pins, 20 um channel east of SRAMs      136
+and routability-driven placement, Metal3 adjustment 0.4                  16
+density 0.55 in place of 0.6                                             255
+Metal2 adjustment 0.6                                                    86
+=======================================================================  ========
 
 The region was undone because it pushed every other cell out of the channel. We kept
 the pin registers in rows, the 20 um east channel, routability-driven placement,

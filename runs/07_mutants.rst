@@ -4,16 +4,16 @@ Mutant survivors and the tests that answer them
 The first mutant run of the complete RTL met both bars (26 of 30 over all modules,
 14 of 20 in control logic) with five survivors. Each was traced to what it changes:
 
-======  ==========================================================  =========================================
-mutant  change                                                      answer
-======  ==========================================================  =========================================
+======  ===========================================================  =========================================
+mutant  change                                                       answer
+======  ===========================================================  =========================================
 16      ``candidate_seq``, bit 9 of the drag window line stuck at 0  ``limits``: drag centers below line 512
-110     ``candidate_seq``, the ``PREPARE_LIMITS`` arm never taken   ``limits``: centers at vertical +127
-12      ``u_vote1`` address bit 4 stuck at 1 (a later draw)         ``limits``: a 120-column line buffer
-102     ``window_fetch``, ``slot_last[0]`` reloaded every cycle     ``edges`` runs with ``+rpause=20``
-28      ``block_input``, reset of ``record_mb_y`` removed           reason below
-96      ``window_banks``, reset of ``enable`` removed               reason below
-======  ==========================================================  =========================================
+110     ``candidate_seq``, the ``PREPARE_LIMITS`` arm never taken    ``limits``: centers at vertical +127
+12      ``u_vote1`` address bit 4 stuck at 1 (a later draw)          ``limits``: a 120-column line buffer
+102     ``window_fetch``, ``slot_last[0]`` reloaded every cycle      ``edges`` runs with ``+rpause=20``
+28      ``block_input``, reset of ``record_mb_y`` removed            reason below
+96      ``window_banks``, reset of ``enable`` removed                reason below
+======  ===========================================================  =========================================
 
 Mutant 102 shows only when row 15 of a zero-area slide arrives late: its area is
 then marked ready early and the zero group reads one stale pixel at its last

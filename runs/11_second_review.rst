@@ -1,5 +1,5 @@
 Second review: four fixes and a new layout
-=========================================
+==========================================
 
 A second review of the plan, after RTL freeze, worked five cases through it. Each got
 a directed run or a netlist check, run first on the frozen RTL of 5453e47 (bench

@@ -1,5 +1,5 @@
 Release 1.1: cells and hold at the same RTL, outline and limits
-==============================================================
+===============================================================
 
 Release 1.0 (1bb1758) signed off with 37,457 routed standard cells against the
 requirements' "about 32,000 as placed", 2,277 of them hold cells. This record covers

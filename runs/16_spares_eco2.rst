@@ -120,18 +120,18 @@ gates left without loads.
 Mapping
 ~~~~~~~
 
-========================================  ==================  ======  =====
-delta cell                                spare               island  um
-========================================  ==================  ======  =====
-``u_ring.shape_refused_unread`` register  ``spare_081_flop``  81      29.9
-``nand2_1``                               ``spare_071_nand2a``  71    66.4
-``a21oi_1``                               ``spare_071_a21oi``   71    92.3
-``a22oi_1``                               ``spare_041_a22oi``   41    28.9
-``a22oi_1``                               ``spare_081_a22oi``   81    98.0
-``and4_1``                                ``spare_041_nand2b``, ``nand2a``, ``nor2``  41  7.0 to 85.2
-``inv_1``                                 ``spare_081_inv``     81    9.9
-``o21ai_1``                               ``spare_081_o21ai``   81    20.4
-========================================  ==================  ======  =====
+========================================  ==========================================  ======  ===========
+delta cell                                spare                                       island  um
+========================================  ==========================================  ======  ===========
+``u_ring.shape_refused_unread`` register  ``spare_081_flop``                          81      29.9
+``nand2_1``                               ``spare_071_nand2a``                        71      66.4
+``a21oi_1``                               ``spare_071_a21oi``                         71      92.3
+``a22oi_1``                               ``spare_041_a22oi``                         41      28.9
+``a22oi_1``                               ``spare_081_a22oi``                         81      98.0
+``and4_1``                                ``spare_041_nand2b``, ``nand2a``, ``nor2``  41      7.0 to 85.2
+``inv_1``                                 ``spare_081_inv``                           81      9.9
+``o21ai_1``                               ``spare_081_o21ai``                         81      20.4
+========================================  ==========================================  ======  ===========
 
 The register's clock moved from its core leaf to ``clknet_leaf_18_ring_clk`` (5
 loads before, 6 after), its reset to ``net10985`` of the ring reset's tree (7, then
@@ -175,13 +175,32 @@ Via3 only. Metal4 and Via3 changed on eight nets, among them the ring clock leaf
 Sign-off
 --------
 
-Partial runs with ``--record`` on the layouts of commit 82ab9db, 21 checks each
-(design, bench, size, placement, structure, macros, grid, routing, antenna, power,
-ir, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
-goals, frozen), all passing::
+Release run
+~~~~~~~~~~~
 
-    SIGNOFF PARTIAL hoarfrost_me_spares (not signed off): 21 passed; not applicable: record; ...
-    SIGNOFF PARTIAL hoarfrost_me_eco2 (not signed off): 21 passed; not applicable: record; ...
+``make signoff`` as one command from a clean checkout of commit 9a9e356 beside the
+project's own, with the build folder on an empty cache folder, ran for 115 minutes 17
+seconds and gave five ``SIGNOFF PASS`` lines, each with the release bars and the lock
+comparison (``report.json``: verdict PASS, release true, nothing left out), and
+``MAKE SIGNOFF EXIT 0``::
+
+    SIGNOFF PASS hoarfrost_me: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS hoarfrost_me_eco1: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS hoarfrost_me_s160: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS hoarfrost_me_spares: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS hoarfrost_me_eco2: 32 passed; not applicable: rebuilt, levels
+
+Release 1.1's, eco1's and the grade's final DEFs matched ``signoff/release_defs.sha256``
+and the grade's pin table matched release 1.2's. The record check passed 17 of 17 on
+each level, so the figures of the partial runs with ``--record`` on 82ab9db's layouts
+are the release run's. The spares layout's and eco2's final DEFs from the release run
+are byte-identical to those built in the project's own folder in this session
+(SHA-256 029593dc... and c8ca7cda...). On both layouts every own check that the run
+chains passed: the clock report at slow and fast, manufacturability (0 departures),
+scan shift on all eight chains (chain 7 at 669 on the spares layout and 670 on eco2),
+the four-state reset at 7.518 ns, the cursor SRAM inputs, and the view checks
+(abstract, timing models at slow, typical and fast, netlist and parasitics, GDS,
+hand-off constraints). Sign-off's figures (``runs/signoff_excerpt.txt``):
 
 ==============================  ===============  ===============  =============
 figure                          release 1.2      spares           eco2
@@ -190,39 +209,62 @@ setup, slow                     +0.799 ns        +0.793 ns        +0.793 ns
 hold, fast                      +0.049 ns        +0.049 ns        +0.049 ns
 clock insertion (sign-off)      1.822 ns         1.823 ns         1.823 ns
 clock skew (sign-off)           0.187 ns         0.187 ns         0.187 ns
-worst clock slew, typical       --               78.3 ps          78.3 ps
+worst clock slew, typical       60.6 ps          78.3 ps          78.3 ps
 port skew                       0.069 ns         0.069 ns         0.069 ns
 IR drop, worst rail             0.201%           0.201%           0.201%
 power on the workload           50.14 mW         50.442 mW        50.438 mW
+routed wire                     2,730,811 um     2,747,882 um     2,750,113 um
 cells added / removed           --               1,676 / 0        0 / 0
 cells moved / resized           --               0 / 0            0 / 0
 nets rerouted                   --               501              41
+coverage, lines / branches      99.65 / 99.03%   99.65 / 99.03%   99.66 / 99.04%
+macroblock rate                 177 cycles       177 cycles       177 cycles
 ==============================  ===============  ===============  =============
 
-The own clock report on each layout, with the spare flops counted apart, reads
-1.960 ns of insertion and 0.167 ns of register skew at slow and 0.892 and 0.124 ns
-at fast, every SRAM offset met. The manufacturability check passes on both (0
-departures). The scan shift simulation of eco2's netlist passes on all eight chains,
-with chain 7 at 670. Of the checks that these runs left out, equiv passed on eco2's
-layout before the last spare fix (which moved only spare flops' clocks), rtl and lvs
-on a full run of that layout that was stopped in the extra DRC rules, and lock,
-coverage, mutants and faults on eco2's copy of the sources. Gatesim, crossings and
-drc were not run on the final layouts before the release run, which runs every check.
+The power targets hold: the spares layout is 0.60% over release 1.2's 50.14 mW and
+eco2 0.01% under the spares layout's. The own clock report of the release run reads
+1.949 ns of insertion and 0.156 ns of register skew at slow and 0.892 and 0.124 ns at
+fast on both layouts, with the 88 spare flops on leaves left out and every SRAM offset
+met (least margin at slow 0.338 ns over the 0.71 ns that ``u_banks.u_bank2`` needs).
+These equal release 1.2's own report. The 1.960 and 0.167 ns that this record gave
+before the release run did not come from the final layout, and are replaced.
+
+The spare check (``build/spares/final/spare_check.rpt``) reads 1,260 free spares,
+126 of 126 islands full and 163.8 um at (1559.3, 1124.6), with 6 of 35,352 cells
+beyond 150 um; on eco2's layout 123 islands stay full and the largest distance is
+205.4 um.
+
+Before the release run
+~~~~~~~~~~~~~~~~~~~~~~
+
+Partial runs with ``--record`` on the layouts of commit 82ab9db, 21 checks each
+(design, bench, size, placement, structure, macros, grid, routing, antenna, power,
+ir, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
+goals, frozen), all passed and wrote the two levels' rows of ``runs/signoff.csv``.
+Gatesim, crossings and drc had not been run on the final layouts then.
 
 A first full run with ``--record`` was stopped after 40 minutes in the kit's extra
 DRC rules, which run on one core; the release run leaves them out above 10,000
-cells, as before.
+cells, as before. Two earlier release runs were stopped: the first (commit 6647844)
+because the record run found the clock slew fault, the second (5381a03) because CI
+found that the fault patch no longer applied. A third, of 82ab9db, started at 04:26
+UTC on 2026-12-21 and ended with the session before it reached the spares layout.
 
-Release run
-~~~~~~~~~~~
+Extra DRC rules
+~~~~~~~~~~~~~~~
 
-``make signoff`` from a clean checkout of commit 82ab9db beside the project's own
-started at 04:26 UTC; its clone was moved on to 8717f93, which adds only the two
-levels' rows to ``runs/signoff.csv``, before its sign-off of the spares layout. It
-had not finished when this record was written. Two earlier starts were stopped: the
-first (commit 6647844) because the record run found the clock slew fault, the second
-(5381a03) because CI found that the fault patch no longer applied.
-
+Beside the release run, ``signoff run signoff/hoarfrost_me_spares.toml --only
+drc,lvs,gatesim --out build/signoff/spares_extra2`` (no release bar, so the kit's
+extra rules run) passed drc on the spares layout: 862 KLayout rules, 0 markers, in
+2,873 s on one core. ``signoff run signoff/hoarfrost_me_eco2.toml --only
+drc,lvs,gatesim,crossings,antenna --out build/signoff/eco2_extra`` passed the same
+862 rules on eco2's layout in 3,096 s, with lvs, gatesim, crossings and antenna;
+the spares run passed lvs and gatesim too, and a run before it, with no GDS built
+yet, gave errors on drc and lvs and passed crossings and antenna. Both ran on GDS
+streamed in the project's own folder from final DEFs byte-identical to the release
+run's; the GDS files' hashes differ from the release run's, and each run's GDS checks
+(wires and cells against the database) passed. Density was not checked. Release
+1.1's level, eco1 and the grade were not run against the extra rules.
 
 Not checked
 -----------
@@ -232,4 +274,5 @@ Not checked
   netlist passes on all eight chains.
 - The mapping's path for a constant (a tie of the right polarity with room) was
   not exercised: eco2 needs none.
-- The kit's extra DRC rules and density were not run, as before.
+- Density was not checked on either layout, and the kit's extra DRC rules ran on
+  the spares layout and eco2 only, beside the release run.

@@ -522,3 +522,30 @@ of each run stands beside this table.
      - --
      - 0 (router)
      - 2.451
+   * - 16_spares_eco2 (release run)
+     - 9a9e356 (release 1.2's RTL + eco1 and eco2 patches)
+     - make signoff --release from a clean checkout: SIGNOFF PASS for
+       ``hoarfrost_me``, ``hoarfrost_me_eco1``, ``hoarfrost_me_s160``,
+       ``hoarfrost_me_spares`` and ``hoarfrost_me_eco2``, release DEFs equal, own
+       checks pass; 115 min 17 s
+     - 4
+     - 37,116 placed
+     - +0.793
+     - 0
+     - +0.049
+     - --
+     - 0
+     - 2.451
+   * - 16_spares_eco2 (extra DRC rules)
+     - 9a9e356 (spares and eco2 final layouts)
+     - partial sign-off without the release bar, drc with the kit's extra rules
+       (862 rules): 0 markers on both layouts; lvs, gatesim pass on both,
+       crossings and antenna on eco2
+     - 4
+     - 37,116 placed
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - 2.451

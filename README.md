@@ -35,23 +35,23 @@ Metal1 to Metal4 and Via1 to Via3 and no cell (`eco/map_spares.py`,
 limits and a `[frozen]` table: the spares layout keeps placement, ports, pins, pin
 order and outline, eco2 the base layers and Via4 to TopMetal2 besides.
 
-**Release 1.4 is not signed off yet.** Its release run, `make signoff` as one
-command from a clean checkout of commit 82ab9db beside the project's own, started at
-04:26 UTC and was still running when this landed; the clone was moved on to commit
-8717f93, which adds only the two levels' rows to `runs/signoff.csv`, before its
-sign-off of the spares layout reads them. Its verdicts are not recorded here. The
-spares layout and eco2 each passed a partial sign-off with `--record` on 21 checks
-of their final layouts (setup +0.793 ns, hold +0.049 ns, power 50.442 and 50.438 mW,
-clock slew 78.3 ps, frozen tables with no start cell moved and, for eco2, no cell
-added, removed or resized and Via4 to TopMetal2 unchanged), and their own clock
-reports, manufacturability checks and eco2's scan shift simulation pass
-(`runs/16_spares_eco2.rst`). Releases 1.1, 1.2 and 1.3 rebuilt to their recorded
-final DEFs after the one shared script change, and the release run compares all
-three. `.ci/run` on a clean clone of commit 82ab9db with an empty HOME passes in 18
-minutes 29 seconds, run beside the release run and the two record runs. Later
-commits change only the run table, documents and pictures, apart from 4604eb4,
-which drops an unused helper from `eco/spares.py`; the stage then wrote a
-byte-identical patched DEF and spare map.
+Release 1.4 is signed off: `make signoff`, run as one command from a clean checkout
+of commit 9a9e356 beside the project's own, rebuilt release 1.1's level, eco1 and the
+grade and gave `SIGNOFF PASS` for `hoarfrost_me`, `hoarfrost_me_eco1` and
+`hoarfrost_me_s160`, found the three final DEFs equal to the recorded hashes, then
+built the spares layout and eco2 to GDS and their views and gave `SIGNOFF PASS` for
+`hoarfrost_me_spares` (31 passed) and `hoarfrost_me_eco2` (32 passed), all with the
+release bars and the lock comparison; every check of the project's own that it chains
+passed on the five layouts (115 minutes 17 seconds, `runs/16_spares_eco2.rst`). The
+spares layout reads setup +0.793 ns, hold +0.049 ns, 50.442 mW on the workload
+(+0.60% over release 1.2) and 1,676 cells added with none moved or resized; eco2
+reads the same slack, 50.438 mW, no cell added, removed, moved or resized, 41 nets
+rerouted and Via4 to TopMetal2 unchanged. The record check passed 17 of 17 on each
+level, so the partial runs with `--record` on 82ab9db's layouts give the same
+figures. Beside the release run, the kit's extra DRC rules (862 rules) passed on the
+spares layout and on eco2 in runs of their own (0 markers). `.ci/run` on a clean clone of commit 9a9e356 with an
+empty HOME passes in 10 minutes 4 seconds. Commits after 9a9e356 change only documents, the run table and
+the sign-off excerpt.
 
 Release 1.3 adds the speed grade s160, the block with `core_clk` at 160 MHz
 (6.25 ns), beside release 1.2 at 133 MHz. The grade is release 1.2's function laid
@@ -110,8 +110,6 @@ cases of release 1.2 and of the grade are the patched copy's.
 
 Open points:
 
-- Release 1.4's release run had not finished when this landed (above); until it
-  passes, the spares layout and eco2 are not signed off.
 - The plan's aim of 150 um from every cell to a full island is missed at one place,
   the channel between the two vote SRAMs, where no island finds room within 120 um:
   six cells stay up to 163.8 um from one. Reaching the other far cells took 67
@@ -171,6 +169,10 @@ Open points:
 - Capture-mode scan (test patterns) is not covered; only shifting is simulated.
 - The kit's density rules were not checked: the GDS has filler cells but no metal
   fill, which the integration notes leave to the chip.
+- Release runs leave the kit's extra DRC rules out above 10,000 cells. They ran, and
+  passed, only on the spares layout and eco2, in runs of their own beside the release
+  1.4 run (48 and 52 minutes on one core); release 1.1's level, eco1 and the grade
+  have not been run against them.
 - The sign-off comparison of the routed netlist with the RTL proves all but 81 of
   23,363 compare points; those (the activity adder of `block_input`) rest on 20,000
   random cycles, as the check's note says.
@@ -192,7 +194,7 @@ Open points:
 | 1.1 | aac248a | `make signoff`, SIGNOFF PASS with `--release` (`runs/13_release_1_1.rst`) | 35,041 | +0.809 ns | +0.049 ns | 49.95 mW | 177 | `git checkout aac248a && make signoff` |
 | 1.2 | 1dc3d14 | `make signoff`, SIGNOFF PASS for `hoarfrost_me` and `hoarfrost_me_eco1` with `--release` (`runs/14_eco1.rst`) | 35,352 | +0.799 ns | +0.049 ns | 50.14 mW | 177 | `git checkout 1dc3d14 && make signoff` |
 | 1.3 | d5ea0ec | `make signoff`, SIGNOFF PASS for `hoarfrost_me`, `hoarfrost_me_eco1` and `hoarfrost_me_s160` with `--release` (`runs/15_s160.rst`); the row gives the grade s160 at 160 MHz | 35,100 | +0.366 ns | +0.075 ns | 60.69 mW | 177 | `git checkout d5ea0ec && make signoff` |
-| 1.4 | 82ab9db | release run started, not finished when this landed; partial runs with `--record` pass 21 checks on each level (`runs/16_spares_eco2.rst`); the row gives the spares layout and eco2 | 37,116 placed | +0.793 ns | +0.049 ns | 50.44 mW | 177 | `git checkout 82ab9db && make signoff` |
+| 1.4 | 9a9e356 | `make signoff`, SIGNOFF PASS for `hoarfrost_me`, `hoarfrost_me_eco1`, `hoarfrost_me_s160`, `hoarfrost_me_spares` and `hoarfrost_me_eco2` with `--release` (`runs/16_spares_eco2.rst`); the row gives the spares layout and eco2 | 37,116 | +0.793 ns | +0.049 ns | 50.44 mW | 177 | `git checkout 9a9e356 && make signoff` |
 
 Each row's figures come from its release run on a clean checkout beside the
 project's own. A release's hand-off folder is `make handoff` at its commit; from
@@ -237,14 +239,14 @@ limits are the same for both grades apart from the core period.
 | scan shift, four-state reset (at the grade's period), cursor SRAM inputs | pass | pass | pass (reset at 6.25 ns) | `tests/netlist/` |
 | coverage | 90% of lines and branches | 99.7% lines, 99.0% branches (the patched copy) | 99.65% lines, 99.03% branches (the same RTL) | sign-off `coverage` |
 
-The metal levels of release 1.4 against the same limits, from the partial runs with
-`--record` on their layouts (`runs/16_spares_eco2.rst`):
+The metal levels of release 1.4 against the same limits, from the release 1.4 run of
+commit 9a9e356 (`runs/16_spares_eco2.rst`):
 
 | target | limit | spares | eco2 | source |
 |---|---|---|---|---|
 | core clock, setup (slow) | 7.518 ns | +0.793 ns | +0.793 ns | sign-off `slack` |
 | hold (fast) | 0 or more | +0.049 ns | +0.049 ns | sign-off `slack` |
-| core clock insertion / skew | 2.7 / 0.6 ns at most | 1.823 / 0.187 ns (sign-off), 1.960 / 0.167 ns (own report, spare flops apart) | the same | sign-off `clocks`, `flow/clock_report.tcl` |
+| core clock insertion / skew | 2.7 / 0.6 ns at most | 1.823 / 0.187 ns (sign-off), 1.949 / 0.156 ns (own report, spare flops apart) | the same | sign-off `clocks`, `flow/clock_report.tcl` |
 | clock slew | 150 ps at most | 78.3 ps | 78.3 ps | sign-off `clocks` |
 | static IR drop, worst rail | 3% at most | 0.201% | 0.201% | sign-off `ir` |
 | power on the workload, typical | within 1% of 50.14 mW (spares), of the spares layout's (eco2) | 50.442 mW (+0.60%) | 50.438 mW (-0.01%) | sign-off `power` |
