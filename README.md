@@ -49,9 +49,9 @@ reads the same slack, 50.438 mW, no cell added, removed, moved or resized, 41 ne
 rerouted and Via4 to TopMetal2 unchanged. The record check passed 17 of 17 on each
 level, so the partial runs with `--record` on 82ab9db's layouts give the same
 figures. Beside the release run, the kit's extra DRC rules (862 rules) passed on the
-spares layout and on eco2 in runs of their own (0 markers). `.ci/run` on a clean clone of commit 9a9e356 with an
-empty HOME passes in 10 minutes 4 seconds. Commits after 9a9e356 change only documents, the run table and
-the sign-off excerpt.
+spares layout and on eco2 in runs of their own (0 markers). `.ci/run` on a clean
+clone of commit 9a9e356 with an empty HOME passes in 10 minutes 4 seconds. Commits
+after 9a9e356 change only documents, the run table and the sign-off excerpt.
 
 Release 1.3 adds the speed grade s160, the block with `core_clk` at 160 MHz
 (6.25 ns), beside release 1.2 at 133 MHz. The grade is release 1.2's function laid
