@@ -263,8 +263,12 @@ the spares run passed lvs and gatesim too, and a run before it, with no GDS buil
 yet, gave errors on drc and lvs and passed crossings and antenna. Both ran on GDS
 streamed in the project's own folder from final DEFs byte-identical to the release
 run's; the GDS files' hashes differ from the release run's, and each run's GDS checks
-(wires and cells against the database) passed. Density was not checked. Release
-1.1's level, eco1 and the grade were not run against the extra rules.
+(wires and cells against the database) passed. Density was not checked.
+
+After the release run, ``signoff run signoff/NAME.toml --only drc --out
+build/signoff/NAME_extradrc`` in the release run's own clone passed the same 862
+rules with 0 markers on release 1.1's level (2,899 s), eco1 (2,927 s) and the grade
+(2,967 s), each on the GDS that the release run signed off.
 
 Not checked
 -----------
@@ -274,5 +278,5 @@ Not checked
   netlist passes on all eight chains.
 - The mapping's path for a constant (a tie of the right polarity with room) was
   not exercised: eco2 needs none.
-- Density was not checked on either layout, and the kit's extra DRC rules ran on
-  the spares layout and eco2 only, beside the release run.
+- Density was not checked on any layout. The kit's extra DRC rules ran beside the
+  release run, not within ``make signoff``.

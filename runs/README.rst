@@ -537,9 +537,10 @@ of each run stands beside this table.
      - 0
      - 2.451
    * - 16_spares_eco2 (extra DRC rules)
-     - 9a9e356 (spares and eco2 final layouts)
+     - 9a9e356 (the release run's five final layouts)
      - partial sign-off without the release bar, drc with the kit's extra rules
-       (862 rules): 0 markers on both layouts; lvs, gatesim pass on both,
+       (862 rules): 0 markers on the spares layout, eco2, release 1.1's level,
+       eco1 and the grade; lvs, gatesim pass on the spares layout and eco2,
        crossings and antenna on eco2
      - 4
      - 37,116 placed

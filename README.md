@@ -49,7 +49,8 @@ reads the same slack, 50.438 mW, no cell added, removed, moved or resized, 41 ne
 rerouted and Via4 to TopMetal2 unchanged. The record check passed 17 of 17 on each
 level, so the partial runs with `--record` on 82ab9db's layouts give the same
 figures. Beside the release run, the kit's extra DRC rules (862 rules) passed on the
-spares layout and on eco2 in runs of their own (0 markers). `.ci/run` on a clean
+spares layout, eco2, release 1.1's level, eco1 and the grade in runs of their own
+(0 markers). `.ci/run` on a clean
 clone of commit 9a9e356 with an empty HOME passes in 10 minutes 4 seconds. Commits
 after 9a9e356 change only documents, the run table and the sign-off excerpt.
 
@@ -169,10 +170,11 @@ Open points:
 - Capture-mode scan (test patterns) is not covered; only shifting is simulated.
 - The kit's density rules were not checked: the GDS has filler cells but no metal
   fill, which the integration notes leave to the chip.
-- Release runs leave the kit's extra DRC rules out above 10,000 cells. They ran, and
-  passed, only on the spares layout and eco2, in runs of their own beside the release
-  1.4 run (48 and 52 minutes on one core); release 1.1's level, eco1 and the grade
-  have not been run against them.
+- Release runs leave the kit's extra DRC rules out above 10,000 cells. They were run
+  beside the release 1.4 run, in runs of their own without the release bar, on all
+  five layouts of that run (release 1.1's level, eco1, the grade, the spares layout
+  and eco2): 862 rules, 0 markers on each, 48 to 52 minutes each on one core
+  (`runs/16_spares_eco2.rst`). They are not part of `make signoff`.
 - The sign-off comparison of the routed netlist with the RTL proves all but 81 of
   23,363 compare points; those (the activity adder of `block_input`) rest on 20,000
   random cycles, as the check's note says.
