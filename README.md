@@ -50,9 +50,10 @@ rerouted and Via4 to TopMetal2 unchanged. The record check passed 17 of 17 on ea
 level, so the partial runs with `--record` on 82ab9db's layouts give the same
 figures. Beside the release run, the kit's extra DRC rules (862 rules) passed on the
 spares layout, eco2, release 1.1's level, eco1 and the grade in runs of their own
-(0 markers). `.ci/run` on a clean
-clone of commit 9a9e356 with an empty HOME passes in 10 minutes 4 seconds. Commits
-after 9a9e356 change only documents, the run table and the sign-off excerpt.
+(0 markers). `.ci/run` on a clean clone with an empty HOME passes on commit 9a9e356
+in 10 minutes 4 seconds and on commit ede64cd, after the release records, in 13
+minutes 8 seconds. Commits after 9a9e356 change only documents, the run table and the
+sign-off excerpt.
 
 Release 1.3 adds the speed grade s160, the block with `core_clk` at 160 MHz
 (6.25 ns), beside release 1.2 at 133 MHz. The grade is release 1.2's function laid
