@@ -227,12 +227,11 @@ eco2 0.01% under the spares layout's. The own clock report of the release run re
 fast on both layouts, with the 88 spare flops on leaves left out and every SRAM offset
 met (least margin at slow 0.338 ns over the 0.71 ns that ``u_banks.u_bank2`` needs).
 These equal release 1.2's own report. The 1.960 and 0.167 ns that this record gave
-before the release run did not come from the final layout, and are replaced.
+before the release run do not match the final layout's report, and are replaced.
 
-The spare check (``build/spares/final/spare_check.rpt``) reads 1,260 free spares,
-126 of 126 islands full and 163.8 um at (1559.3, 1124.6), with 6 of 35,352 cells
-beyond 150 um; on eco2's layout 123 islands stay full and the largest distance is
-205.4 um.
+The spare check of the release run (``spare_check.rpt`` of each level) gives the
+spares layout's figures of the Spare islands table above, and on eco2's layout 1,249
+free spares, 123 of 126 islands full and a largest distance of 205.4 um.
 
 Before the release run
 ~~~~~~~~~~~~~~~~~~~~~~

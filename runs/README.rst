@@ -522,6 +522,43 @@ of each run stands beside this table.
      - --
      - 0 (router)
      - 2.451
+   * - 16_spares_eco2 (eco2, full run with record)
+     - 6647844 (eco2's layout before the spare flops' 40 um reach)
+     - full sign-off with ``--record``, stopped after 40 minutes in the kit's
+       extra DRC rules, which run on one core; rtl and lvs had passed
+     - 4
+     - 37,116 placed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2.451
+   * - 16_spares_eco2 (CI on 5381a03)
+     - 5381a03 (eco2 patch with a reworded RTL comment)
+     - CI fails: the fault patch no longer applies to eco2's copy; the release run
+       of 5381a03 was stopped, and 82ab9db regenerated the fault patch, which the
+       faults check catches again
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - 16_spares_eco2 (release run of 82ab9db)
+     - 82ab9db
+     - make signoff from a clean checkout; ended with the session before it reached
+       the spares layout; its verdicts were not recorded
+     - 4
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2.451
    * - 16_spares_eco2 (release run)
      - 9a9e356 (release 1.2's RTL + eco1 and eco2 patches)
      - make signoff --release from a clean checkout: SIGNOFF PASS for
