@@ -118,6 +118,8 @@ Open points:
   islands beyond the lattice's 59, so the layout holds 1,260 spares, 3.56% of the
   cells, against the plan's estimate of 700 (about 2%). An island's spares spread up
   to 60 um where rows are crowded, and the distance is measured to the farthest one.
+  Both misses stand here only: the project's list of open items, `tb/pending`, is
+  locked with the bench, and sign-off refuses a second list in `signoff/pending`.
 - 38 of the 126 spare flops keep their clocks on a tie, since no register leaf with
   room lies within 40 um; a change that uses one hangs its clock in metal, as eco2
   did. The spares configuration leaves the clock tree out of its frozen table,
