@@ -225,8 +225,9 @@ The power targets hold: the spares layout is 0.60% over release 1.2's 50.14 mW a
 eco2 0.01% under the spares layout's. The own clock report of the release run reads
 1.949 ns of insertion and 0.156 ns of register skew at slow and 0.892 and 0.124 ns at
 fast on both layouts, with the 88 spare flops on leaves left out and every SRAM offset
-met (least margin at slow 0.338 ns over the 0.71 ns that ``u_banks.u_bank2`` needs).
-These equal release 1.2's own report. The 1.960 and 0.167 ns that this record gave
+met (least margin 0.042 ns, the decision SRAMs at fast: ``u_decision.u_vote0``'s
+clock 0.282 ns before its earliest input register, where 0.240 ns is needed). These
+equal release 1.2's own report. The 1.960 and 0.167 ns that this record gave
 before the release run do not match the final layout's report, and are replaced.
 
 The spare check of the release run (``spare_check.rpt`` of each level) gives the

@@ -253,12 +253,16 @@ commit 9a9e356 (`runs/16_spares_eco2.rst`):
 | hold (fast) | 0 or more | +0.049 ns | +0.049 ns | sign-off `slack` |
 | core clock insertion / skew | 2.7 / 0.6 ns at most | 1.823 / 0.187 ns (sign-off), 1.949 / 0.156 ns (own report, spare flops apart) | the same | sign-off `clocks`, `flow/clock_report.tcl` |
 | clock slew | 150 ps at most | 78.3 ps | 78.3 ps | sign-off `clocks` |
+| SRAM clock offsets | at least what each SRAM's input hold needs | every SRAM, least margin 0.042 ns (fast) | the same | `flow/clock_report.tcl` |
+| port budgets | from the mean arrival | port registers within 0.069 ns of the mean | the same | sign-off `sdc`, `clocks` |
 | static IR drop, worst rail | 3% at most | 0.201% | 0.201% | sign-off `ir` |
 | power on the workload, typical | within 1% of 50.14 mW (spares), of the spares layout's (eco2) | 50.442 mW (+0.60%) | 50.438 mW (-0.01%) | sign-off `power` |
 | cells added, removed, moved, resized | spares: added at most 1,960, moved and resized 0; eco2: all 0 | 1,676, 0, 0, 0 | 0, 0, 0, 0 | sign-off `frozen`, `goals` |
 | nets rerouted | twice the plan's estimate: 560 (spares), 80 (eco2) | 501 | 41 | sign-off `frozen`, `goals` |
 | kept masks | eco2: base layers, Via4 to TopMetal2 | -- | unchanged | sign-off `frozen` |
 | manufacturability rules | 0 departures | 0 | 0 | `make manufacturability` |
+| DRC, LVS, antennas, routing | clean | 0 markers (also 0 on the kit's extra rules, run apart), LVS clean, 0 antenna, 0 router markers | the same | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| die area (locked goal) | 2,518,000 to 2,523,000 um2 | 2,520,410 um2 | 2,520,410 um2 | sign-off `goals` |
 | spare islands, largest distance from a cell to a full island | plan's aim 150 um | 126 islands, 1,260 spares (3.56%), 163.8 um, 6 cells beyond 150 um | 123 islands left full, 205.4 um | `eco/spares.py`, `eco/spare_check.py` |
 | macroblock rate | 240 cycles at most | 177 | 177 | workload run |
 
