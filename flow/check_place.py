@@ -36,6 +36,23 @@ SRAMS = {
     "u_cursor": (None, "down"), "u_vote0": (None, None), "u_vote1": (None, None),
 }
 
+# THE PORTRAIT DERIVATIVE
+# The block's arrangement mirrored about the diagonal through the southwest
+# corner: the bank rows stand as columns around a vertical SAD channel, the
+# banks turned R90 with their pins facing it, and the current-block SRAMs east
+# of banks 0 and 1 with their pins east. Its starting utilization takes in
+# the spare islands that it designs in.
+PORTRAIT = {
+    "aspect": 1 / 1.4,
+    "utilization": (0.51, 0.55),
+    "srams": {
+        "u_bank0": ("MXR90", "west"), "u_bank1": ("MXR90", "west"),
+        "u_bank2": ("R90", "east"), "u_bank3": ("R90", "east"),
+        "u_cur0": ("R90", "east"), "u_cur1": ("R90", "east"),
+        "u_cursor": (None, "down"), "u_vote0": (None, None), "u_vote1": (None, None),
+    },
+}
+
 # SCAN TARGETS
 CHAINS = {"core_clk": 7, "ring_clk": 1}
 
@@ -48,6 +65,7 @@ RESERVED_PERIOD = 4
 
 faults = []
 notes = []
+SHAPE = "landscape"
 
 
 def fault(text):
@@ -77,6 +95,19 @@ FLIPS = {
     "S": {"bottom": "top", "top": "bottom", "left": "right", "right": "left"},
     "R180": {"bottom": "top", "top": "bottom", "left": "right", "right": "left"},
 }
+# Quarter turns: R90 (W) and MXR90 (FW) and their opposites.
+TURNS = {
+    "W": {"bottom": "right", "right": "top", "top": "left", "left": "bottom"},
+    "R90": {"bottom": "right", "right": "top", "top": "left", "left": "bottom"},
+    "E": {"bottom": "left", "left": "top", "top": "right", "right": "bottom"},
+    "R270": {"bottom": "left", "left": "top", "top": "right", "right": "bottom"},
+    "FW": {"bottom": "left", "left": "bottom", "top": "right", "right": "top"},
+    "MXR90": {"bottom": "left", "left": "bottom", "top": "right", "right": "top"},
+    "FE": {"bottom": "right", "right": "bottom", "top": "left", "left": "top"},
+    "MYR90": {"bottom": "right", "right": "bottom", "top": "left", "left": "top"},
+}
+DEF_NAMES = {"MX": "FS", "R0": "N", "R90": "W", "MXR90": "FW"}
+FLIPS.update(TURNS)
 FACING = {"bottom": "down", "top": "up", "left": "west", "right": "east"}
 
 
@@ -148,7 +179,7 @@ def check_macros(design, library, roles):
         box = placed_box(component, macro)
         boxes[key] = box
         orient, facing = SRAMS[key]
-        if orient and component["orient"] not in (orient, {"MX": "FS", "R0": "N"}[orient]):
+        if orient and component["orient"] not in (orient, DEF_NAMES[orient]):
             fault(f"{name} is {component['orient']}, the floorplan asks for {orient}")
         side = pin_side(component, macro)
         if facing and side != facing:
@@ -158,14 +189,32 @@ def check_macros(design, library, roles):
     for key, box in boxes.items():
         name, component, macro = roles[key]
         side = pin_side(component, macro)
-        reach = (box[0], box[3], box[2], box[3] + 2 * HALO) if side == "up" else (box[0], box[1] - 2 * HALO, box[2], box[1])
-        if reach[1] < die[1] or reach[3] > die[3]:
+        reach = {"up": (box[0], box[3], box[2], box[3] + 2 * HALO),
+                 "east": (box[2], box[1], box[2] + 2 * HALO, box[3]),
+                 "west": (box[0] - 2 * HALO, box[1], box[0], box[3])}.get(side, (box[0], box[1] - 2 * HALO, box[2], box[1]))
+        if reach[0] < die[0] or reach[1] < die[1] or reach[2] > die[2] or reach[3] > die[3]:
             fault(f"{name} has its pins on the outline")
         for other, other_box in boxes.items():
             if other != key and overlaps(reach, other_box):
                 fault(f"{name} has its pins against {roles[other][0]}")
 
-    if all(key in boxes for key in ("u_bank0", "u_bank1", "u_bank2", "u_bank3")):
+    if SHAPE == "portrait" and all(key in boxes for key in ("u_bank0", "u_bank1", "u_bank2", "u_bank3")):
+        core = core_box(design)
+        spine = boxes["u_bank3"][1] - boxes["u_bank2"][3]
+        channel = boxes["u_bank0"][0] - boxes["u_bank2"][2]
+        corridor = boxes["u_bank2"][1] - core[1]
+        notes.append(f"corridor {corridor:.2f} um, spine {spine:.2f} um, SAD channel {channel:.2f} um")
+        if corridor < CORRIDOR:
+            fault(f"clock corridor is {corridor:.2f} um, under {CORRIDOR} um")
+        if spine < SPINE:
+            fault(f"spine is {spine:.2f} um, under {SPINE} um")
+        if channel < CHANNEL:
+            fault(f"SAD channel is {channel:.2f} um, under {CHANNEL} um")
+        if abs(boxes["u_bank2"][0] - core[0]) > 0.01 or abs(boxes["u_bank3"][0] - core[0]) > 0.01:
+            fault("banks 2 and 3 do not stand on the west edge of the core")
+        if abs(boxes["u_bank0"][1] - boxes["u_bank2"][1]) > 0.01 or abs(boxes["u_bank1"][1] - boxes["u_bank3"][1]) > 0.01:
+            fault("the bank columns are not lined up")
+    elif all(key in boxes for key in ("u_bank0", "u_bank1", "u_bank2", "u_bank3")):
         core = core_box(design)
         spine = boxes["u_bank3"][0] - boxes["u_bank2"][2]
         channel = boxes["u_bank0"][1] - boxes["u_bank2"][3]
@@ -349,7 +398,7 @@ def check_scan(design, library):
     extra = set(by_clock) - set(CHAINS)
     if extra:
         fault(f"chains on unplanned clocks {sorted(extra)}")
-    missing = scan_flops - chained
+    missing = {flop for flop in scan_flops - chained if not flop.startswith("spare_")}
     if missing:
         fault(f"{len(missing)} scan flip-flops are on no chain, such as {sorted(missing)[0]}")
 
@@ -410,7 +459,12 @@ def main():
     parser.add_argument("--placed", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--scripts", nargs="*", default=[])
+    parser.add_argument("--shape", choices=("landscape", "portrait"), default="landscape")
     args = parser.parse_args()
+    global SHAPE, ASPECT, UTILIZATION, SRAMS
+    SHAPE = args.shape
+    if SHAPE == "portrait":
+        ASPECT, UTILIZATION, SRAMS = PORTRAIT["aspect"], PORTRAIT["utilization"], PORTRAIT["srams"]
 
     library = read_all(args.lef)
     floorplan = defread.read(args.floorplan)

@@ -60,7 +60,7 @@ check_macros
 # KEEP-OUTS
 # Rows stop one halo short of each SRAM, so no rail runs over one, and a hard
 # blockage covers the halo. Where an SRAM stands less than three halos from
-# the core edge, the blockage reaches the edge and leaves a routing channel.
+# a core edge, the blockage reaches that edge and leaves a routing channel.
 # The clock corridor gets a soft blockage, which keeps logic out but lets the
 # tree's buffers in.
 cut_rows -halo_width_x $plan_halo -halo_width_y $plan_halo
@@ -72,8 +72,17 @@ foreach inst $srams {
   set y1 [expr {max([$core yMin], [$box yMin] - $halo)}]
   set x2 [expr {min([$core xMax], [$box xMax] + $halo)}]
   set y2 [expr {min([$core yMax], [$box yMax] + $halo)}]
+  if {[$box xMin] - [$core xMin] < 3 * $halo} {
+    set x1 [$core xMin]
+  }
+  if {[$box yMin] - [$core yMin] < 3 * $halo} {
+    set y1 [$core yMin]
+  }
   if {[$core xMax] - [$box xMax] < 3 * $halo} {
     set x2 [$core xMax]
+  }
+  if {[$core yMax] - [$box yMax] < 3 * $halo} {
+    set y2 [$core yMax]
   }
   odb::dbBlockage_create $block $x1 $y1 $x2 $y2
 }
@@ -83,9 +92,14 @@ lassign [lmap value $plan_corridor {ord::microns_to_dbu $value}] x1 y1 x2 y2
 # PINS
 # A layout that must fit an earlier one's place in the chip takes each pin
 # from that layout's table, since the pin placer orders pins by the netlist's
-# connections.
+# connections. A plan for another outline writes its own table, moved from
+# an earlier layout's.
+set pin_table [expr {[info exists plan_pin_table] ? $plan_pin_table : ""}]
 if {[info exists ::env(PIN_POSITIONS)] && $::env(PIN_POSITIONS) ne ""} {
-  set file [open $::env(PIN_POSITIONS)]
+  set pin_table $::env(PIN_POSITIONS)
+}
+if {$pin_table ne ""} {
+  set file [open $pin_table]
   foreach line [split [read $file] \n] {
     if {$line eq "" || [string index $line 0] eq "#"} {
       continue
@@ -120,6 +134,17 @@ puts "pins: [place_pin_registers $plan_halo $free_pin_registers] SRAM registers 
 
 # RESET SYNCHRONIZERS
 puts "pins: [place_reset_synchronizers] reset synchronizer cells placed at their pins"
+
+# SPARE ISLANDS
+# A plan that designs spares in gives their centres; the islands are fixed
+# before global placement, round the registers already fixed.
+if {[info exists plan_spare_centres]} {
+  source $scripts/spares.tcl
+  lassign $plan_spare_ties tie_low tie_high tie_fanout
+  lassign [place_spare_islands $plan_spare_centres $plan_spare_mix $tie_low $tie_high $tie_fanout core_clk $out/spare_map.txt] \
+    islands cells
+  puts "spares: $islands islands, $cells cells with their ties, fixed"
+}
 
 # RULES
 puts "rules: padding on [llength [apply_cell_padding]] masters"

@@ -117,14 +117,24 @@ $(SYNTH_NETLIST): $(KEYS)/synth.key
 # table of pin positions that a grade takes from an earlier layout.
 FREE_PIN_REGISTERS ?=
 PIN_POSITIONS ?=
+# A derivative's outline (landscape or portrait), the pin table whose order
+# its edges keep, and the reach of spare islands designed in (none: no
+# spares at the floorplan).
+PLAN_SHAPE ?= landscape
+PLAN_PINS_FROM ?=
+SPARE_RADIUS ?=
+PLAN_OPTIONS := $(if $(filter portrait,$(PLAN_SHAPE)),--shape portrait --pins-from $(PLAN_PINS_FROM) --pin-table $(FLOORPLAN_DIR)/pins.txt) \
+  $(if $(SPARE_RADIUS),--spare-radius $(SPARE_RADIUS))
+PLAN_SETTINGS := $(if $(filter portrait,$(PLAN_SHAPE)), portrait)$(if $(SPARE_RADIUS), spares $(SPARE_RADIUS))
+SPARE_SCRIPTS := $(if $(SPARE_RADIUS),flow/spares.tcl eco/spares.py)
 
 $(KEYS)/floorplan.key: $(SYNTH_NETLIST) FORCE
-	$(call content_key,$(SYNTH_NETLIST) $(SDC_FILES) $(KIT_FILES) $(PIN_POSITIONS) flow/plan.py flow/lef.py flow/floorplan.tcl flow/pin_registers.tcl flow/pdn.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION) $(THREADS)$(if $(FREE_PIN_REGISTERS), free $(FREE_PIN_REGISTERS)))
+	$(call content_key,$(SYNTH_NETLIST) $(SDC_FILES) $(KIT_FILES) $(PIN_POSITIONS) $(PLAN_PINS_FROM) $(SPARE_SCRIPTS) flow/plan.py flow/lef.py flow/floorplan.tcl flow/pin_registers.tcl flow/pdn.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION) $(THREADS)$(if $(FREE_PIN_REGISTERS), free $(FREE_PIN_REGISTERS))$(PLAN_SETTINGS))
 
 $(FLOORPLAN_DB): $(KEYS)/floorplan.key
 	@mkdir -p $(FLOORPLAN_DIR)
 	python3 flow/plan.py --netlist $(SYNTH_NETLIST) --lef $(TECH_LEF) $(STD_LEF) $(SRAM_LEFS) \
-	  --json $(FLOORPLAN_DIR)/plan.json --tcl $(FLOORPLAN_DIR)/plan.tcl
+	  --json $(FLOORPLAN_DIR)/plan.json --tcl $(FLOORPLAN_DIR)/plan.tcl $(PLAN_OPTIONS)
 	NETLIST=$(SYNTH_NETLIST) PLAN_TCL=$(FLOORPLAN_DIR)/plan.tcl STAGE_DIR=$(FLOORPLAN_DIR) FREE_PIN_REGISTERS='$(FREE_PIN_REGISTERS)' PIN_POSITIONS=$(PIN_POSITIONS) \
 	  $(call run_layout,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log)
 	$(call draw_layout,$(FLOORPLAN_DIR)/floorplan.def,$(FLOORPLAN_DIR)/floorplan)
@@ -140,12 +150,12 @@ $(PLACE_DB): $(KEYS)/place.key
 
 # PLACEMENT CHECK
 $(KEYS)/check_place.key: $(PLACE_DB) FORCE
-	$(call content_key,$(PLACE_DB) $(FLOORPLAN_DB) flow/check_place.py flow/defread.py flow/lef.py $(wildcard flow/*.tcl),)
+	$(call content_key,$(PLACE_DB) $(FLOORPLAN_DB) flow/check_place.py flow/defread.py flow/lef.py $(wildcard flow/*.tcl),$(PLAN_SHAPE))
 
 $(PLACE_CHECKED): $(KEYS)/check_place.key
 	@rm -f $@
 	python3 flow/check_place.py --floorplan $(FLOORPLAN_DIR)/floorplan.def --placed $(PLACE_DIR)/place.def \
-	  --lef $(TECH_LEF) $(STD_LEF) $(SRAM_LEFS) --scripts $(wildcard flow/*.tcl) > $(PLACE_DIR)/check_place.rpt; \
+	  --lef $(TECH_LEF) $(STD_LEF) $(SRAM_LEFS) --scripts $(wildcard flow/*.tcl) --shape $(PLAN_SHAPE) > $(PLACE_DIR)/check_place.rpt; \
 	  status=$$?; cat $(PLACE_DIR)/check_place.rpt; exit $$status
 	touch $@
 

@@ -65,7 +65,9 @@ proc place_pin_registers {halo_um {free {}}} {
     }
     set box [$sram getBBox]
     set targets {}
+    set targets_y {}
     set pin_y {}
+    set pin_x {}
     foreach iterm [$sram getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] eq "A_CLK"} {
@@ -77,6 +79,7 @@ proc place_pin_registers {halo_um {free {}}} {
       }
       lassign [$iterm getAvgXY] found x y
       lappend pin_y $y
+      lappend pin_x $x
       foreach register $registers {
         set left_free 0
         foreach pattern $free {
@@ -86,10 +89,23 @@ proc place_pin_registers {halo_um {free {}}} {
         }
         if {!$left_free && [$register getPlacementStatus] in {NONE UNPLACED}} {
           dict lappend targets $register $x
+          dict lappend targets_y $register $y
         }
       }
     }
     if {![dict size $targets]} {
+      continue
+    }
+
+    # An SRAM turned R90 has its pin edge standing east or west. Its
+    # registers go into the rows level with their pins, beyond the halo,
+    # each row filling outward from the SRAM.
+    set first_x [lindex $pin_x 0]
+    set first_y [lindex $pin_y 0]
+    set to_side [expr {min(abs($first_x - [$box xMin]), abs($first_x - [$box xMax]))}]
+    if {$to_side < min(abs($first_y - [$box yMin]), abs($first_y - [$box yMax]))} {
+      incr placed [place_side_registers $block $rows $core $box $halo $site_width $row_height \
+        [expr {abs($first_x - [$box xMax]) < abs($first_x - [$box xMin])}] $targets_y]
       continue
     }
 
@@ -131,6 +147,53 @@ proc place_pin_registers {halo_um {free {}}} {
         incr placed
         break
       }
+    }
+  }
+  return $placed
+}
+
+# Registers of an SRAM whose pin edge stands vertical, in the rows level with
+# their pins: a row's cells run outward from the SRAM's side, a padded cell
+# one site off its neighbours, and a register goes to the next row up or
+# down, twelve at most, when its own is full to 60 um.
+proc place_side_registers {block rows core box halo site_width row_height facing_east targets} {
+  set order [lsort -integer -index 1 [lmap {register ys} $targets {
+    list $register [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  }]]
+  set depth [ord::microns_to_dbu 60]
+  set reach 12
+  set cursors {}
+  set placed 0
+  foreach item $order {
+    lassign $item register target
+    set width [[$register getMaster] getWidth]
+    set gap [expr {[llength [padded_masters_of $register]] ? $site_width : 0}]
+    set home [expr {([$core yMin] <= $target ? ($target - [$core yMin]) / $row_height : -1)}]
+    set done 0
+    for {set step 0} {$step <= 2 * $reach && !$done} {incr step} {
+      set row [expr {$home + ($step % 2 ? ($step + 1) / 2 : -$step / 2)}]
+      set y [expr {[$core yMin] + $row * $row_height}]
+      if {$facing_east} {
+        set edge [expr {[$core xMin] + (([$box xMax] + $halo - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+        set x [expr {[dict exists $cursors $row] ? [dict get $cursors $row] + $gap : $edge}]
+        set x [expr {[$core xMin] + (($x - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+        set far [expr {$x + $width - $edge}]
+      } else {
+        set edge [expr {[$core xMin] + (([$box xMin] - $halo - [$core xMin]) / $site_width) * $site_width}]
+        set x [expr {([dict exists $cursors $row] ? [dict get $cursors $row] - $gap : $edge) - $width}]
+        set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+        set far [expr {$edge - $x}]
+      }
+      set orient [row_covering $rows $y $x [expr {$x + $width}]]
+      if {$far > $depth || $orient eq ""} {
+        continue
+      }
+      $register setOrient $orient
+      $register setLocation $x $y
+      $register setPlacementStatus FIRM
+      dict set cursors $row [expr {$facing_east ? $x + $width + $gap : $x - $gap}]
+      incr placed
+      set done 1
     }
   }
   return $placed

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 
 import argparse
+import fnmatch
 import json
 import math
+import os
 import re
 import sys
 from collections import Counter
@@ -35,6 +37,38 @@ FABRIC_SPAN = 420.0         # north edge for the fabric read port pins
 RING_SPAN = 240.0           # west edge for the register ring pins
 PIN_GAP = 10.0
 
+# THE PORTRAIT DERIVATIVE
+# The block's area in a 1:1.4 outline. A 784 um bank no longer fits two
+# abreast, so the bank rows stand up as columns: the banks turn R90, their pin
+# edges face a vertical SAD channel, and the bank and current-block
+# arrangement is the block's mirrored about the diagonal through the
+# southwest corner. The core is the outline less the block's margins, on the
+# site and row grid, so the east and north margins come out a little wider.
+PORTRAIT_DIE = (1341.90, 1878.24)
+PORTRAIT_CORE = (1320.48, 1852.2)
+# The pins keep release 1.2's order and spacing on each edge: each group moves
+# along its edge as one piece, by whole Metal2 tracks along the north and
+# south edges and by whole periods of Metal5's reserved tracks along the west
+# and east edges.
+PIN_STEP = {"top": 0.48, "bottom": 0.48, "left": 1.68, "right": 1.68}
+
+# SPARE ISLANDS DESIGNED IN
+# Centres so that every row point lies within the radius of one; an island
+# packs its cells into three rows about 20 um long round its centre, so its
+# farthest spare stands about 15 um off and the radius is the 150 um bound
+# less that and the sample spacing. A lattice point moves up to SPARE_MOVE um
+# to find room.
+SPARE_SAMPLE = 10.0
+SPARE_ISLAND_SIZE = (32.0, 8.0)
+SPARE_MOVE = 30.0
+# A pin edge along the rows fills a few rows with its registers; one that
+# stands up fills each row up to 60 um out (flow/pin_registers.tcl).
+SPARE_REGISTER_DEPTH = (20.0, 60.0)
+SPARE_PHASE = (0.0, 0.0)
+# The edge that an SRAM's pins face in each orientation (its pins are on the
+# south edge as drawn).
+PIN_EDGE = {"R0": "bottom", "MX": "top", "R90": "right", "MXR90": "left"}
+
 ROLES = {
     "bank0": "u_bank0", "bank1": "u_bank1", "bank2": "u_bank2", "bank3": "u_bank3",
     "cur0": "u_cur0", "cur1": "u_cur1", "cursor": "u_cursor", "vote0": "u_vote0", "vote1": "u_vote1",
@@ -59,68 +93,9 @@ def read_netlist(path):
     return masters, names
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--json", required=True)
-    parser.add_argument("--tcl", required=True)
-    args = parser.parse_args()
-
-    library = read_all(args.lef)
-    site_width, row_height = library.sites["CoreSite"]
-    grid_x = site_width * 7           # 3.36 um, a multiple of both track pitches
-    masters, names = read_netlist(args.netlist)
-
-    # AREA
-    cell_area = scan_area = padding_area = macro_area = 0.0
-    flops = padded = 0
-    macros = {}
-    for master, count in masters.items():
-        if master not in library.macros:
-            sys.exit(f"plan: {master} is in the netlist but in no LEF")
-        cell = library.macros[master]
-        if cell.cell_class.startswith("BLOCK"):
-            macro_area += cell.area * count
-            for name in names[master]:
-                macros[name] = cell
-            continue
-        cell_area += cell.area * count
-        twin = scan_twin(library, master)
-        if twin:
-            flops += count
-            scan_area += (library.macros[twin].area - cell.area) * count
-            cell = library.macros[twin]
-        if len(cell.signal_pins()) >= PADDED_PIN_COUNT:
-            padded += count
-            padding_area += PADDING_SITES * site_width * row_height * count
-    logic_area = cell_area + scan_area + padding_area
-    core_area = (logic_area + macro_area) / UTILIZATION
-
-    # OUTLINE
-    # (W - 2mx)(W / aspect - 2my) = core area, solved for the die width W.
-    a = 1.0 / ASPECT
-    b = -2 * (MARGIN_X / ASPECT + MARGIN_Y)
-    c = 4 * MARGIN_X * MARGIN_Y - core_area
-    die_width = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
-    derived_width = snap(die_width - 2 * MARGIN_X + grid_x / 2, grid_x)
-    derived_height = snap((die_width / ASPECT) - 2 * MARGIN_Y + row_height / 2, row_height)
-    core_width, core_height = FROZEN_CORE
-    if snap(core_width, grid_x) != core_width or snap(core_height, row_height) != core_height:
-        sys.exit(f"plan: the frozen core {core_width} x {core_height} um is off the site grid")
-    die = [0.0, 0.0, round(core_width + 2 * MARGIN_X, 4), round(core_height + 2 * MARGIN_Y, 4)]
-    core = [MARGIN_X, MARGIN_Y, round(MARGIN_X + core_width, 4), round(MARGIN_Y + core_height, 4)]
-
-    # MACROS BY ROLE
-    by_role = {}
-    for role, key in ROLES.items():
-        found = [name for name in macros if re.search(rf"(^|[./]){key}([./]|$)", name)]
-        if len(found) != 1:
-            sys.exit(f"plan: {len(found)} SRAM instances match {key}: {found}")
-        by_role[role] = (found[0], macros[found[0]])
-    if len(macros) != len(ROLES):
-        sys.exit(f"plan: the netlist holds {len(macros)} SRAMs, the floorplan places {len(ROLES)}")
-
+def landscape_places(by_role, core, site_width, row_height):
+    """The block's arrangement: two rows of two banks around a horizontal SAD channel."""
+    core_width = core[2] - core[0]
     bank_width = by_role["bank0"][1].width
     bank_height = by_role["bank0"][1].height
     row_width = CORRIDOR + 2 * bank_width + SPINE
@@ -172,14 +147,6 @@ def main():
         sys.exit(f"plan: the vote SRAMs reach down to {vote0_y:.2f} um, into the current-block row "
                  f"that ends at {current_top:.2f} um")
 
-    macro_places = []
-    for role, (x, y, orientation) in places.items():
-        name, cell = by_role[role]
-        macro_places.append({
-            "role": role, "instance": name, "master": cell.name, "x": round(x, 4), "y": round(y, 4),
-            "orientation": orientation, "width": cell.width, "height": cell.height,
-        })
-
     # PIN REGIONS
     # Die coordinates along each edge: x for north and south, y for east and west.
     capture_end = cursor_x - PIN_GAP
@@ -201,25 +168,394 @@ def main():
         {"group": "ring", "edge": "left", "ports": ["ring_*"],
          "from": ring_middle - RING_SPAN / 2, "to": ring_middle + RING_SPAN / 2},
     ]
+    # Soft blockage over the corridor keeps logic out but lets the clock tree's buffers in.
+    corridor = [x0, y0, west_x - HALO, lower_y + bank_height]
+
+    channel = upper_y - lower_y - bank_height
+    return places, pins, corridor, spine, channel
+
+
+def portrait_places(by_role, core, site_width, row_height):
+    """The portrait arrangement: two columns of two banks around a vertical SAD channel.
+
+    The block's rows become columns. The south row (banks 2 and 3) is the west
+    column, bank 2 at the south end, and the north row (banks 0 and 1) the
+    east column, so the banks that stood west now stand south. Each bank turns
+    so that its pin edge faces the channel, the current-block SRAMs stand east
+    of banks 0 and 1 with their pins east, and the clock corridor runs along
+    the south edge under the west column. The vote SRAMs frame the record pins
+    in the southeast corner, and the cursor SRAM stands at the north edge east
+    of the capture pins.
+    """
+    x0, y0, x1, y1 = core
+    bank = by_role["bank0"][1]
+    current = by_role["cur0"][1]
+    vote = by_role["vote1"][1]
+    cursor = by_role["cursor"][1]
+
+    def place_x(value, up=False):
+        return snap(value - x0, site_width, up) + x0
+
+    def place_y(value, up=False):
+        return snap(value - y0, row_height, up) + y0
+
+    # A bank turned R90 is bank.height wide and bank.width tall.
+    column_height = CORRIDOR + 2 * bank.width + SPINE + EDGE_CHANNEL
+    if column_height > y1 - y0:
+        sys.exit(f"plan: a bank column needs {column_height:.2f} um, the core is {y1 - y0:.2f} um tall")
+    west_x = x0
+    south_y = place_y(y0 + CORRIDOR, up=True)
+    north_y = place_y(y1 - EDGE_CHANNEL - bank.width)
+    spine = north_y - south_y - bank.width
+    if spine < SPINE - 1e-6:
+        sys.exit(f"plan: the spine is {spine:.2f} um once the banks are on the row grid")
+    east_x = place_x(west_x + bank.height + CHANNEL, up=True)
+    current_x = place_x(east_x + bank.height + STACK_GAP, up=True)
+    # R90 puts an SRAM's pin edge east and MXR90 west, with the pins in the
+    # same order up the edge, as MX and R0 keep it along the block's rows.
+    places = {
+        "bank2": (west_x, south_y, "R90"), "bank3": (west_x, north_y, "R90"),
+        "bank0": (east_x, south_y, "MXR90"), "bank1": (east_x, north_y, "MXR90"),
+        "cur0": (current_x, south_y, "R90"), "cur1": (current_x, north_y, "R90"),
+    }
+    current_east = current_x + current.height
+
+    # The vote SRAMs stand in the southeast corner. Standing halfway up the
+    # east edge, they left 156 um west of them for every north-south wire of
+    # the east logic, and global routing overflowed there and in the margin
+    # east of them.
+    vote_x = place_x(x1 - EDGE_CHANNEL - vote.width)
+    vote0_y = y0
+    vote1_y = place_y(vote0_y + vote.height + VOTE_CHANNEL, up=True)
+    places["vote0"] = (vote_x, vote0_y, "MX")
+    places["vote1"] = (vote_x, vote1_y, "R0")
+    # The capture pins stand over the logic east of the current-block column,
+    # and the cursor SRAM just east of them.
+    capture_start = current_east + HALO + PIN_GAP
+    capture_end = capture_start + CAPTURE_SPAN
+    cursor_x = place_x(capture_end + PIN_GAP, up=True)
+    cursor_y = place_y(y1 - cursor.height)
+    places["cursor"] = (cursor_x, cursor_y, "R0")
+    if vote_x < current_east + 4 * HALO or cursor_x + cursor.width > vote_x and cursor_y < vote1_y + vote.height:
+        sys.exit("plan: the vote or cursor SRAMs run into the current-block column")
+
+    # PIN REGIONS
+    # Die coordinates along each edge, as for the block; the regions bound the
+    # moved groups of release 1.2's pins.
+    # The fabric pins stand over the SAD channel, where the fetcher's staging
+    # buffer writes the banks; the channel is shorter than the block's fabric
+    # span, so those pins close up.
+    channel_west = west_x + bank.height + HALO
+    channel_east = east_x - HALO
+    fabric_start = channel_west + PIN_GAP
+    fabric_end = channel_east - PIN_GAP
+    pins = [
+        {"group": "core_clock", "edge": "bottom", "ports": ["core_clk", "core_rst_n"],
+         "from": x0 + PIN_GAP, "to": x0 + CORRIDOR - PIN_GAP},
+        {"group": "scan", "edge": "bottom", "ports": ["scan_en", "test_mode", "scan_in*", "scan_out*"],
+         "from": channel_west + PIN_GAP, "to": channel_east - PIN_GAP},
+        {"group": "fabric", "edge": "top", "ports": ["fab_*"], "from": fabric_start, "to": fabric_end},
+        {"group": "capture", "edge": "top", "ports": ["cap_*"], "from": capture_start, "to": capture_end},
+        {"group": "record", "edge": "right", "ports": ["rec_*"],
+         "from": vote0_y + vote.height + PIN_GAP, "to": vote1_y - PIN_GAP},
+        {"group": "ring", "edge": "left", "ports": ["ring_*"],
+         "from": south_y + bank.width + HALO + PIN_GAP, "to": north_y - HALO - PIN_GAP},
+    ]
+    corridor = [x0, y0, west_x + bank.height, south_y - HALO]
+    return places, pins, corridor, spine, east_x - west_x - bank.height
+
+
+def edge_of(x, y, die):
+    """The die edge that a pin centre lies on."""
+    distances = {"left": x - die[0], "bottom": y - die[1], "right": die[2] - x, "top": die[3] - y}
+    return min(distances, key=distances.get)
+
+
+def move_pins(table, regions, old_die, die):
+    """Release 1.2's pins moved onto the portrait outline.
+
+    Pins stay on their edge. The north and east edges move with the die's
+    top and right sides; along the edge, each region's pins move together by
+    the smallest whole step that brings them inside the region, so the order
+    and spacing on every edge are release 1.2's.
+    """
+    pins = []
+    for line in open(table):
+        if line.startswith("#") or not line.strip():
+            continue
+        name, layer, x, y, width, height = line.split()
+        pins.append([name, layer, float(x), float(y), width, height])
+    moved = []
+    placed = set()
+    for region in regions:
+        members = [pin for pin in pins if any(fnmatch.fnmatchcase(pin[0], pattern) for pattern in region["ports"])]
+        if not members:
+            sys.exit(f"plan: no pin of release 1.2's table matches {region['ports']}")
+        along = 2 if region["edge"] in ("top", "bottom") else 3
+        for pin in members:
+            if edge_of(pin[2], pin[3], old_die) != region["edge"]:
+                sys.exit(f"plan: {pin[0]} is on the {edge_of(pin[2], pin[3], old_die)} edge in release 1.2, "
+                         f"not the {region['edge']}")
+        low = min(pin[along] for pin in members)
+        high = max(pin[along] for pin in members)
+        step = PIN_STEP[region["edge"]]
+        if high - low > region["to"] - region["from"]:
+            # Too long for its region: the group keeps its order at the
+            # widest even pitch of whole steps that fits, two steps at least.
+            members.sort(key=lambda pin: pin[along])
+            pitch = step * math.floor((region["to"] - region["from"]) / (len(members) - 1) / step + 1e-9)
+            if pitch < 2 * step - 1e-9:
+                sys.exit(f"plan: the {region['group']} pins do not fit their region at two steps apart")
+            start = region["from"] + ((region["to"] - region["from"]) - pitch * (len(members) - 1)) / 2
+            start = step * math.ceil(start / step - 1e-9)
+            for index, pin in enumerate(members):
+                pin[along] = start + index * pitch
+            region["pitch"] = round(pitch, 4)
+            low, high = members[0][along], members[-1][along]
+        shift = 0.0
+        if low < region["from"] or high > region["to"]:
+            shift = step * round(((region["from"] + region["to"]) / 2 - (low + high) / 2) / step)
+            if low + shift < region["from"] - 1e-6:
+                shift += step * math.ceil((region["from"] - low - shift) / step - 1e-9)
+            if high + shift > region["to"] + 1e-6:
+                shift -= step * math.ceil((high + shift - region["to"]) / step - 1e-9)
+        region["shift"] = round(shift, 4)
+        for name, layer, x, y, width, height in members:
+            if name in placed:
+                sys.exit(f"plan: {name} falls in two pin regions")
+            placed.add(name)
+            if region["edge"] == "right":
+                x = die[2] - (old_die[2] - x)
+            if region["edge"] == "top":
+                y = die[3] - (old_die[3] - y)
+            if along == 2:
+                x += shift
+            else:
+                y += shift
+            moved.append(f"{name} {layer} {x:.3f} {y:.3f} {width} {height}")
+    missing = sorted(pin[0] for pin in pins if pin[0] not in placed)
+    if missing:
+        sys.exit(f"plan: no pin region takes {missing[:5]}")
+    return moved
+
+
+def spare_centres(core, macros, corridor, radius, halo, phase=None):
+    """Island centres: every point of the rows within radius um (Manhattan) of one.
+
+    The rows' points are sampled every SPARE_SAMPLE um, leaving out the SRAMs
+    with their halos (to the core edge where the floorplan's blockage
+    reaches it) and the clock corridor. The centres start on a lattice of
+    diamonds of that radius, each moved to the nearest point with room for
+    an island; points left uncovered then get centres one by one, the one
+    that covers most first, and a centre whose points all have another is
+    dropped.
+    """
+    import numpy
+    phase = SPARE_PHASE if phase is None else phase
+    x0, y0, x1, y1 = core
+    blocked = []
+    for item in macros:
+        turned = item["orientation"] in ("R90", "R270", "MXR90", "MYR90")
+        item = dict(item, footprint=(item["height"], item["width"]) if turned else (item["width"], item["height"]))
+        bx1, by1 = item["x"] - halo, item["y"] - halo
+        bx2, by2 = item["x"] + item["footprint"][0] + halo, item["y"] + item["footprint"][1] + halo
+        if item["x"] - x0 < 3 * halo:
+            bx1 = x0
+        if item["y"] - y0 < 3 * halo:
+            by1 = y0
+        if x1 - (item["x"] + item["footprint"][0]) < 3 * halo:
+            bx2 = x1
+        if y1 - (item["y"] + item["footprint"][1]) < 3 * halo:
+            by2 = y1
+        blocked.append((bx1, by1, bx2, by2))
+    blocked.append(tuple(corridor))
+    # No island goes in front of an SRAM's pin edge, where its registers are
+    # fixed before the islands.
+    fronts = []
+    for item in macros:
+        turned = item["orientation"] in ("R90", "R270", "MXR90", "MYR90")
+        w, h = (item["height"], item["width"]) if turned else (item["width"], item["height"])
+        x, y = item["x"], item["y"]
+        edge = PIN_EDGE[item["orientation"]]
+        depth = halo + SPARE_REGISTER_DEPTH[edge in ("left", "right")]
+        fronts.append({"bottom": (x, y - depth, x + w, y), "top": (x, y + h, x + w, y + h + depth),
+                       "right": (x + w, y, x + w + depth, y + h), "left": (x - depth, y, x, y + h)}[edge])
+
+    def free(points, margin_x=0.0, margin_y=0.0):
+        ok = ((points[:, 0] - margin_x >= x0) & (points[:, 0] + margin_x <= x1)
+              & (points[:, 1] - margin_y >= y0) & (points[:, 1] + margin_y <= y1))
+        for bx1, by1, bx2, by2 in blocked:
+            ok &= ~((points[:, 0] + margin_x > bx1) & (points[:, 0] - margin_x < bx2)
+                    & (points[:, 1] + margin_y > by1) & (points[:, 1] - margin_y < by2))
+        return ok
+
+    xs = numpy.arange(x0 + SPARE_SAMPLE / 2, x1, SPARE_SAMPLE)
+    ys = numpy.arange(y0 + SPARE_SAMPLE / 2, y1, SPARE_SAMPLE)
+    grid = numpy.array([(x, y) for y in ys for x in xs])
+    samples = grid[free(grid)]
+    candidates = grid[free(grid, SPARE_ISLAND_SIZE[0] / 2, SPARE_ISLAND_SIZE[1] / 2)]
+    for fx1, fy1, fx2, fy2 in fronts:
+        margin_x, margin_y = SPARE_ISLAND_SIZE[0] / 2, SPARE_ISLAND_SIZE[1] / 2
+        candidates = candidates[~((candidates[:, 0] + margin_x > fx1) & (candidates[:, 0] - margin_x < fx2)
+                                  & (candidates[:, 1] + margin_y > fy1) & (candidates[:, 1] - margin_y < fy2))]
+
+    def covers(centre):
+        return numpy.abs(samples - centre).sum(axis=1) <= radius + 1e-6
+
+    chosen = []
+    y = y0 + radius / 2 - phase[1] * radius
+    row = 0
+    while y < y1 + radius / 2:
+        x = x0 + radius / 2 - phase[0] * 2 * radius + (radius if row % 2 else 0)
+        while x < x1 + radius:
+            distance = numpy.abs(candidates - (x, y)).sum(axis=1)
+            nearest = int(distance.argmin())
+            if distance[nearest] <= SPARE_MOVE and not any((candidates[nearest] == c).all() for c in chosen):
+                chosen.append(candidates[nearest])
+            x += 2 * radius
+        y += radius
+        row += 1
+    covered = numpy.zeros(len(samples), dtype=bool)
+    for centre in chosen:
+        covered |= covers(centre)
+    while not covered.all():
+        left = samples[~covered]
+        counts = (numpy.abs(candidates[:, None, :] - left[None, :, :]).sum(axis=2) <= radius + 1e-6).sum(axis=1)
+        best = int(counts.argmax())
+        if counts[best] == 0:
+            sys.exit(f"plan: {len(left)} row points have no island centre within reach, first {left[:3].tolist()}")
+        chosen.append(candidates[best])
+        covered |= covers(candidates[best])
+    for index in range(len(chosen) - 1, -1, -1):
+        others = numpy.zeros(len(samples), dtype=bool)
+        for other, centre in enumerate(chosen):
+            if other != index and centre is not None:
+                others |= covers(centre)
+        if others.all():
+            chosen[index] = None
+    centres = sorted((round(float(c[0]), 2), round(float(c[1]), 2)) for c in chosen if c is not None)
+    return sorted(centres, key=lambda c: (c[1], c[0]))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--json", required=True)
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--shape", choices=("landscape", "portrait"), default="landscape")
+    parser.add_argument("--pins-from", help="pin table whose order and spacing each edge keeps (portrait)")
+    parser.add_argument("--pin-table", help="pin table written for the portrait outline")
+    parser.add_argument("--spare-radius", type=float, help="designs spare islands in, each row point within this many um of one")
+    args = parser.parse_args()
+    if args.shape == "portrait" and not (args.pins_from and args.pin_table):
+        sys.exit("plan: the portrait outline takes its pins from --pins-from and writes --pin-table")
+
+    library = read_all(args.lef)
+    site_width, row_height = library.sites["CoreSite"]
+    grid_x = site_width * 7           # 3.36 um, a multiple of both track pitches
+    masters, names = read_netlist(args.netlist)
+
+    # AREA
+    cell_area = scan_area = padding_area = macro_area = 0.0
+    flops = padded = 0
+    macros = {}
+    for master, count in masters.items():
+        if master not in library.macros:
+            sys.exit(f"plan: {master} is in the netlist but in no LEF")
+        cell = library.macros[master]
+        if cell.cell_class.startswith("BLOCK"):
+            macro_area += cell.area * count
+            for name in names[master]:
+                macros[name] = cell
+            continue
+        cell_area += cell.area * count
+        twin = scan_twin(library, master)
+        if twin:
+            flops += count
+            scan_area += (library.macros[twin].area - cell.area) * count
+            cell = library.macros[twin]
+        if len(cell.signal_pins()) >= PADDED_PIN_COUNT:
+            padded += count
+            padding_area += PADDING_SITES * site_width * row_height * count
+    logic_area = cell_area + scan_area + padding_area
+    core_area = (logic_area + macro_area) / UTILIZATION
+
+    # OUTLINE
+    # (W - 2mx)(W / aspect - 2my) = core area, solved for the die width W.
+    a = 1.0 / ASPECT
+    b = -2 * (MARGIN_X / ASPECT + MARGIN_Y)
+    c = 4 * MARGIN_X * MARGIN_Y - core_area
+    die_width = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
+    derived_width = snap(die_width - 2 * MARGIN_X + grid_x / 2, grid_x)
+    derived_height = snap((die_width / ASPECT) - 2 * MARGIN_Y + row_height / 2, row_height)
+    core_width, core_height = PORTRAIT_CORE if args.shape == "portrait" else FROZEN_CORE
+    if snap(core_width, grid_x) != core_width or snap(core_height, row_height) != core_height:
+        sys.exit(f"plan: the frozen core {core_width} x {core_height} um is off the site grid")
+    die = [0.0, 0.0, round(core_width + 2 * MARGIN_X, 4), round(core_height + 2 * MARGIN_Y, 4)]
+    if args.shape == "portrait":
+        die = [0.0, 0.0, *PORTRAIT_DIE]
+        if die[2] < core_width + 2 * MARGIN_X - 1e-6 or die[3] < core_height + 2 * MARGIN_Y - 1e-6:
+            sys.exit(f"plan: the portrait core {core_width} x {core_height} um leaves less than the block's margins")
+    core = [MARGIN_X, MARGIN_Y, round(MARGIN_X + core_width, 4), round(MARGIN_Y + core_height, 4)]
+
+    # MACROS BY ROLE
+    by_role = {}
+    for role, key in ROLES.items():
+        found = [name for name in macros if re.search(rf"(^|[./]){key}([./]|$)", name)]
+        if len(found) != 1:
+            sys.exit(f"plan: {len(found)} SRAM instances match {key}: {found}")
+        by_role[role] = (found[0], macros[found[0]])
+    if len(macros) != len(ROLES):
+        sys.exit(f"plan: the netlist holds {len(macros)} SRAMs, the floorplan places {len(ROLES)}")
+
+    if args.shape == "portrait":
+        places, pins, corridor, spine, channel = portrait_places(by_role, core, site_width, row_height)
+    else:
+        places, pins, corridor, spine, channel = landscape_places(by_role, core, site_width, row_height)
+
+    macro_places = []
+    for role, (x, y, orientation) in places.items():
+        name, cell = by_role[role]
+        macro_places.append({
+            "role": role, "instance": name, "master": cell.name, "x": round(x, 4), "y": round(y, 4),
+            "orientation": orientation, "width": cell.width, "height": cell.height,
+        })
+
     for region in pins:
         region["from"] = round(region["from"], 2)
         region["to"] = round(region["to"], 2)
+    if args.shape == "portrait":
+        block_die = [0.0, 0.0, round(FROZEN_CORE[0] + 2 * MARGIN_X, 4), round(FROZEN_CORE[1] + 2 * MARGIN_Y, 4)]
+        moved = move_pins(args.pins_from, pins, block_die, die)
+        with open(args.pin_table, "w") as out:
+            out.write(f"# Generated by flow/plan.py from {args.pins_from} for the portrait outline: do not edit.\n")
+            out.write("# pin, layer, center x and y, width and height (um)\n")
+            out.write("\n".join(moved) + "\n")
 
-    # Soft blockage over the corridor keeps logic out but lets the clock tree's buffers in.
-    corridor = [x0, y0, west_x - HALO, lower_y + bank_height]
+    spare_islands = None
+    if args.spare_radius:
+        sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco"))
+        from spares import ISLAND, TIE_FANOUT, TIE_HIGH, TIE_LOW
+        centres = spare_centres(core, macro_places, corridor, args.spare_radius, HALO)
+        spare_islands = {"radius": args.spare_radius, "centres": centres, "mix": ISLAND,
+                         "tie_low": TIE_LOW, "tie_high": TIE_HIGH, "tie_fanout": TIE_FANOUT}
 
     plan = {
         "design": {"netlist": args.netlist, "cells": sum(masters.values()), "flops": flops,
                    "padded_cells": padded},
-        "targets": {"utilization": UTILIZATION, "aspect": ASPECT, "halo": HALO},
+        "targets": {"utilization": UTILIZATION, "aspect": ASPECT if args.shape == "landscape" else round(1 / ASPECT, 4),
+                    "halo": HALO},
         "area_um2": {"cells": round(cell_area, 1), "scan": round(scan_area, 1),
                      "padding": round(padding_area, 1), "macros": round(macro_area, 1),
                      "core": round(core_width * core_height, 1)},
         "derived_core": [derived_width, derived_height],
         "utilization": round((logic_area + macro_area) / (core_width * core_height), 4),
-        "die": die, "core": core, "spine": round(spine, 2), "channel": round(upper_y - lower_y - bank_height, 2),
+        "die": die, "core": core, "spine": round(spine, 2), "channel": round(channel, 2),
         "macros": macro_places, "pins": pins, "corridor": [round(v, 2) for v in corridor],
     }
+    if spare_islands:
+        plan["spare_islands"] = spare_islands
     with open(args.json, "w") as out:
         json.dump(plan, out, indent=1)
 
@@ -236,6 +572,15 @@ def main():
         for region in pins:
             out.write(f"  {{{region['edge']} {region['from']} {region['to']} {{{' '.join(region['ports'])}}}}}\n")
         out.write("}\n")
+        if args.shape == "portrait":
+            out.write(f"set plan_pin_table {args.pin_table}\n")
+        if spare_islands:
+            out.write("set plan_spare_centres {\n")
+            for x, y in spare_islands["centres"]:
+                out.write(f"  {{{x} {y}}}\n")
+            out.write("}\n")
+            out.write(f"set plan_spare_mix {{{' '.join(f'{{{kind} {master}}}' for kind, master in ISLAND)}}}\n")
+            out.write(f"set plan_spare_ties {{{{{' '.join(TIE_LOW)}}} {{{' '.join(TIE_HIGH)}}} {TIE_FANOUT}}}\n")
 
     print(f"plan: {plan['design']['cells']} cells ({flops} flip-flops, {padded} padded), "
           f"cells {cell_area / 1e6:.3f} + scan {scan_area / 1e6:.3f} + padding {padding_area / 1e6:.3f} "

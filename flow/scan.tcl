@@ -73,8 +73,10 @@ proc scan_swap {} {
 
 # SCAN STITCHING
 
+# Spare flip-flops designed in at the floorplan (named spare_) hold no state
+# of the design and stay off the chains.
 proc is_scan_flop {inst} {
-  return [regexp {^sg13g2_sdf} [[$inst getMaster] getName]]
+  return [expr {[regexp {^sg13g2_sdf} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}]
 }
 
 proc driver_of {net} {
