@@ -2,6 +2,7 @@ include flow/flow.mk
 include eco/eco.mk
 include eco/metal.mk
 include grades/grades.mk
+include derivatives/portrait.mk
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT := build/signoff
@@ -26,22 +27,24 @@ function:
 
 # RELEASE
 # Release 1.1's level and its sign-off, the eco1 ECO's, the 160 MHz grade's,
-# the spares layout's and eco2's. Releases 1.1, 1.2 and 1.3 must rebuild to
-# the final DEFs that were signed off, and the grade's pin table must be
-# release 1.2's.
+# the spares layout's, eco2's and the portrait derivative's. Releases 1.1 to
+# 1.4 must rebuild to the final DEFs that were signed off, and the grade's pin
+# table must be release 1.2's.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-level || status=1; \
 	$(MAKE) --no-print-directory eco || status=1; \
 	$(ECO_MAKE) signoff-level || status=1; \
 	$(MAKE) --no-print-directory grade || status=1; \
-	$(MAKE) --no-print-directory release-defs || status=1; \
 	$(GRADE_MAKE) signoff-level || status=1; \
 	$(MAKE) --no-print-directory grade-latency || status=1; \
 	$(MAKE) --no-print-directory spares || status=1; \
 	$(SPARES_MAKE) signoff-level || status=1; \
 	$(MAKE) --no-print-directory eco2 || status=1; \
+	$(MAKE) --no-print-directory release-defs || status=1; \
 	$(ECO2_MAKE) signoff-level || status=1; \
+	$(MAKE) --no-print-directory portrait || status=1; \
+	$(PORTRAIT_MAKE) signoff-level || status=1; \
 	exit $$status
 
 release-defs:
