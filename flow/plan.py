@@ -36,6 +36,7 @@ CAPTURE_SPAN = 160.0        # north edge for the capture stream pins
 FABRIC_SPAN = 420.0         # north edge for the fabric read port pins
 RING_SPAN = 240.0           # west edge for the register ring pins
 PIN_GAP = 10.0
+RECORD_SPAN = 100.0         # east edge for the record stream pins (portrait)
 
 # THE PORTRAIT DERIVATIVE
 # The block's area in a 1:1.4 outline. A 784 um bank no longer fits two
@@ -53,18 +54,22 @@ PORTRAIT_CORE = (1320.48, 1852.2)
 PIN_STEP = {"top": 0.48, "bottom": 0.48, "left": 1.68, "right": 1.68}
 
 # SPARE ISLANDS DESIGNED IN
-# Centres so that every row point lies within the radius of one; an island
-# packs its cells into three rows about 20 um long round its centre, so its
-# farthest spare stands about 15 um off and the radius is the 150 um bound
-# less that and the sample spacing. A lattice point moves up to SPARE_MOVE um
-# to find room.
-SPARE_SAMPLE = 10.0
+# Centres so that every row point lies within the radius of one. The row
+# points are the rows' centre lines every SPARE_SAMPLE um, so a cell's centre
+# lies within half a step of one. An island packs its spares into three rows
+# centred on its centre, and its farthest spare stands 12.2 um off (the first
+# portrait floorplan's islands that found room at their centres: x -8.4 to
+# +5.0 um, one row either way). The radius is the 150 um bound less those
+# two. A lattice point moves up to SPARE_MOVE um to find room.
+SPARE_SAMPLE = 2.5
 SPARE_ISLAND_SIZE = (32.0, 8.0)
 SPARE_MOVE = 30.0
-# A pin edge along the rows fills a few rows with its registers; one that
-# stands up fills each row up to 60 um out (flow/pin_registers.tcl).
-SPARE_REGISTER_DEPTH = (20.0, 60.0)
-SPARE_PHASE = (0.0, 0.0)
+# A pin edge along the rows fills a few rows with its registers. Along an
+# edge that stands up, the registers of the first portrait floorplan lay
+# within 45 um of the SRAM's edge, halo included, for 98% of them (median
+# 27 um, farthest 63 um); the island placement goes round the few beyond.
+SPARE_REGISTER_DEPTH = (20.0, 35.0)
+SPARE_PHASES = tuple((a / 4, b / 4) for a in range(4) for b in range(4))
 # The edge that an SRAM's pins face in each orientation (its pins are on the
 # south edge as drawn).
 PIN_EDGE = {"R0": "bottom", "MX": "top", "R90": "right", "MXR90": "left"}
@@ -183,8 +188,8 @@ def portrait_places(by_role, core, site_width, row_height):
     east column, so the banks that stood west now stand south. Each bank turns
     so that its pin edge faces the channel, the current-block SRAMs stand east
     of banks 0 and 1 with their pins east, and the clock corridor runs along
-    the south edge under the west column. The vote SRAMs frame the record pins
-    in the southeast corner, and the cursor SRAM stands at the north edge east
+    the south edge under the west column. The vote SRAMs stand in the southeast
+    corner with the record pins just north of them, and the cursor SRAM stands at the north edge east
     of the capture pins.
     """
     x0, y0, x1, y1 = core
@@ -229,6 +234,12 @@ def portrait_places(by_role, core, site_width, row_height):
     vote1_y = place_y(vote0_y + vote.height + VOTE_CHANNEL, up=True)
     places["vote0"] = (vote_x, vote0_y, "MX")
     places["vote1"] = (vote_x, vote1_y, "R0")
+    # The record pins stand on the east edge just north of the vote SRAMs,
+    # beside the decision unit. Between the vote SRAMs, every record wire
+    # from the decision unit ran south past vote1 through the 31 um between
+    # it and the die edge, and global routing overflowed there (52 of 55
+    # overflowing gcell edges, x 1,300 to 1,342 um, y 200 to 350 um).
+    record_start = vote1_y + vote.height + HALO + PIN_GAP
     # The capture pins stand over the logic east of the current-block column,
     # and the cursor SRAM just east of them.
     capture_start = current_east + HALO + PIN_GAP
@@ -257,7 +268,7 @@ def portrait_places(by_role, core, site_width, row_height):
         {"group": "fabric", "edge": "top", "ports": ["fab_*"], "from": fabric_start, "to": fabric_end},
         {"group": "capture", "edge": "top", "ports": ["cap_*"], "from": capture_start, "to": capture_end},
         {"group": "record", "edge": "right", "ports": ["rec_*"],
-         "from": vote0_y + vote.height + PIN_GAP, "to": vote1_y - PIN_GAP},
+         "from": record_start, "to": record_start + RECORD_SPAN},
         {"group": "ring", "edge": "left", "ports": ["ring_*"],
          "from": south_y + bank.width + HALO + PIN_GAP, "to": north_y - HALO - PIN_GAP},
     ]
@@ -339,101 +350,124 @@ def move_pins(table, regions, old_die, die):
     return moved
 
 
-def spare_centres(core, macros, corridor, radius, halo, phase=None):
+def spare_centres(core, macros, corridor, radius, halo, row_height):
     """Island centres: every point of the rows within radius um (Manhattan) of one.
 
-    The rows' points are sampled every SPARE_SAMPLE um, leaving out the SRAMs
-    with their halos (to the core edge where the floorplan's blockage
-    reaches it) and the clock corridor. The centres start on a lattice of
-    diamonds of that radius, each moved to the nearest point with room for
-    an island; points left uncovered then get centres one by one, the one
-    that covers most first, and a centre whose points all have another is
-    dropped.
+    The rows' centre lines are sampled every SPARE_SAMPLE um, leaving out
+    the SRAMs with their halos (to the core edge where the floorplan's
+    blockage reaches it) and the clock corridor. A centre may stand where an
+    island fits off those and off the SRAMs' pin register rows. For each
+    lattice phase in SPARE_PHASES (and none), centres start on a lattice of
+    diamonds of that radius, each moved to the nearest allowed point within
+    SPARE_MOVE um; points left uncovered then get centres one by one, the
+    one that covers most of them first (counted for every allowed point at
+    once by a correlation with the diamond); and centres whose points all
+    have another are dropped, the latest first. The phase with the fewest
+    centres wins, the first in the list on a tie.
     """
     import numpy
-    phase = SPARE_PHASE if phase is None else phase
     x0, y0, x1, y1 = core
     blocked = []
-    for item in macros:
-        turned = item["orientation"] in ("R90", "R270", "MXR90", "MYR90")
-        item = dict(item, footprint=(item["height"], item["width"]) if turned else (item["width"], item["height"]))
-        bx1, by1 = item["x"] - halo, item["y"] - halo
-        bx2, by2 = item["x"] + item["footprint"][0] + halo, item["y"] + item["footprint"][1] + halo
-        if item["x"] - x0 < 3 * halo:
-            bx1 = x0
-        if item["y"] - y0 < 3 * halo:
-            by1 = y0
-        if x1 - (item["x"] + item["footprint"][0]) < 3 * halo:
-            bx2 = x1
-        if y1 - (item["y"] + item["footprint"][1]) < 3 * halo:
-            by2 = y1
-        blocked.append((bx1, by1, bx2, by2))
-    blocked.append(tuple(corridor))
-    # No island goes in front of an SRAM's pin edge, where its registers are
-    # fixed before the islands.
     fronts = []
     for item in macros:
         turned = item["orientation"] in ("R90", "R270", "MXR90", "MYR90")
         w, h = (item["height"], item["width"]) if turned else (item["width"], item["height"])
         x, y = item["x"], item["y"]
+        bx1, by1, bx2, by2 = x - halo, y - halo, x + w + halo, y + h + halo
+        if x - x0 < 3 * halo:
+            bx1 = x0
+        if y - y0 < 3 * halo:
+            by1 = y0
+        if x1 - (x + w) < 3 * halo:
+            bx2 = x1
+        if y1 - (y + h) < 3 * halo:
+            by2 = y1
+        blocked.append((bx1, by1, bx2, by2))
+        # No island goes in front of an SRAM's pin edge, where its registers
+        # are fixed before the islands.
         edge = PIN_EDGE[item["orientation"]]
         depth = halo + SPARE_REGISTER_DEPTH[edge in ("left", "right")]
         fronts.append({"bottom": (x, y - depth, x + w, y), "top": (x, y + h, x + w, y + h + depth),
                        "right": (x + w, y, x + w + depth, y + h), "left": (x - depth, y, x, y + h)}[edge])
+    blocked.append(tuple(corridor))
 
-    def free(points, margin_x=0.0, margin_y=0.0):
+    step = SPARE_SAMPLE
+    xs = numpy.arange(x0 + step / 2, x1, step)
+    ys = numpy.arange(y0 + row_height / 2, y1, row_height)
+    shape = (len(ys), len(xs))
+    grid_x, grid_y = numpy.meshgrid(xs, ys)
+    points = numpy.stack([grid_x.ravel(), grid_y.ravel()], axis=1)
+
+    def outside(boxes, margin_x=0.0, margin_y=0.0):
         ok = ((points[:, 0] - margin_x >= x0) & (points[:, 0] + margin_x <= x1)
               & (points[:, 1] - margin_y >= y0) & (points[:, 1] + margin_y <= y1))
-        for bx1, by1, bx2, by2 in blocked:
+        for bx1, by1, bx2, by2 in boxes:
             ok &= ~((points[:, 0] + margin_x > bx1) & (points[:, 0] - margin_x < bx2)
                     & (points[:, 1] + margin_y > by1) & (points[:, 1] - margin_y < by2))
         return ok
 
-    xs = numpy.arange(x0 + SPARE_SAMPLE / 2, x1, SPARE_SAMPLE)
-    ys = numpy.arange(y0 + SPARE_SAMPLE / 2, y1, SPARE_SAMPLE)
-    grid = numpy.array([(x, y) for y in ys for x in xs])
-    samples = grid[free(grid)]
-    candidates = grid[free(grid, SPARE_ISLAND_SIZE[0] / 2, SPARE_ISLAND_SIZE[1] / 2)]
-    for fx1, fy1, fx2, fy2 in fronts:
-        margin_x, margin_y = SPARE_ISLAND_SIZE[0] / 2, SPARE_ISLAND_SIZE[1] / 2
-        candidates = candidates[~((candidates[:, 0] + margin_x > fx1) & (candidates[:, 0] - margin_x < fx2)
-                                  & (candidates[:, 1] + margin_y > fy1) & (candidates[:, 1] - margin_y < fy2))]
+    samples = outside(blocked).reshape(shape)
+    margin_x, margin_y = SPARE_ISLAND_SIZE[0] / 2, SPARE_ISLAND_SIZE[1] / 2
+    allowed = numpy.flatnonzero(outside(blocked, margin_x, margin_y) & outside(fronts, margin_x, margin_y))
+    reach_x = int(numpy.floor(radius / step + 1e-9))
+    reach_y = int(numpy.floor(radius / row_height + 1e-9))
+    offset_y, offset_x = numpy.mgrid[-reach_y:reach_y + 1, -reach_x:reach_x + 1]
+    diamond = numpy.abs(offset_x) * step + numpy.abs(offset_y) * row_height <= radius + 1e-6
+    size = (shape[0] + 2 * reach_y, shape[1] + 2 * reach_x)
+    diamond_spectrum = numpy.fft.rfft2(diamond.astype(float), size)
 
-    def covers(centre):
-        return numpy.abs(samples - centre).sum(axis=1) <= radius + 1e-6
+    def diamond_at(index):
+        iy, ix = divmod(int(index), shape[1])
+        mask = numpy.zeros(shape, dtype=bool)
+        ya, yb = max(iy - reach_y, 0), min(iy + reach_y + 1, shape[0])
+        xa, xb = max(ix - reach_x, 0), min(ix + reach_x + 1, shape[1])
+        mask[ya:yb, xa:xb] = diamond[ya - iy + reach_y:yb - iy + reach_y, xa - ix + reach_x:xb - ix + reach_x]
+        return mask
 
-    chosen = []
-    y = y0 + radius / 2 - phase[1] * radius
-    row = 0
-    while y < y1 + radius / 2:
-        x = x0 + radius / 2 - phase[0] * 2 * radius + (radius if row % 2 else 0)
-        while x < x1 + radius:
-            distance = numpy.abs(candidates - (x, y)).sum(axis=1)
-            nearest = int(distance.argmin())
-            if distance[nearest] <= SPARE_MOVE and not any((candidates[nearest] == c).all() for c in chosen):
-                chosen.append(candidates[nearest])
-            x += 2 * radius
-        y += radius
-        row += 1
-    covered = numpy.zeros(len(samples), dtype=bool)
-    for centre in chosen:
-        covered |= covers(centre)
-    while not covered.all():
-        left = samples[~covered]
-        counts = (numpy.abs(candidates[:, None, :] - left[None, :, :]).sum(axis=2) <= radius + 1e-6).sum(axis=1)
-        best = int(counts.argmax())
-        if counts[best] == 0:
-            sys.exit(f"plan: {len(left)} row points have no island centre within reach, first {left[:3].tolist()}")
-        chosen.append(candidates[best])
-        covered |= covers(candidates[best])
-    for index in range(len(chosen) - 1, -1, -1):
-        others = numpy.zeros(len(samples), dtype=bool)
-        for other, centre in enumerate(chosen):
-            if other != index and centre is not None:
-                others |= covers(centre)
-        if others.all():
-            chosen[index] = None
-    centres = sorted((round(float(c[0]), 2), round(float(c[1]), 2)) for c in chosen if c is not None)
+    def counts(uncovered):
+        full = numpy.fft.irfft2(numpy.fft.rfft2(uncovered.astype(float), size) * diamond_spectrum, size)
+        return numpy.rint(full[reach_y:reach_y + shape[0], reach_x:reach_x + shape[1]]).ravel()[allowed]
+
+    def prune(chosen):
+        masks = [diamond_at(index) for index in chosen]
+        times = numpy.sum(masks, axis=0)
+        keep = [True] * len(chosen)
+        for index in range(len(chosen) - 1, -1, -1):
+            if (times[masks[index] & samples] >= 2).all():
+                keep[index] = False
+                times -= masks[index]
+        return [index for index, kept in zip(chosen, keep) if kept]
+
+    best = None
+    for phase in (None,) + SPARE_PHASES:
+        chosen = []
+        covered = numpy.zeros(shape, dtype=bool)
+        if phase is not None:
+            y = y0 + radius / 2 - phase[1] * radius
+            row = 0
+            while y < y1 + radius / 2:
+                x = x0 + radius / 2 - phase[0] * 2 * radius + (radius if row % 2 else 0)
+                while x < x1 + radius:
+                    distance = numpy.abs(points[allowed] - (x, y)).sum(axis=1)
+                    nearest = int(distance.argmin())
+                    if distance[nearest] <= SPARE_MOVE and allowed[nearest] not in chosen:
+                        chosen.append(allowed[nearest])
+                        covered |= diamond_at(allowed[nearest])
+                    x += 2 * radius
+                y += radius
+                row += 1
+        while (samples & ~covered).any():
+            count = counts(samples & ~covered)
+            pick = int(count.argmax())
+            if count[pick] == 0:
+                left = points[(samples & ~covered).ravel()]
+                sys.exit(f"plan: {len(left)} row points have no island centre within reach, first {left[:3].tolist()}")
+            chosen.append(allowed[pick])
+            covered |= diamond_at(allowed[pick])
+        chosen = prune(chosen)
+        if best is None or len(chosen) < len(best):
+            best = chosen
+    centres = [(round(float(points[index][0]), 2), round(float(points[index][1]), 2)) for index in best]
     return sorted(centres, key=lambda c: (c[1], c[0]))
 
 
@@ -537,7 +571,7 @@ def main():
     if args.spare_radius:
         sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco"))
         from spares import ISLAND, TIE_FANOUT, TIE_HIGH, TIE_LOW
-        centres = spare_centres(core, macro_places, corridor, args.spare_radius, HALO)
+        centres = spare_centres(core, macro_places, corridor, args.spare_radius, HALO, row_height)
         spare_islands = {"radius": args.spare_radius, "centres": centres, "mix": ISLAND,
                          "tie_low": TIE_LOW, "tie_high": TIE_HIGH, "tie_fanout": TIE_FANOUT}
 

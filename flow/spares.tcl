@@ -2,10 +2,10 @@
 # A layout that designs its spare cells in gets them at the floorplan, before
 # global placement, as fixed islands round the plan's centres. Each island
 # holds the spare mix and its tie cells in three rows round the row of its
-# centre, the widest cell first and each into the row with most room, a site
-# off any placed cell and a padded cell a site further, as the placer pads
-# it. Every input is held low, the flop's reset is held inactive from the
-# high tie, and the flop's clock is on the core clock's port net, so that the
+# centre, each row centred on it with the ties at its ends, a site off any
+# placed cell and a padded cell a site further, as the placer pads it.
+# Every input is held low, the flop's reset is held inactive from the high
+# tie, and the flop's clock is on the core clock's port net, so that the
 # clock tree takes it as a sink. The names begin with spare_, which keeps the
 # flops off the scan chains. The map lists every cell that was placed.
 
@@ -97,18 +97,42 @@ proc place_spare_islands {centres mix tie_low tie_high tie_fanout clock_port map
     lassign $centre cx cy
     set cx [ord::microns_to_dbu $cx]
     set cy [ord::microns_to_dbu $cy]
-    # The nearest three rows that all exist and have room across the island.
-    set width 0
+    # The island's rows: the flop, the widest spare, in the middle row, the
+    # other spares shared between the rows above and below so that their
+    # widths stay even, and the ties at the rows' ends, since the distance
+    # to an island is taken to its farthest spare. Each row is centred on
+    # the centre's x.
+    set lines [list {} {} {}]
+    set widths [list 0 0 0]
     foreach item $cells_of_island {
-      set master [$db findMaster [lindex $item 1]]
+      lassign $item kind master_name
+      set master [$db findMaster $master_name]
       if {$master eq "NULL"} {
-        error "spares: no master [lindex $item 1]"
+        error "spares: no master $master_name"
       }
-      incr width [expr {[$master getWidth] + 2 * $site}]
+      set w [expr {[$master getWidth] + ($master_name in $padded_masters ? 4 : 2) * $site}]
+      if {[lindex $lines 1] eq ""} {
+        set r 1
+      } elseif {[string match tie* $kind]} {
+        set r [lindex [lsort -integer -indices $widths] 0]
+      } else {
+        set r [expr {[lindex $widths 0] <= [lindex $widths 2] ? 0 : 2}]
+      }
+      if {[string match tie* $kind] && [llength [lsearch -all -glob -index 0 [lindex $lines $r] tie*]] % 2 == 1} {
+        lset lines $r [linsert [lindex $lines $r] 0 $item]
+      } elseif {[string match tie* $kind]} {
+        lset lines $r [concat [lindex $lines $r] [list $item]]
+      } else {
+        set line [lindex $lines $r]
+        set ties [lsearch -all -inline -glob -index 0 $line tie*]
+        set others [lsearch -all -inline -not -glob -index 0 $line tie*]
+        lset lines $r [concat $others [list $item] $ties]
+      }
+      lset widths $r [expr {[lindex $widths $r] + $w}]
     }
-    set span [expr {($width / $spare_rows + $site - 1) / $site * $site}]
     set home [expr {[$core yMin] + (($cy - [$core yMin]) / $row_height) * $row_height}]
     set found ""
+    # The nearest three rows that all exist and have room across the island.
     foreach step {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7 -8 8 -9 9 -10 10} {
       set rows {}
       for {set index 0} {$index < $spare_rows} {incr index} {
@@ -118,37 +142,33 @@ proc place_spare_islands {centres mix tie_low tie_high tie_fanout clock_port map
         continue
       }
       foreach shift {0 -10 10 -20 20 -30 30 -40 40} {
-        set x0 [expr {$cx - $span / 2 + [ord::microns_to_dbu $shift]}]
-        set x0 [expr {[$core xMin] + (($x0 - [$core xMin]) / $site) * $site}]
-        set limit [expr {$x0 + $span + 8 * $site}]
         set trial $spans
         set spots {}
         set ok 1
-        set cursor [lrepeat $spare_rows $x0]
-        foreach item $cells_of_island {
-          lassign $item kind master_name
-          set master [$db findMaster $master_name]
-          set w [$master getWidth]
-          set padded [expr {$master_name in $padded_masters}]
-          # The row with the most room left takes the next cell.
-          set order [lsort -integer -indices $cursor]
-          set fit ""
-          foreach r $order {
-            set ry [lindex $rows $r]
-            set fit [spare_fit [dict get $trial $ry] [lindex $cursor $r] $w $padded $site $limit]
-            if {$fit ne ""} {
+        foreach r {0 1 2} {
+          set ry [lindex $rows $r]
+          set x [expr {$cx - [lindex $widths $r] / 2 + [ord::microns_to_dbu $shift]}]
+          set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
+          set limit [expr {$x + [lindex $widths $r] + 8 * $site}]
+          foreach item [lindex $lines $r] {
+            lassign $item kind master_name
+            set master [$db findMaster $master_name]
+            set w [$master getWidth]
+            set padded [expr {$master_name in $padded_masters}]
+            set fit [spare_fit [dict get $trial $ry] $x $w $padded $site $limit]
+            if {$fit eq ""} {
+              set ok 0
               break
             }
+            lassign $fit fx orient
+            set gap [expr {$padded ? 2 * $site : $site}]
+            dict set trial $ry [spare_take [dict get $trial $ry] [expr {$fx - $gap}] [expr {$fx + $w + $gap}]]
+            set x [expr {$fx + $w + $gap}]
+            lappend spots [list $kind $master_name $fx $ry $orient]
           }
-          if {$fit eq ""} {
-            set ok 0
+          if {!$ok} {
             break
           }
-          lassign $fit fx orient
-          set gap [expr {$padded ? 2 * $site : $site}]
-          dict set trial $ry [spare_take [dict get $trial $ry] [expr {$fx - $gap}] [expr {$fx + $w + $gap}]]
-          lset cursor $r [expr {$fx + $w + $gap}]
-          lappend spots [list $kind $master_name $fx $ry $orient]
         }
         if {$ok} {
           set found $spots
