@@ -1050,3 +1050,193 @@ power                  +0.01 mW   one register on ``ring_clk`` at 25 MHz
 =====================  =========  =================================================
 
 The configuration's goal for ``nets_rerouted`` is twice the estimate, 80.
+
+Portrait derivative
+-------------------
+
+A second chip has room for the encoder only in an upright slot. The portrait
+derivative, level ``hoarfrost_me_portrait``, is release 1.4's function (eco2's
+patched copy, ``ID`` 0x48460003, ``POSITIONS`` 4) synthesized anew and laid out in
+a 1:1.4 outline of the block's area, with the same pins by edge. It builds in
+``build/portrait`` through the shared stage scripts; its settings, passed by name,
+are in ``derivatives/portrait.mk``: ``PLAN_SHAPE=portrait``, the pin table whose
+order each edge keeps (release 1.2's), and the spare islands' reach. The levels
+before it are unchanged, and ``make signoff`` proves their final DEFs byte-identical.
+
+The figures in this section come from ``flow/plan.py`` and the placement check on
+the floorplan of commit 561041b unless a row says otherwise.
+
+Outline
+~~~~~~~
+
+=====================  ======================================================
+outline                size
+=====================  ======================================================
+die                    1,341.90 um x 1,878.24 um (2.520 mm2, the block's area)
+core                   1,320.48 um x 1,852.20 um at (10.08, 11.34)
+margins                10.08 um at the sides, 11.34 um at the top and bottom,
+                       as the block's
+utilization, plan      52.6%: cells 0.556, scan flops 0.103, padding 0.027 and
+                       SRAMs 0.601 mm2 (29,226 cells)
+utilization, with      53.2% with the 97 spare islands (970 spares and 388 ties)
+spares                 and every cell's scan swap, as the placement check reads
+                       the floorplan
+=====================  ======================================================
+
+SRAMs
+~~~~~
+
+A 784.48 um bank no longer fits two abreast in a core 1,320 um wide. The choices
+were:
+
+- **Stacking** the four banks unrotated, one to a row. Only two banks could then
+  face one SAD channel; the other two would face a bank's back, and their 128 bits
+  of read data would run round a 784 um bank, or the SAD array would split.
+- **Pairs back to back across two SAD channels.** The SAD array rotates all four
+  banks' row segments into every position (Bank rotation, above), so two half
+  arrays would exchange about 256 bits across a bank.
+- **Banks turned R90**, which the LEF allows. The block's rows stand up as
+  columns: the arrangement is the block's mirrored about the diagonal through the
+  southwest corner. Every bank's pin edge faces the one SAD channel, so the read
+  data, the bank address fanout and the capture registers keep release 1.2's
+  lengths, and the clock corridor stays at the southwest corner.
+
+The plan takes R90 banks. Its cost is in the power grid: an R90 SRAM's supply
+pins run across the Metal4 straps, and the first portrait floorplan's grid report
+gave each R90 SRAM 13 to 15 Via4 arrays per supply and 39 partial-overlap warnings
+that the block's floorplan does not have. The IR drop report is the check.
+
+==========  ====================  ============  ================================================
+SRAM        place (um)            orientation   reason
+==========  ====================  ============  ================================================
+u_bank2     (10.08, 52.92)        R90           west column, south; pins east into the channel;
+                                                the corridor runs under it
+u_bank3     (10.08, 1,058.40)     R90           west column, north; pins east
+u_bank0     (528.96, 52.92)       MXR90         east column, south; pins west into the channel
+u_bank1     (528.96, 1,058.40)    MXR90         east column, north; pins west
+u_cur0      (652.80, 52.92)       R90           5 um east of bank 0, pins east toward the
+                                                capture logic, as the block's stand over their
+                                                banks with pins away from the channel
+u_cur1      (652.80, 1,058.40)    R90           the same beside bank 1
+u_vote0     (893.76, 11.34)       MX            southeast corner, pins north
+u_vote1     (893.76, 230.58)      R0            above vote0, pins south: the two pin edges face
+                                                a 100 um channel that holds their registers
+u_cursor    (907.20, 1,742.58)    R0            north edge just east of the capture pins,
+                                                pins south toward the capture logic
+==========  ====================  ============  ================================================
+
+The vote SRAMs first stood halfway up the east edge; they left 156 um west of them
+for every north-south wire of the east logic, and global routing overflowed there.
+In the southeast corner with the record pins between them, every record wire ran
+south past ``u_vote1`` through the 31 um between it and the die edge, and global
+routing overflowed there (52 of 55 overflowing gcell edges). The record pins now
+stand just north of ``u_vote1``, beside the decision unit.
+
+Pins
+~~~~
+
+Each group moves as one piece along its own edge by whole steps (0.48 um along the
+north and south edges, 1.68 um, the period of Metal5's reserved tracks, along the
+west and east edges), so every edge keeps release 1.2's order. The sign-off
+configuration's ``[frozen]`` table keeps ``ports`` and ``pin_order`` against eco2's
+final database. ``flow/plan.py`` writes the moved table, and the floorplan places the
+pins from it.
+
+=====  ============  =====  ======  ========================  =========================
+edge   group         pins   layer   span (um, along the edge)  spacing
+=====  ============  =====  ======  ========================  =========================
+south  core clock,   2      Metal4, 38.40 - 39.36              release 1.2's
+       core reset           Metal2
+south  scan, test    18     Metal2  225.12 - 432.48            release 1.2's, moved
+                                                               620.64 um west
+north  fabric        175    Metal2  162.24 - 496.32            1.92 um (four Metal2
+                                                               tracks), over the channel
+north  capture       68     Metal2  761.28 - 872.64            release 1.2's (0.96 um)
+east   record        67     Metal3  392.28 - 447.72            release 1.2's (0.84 um)
+west   ring          70     Metal3, 900.48 - 981.12            release 1.2's, unmoved,
+                            Metal5                             in the spine
+=====  ============  =====  ======  ========================  =========================
+
+The north edge is 1,342 um long. Release 1.2 spread the 175 fabric pins over
+419.5 um, mostly at 0.96 um; over the 360 um SAD channel, where the fetcher's
+staging buffer writes the banks, they take every fourth Metal2 track, 1.92 um, in
+release 1.2's order. The capture pins keep release 1.2's spacing.
+
+Channels
+~~~~~~~~
+
+- **SAD channel**, 400.10 um wide between the bank columns and the full core
+  height: 0.741 mm2 (the block's 0.749 mm2), sized from the SAD array as for the
+  block (Floorplan, above). Its nets are the banks' read data and addresses, which
+  enter from its sides and cross no macro.
+- **Spine**, 221.00 um between the south and north banks of each column. It carries
+  release 1.2's spine traffic, about 400 signals, now east to west, and the ring
+  pins' nets. A cut across it holds 526 Metal3 tracks and about 306 Metal5 tracks
+  once the chip's reserved tracks (a quarter) and the power straps are taken out;
+  the clock trunks from the corridor run north in the channel, not through it. The
+  830 tracks carry the 470 signals at about 57%.
+- **Vote channel**, 100 um between the vote SRAMs: their pin registers, about 23 um
+  deep on each side, and about 220 nets that leave westward on 240 Metal3 and
+  about 140 Metal5 tracks.
+- **East edge channel**, 20.16 um between the vote SRAMs and the core edge, as the
+  block's.
+
+Estimates
+~~~~~~~~~
+
+These come from release 1.2's figures and the plan's geometry alone; the portrait
+run record gives the order in which this section and the first exploratory
+placements were made, and the figures that the layout gave.
+
+=============================  ===============  ================================================
+figure                         estimate         basis
+=============================  ===============  ================================================
+SAD channel area               0.741 mm2        400.10 um x 1,852.20 um
+bank read data wire length     144 mm in all,   the diagonal mirror keeps every length; release
+                               mean 563 um,     1.2's 256 nets from the capture registers
+                               longest 983 um
+insertion, southwest corner    2.0 ns at slow   the cursor SRAM, the farthest, is 2.7 mm
+to the farthest SRAM                            (Manhattan) from the clock pin, against about
+                                                3.0 mm for the block's vote SRAMs at 1.95 ns
+worst path class               reg-to-reg, the  release 1.2's worst class (+0.688 ns); the
+                               decision header  record pins stand beside the decision unit as
+                               to the record    in the block
+                               data, +0.6 ns
+routed standard cells,         35,500           release 1.2's 35,352 and the longer clock
+spares and ties apart                           branches of a taller outline
+=============================  ===============  ================================================
+
+Spare islands designed in
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan places the spare islands as fixed cells before global placement, with
+release 1.4's mix (Spare mix, above): each island holds ten spares and four ties.
+``flow/plan.py`` chooses the centres so that every point on the rows' centre lines,
+sampled every 2.5 um, lies within 136 um (Manhattan) of one: the 150 um bound less
+the 12.2 um from a centre to an island's farthest spare and the 1.25 um from a
+cell's centre to the nearest sample. A centre stands off the SRAMs' halos, the clock
+corridor, and the rows in front of an SRAM's pin edge (20 um along the rows, 35 um
+where the edge stands up). The cover starts from a lattice of diamonds at 16 phases
+and none, fills what is left greedily (the most points first, counted for every
+allowed centre at once by an FFT correlation), drops centres whose points all have
+another, and keeps the smallest. ``flow/spares.tcl`` lays each island out in three
+rows centred on its centre, the flop in the middle row and the ties at the rows'
+ends, keeping the padding rule.
+
+The spare flops are sinks of the clock tree that CTS builds: their clocks are on
+``core_clk``'s port net at the floorplan, their data and scan enable are tied low,
+and their reset is held inactive from the island's high tie. Their names keep them
+off the scan chains, and the own clock report counts them apart.
+
+=====================================  ===================================================
+figure                                 floorplan of 561041b
+=====================================  ===================================================
+islands                                97
+spares                                 970 (97 of each type, 194 ``nand2_1``); 388 ties
+largest distance, cell to full island  146.8 um on the placed layout
+share                                  about 2.75% of 35,300 cells, over the 2.5% aim
+=====================================  ===================================================
+
+The share misses the aim. The reach of an island is cut by every halo, corridor
+and core edge, and the covers tried here need 95 to 108 islands for the bound; the
+run record lists them.
