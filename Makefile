@@ -53,4 +53,4 @@ release-defs:
 	diff build/release_1_2_pins.txt grades/release_1_2_pins.txt
 
 # CONTINUOUS INTEGRATION
-ci: model-check cases-check function eco-cases-check eco-function eco2-cases-check eco2-function flow early grade-function grade-flow grade-latency
+ci: model-check cases-check function eco-cases-check eco-function eco2-cases-check eco2-function flow early grade-function grade-flow grade-latency portrait-flow

@@ -59,6 +59,12 @@ The speed grade s160 (plan, Speed grade s160) runs ``core_clk`` at 160 MHz
 budgets in ns, registers, ring packets and records are those given here, and its
 scan ports take 40% of its own period.
 
+The portrait derivative ``hoarfrost_me_portrait`` (plan, Portrait derivative) is
+eco2's function in an upright outline of 1,341.90 um x 1,878.24 um. Its ports,
+their edges and their order along each edge, port budgets, registers, ring
+packets and records are those given here. Only the pin positions along each edge
+differ; its hand-off carries its own pin table.
+
 Ring packets
 ------------
 
@@ -118,7 +124,7 @@ addr     name              type  default              fields
 ==========  ======================================================
 0x48460001  releases 1.0 and 1.1
 0x48460002  release 1.2 (eco1), the grade s160 and the spares layout
-0x48460003  eco2, on the spares layout
+0x48460003  eco2, on the spares layout, and the portrait derivative
 ==========  ======================================================
 
 Unlisted bits read 0 and are ignored on writes. Values outside the plan's frame

@@ -1063,24 +1063,29 @@ are in ``derivatives/portrait.mk``: ``PLAN_SHAPE=portrait``, the pin table whose
 order each edge keeps (release 1.2's), and the spare islands' reach. The levels
 before it are unchanged, and ``make signoff`` proves their final DEFs byte-identical.
 
-The figures in this section come from ``flow/plan.py`` and the placement check on
-the floorplan of commit 561041b unless a row says otherwise.
+Figures marked as estimates come from release 1.2's figures and the geometry below.
+The others are read from the floorplan that ``flow/plan.py`` and the floorplan stage
+write (commit 561041b). Results of placement and routing are in the portrait run
+record, not here.
 
 Outline
 ~~~~~~~
+
+The second chip's slot fixes the outline, so the utilization follows from it: the
+block's outline with the same netlist would start at 52.5%.
 
 =====================  ======================================================
 outline                size
 =====================  ======================================================
 die                    1,341.90 um x 1,878.24 um (2.520 mm2, the block's area)
-core                   1,320.48 um x 1,852.20 um at (10.08, 11.34)
-margins                10.08 um at the sides, 11.34 um at the top and bottom,
-                       as the block's
-utilization, plan      52.6%: cells 0.556, scan flops 0.103, padding 0.027 and
+core                   1,320.48 um x 1,852.20 um (2.4458 mm2) at (10.08, 11.34)
+margins                10.08 um west, 11.34 um south, as the block's; 11.34 um
+                       east and 14.70 um north, since the core is a whole number
+                       of sites (2,751) and rows (490)
+utilization, netlist   52.6%: cells 0.556, scan flops 0.103, padding 0.027 and
                        SRAMs 0.601 mm2 (29,226 cells)
-utilization, with      53.2% with the 97 spare islands (970 spares and 388 ties)
-spares                 and every cell's scan swap, as the placement check reads
-                       the floorplan
+utilization, spares    53.3% once the 97 spare islands (0.0167 mm2 with their
+                       ties) are added; the placement check accepts 51% to 55%
 =====================  ======================================================
 
 SRAMs
@@ -1101,10 +1106,11 @@ were:
   data, the bank address fanout and the capture registers keep release 1.2's
   lengths, and the clock corridor stays at the southwest corner.
 
-The plan takes R90 banks. Its cost is in the power grid: an R90 SRAM's supply
-pins run across the Metal4 straps, and the first portrait floorplan's grid report
-gave each R90 SRAM 13 to 15 Via4 arrays per supply and 39 partial-overlap warnings
-that the block's floorplan does not have. The IR drop report is the check.
+The plan takes R90 banks. Its risk is in the power grid: an R90 SRAM's supply pins
+are Metal4 stripes that then run parallel to the Metal5 straps, and the floorplan's
+grid report gives each R90 SRAM 13 to 15 Via4 arrays per supply and 39
+partial-overlap warnings that the block's floorplan does not have. The sign-off
+grid and IR drop checks and LVS are the checks.
 
 ==========  ====================  ============  ================================================
 SRAM        place (um)            orientation   reason
@@ -1125,83 +1131,141 @@ u_cursor    (907.20, 1,742.58)    R0            north edge just east of the capt
                                                 pins south toward the capture logic
 ==========  ====================  ============  ================================================
 
-The vote SRAMs first stood halfway up the east edge; they left 156 um west of them
-for every north-south wire of the east logic, and global routing overflowed there.
-In the southeast corner with the record pins between them, every record wire ran
-south past ``u_vote1`` through the 31 um between it and the die edge, and global
-routing overflowed there (52 of 55 overflowing gcell edges). The record pins now
-stand just north of ``u_vote1``, beside the decision unit.
+The record pins stand on the east edge just north of ``u_vote1``, beside the
+decision unit, so that no record wire runs between ``u_vote1`` and the die edge.
+The run record gives the two earlier places of the vote SRAMs and record pins and
+the global route overflow that moved them.
+
+Units
+~~~~~
+
+=================  ==============================  ===========================================
+unit               region                          reason
+=================  ==============================  ===========================================
+``window_banks``   channel edges at the bank pins  capture, address and write registers fixed
+                                                   at the pins
+``sad_array``      the SAD channel                 the four banks' read data
+``window_fetch``   the channel under the fabric    staging buffer at the pins; its write data
+                   pins, down to the south banks   runs down the channel
+``candidate_seq``  the channel and the spine       bank addresses to both columns
+``block_input``    east region, north half         capture pins and cursor SRAM; current rows
+                                                   to ``u_cur0`` and ``u_cur1``
+``decision``       east region, south half         record pins and vote SRAMs
+``ring_regs``      east region, middle             its registers feed the decision and input
+                                                   units; it needs about 0.06 mm2, and the
+                                                   west gap of the spine at the ring pins
+                                                   holds 0.024 mm2, so its pin nets cross the
+                                                   spine
+=================  ==============================  ===========================================
 
 Pins
 ~~~~
 
-Each group moves as one piece along its own edge by whole steps (0.48 um along the
-north and south edges, 1.68 um, the period of Metal5's reserved tracks, along the
-west and east edges), so every edge keeps release 1.2's order. The sign-off
-configuration's ``[frozen]`` table keeps ``ports`` and ``pin_order`` against eco2's
-final database. ``flow/plan.py`` writes the moved table, and the floorplan places the
-pins from it.
+Each group moves along its own edge by whole steps (0.48 um along the north and
+south edges, 1.68 um, the period of Metal5's reserved tracks, along the west and
+east edges), so every edge keeps release 1.2's order. The fabric group also closes
+up, the one group whose spacing changes. The sign-off configuration's ``[frozen]``
+table keeps ``ports`` and ``pin_order`` against eco2's final database.
+``flow/plan.py`` writes the moved table, the floorplan places the pins from it, and
+the hand-off carries the final pin table.
 
-=====  ============  =====  ======  ========================  =========================
-edge   group         pins   layer   span (um, along the edge)  spacing
-=====  ============  =====  ======  ========================  =========================
-south  core clock,   2      Metal4, 38.40 - 39.36              release 1.2's
-       core reset           Metal2
-south  scan, test    18     Metal2  225.12 - 432.48            release 1.2's, moved
-                                                               620.64 um west
-north  fabric        175    Metal2  162.24 - 496.32            1.92 um (four Metal2
-                                                               tracks), over the channel
-north  capture       68     Metal2  761.28 - 872.64            release 1.2's (0.96 um)
-east   record        67     Metal3  392.28 - 447.72            release 1.2's (0.84 um)
-west   ring          70     Metal3, 900.48 - 981.12            release 1.2's, unmoved,
-                            Metal5                             in the spine
-=====  ============  =====  ======  ========================  =========================
+=====  ===========  ====  ========================  ========================  ========================
+edge   group        pins  layer                     span along the edge (um)  spacing
+=====  ===========  ====  ========================  ========================  ========================
+south  core clock,  2     ``core_clk`` Metal4,      38.40 - 39.36             release 1.2's
+       core reset         ``core_rst_n`` Metal2
+south  scan, test   18    Metal2                    225.12 - 432.48           release 1.2's, moved
+                                                                              620.64 um west: 0.96 um
+                                                                              within a cluster
+north  fabric       175   Metal2                    162.24 - 496.32           1.92 um (every fourth
+                                                                              Metal2 track)
+north  capture      68    Metal2                    761.28 - 872.64           release 1.2's: 0.96 um,
+                                                                              with gaps of 2.88 um and
+                                                                              33.6 um between buses
+east   record       67    Metal3                    392.28 - 447.72           release 1.2's (0.84 um)
+west   ring         70    ``ring_clk`` Metal5 on    900.48 - 981.12           release 1.2's, unmoved;
+                          the middle track between                            0.84 um
+                          two reserved ones, the
+                          rest Metal3
+=====  ===========  ====  ========================  ========================  ========================
 
 The north edge is 1,342 um long. Release 1.2 spread the 175 fabric pins over
-419.5 um, mostly at 0.96 um; over the 360 um SAD channel, where the fetcher's
-staging buffer writes the banks, they take every fourth Metal2 track, 1.92 um, in
-release 1.2's order. The capture pins keep release 1.2's spacing.
+419.5 um, mostly at 0.96 um. Over the SAD channel less its halos and 10 um at each
+end (360.1 um), where the fetcher's staging buffer writes the banks, they take every
+fourth Metal2 track in release 1.2's order.
 
 Channels
 ~~~~~~~~
 
-- **SAD channel**, 400.10 um wide between the bank columns and the full core
-  height: 0.741 mm2 (the block's 0.749 mm2), sized from the SAD array as for the
-  block (Floorplan, above). Its nets are the banks' read data and addresses, which
-  enter from its sides and cross no macro.
-- **Spine**, 221.00 um between the south and north banks of each column. It carries
-  release 1.2's spine traffic, about 400 signals, now east to west, and the ring
-  pins' nets. A cut across it holds 526 Metal3 tracks and about 306 Metal5 tracks
-  once the chip's reserved tracks (a quarter) and the power straps are taken out;
-  the clock trunks from the corridor run north in the channel, not through it. The
-  830 tracks carry the 470 signals at about 57%.
-- **Vote channel**, 100 um between the vote SRAMs: their pin registers, about 23 um
-  deep on each side, and about 220 nets that leave westward on 240 Metal3 and
-  about 140 Metal5 tracks.
-- **East edge channel**, 20.16 um between the vote SRAMs and the core edge, as the
-  block's.
+The SRAMs block Metal1 to Metal4. A quarter of the Metal5 tracks are reserved for
+the chip, and the power straps take some of the rest. Each cut below is a line that
+the named nets must cross; the free tracks are those of the horizontal or vertical
+layers across it. These are estimates.
+
+==========================  ======================  =====================  ============  =====
+cut                         nets                    free tracks            estimate of   use
+                                                                           nets
+==========================  ======================  =====================  ============  =====
+SAD channel, along its      fetch write data down   Metal2 and Metal4:     330           20%
+length (400.10 um wide)     to the south banks,     about 1,660
+                            bank addresses
+spine, west gap (bank2 to   ring pin nets east      Metal3 478, Metal5     75            10%
+bank3, 201 um between       to the ring registers   about 280
+halos)
+spine, channel band         release 1.2's spine     Metal3 478, Metal5     470           62%
+(201 um between halos)      traffic (about 400)     about 280
+                            and the ring nets
+spine, east gap (bank0 and  current rows from       Metal3 478, Metal5     310           41%
+``u_cur0`` to bank1 and     ``u_cur0``/``u_cur1``   about 280
+``u_cur1``)                 (128 bits and masks),
+                            group results, ring
+south strip under the east  the same, a second      Metal3 75, Metal5      20            17%
+column (31.6 um)            way round               about 44
+vote channel (80 um         vote SRAM registers     Metal3 190, Metal5     220           73%
+between halos)              to the decision unit    about 110
+==========================  ======================  =====================  ============  =====
+
+A cut's free tracks are its height over the layer's pitch (0.42 um for Metal3 and
+Metal5), with Metal5 less its reserved quarter and its straps.
+
+The current rows reach the SAD array through the spine's east gap, since
+``u_cur0`` and ``u_cur1`` face east. The north strip above the columns (20.66 um) is
+kept free of cells and is not counted. The clock trunks leave the corridor along the
+south strip and north up the channel; they take a few Metal5 and TopMetal1 tracks.
+
+Clock
+~~~~~
+
+``core_clk`` enters at the southwest corner, as in the block. The farthest register
+region is the northeast corner, 3.16 mm (Manhattan) from the clock pin, as in the
+block (3.17 mm), so the register insertion is estimated at the block's: 1.95 ns at
+slow in the own clock report. The SRAM clock offsets of the clock tree section hold
+unchanged: the cursor SRAM's clock is tapped from a net 0.57 to 0.6 ns earlier than
+its registers', as the block's vote SRAMs are. The portrait's cursor SRAM is 2.7 mm
+from the clock pin, against about 3.0 mm for the block's vote SRAMs.
 
 Estimates
 ~~~~~~~~~
 
-These come from release 1.2's figures and the plan's geometry alone; the portrait
-run record gives the order in which this section and the first exploratory
-placements were made, and the figures that the layout gave.
-
 =============================  ===============  ================================================
 figure                         estimate         basis
 =============================  ===============  ================================================
-SAD channel area               0.741 mm2        400.10 um x 1,852.20 um
+SAD channel area               0.741 mm2        400.10 um x 1,852.20 um (the block's 0.749 mm2)
 bank read data wire length     144 mm in all,   the diagonal mirror keeps every length; release
                                mean 563 um,     1.2's 256 nets from the capture registers
                                longest 983 um
-insertion, southwest corner    2.0 ns at slow   the cursor SRAM, the farthest, is 2.7 mm
-to the farthest SRAM                            (Manhattan) from the clock pin, against about
-                                                3.0 mm for the block's vote SRAMs at 1.95 ns
+register insertion             1.95 ns at slow  the farthest registers, as in the block
+SRAM clock insertion           1.25 to 1.4 ns   the register insertion less the offsets
 worst path class               reg-to-reg, the  release 1.2's worst class (+0.688 ns); the
                                decision header  record pins stand beside the decision unit as
                                to the record    in the block
                                data, +0.6 ns
+fetch write data to the south  +3.1 ns          release 1.2's SRAM inputs (+3.608 ns) less
+banks (about 1.8 mm)                            0.5 ns for 0.9 mm more wire
+capture logic to ``u_cur0``'s  +3.1 ns          the same class, up to 1.8 mm
+pin rows
+group results to the decision  +1.5 ns          release 1.2's decision cost add (+1.859 ns)
+unit, round the east column                     less 0.3 ns for 0.6 mm more wire
 routed standard cells,         35,500           release 1.2's 35,352 and the longer clock
 spares and ties apart                           branches of a taller outline
 =============================  ===============  ================================================
@@ -1221,22 +1285,32 @@ and none, fills what is left greedily (the most points first, counted for every
 allowed centre at once by an FFT correlation), drops centres whose points all have
 another, and keeps the smallest. ``flow/spares.tcl`` lays each island out in three
 rows centred on its centre, the flop in the middle row and the ties at the rows'
-ends, keeping the padding rule.
+ends, keeping the padding rule. An island without room at its centre moves up to
+40 um along the rows or 10 rows, and its 12.2 um no longer holds, so the bound is
+proved only by ``eco/spare_check.py`` on the final layout, which fails above 150 um.
 
-The spare flops are sinks of the clock tree that CTS builds: their clocks are on
-``core_clk``'s port net at the floorplan, their data and scan enable are tied low,
-and their reset is held inactive from the island's high tie. Their names keep them
-off the scan chains, and the own clock report counts them apart.
+The spare flops are sinks of the clock tree that CTS builds. Release 1.4 added its
+spares to a routed layout, where a flop could only join a leaf within 40 um; here
+the islands stand before CTS, so the tree reaches every spare flop at its own slew
+and skew. Their clocks are on ``core_clk``'s port net at the floorplan, their data
+and scan enable are tied low, and their reset is held inactive from the island's
+high tie. They are scan flip-flops, kept off the chains by their names as in
+release 1.4. The own clock report counts them apart. A change in the ring's domain
+moves a spare flop's clock onto a ``ring_clk`` leaf in metal, as eco2 did. The 97
+added sinks are estimated at about 6 leaf buffers and 0.3 mW of clock power at the
+workload.
+
+The share is the spares over the derivative's routed standard cells, spares and ties
+apart, and its aim is about 2%, at most 2.5%.
 
 =====================================  ===================================================
 figure                                 floorplan of 561041b
 =====================================  ===================================================
 islands                                97
 spares                                 970 (97 of each type, 194 ``nand2_1``); 388 ties
-largest distance, cell to full island  146.8 um on the placed layout
-share                                  about 2.75% of 35,300 cells, over the 2.5% aim
+share, estimate                        970 of 35,500 cells: 2.73%, over the 2.5% aim
 =====================================  ===================================================
 
-The share misses the aim. The reach of an island is cut by every halo, corridor
-and core edge, and the covers tried here need 95 to 108 islands for the bound; the
-run record lists them.
+The share misses the aim. The reach of an island is cut by every halo, corridor and
+core edge, and the covers tried need 95 to 108 islands for the bound; the run record
+lists them.
