@@ -53,7 +53,7 @@ portrait-spares: $(PORTRAIT_SPARE_REPORT) $(PORTRAIT_PINS)
 
 $(PORTRAIT_SPARE_REPORT): $(PORTRAIT_BUILD)/final/final.def $(PORTRAIT_SPARE_MAP) eco/spare_check.py
 	python3 eco/spare_check.py --def $(PORTRAIT_BUILD)/final/final.def --lef $(TECH_LEF) $(STD_LEF) $(SRAM_LEFS) \
-	  --map $(PORTRAIT_SPARE_MAP) --bound 150 --report $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	  --map $(PORTRAIT_SPARE_MAP) --bound 150 --fail-beyond --report $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	mv -f $@.new $@
 	cat $@
 

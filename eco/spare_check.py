@@ -23,6 +23,8 @@ def main():
     parser.add_argument("--bound", type=float, required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--used", help="file for the spares that are no longer free")
+    parser.add_argument("--fail-beyond", action="store_true",
+                        help="fail when any cell lies beyond the bound (a layout whose islands were designed in)")
     args = parser.parse_args()
 
     design = defread.read(args.def_path)
@@ -88,6 +90,8 @@ def main():
     beyond = int((nearest > args.bound).sum())
     if not full:
         errors.append("no island holds every type free")
+    if args.fail_beyond and beyond:
+        errors.append(f"{beyond} cells lie beyond {args.bound:g} um of a full island")
 
     by_master = defaultdict(int)
     for master, *_ in spares.values():
