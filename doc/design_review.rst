@@ -512,6 +512,115 @@ requirements, the plan and the interface, gave seven cases.
        spare buffer takes one load off a full scan enable net to make the branch.
      - run record 16
 
+For release 1.5 one review of the portrait derivative's floorplan plan, by a reviewer
+who had no part in it and worked from the requirements, the plan and the interface,
+gave eleven cases. The figures in the last column come from the portrait layout of
+commit f35b1b8 and its sign-off run (run record 17).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R49
+     - The clock estimate took the cursor SRAM as the farthest sink, gave a
+       shorter distance a longer delay than the block's, and left out the SRAM
+       offsets, which put the cursor's registers 0.57 ns after its SRAM.
+     - major
+     - The plan estimates register insertion at the farthest registers (the
+       northeast corner, 3.16 mm, as in the block) and SRAM insertion as the
+       registers' less the offsets.
+     - the own clock report at slow: insertion 2.149 ns, register skew 0.181 ns,
+       the cursor SRAM 0.821 ns before its registers (at least 0.570); at fast
+       it passes too
+   * - R50
+     - ``ring_regs`` needs about 0.06 mm2 and the spine's west gap at the ring
+       pins holds 0.024 mm2; the spine figure added two cuts 400 um apart, and
+       526 + 306 is not 830.
+     - minor
+     - A Units table gives each unit's region and reason; the ring's pin nets
+       cross the spine; each cut of the spine has its own nets and tracks.
+     - global route: 2 tracks of overflow on 2 gcell edges, in the spine's
+       channel band; the ring's registers lie at x 730 to 1,106 um, y 1,003 to
+       1,448 um
+   * - R51
+     - No capacity figure for the SAD channel's length, which the fetch write
+       data runs down, or for the ways the current rows take round the east bank
+       column.
+     - minor
+     - A table of cuts, each with its nets, free tracks per layer and use.
+     - global route overflow by region (as R50); detailed route with 0
+       violations
+   * - R52
+     - The R90 SRAMs' supply pins run parallel to the Metal5 straps, and the plan
+       left the 39 partial-overlap warnings to the IR drop report alone.
+     - minor
+     - The plan names the risk and the checks: sign-off's grid check and IR drop
+       on the chip's feed points (``flow/feed_points.py``, as for the block), and
+       LVS. A script that counts Via4 arrays per SRAM supply pin is not written.
+     - sign-off grid (7 of 7), power and IR drop, and LVS on the portrait
+   * - R53
+     - The plan gave the block's margins, but the core leaves 11.34 um east and
+       14.70 um north, and it gave no utilization limit.
+     - minor
+     - The plan gives the real margins and their reason (whole sites and rows),
+       the core area and the placement check's limits of 51% to 55%.
+     - the placement check (53.2%, 0 faults); sign-off's die and core area
+   * - R54
+     - The spare flops' clocks on ``core_clk``'s tree reversed release 1.4's rule
+       with no reason or cost, and no spare flop is in the ring's domain.
+     - minor
+     - The plan gives the reason (the islands stand before CTS), the estimated
+       cost, and the way a ring change takes a spare flop (its clock moved to a
+       ``ring_clk`` leaf in metal, as eco2 did).
+     - the own clock report (97 spare clock pins counted apart); sign-off's
+       electrical checks (19 of 19); power 50.9 mW at typical against the 52.0
+       mW goal; scan shift on the final netlist
+   * - R55
+     - The timing estimate skipped the three path classes whose geometry
+       changed: fetch write data to the south banks, capture logic to
+       ``u_cur0``, and group results round the east column.
+     - minor
+     - The plan estimates each from release 1.2's class and the added wire.
+     - the final path report by class (run record 17)
+   * - R56
+     - The spare cover's radius assumes islands stand on their centres, but an
+       island without room moves up to 40 um; the share's aim and cell count were
+       not defined.
+     - minor
+     - The plan says that only the final spare check proves the bound, and
+       defines the share. The portrait's spare check fails on any cell beyond
+       150 um (``--fail-beyond``).
+     - ``eco/spare_check.py`` on the final layout: 146.5 um, 0 of 34,926 cells
+       beyond; it fails at a 140 um bound (870 cells)
+   * - R57
+     - The plan quoted layout results although it must come before placement.
+     - minor
+     - Estimates are told apart from floorplan figures, and layout results are
+       in the run record, which also gives the order of the runs.
+     - run record 17
+   * - R58
+     - The pin text said every group moves as one piece, though the fabric pins
+       close up, gave the channel as 360 um, and left out the scan group's
+       spacing and which ring pin is on Metal5.
+     - minor
+     - The pin table gives each group's layer and spacing, and the text says
+       which group changes its spacing and why.
+     - sign-off's frozen ``ports`` and ``pin_order`` against eco2; the hand-off
+       pin table; the placement check's ports by edge
+   * - R59
+     - The interface gave no word on the portrait derivative and listed its
+       ``ID`` only for eco2.
+     - minor
+     - The interface says that the portrait's ports, order by edge, budgets and
+       registers are the block's, and lists its ``ID``.
+     - the bench's ``ID`` check on eco2's copy and sign-off's equivalence and RTL
+       proofs of the portrait netlist against it
+
 Lesser points were settled in the specification: error responses on the fabric, the
 first ring cycle after a reset, ``core_rst_n`` as the AXI ARESETn, cursor shape writes
 in mid-frame, short and long macroblocks, the frame end after an early ``cap_tuser``,

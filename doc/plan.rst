@@ -1084,8 +1084,9 @@ margins                10.08 um west, 11.34 um south, as the block's; 11.34 um
                        of sites (2,751) and rows (490)
 utilization, netlist   52.6%: cells 0.556, scan flops 0.103, padding 0.027 and
                        SRAMs 0.601 mm2 (29,226 cells)
-utilization, spares    53.3% once the 97 spare islands (0.0167 mm2 with their
-                       ties) are added; the placement check accepts 51% to 55%
+utilization, spares    53.2% with the 97 spare islands (0.0167 mm2 with their
+                       ties), as the placement check reads the floorplan; it
+                       accepts 51% to 55%
 =====================  ======================================================
 
 SRAMs
