@@ -44,6 +44,21 @@ hoarfrost_me_eco2,setup_slack_ns,0.793096
 hoarfrost_me_eco2,synth_cells,29217
 hoarfrost_me_eco2,timed_endpoints,34121
 hoarfrost_me_eco2,wire_length_um,2.75011e+06
+hoarfrost_me_portrait,bench_cycles,93504
+hoarfrost_me_portrait,bench_mb_cycles,177
+hoarfrost_me_portrait,cell_area_um2,736030
+hoarfrost_me_portrait,core_area_um2,2.44579e+06
+hoarfrost_me_portrait,die_area_um2,2.52041e+06
+hoarfrost_me_portrait,excepted_endpoints,5706
+hoarfrost_me_portrait,exceptions,11
+hoarfrost_me_portrait,hold_slack_ns,0.053886
+hoarfrost_me_portrait,max_delays_ns,47.518
+hoarfrost_me_portrait,period_ns,7.518
+hoarfrost_me_portrait,power_mw,50.8999
+hoarfrost_me_portrait,setup_slack_ns,1.12827
+hoarfrost_me_portrait,synth_cells,29217
+hoarfrost_me_portrait,timed_endpoints,34122
+hoarfrost_me_portrait,wire_length_um,2.71163e+06
 hoarfrost_me_s160,bench_cycles,93521
 hoarfrost_me_s160,bench_mb_cycles,176.9
 hoarfrost_me_s160,cell_area_um2,720028
