@@ -397,6 +397,75 @@ the change must not touch. eco2 changed Metal1 to Metal4 and Via1 to Via3 only, 
 a chip that takes eco2 over the spares layout needs new masks for those seven
 layers.
 
+Portrait derivative
+-------------------
+
+A chip with an upright slot takes the portrait derivative,
+``hoarfrost_me_portrait``: eco2's function (``ID`` 0x48460003, ``STATUS`` bit 22)
+in an outline of 1,341.90 um wide by 1,878.24 um tall, the block's area of 2.520
+mm2 turned upright. A chip with the block's landscape slot takes the spares layout
+or eco2 as above, or release 1.2 or the grade s160. The derivative has the same
+ports on the same edges in the same order along each edge as eco2, which its
+sign-off's frozen table compares, and the same port budgets, clocks, modes and number of scan
+chains. Its pin positions, supply straps and reserved Metal5 tracks are
+its own, so the chip routes to it from its own abstract. Figures come from its
+layout and the reports that ``make signoff`` writes on it (run record
+``runs/17_portrait.rst``).
+
+``make portrait-handoff`` checks its views against its layout and collects them in
+``build/handoff_portrait/``, laid out as above: GDS, abstract, Liberty models at the
+three corners, routed netlist, SPEF, the ``func`` and ``shift`` constraints, the
+manufacturability report and the rule scripts, and in ``reports/`` the pin table,
+the spare map and the spare check's report.
+
+The abstract is 1,341.90 um x 1,878.24 um with its origin at the die's lower left
+corner. ``flow/pin_table.py`` writes the pin table from its routed DEF:
+
+=====  =======  ==========  =====  ====================  ==========================================================
+edge   layer    interface   pins   span (um)             ports
+=====  =======  ==========  =====  ====================  ==========================================================
+north  Metal2   fabric      175    162.24 - 496.32       ``fab_araddr[31:0]``, ``fab_arlen[7:0]``,
+                                                         ``fab_rdata[127:0]``, ``fab_rresp[1:0]``, ``fab_arready``,
+                                                         ``fab_arvalid``, ``fab_rlast``, ``fab_rready``,
+                                                         ``fab_rvalid``
+north  Metal2   capture     68     761.28 - 872.64       ``cap_tdata[63:0]``, ``cap_tlast``, ``cap_tready``,
+                                                         ``cap_tuser``, ``cap_tvalid``
+east   Metal3   record      67     392.28 - 447.72       ``rec_tdata[63:0]``, ``rec_tlast``, ``rec_tready``,
+                                                         ``rec_tvalid``
+south  Metal2   core reset  1      38.40                 ``core_rst_n``
+south  Metal4   core clock  1      39.36                 ``core_clk``
+south  Metal2   test        18     225.12 - 432.48       ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``,
+                                                         ``test_mode``
+west   Metal3   ring        69     900.48 - 981.12       ``ring_in_data[31:0]``, ``ring_out_data[31:0]``,
+                                                         ``ring_in_sop``, ``ring_in_valid``, ``ring_out_sop``,
+                                                         ``ring_out_valid``, ``ring_rst_n``
+west   Metal5   ring clock  1      933.66                ``ring_clk``
+=====  =======  ==========  =====  ====================  ==========================================================
+
+===========================================  ===================
+figure (sign-off unless named)               portrait
+===========================================  ===================
+die, core                                    2.520 mm2, 2.446 mm2
+setup at slow, hold at fast                  +1.128 / +0.054 ns
+core clock insertion / skew                  2.001 / 0.156 ns
+own clock report at slow, spare flops apart  2.149 / 0.181 ns
+port skew                                    0.070 ns
+worst clock slew                             61.7 ps
+static IR drop, worst rail                   0.214%
+power on the workload, typical               50.90 mW
+routed standard cells, spares and ties       34,926
+apart
+===========================================  ===================
+
+The derivative holds its spare cells from the floorplan on: 97 islands of release
+1.4's mix (970 spares and 388 ties), fixed before placement, with every standard
+cell within 146.5 um of an island that holds every type. The spare flops are on
+``core_clk``'s clock tree with their data and scan enable tied low and their reset
+held inactive, so they hold 0 and take no state. A metal-only change is made on it as
+on the spares layout; a change in the ring's domain moves a spare flop's clock onto
+a ``ring_clk`` leaf. The spare map in the hand-off gives each spare and tie cell
+with its type, island and place.
+
 What the chip provides
 ----------------------
 
