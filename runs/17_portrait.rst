@@ -175,6 +175,8 @@ spares by type                         97 each of ``sdfrbpq_1``, ``o21ai_1``, ``
                                        ``buf_2``; 194 ``nand2_1``; 970 in all
 tie cells                              291 ``tielo``, 97 ``tiehi``
 share                                  2.78% of 34,926 routed cells (aim at most 2.5%)
+sites and area used                    9,215 sites, 16,719.7 um2 (0.68% of the core),
+                                       ties included
 largest distance, cell to full island  146.5 um at (385.2, 1,033.8); 0 of 34,926 beyond
                                        150 um
 spare flop clocks                      97 on ``core_clk``'s tree, counted apart by the own

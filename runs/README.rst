@@ -587,3 +587,41 @@ of each run stands beside this table.
      - --
      - 0
      - 2.451
+   * - 17_portrait (exploratory)
+     - eco2's copy, scripts before 561041b
+     - floorplan to detail route of the first portrait floorplans: vote SRAMs
+       halfway up the east edge (268 overflowing gcell edges), then in the
+       southeast corner with the record pins between them (91 tracks on 72 edges,
+       routed with 0 violations); 102 spare islands with 39 cells beyond 150 um
+     - 4
+     - 36,775 placed
+     - +0.561
+     - 0
+     - +0.087
+     - 268, then 91
+     - 0
+     - 2.446
+   * - 17_portrait (561041b)
+     - eco2's copy (e6002ed builds the same layout)
+     - detail route and sign-off with --record: SIGNOFF PASS, 31 checks; 97 spare
+       islands, 146.5 um largest distance; own checks pass
+     - 4
+     - 36,284 placed
+     - +1.128
+     - 0
+     - +0.054
+     - 2
+     - 0
+     - 2.446
+   * - 17_portrait (CI on 8bdfdaa)
+     - 8bdfdaa
+     - .ci/run on a clean clone with an empty HOME, with the portrait derivative's
+       flow through placement and the early sign-off: passed in 751 s
+     - 4
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2.446

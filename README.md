@@ -333,7 +333,7 @@ the portrait sign-off run with `--record` on the layout of commit e6002ed (`runs
 | routed standard cells, spares and ties apart | 36,400 at most | 34,926 | `make reports`, `eco/spare_check.py` |
 | ports, pin order | eco2's | equal | sign-off `frozen` |
 | equivalence with eco2's function | proved | proved, RTL check passes | sign-off `equiv`, `rtl` |
-| spare islands | every cell within 150 um of a full island; about 2%, at most 2.5% | 97 islands, 970 spares (2.78%, open), 388 ties, 146.5 um, 0 cells beyond | `eco/spare_check.py --fail-beyond` |
+| spare islands | every cell within 150 um of a full island; about 2%, at most 2.5% | 97 islands, 970 spares (2.78%, open), 388 ties, 9,215 sites (16,719.7 um2), 146.5 um, 0 cells beyond | `eco/spare_check.py --fail-beyond` |
 | hand-off views against the layout | agree | abstract, models at slow, typ and fast, netlist and parasitics, GDS, constraints | `make view-checks` |
 | scan shift, four-state reset, cursor SRAM inputs | pass | pass | `tests/netlist/` |
 
