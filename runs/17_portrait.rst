@@ -75,6 +75,14 @@ The reach of an island is cut by every halo, the corridor and the core edges: th
 rows' area (about 1.78 mm2) over one island's diamond (2 x 136 um x 136 um) gives
 48 islands, and no cover tried came near that.
 
+Checks seen to fail
+-------------------
+
+The portrait branch of the placement check, run on release 1.1's floorplan and
+placement, exits 1 with faults on the outline (1.400:1 against 0.714:1) and on every
+bank's orientation and pin edge. The spare check with ``--fail-beyond`` at a 140 um
+bound on the portrait's final layout exits 1: 870 cells lie beyond it.
+
 Estimates against the layout
 ----------------------------
 
