@@ -115,6 +115,11 @@ spare clock power              +0.3 mW              not separated; the workload'
                                                     the spares layout
 =============================  ===================  ===================================
 
+The plan's table of cuts sent the current rows and the other east-west nets through
+the spine and the south strip. The router also takes many of them across the east
+bank column on Metal5 over the SRAMs, as the layout picture shows; the plan's table
+did not count that way round.
+
 The SRAM clock estimate took the register insertion less the offsets. CTS taps the
 SRAMs from the trunk much earlier than that, so every SRAM clock leads its registers
 by 0.821 to 1.485 ns, more than the 0.57 to 0.71 ns that it needs.
