@@ -410,7 +410,8 @@ sign-off's frozen table compares, and the same port budgets, clocks, modes and n
 chains. Its pin positions, supply straps and reserved Metal5 tracks are
 its own, so the chip routes to it from its own abstract. Figures come from its
 layout and the reports that ``make signoff`` writes on it (run record
-``runs/17_portrait.rst``).
+``runs/17_portrait.rst``), here from the release 1.5 run of commit e6002ed, which
+signed it off.
 
 ``make portrait-handoff`` checks its views against its layout and collects them in
 ``build/handoff_portrait/``, laid out as above: GDS, abstract, Liberty models at the

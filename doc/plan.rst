@@ -1315,3 +1315,22 @@ share, estimate                        970 of 35,500 cells: 2.73%, over the 2.5%
 The share misses the aim. The reach of an island is cut by every halo, corridor and
 core edge, and the covers tried need 95 to 108 islands for the bound; the run record
 lists them.
+
+Release figures
+~~~~~~~~~~~~~~~
+
+The release 1.5 run of commit e6002ed signed the derivative off (run record of
+release 1.5, Sign-off). Its figures against the estimates above:
+
+=====================================  ==================  ============================
+figure                                 estimate            release run
+=====================================  ==================  ============================
+bank read data wire length             144 mm              138.3 mm, longest 1,033 um
+register insertion, own report, slow   1.95 ns             2.149 ns, skew 0.181 ns
+worst setup at slow                    +0.6 ns             +1.128 ns
+routed standard cells                  35,500              34,926
+spare islands, largest distance        150 um at most      97, 146.5 um
+spare share                            2.73%               2.78%
+power on the workload, typical         under 52.0 mW       50.90 mW
+=====================================  ==================  ============================
+

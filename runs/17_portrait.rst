@@ -87,7 +87,8 @@ Estimates against the layout
 ----------------------------
 
 The figures are from the portrait build of 561041b's scripts in the project's build
-folder and its sign-off run with ``--record`` (SIGNOFF PASS, 31 checks).
+folder and its sign-off run with ``--record`` (SIGNOFF PASS, 31 checks); the release
+run of e6002ed built the same final DEF and gave the same figures.
 
 =============================  ===================  ===================================
 figure                         estimate (plan)      layout
@@ -202,4 +203,52 @@ report go into the hand-off's reports folder.
 Sign-off
 --------
 
-The release run is recorded below once it has ended.
+``make signoff`` ran as one command from a clean checkout of commit e6002ed beside
+the project's own, with ``build`` on an empty cache folder. It took 127 minutes
+(7,620 s) and ended with ``MAKE SIGNOFF EXIT 0``.
+
+==========================  ======  ==========================================
+level                       passed  not applicable
+==========================  ======  ==========================================
+``hoarfrost_me``            30      frozen, rebuilt, levels, faults
+``hoarfrost_me_eco1``       32      rebuilt, levels
+``hoarfrost_me_s160``       31      rebuilt, levels, faults
+``hoarfrost_me_spares``     31      rebuilt, levels, faults
+``hoarfrost_me_eco2``       32      rebuilt, levels
+``hoarfrost_me_portrait``   32      rebuilt, levels
+==========================  ======  ==========================================
+
+Every ``report.json`` reads verdict PASS, release true and nothing left out. The
+five earlier final DEFs matched ``signoff/release_defs.sha256`` and the grade's pin
+table matched release 1.2's. The record check passed 17 of 17 on each level, so the
+portrait's figures equal those of the run with ``--record``, and its final DEF
+(SHA-256 c1b2360e…) is byte-identical to the one built in the project's own folder.
+The three portrait pictures made from the release run's build are pixel-identical to
+the committed ones.
+
+On the portrait, every own check passed: the clock report at slow (insertion 2.149
+ns, register skew 0.181 ns) and at fast (0.939 ns, 0.084 ns), both with the 97 spare
+flip-flops counted apart and every SRAM offset met; manufacturability (0
+departures); scan shift through all eight chains; the four-state reset at 7.518 ns;
+the cursor inputs check; every view check; the spare check with the 150 um bound
+(146.5 um, 0 of 34,926 cells beyond); and the hand-off folder with the pin table and
+the spare map.
+
+========================================  ===========================================
+figure (sign-off unless named)            portrait
+========================================  ===========================================
+setup at slow, hold at fast               +1.128 / +0.054 ns
+core clock insertion / skew               2.001 / 0.156 ns
+clock slew                                61.7 ps
+port skew                                 0.070 ns
+static IR drop, worst rail                0.214% (2.57 mV)
+power on the workload, typical            50.90 mW (goal 52.0 mW; +0.91% over the
+                                          spares layout)
+wire length                               2,712 mm, 300,262 vias
+die, width and height                     2,520,410 um2, 1,341.90 um x 1,878.24 um
+frozen                                    ports and pin order equal to eco2's
+macroblock rate                           177 cycles
+========================================  ===========================================
+
+The kit's extra DRC rules were not run (over 10,000 cells), and density was not
+checked, as on every release.

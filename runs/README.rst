@@ -625,3 +625,18 @@ of each run stands beside this table.
      - --
      - --
      - 2.446
+   * - 17_portrait (release run)
+     - e6002ed (eco2's copy for the portrait)
+     - make signoff --release from a clean checkout: SIGNOFF PASS for
+       ``hoarfrost_me``, ``hoarfrost_me_eco1``, ``hoarfrost_me_s160``,
+       ``hoarfrost_me_spares``, ``hoarfrost_me_eco2`` and
+       ``hoarfrost_me_portrait``, five release DEFs equal, own checks pass;
+       127 min; the row gives the portrait
+     - 4
+     - 36,284 placed
+     - +1.128
+     - 0
+     - +0.054
+     - 2
+     - 0
+     - 2.446

@@ -39,13 +39,24 @@ before global placement. Its settings are passed by name to the shared stage scr
 final DEF and holds power to the 52.0 mW goal. A review of its floorplan plan gave
 R49 to R59.
 
-Release 1.5's release run, `make signoff` from a clean checkout of commit e6002ed
-beside the project's own, had not ended at this commit. The figures below come from
-the portrait sign-off run with `--record` in the project's own build (SIGNOFF PASS,
-31 checks), on the layout that e6002ed builds. After the last shared script change
-the five earlier layouts rebuilt in the project's own build folder to their recorded
-final DEFs, and `.ci/run` passes on a clean clone of commit 8bdfdaa with an empty
-HOME in 12 minutes 31 seconds.
+Release 1.5 is signed off: `make signoff`, run as one command from a clean checkout
+of commit e6002ed beside the project's own, rebuilt release 1.1's level, eco1, the
+grade, the spares layout and eco2 and gave `SIGNOFF PASS` for `hoarfrost_me`,
+`hoarfrost_me_eco1`, `hoarfrost_me_s160`, `hoarfrost_me_spares` and
+`hoarfrost_me_eco2`, found their five final DEFs equal to the recorded hashes and the
+grade's pin table equal to release 1.2's, then built the portrait derivative to GDS
+and its views and gave `SIGNOFF PASS` for `hoarfrost_me_portrait` (32 passed), all
+with the release bars and the lock comparison; every check of the project's own that
+it chains passed on the six layouts, the portrait's spare check with the 150 um
+bound among them (127 minutes, `runs/17_portrait.rst`). The portrait reads setup
++1.128 ns, hold +0.054 ns, 50.90 mW on the workload against the 52.0 mW goal,
+insertion 2.149 ns and register skew 0.181 ns in the own clock report, IR drop
+0.214%, 34,926 routed cells, and 97 spare islands with every cell within 146.5 um
+of a full one; its spare share, 2.78%, misses the 2.5% aim (open points). Its final
+DEF is byte-identical to the one built in the project's own folder, and the record
+check passed 17 of 17 on each level. `.ci/run` on a clean clone with an empty HOME
+passes on commit 8bdfdaa in 12 minutes 31 seconds; commits after e6002ed change only
+documents, the run table, the sign-off excerpt and the pictures.
 
 Release 1.4 makes the 133 MHz block ready for changes in metal alone and proves it
 with one (plan, Spare cells and metal-only changes; `runs/16_spares_eco2.rst`). The
@@ -313,7 +324,7 @@ commit 9a9e356 (`runs/16_spares_eco2.rst`):
 | macroblock rate | 240 cycles at most | 177 | 177 | workload run |
 
 The portrait derivative against the same limits and the goals of its issue, from
-the portrait sign-off run with `--record` on the layout of commit e6002ed (`runs/17_portrait.rst`):
+the release 1.5 run of commit e6002ed (`runs/17_portrait.rst`):
 
 | target | limit | portrait | source |
 |---|---|---|---|
