@@ -55,7 +55,8 @@ insertion 2.149 ns and register skew 0.181 ns in the own clock report, IR drop
 of a full one; its spare share, 2.78%, misses the 2.5% aim (open points). Its final
 DEF is byte-identical to the one built in the project's own folder, and the record
 check passed 17 of 17 on each level. `.ci/run` on a clean clone with an empty HOME
-passes on commit 8bdfdaa in 12 minutes 31 seconds; commits after e6002ed change only
+passes on commit 8bdfdaa in 12 minutes 31 seconds and on commit 027533b, after the
+release records, in 12 minutes 35 seconds; commits after e6002ed change only
 documents, the run table, the sign-off excerpt and the pictures.
 
 Release 1.4 makes the 133 MHz block ready for changes in metal alone and proves it
