@@ -324,7 +324,7 @@ commit 9a9e356 (`runs/16_spares_eco2.rst`):
 | spare islands, largest distance from a cell to a full island | plan's aim 150 um | 126 islands, 1,260 spares (3.56%), 163.8 um, 6 cells beyond 150 um | 123 islands left full, 205.4 um | `eco/spares.py`, `eco/spare_check.py` |
 | macroblock rate | 240 cycles at most | 177 | 177 | workload run |
 
-The portrait derivative against the same limits and the goals of its issue, from
+The portrait derivative against the same limits and its own goals, from
 the release 1.5 run of commit e6002ed (`runs/17_portrait.rst`):
 
 | target | limit | portrait | source |
