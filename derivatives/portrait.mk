@@ -13,9 +13,8 @@ PORTRAIT_SPARE_REPORT := $(PORTRAIT_BUILD)/final/spare_check.rpt
 # SETTINGS
 # The outline and its arrangement (flow/plan.py), the pins moved from release
 # 1.2's table edge by edge, and spare islands within 136 um of every row
-# point: the 150 um bound less the 12.2 um from an island's centre to its
-# farthest spare and the 1.25 um from a cell's centre to the nearest row point
-# sampled (flow/plan.py, SPARE ISLANDS DESIGNED IN).
+# point, which keeps every cell within the 150 um bound (flow/plan.py, SPARE
+# ISLANDS DESIGNED IN, gives the margins).
 portrait_SETTINGS := PLAN_SHAPE=portrait PLAN_PINS_FROM=grades/release_1_2_pins.txt SPARE_RADIUS=136
 
 PORTRAIT_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO2_DESIGN) FLOW_BUILD=$(PORTRAIT_BUILD) \

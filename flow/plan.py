@@ -188,9 +188,9 @@ def portrait_places(by_role, core, site_width, row_height):
     east column, so the banks that stood west now stand south. Each bank turns
     so that its pin edge faces the channel, the current-block SRAMs stand east
     of banks 0 and 1 with their pins east, and the clock corridor runs along
-    the south edge under the west column. The vote SRAMs stand in the southeast
-    corner with the record pins just north of them, and the cursor SRAM stands at the north edge east
-    of the capture pins.
+    the south edge under the west column. The vote SRAMs stand in the
+    southeast corner with the record pins just north of them, and the cursor
+    SRAM stands at the north edge east of the capture pins.
     """
     x0, y0, x1, y1 = core
     bank = by_role["bank0"][1]
