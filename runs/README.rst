@@ -640,3 +640,18 @@ of each run stands beside this table.
      - 2
      - 0
      - 2.446
+   * - 17_portrait (failed set-up runs)
+     - a098a8c to e6002ed
+     - a portrait sign-off before its record row existed failed only the record
+       check (``runs/signoff.csv`` had no row), so the record run followed; a
+       record run with ``--release`` was refused by sign-off; a CI clone run with
+       the environment emptied failed at synthesis without the kit's paths, and
+       one ran into a folder left by a stopped run; none touched the design
+     - 4
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2.446
