@@ -56,7 +56,8 @@ of a full one; its spare share, 2.78%, misses the 2.5% aim (open points). Its fi
 DEF is byte-identical to the one built in the project's own folder, and the record
 check passed 17 of 17 on each level. `.ci/run` on a clean clone with an empty HOME
 passes on commit 8bdfdaa in 12 minutes 31 seconds and on commit 027533b, after the
-release records, in 12 minutes 35 seconds. Commits after e6002ed change documents,
+release records, in 12 minutes 35 seconds, and on commit 57e7e54, after the tidy
+below, in 12 minutes 21 seconds. Commits after e6002ed change documents,
 the run table, the sign-off excerpt and the pictures, and one tidy (d7a5c94) rewraps
 a docstring in `flow/plan.py` and shortens a comment in `derivatives/portrait.mk`;
 after it the floorplans of release 1.1, the grade and the portrait rebuilt
