@@ -28,7 +28,7 @@ function:
 # RELEASE
 # Release 1.1's level and its sign-off, the eco1 ECO's, the 160 MHz grade's,
 # the spares layout's, eco2's and the portrait derivative's. Releases 1.1 to
-# 1.4 must rebuild to the final DEFs that were signed off, and the grade's pin
+# 1.5 must rebuild to the final DEFs that were signed off, and the grade's pin
 # table must be release 1.2's.
 signoff:
 	@status=0; \
@@ -41,9 +41,9 @@ signoff:
 	$(MAKE) --no-print-directory spares || status=1; \
 	$(SPARES_MAKE) signoff-level || status=1; \
 	$(MAKE) --no-print-directory eco2 || status=1; \
-	$(MAKE) --no-print-directory release-defs || status=1; \
 	$(ECO2_MAKE) signoff-level || status=1; \
 	$(MAKE) --no-print-directory portrait || status=1; \
+	$(MAKE) --no-print-directory release-defs || status=1; \
 	$(PORTRAIT_MAKE) signoff-level || status=1; \
 	exit $$status
 
