@@ -3,6 +3,7 @@ include eco/eco.mk
 include eco/metal.mk
 include grades/grades.mk
 include derivatives/portrait.mk
+include eco/eco3.mk
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT := build/signoff

@@ -125,6 +125,7 @@ addr     name              type  default              fields
 0x48460001  releases 1.0 and 1.1
 0x48460002  release 1.2 (eco1), the grade s160 and the spares layout
 0x48460003  eco2, on the spares layout, and the portrait derivative
+0x48460004  eco3, on the portrait derivative
 ==========  ======================================================
 
 Unlisted bits read 0 and are ignored on writes. Values outside the plan's frame
@@ -165,9 +166,10 @@ bits     field
 20       a cursor shape write was refused since the ring reset
 21       the core is in reset
 22       a cursor shape write was refused since ``STATUS`` was last read
+23       the record stream held back a record since the core reset
 =======  ==============================================================
 
-Bits 0 to 18 come from the core through the status handshake and are at most
+Bits 0 to 18 and 23 come from the core through the status handshake and are at most
 about 16 ``ring_clk`` cycles old. Each read gives them from one transfer, never a mix
 of two. Bits 19 to 22 belong to the ring domain.
 
@@ -180,10 +182,18 @@ reset clears it. Software that polls ``STATUS`` sees in bit 22 whether a shape w
 needs to be sent again since its last poll. Bit 22 is as of eco2, the metal-only
 change of release 1.4 (below). In every earlier release it reads 0.
 
+Bit 23 is set in the core by a ``core_clk`` edge at which ``rec_tvalid`` is 1 and
+``rec_tready`` is 0, and only the core reset clears it. ``rec_tready`` low while
+``rec_tvalid`` is 0 leaves it alone. It crosses with bits 0 to 18 and reads as they
+do: 0 while bit 21 is 1, and from the first status transfer after that. A ring reset
+alone therefore reads it as 0 until the first transfer after bit 21 falls, and then as
+1 again if the core had set it. Bit 23 is as of eco3, the metal-only change of
+release 1.6 on the portrait derivative. In every other layout it reads 0.
+
 Bit 21 is set as soon as ``core_rst_n`` falls and clears with the second ``ring_clk``
 rising edge after the core leaves reset. It also reads 1 for the first two
-``ring_clk`` cycles after the ring leaves reset. While bit 21 is 1, bits 0 to 18 read
-0 and no status transfer is taken. After bit 21 falls they read 0 until the first
+``ring_clk`` cycles after the ring leaves reset. While bit 21 is 1, bits 0 to 18 and
+23 read 0 and no status transfer is taken. After bit 21 falls they read 0 until the first
 transfer of the new reset period arrives, at most about 16 ``ring_clk`` cycles
 later, so a core reset never shows counts from before it.
 

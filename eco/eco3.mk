@@ -1,0 +1,68 @@
+# ECO3 ON THE PORTRAIT DERIVATIVE
+# eco3 is a functional change made in metal alone on the portrait
+# derivative's routed database, with the spare islands that its floorplan
+# placed. Its patch applies after eco1's and eco2's, on a copy of eco2's
+# patched sources. It builds in build/portrait_eco3.
+ECO3_NAME := eco3
+ECO3_LEVEL := portrait_eco3
+ECO3_BUILD := build/$(ECO3_LEVEL)
+ECO3_SOURCE := $(ECO3_BUILD)/src
+ECO3_DESIGN := $(ECO3_BUILD)/design.json
+ECO3_PATCH := eco/$(ECO3_NAME).patch
+
+.PHONY: eco3-source eco3-cases-check eco3-function
+
+ifndef ECO
+# PATCHED COPY
+$(ECO3_BUILD)/keys/source.key: FORCE
+	$(call content_key,$(ECO_PATCH) $(ECO2_PATCH) $(ECO3_PATCH) $(ECO_COPIED) eco/design.py,)
+
+$(ECO3_DESIGN): $(ECO3_BUILD)/keys/source.key $(ECO2_DESIGN)
+	rm -rf $(ECO3_SOURCE)
+	cp -r $(ECO2_SOURCE) $(ECO3_SOURCE)
+	find $(ECO3_SOURCE) -name __pycache__ -prune -exec rm -rf {} +
+	patch -p1 -s -d $(ECO3_SOURCE) < $(ECO3_PATCH)
+	python3 eco/design.py $(ECO3_SOURCE) > $@.new
+	mv -f $@.new $@
+
+eco3-source: $(ECO3_DESIGN)
+
+eco3-cases-check: $(ECO3_DESIGN)
+	cd $(ECO3_SOURCE) && python3 -m model.selftest
+	rm -rf $(ECO3_BUILD)/cases_check && cp -r $(ECO3_SOURCE) $(ECO3_BUILD)/cases_check
+	cd $(ECO3_BUILD)/cases_check && python3 tests/cases/generate.py > /dev/null
+	diff -r -q $(ECO3_SOURCE)/tests/cases $(ECO3_BUILD)/cases_check/tests/cases
+
+eco3-function: $(ECO3_DESIGN)
+	signoff run signoff/$(TOP)_$(ECO3_LEVEL).toml --only lock,design,bench,coverage,mutants,faults --out $(SIGNOFF_OUT)/$(ECO3_LEVEL)_function
+endif
+
+# LEVEL
+# The metal stages are those of eco/metal.mk under ECO=eco3, started from the
+# portrait derivative's final database with the spare map of its floorplan.
+ECO3_MAKE = $(MAKE) --no-print-directory ECO=$(ECO3_NAME) DESIGN_JSON=$(ECO3_DESIGN) FLOW_BUILD=$(ECO3_BUILD) \
+  SIGNOFF_NAME=$(TOP)_$(ECO3_LEVEL) START_BUILD=$(PORTRAIT_BUILD) SPARE_MAP=$(PORTRAIT_SPARE_MAP) \
+  FEED_POINTS=signoff/$(TOP)_$(ECO3_LEVEL).power.toml HANDOFF_DIR=build/handoff_$(ECO3_LEVEL) \
+  HANDOFF_REPORTS=$(ECO3_BUILD)/final/spare_check.rpt
+
+.PHONY: eco3-synth eco3-delta eco3-map eco3 eco3-signoff eco3-handoff
+
+ifndef ECO
+eco3-synth: $(ECO3_DESIGN)
+	$(ECO3_MAKE) synth
+
+eco3-delta: $(ECO3_DESIGN)
+	$(ECO3_MAKE) synth $(ECO3_BUILD)/delta/edits.tcl
+
+eco3-map: portrait $(ECO3_DESIGN)
+	$(ECO3_MAKE) synth $(ECO3_BUILD)/changes/patched.def
+
+eco3: portrait $(ECO3_DESIGN)
+	$(ECO3_MAKE) synth final
+
+eco3-signoff: eco3
+	$(ECO3_MAKE) signoff-level
+
+eco3-handoff: eco3
+	$(ECO3_MAKE) view-checks handoff-level
+endif
