@@ -181,13 +181,14 @@ def enumeration(support):
 
 # DELTA
 class Delta:
-    def __init__(self, routed, synthesized, functions, positions, prefix, justify_rare=False):
+    def __init__(self, routed, synthesized, functions, positions, prefix, justify_rare=False, constant_mends=False):
         self.routed = routed
         self.synthesized = synthesized
         self.functions = functions
         self.prefix = prefix
         self.positions = positions
         self.justify_rare = justify_rare
+        self.constant_mends = constant_mends
         self.conditions = {}         # rare net -> (its leaves, enumerated patterns that give the rare value)
         self.rare_nets = 0
         self.unenumerated = 0        # rare nets with too many leaves to enumerate
@@ -724,6 +725,12 @@ class Delta:
                 cone_gates.add(driver[0])
         new_cone = self.cone_nets(self.synthesized, net, RECTIFY_DEPTH)
         costs = {candidate: self.copy_cost(candidate, set()) for candidate in new_cone}
+        # A constant is tried first at each point, since a tie of the islands
+        # takes the pin and no gate is added.
+        constants = []
+        if self.constant_mends:
+            constants = ["1'b0", "1'b1"]
+            costs.update({constant: 0 for constant in constants})
         for order, replaced in enumerate(routed_cone):
             if replaced == old_net:
                 moved = [(name, pin)]
@@ -734,7 +741,7 @@ class Delta:
                 continue
             nets, ends = self.forward([(load, load_pin) for load, load_pin in moved if load != name])
             ends.update((load, load_pin) for load, load_pin in moved if load == name)
-            for candidate in sorted(new_cone, key=lambda candidate: costs[candidate]):
+            for candidate in constants + sorted(new_cone, key=lambda candidate: costs[candidate]):
                 if costs[candidate] >= 10**6 or (best is not None and costs[candidate] >= best[0]):
                     break
                 reach = affected | nets
@@ -746,7 +753,7 @@ class Delta:
             raise SystemExit(f"no mending point for {name}/{pin}")
         cost, _, replaced, moved, candidate, nets = best
         before = len(self.new_cells)
-        new_net = self.build(candidate, self.pin_position(name))
+        new_net = candidate if candidate in constants else self.build(candidate, self.pin_position(name))
         # A candidate built back onto the net it replaces changes nothing. It
         # passed because the first draw never held the rare condition that
         # tells the two apart, so the old function stays wrong.
@@ -881,6 +888,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--justify-rare", action="store_true",
                         help="add patterns that hold the rare conditions of the changed cones")
+    parser.add_argument("--constant-mends", action="store_true",
+                        help="let a moved gate pin take a constant, which the mapping puts on a tie")
     arguments = parser.parse_args()
 
     functions = liberty_functions(arguments.liberty)
@@ -890,7 +899,8 @@ def main():
     design = defread.read(arguments.def_file)
     for name, component in design.components.items():
         positions[name] = (component["x"], component["y"])
-    delta = Delta(routed, synthesized, functions, positions, arguments.prefix, arguments.justify_rare)
+    delta = Delta(routed, synthesized, functions, positions, arguments.prefix, arguments.justify_rare,
+                  arguments.constant_mends)
     changed = delta.run()
     dead = delta.dead_cells()
     scan_twins = {cell: re.sub(r"^sg13g2_df", "sg13g2_sdf", cell) for _, cell in delta.added_registers}

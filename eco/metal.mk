@@ -64,11 +64,12 @@ eco2-handoff: eco2
 endif
 
 # METAL LEVELS
-# Under ECO=spares or ECO=eco2, FLOW_BUILD is the level's folder and the start
-# comes from START_BUILD. Each level writes a patched DEF that changes
-# placement or connections only, and the nets that the router must add;
-# the router holds every other wire.
-METAL_LEVELS := spares $(ECO2_NAME)
+# Under ECO=spares, ECO=eco2 or ECO=eco3, FLOW_BUILD is the level's folder
+# and the start comes from START_BUILD. Each level writes a patched DEF that
+# changes placement or connections only, and the nets that the router must
+# add; the router holds every other wire. eco3 takes the portrait
+# derivative's spare map, written at its floorplan, as SPARE_MAP.
+METAL_LEVELS := spares $(ECO2_NAME) eco3
 ifneq ($(filter $(ECO),$(METAL_LEVELS)),)
 START_FINAL := $(START_BUILD)/final
 ROUTE_DIR := $(FLOW_BUILD)/route
@@ -101,37 +102,45 @@ $(METAL_CHANGES)/patched.def: $(KEYS)/changes.key
 	mv -f $@.new $@
 endif
 
-ifeq ($(ECO),$(ECO2_NAME))
+ifneq ($(filter $(ECO),$(ECO2_NAME) eco3),)
 # DELTA AND ITS SPARES
-# The delta justifies the rare nets of the changed cones, which eco2's STATUS
+# The delta justifies the rare nets of the changed cones, which the STATUS
 # read decode needs, and the mapping puts it onto free spares within the
-# islands' bound, in metal on the layers that the plan lets eco2 change.
-# eco2 changes Metal1 to Metal4. Four nets that gain loads run on Metal5, and
-# the router keeps a net's wires only within its range, so its range takes
-# Metal5 in, while nets are routed anew or cut back only within Metal1 to
-# Metal4. Sign-off holds Metal5 and above unchanged.
+# islands' bound, in metal on the layers that the plan lets the change use.
+# eco2 and eco3 change Metal1 to Metal4. Nets that gain loads may run on
+# Metal5, and the router keeps a net's wires only within its range, so its
+# range takes Metal5 in, while nets are routed anew or cut back only within
+# Metal1 to Metal4. Sign-off holds Metal5 and above unchanged.
 MAP_LAYERS := Metal1-Metal4
 METAL_LAYERS := Metal1-Metal5
 DELTA_DIR := $(FLOW_BUILD)/delta
 
+# eco3's delta may also give a moved gate pin a constant, which takes a tie
+# of the islands (the ID bits that turn to 0).
+DELTA_OPTIONS := --justify-rare $(if $(filter eco3,$(ECO)),--constant-mends)
+
 $(KEYS)/delta.key: $(SYNTH_NETLIST) FORCE
-	$(call content_key,$(SYNTH_NETLIST) $(START_FINAL)/final.v $(START_FINAL)/final.def $(STD_LIB_SLOW) eco/delta.py tests/netlist/netlist.py flow/defread.py,$(ECO) justify-rare)
+	$(call content_key,$(SYNTH_NETLIST) $(START_FINAL)/final.v $(START_FINAL)/final.def $(STD_LIB_SLOW) eco/delta.py tests/netlist/netlist.py flow/defread.py,$(ECO) $(DELTA_OPTIONS))
 
 $(DELTA_DIR)/edits.tcl: $(KEYS)/delta.key
 	@mkdir -p $(DELTA_DIR)
-	python3 eco/delta.py --justify-rare --routed $(START_FINAL)/final.v --def $(START_FINAL)/final.def --synthesized $(SYNTH_NETLIST) \
+	python3 eco/delta.py $(DELTA_OPTIONS) --routed $(START_FINAL)/final.v --def $(START_FINAL)/final.def --synthesized $(SYNTH_NETLIST) \
 	  --liberty $(STD_LIB_SLOW) --prefix $(ECO) --edits $@.new --report $(DELTA_DIR)/delta.rpt
 	mv -f $@.new $@
 
+# eco3's cones need more inverters than the islands near them hold, so an
+# inverter may also take a spare nor2 or xnor2 with its B input left low.
+MAP_OPTIONS := $(if $(filter eco3,$(ECO)),--substitute-inverters)
+
 $(KEYS)/changes.key: $(DELTA_DIR)/edits.tcl FORCE
 	$(call content_key,$(DELTA_DIR)/edits.tcl $(START_FINAL)/final.def $(SPARE_MAP) $(START_FINAL)/scan_chains.rpt $(ROUTE_LEFS) $(STD_LIB_SLOW) \
-	  eco/map_spares.py flow/defread.py flow/lef.py flow/rules_check.py,$(SPARE_BOUND) $(MAP_LAYERS))
+	  eco/map_spares.py flow/defread.py flow/lef.py flow/rules_check.py,$(SPARE_BOUND) $(MAP_LAYERS)$(if $(MAP_OPTIONS), $(MAP_OPTIONS)))
 
 $(METAL_CHANGES)/patched.def: $(KEYS)/changes.key
 	rm -rf $(METAL_CHANGES) $(METAL_CHANGES).new
 	python3 eco/map_spares.py --edits $(DELTA_DIR)/edits.tcl --def $(START_FINAL)/final.def --spare-map $(SPARE_MAP) \
 	  --chains $(START_FINAL)/scan_chains.rpt --lef $(ROUTE_LEFS) --liberty $(STD_LIB_SLOW) --bound $(SPARE_BOUND) \
-	  --layers $(MAP_LAYERS) --out $(METAL_CHANGES).new > $(FLOW_BUILD)/map.log 2>&1 || { tail -20 $(FLOW_BUILD)/map.log; exit 1; }
+	  --layers $(MAP_LAYERS) $(MAP_OPTIONS) --out $(METAL_CHANGES).new > $(FLOW_BUILD)/map.log 2>&1 || { tail -20 $(FLOW_BUILD)/map.log; exit 1; }
 	mv $(METAL_CHANGES).new $(METAL_CHANGES)
 endif
 
@@ -170,7 +179,7 @@ $(FINAL_DIR)/spare_check.rpt: $(FINAL_DB) $(SPARE_MAP) eco/spare_check.py flow/d
 
 reports: $(FINAL_DIR)/spare_check.rpt
 
-ifeq ($(ECO),$(ECO2_NAME))
+ifneq ($(filter $(ECO),$(ECO2_NAME) eco3),)
 # PICTURE OF THE USED SPARES AND THE NETS ROUTED
 $(FINAL_DIR)/used_spares.txt: $(FINAL_DIR)/spare_check.rpt
 	python3 eco/spare_check.py --def $(FINAL_DIR)/final.def --lef $(ROUTE_LEFS) --map $(SPARE_MAP) --bound $(SPARE_BOUND) \
