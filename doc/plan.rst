@@ -1334,3 +1334,145 @@ spare share                            2.73%               2.78%
 power on the workload, typical         under 52.0 mW       50.90 mW
 =====================================  ==================  ============================
 
+
+eco3 in metal
+~~~~~~~~~~~~~
+
+eco3 adds ``STATUS`` bit 23, the record stream held back a record since the core
+reset, and the ``ID`` 0x48460004 (see the interface), on the portrait derivative's
+routed database in metal alone. It builds in ``build/portrait_eco3`` and signs off as
+``hoarfrost_me_portrait_eco3``. The RTL change adds three registers:
+
+==================================  ========  ================================================
+register                            clock     next state, reset
+==================================  ========  ================================================
+``u_decision.record_held``          core      set when ``rec_tvalid`` is 1 and ``rec_tready``
+                                              0, core reset
+``u_ring.record_held_holding``      core      takes ``record_held`` when the status handshake
+                                              starts (``status_start``), core reset
+``u_ring.record_held_copy``         ring      takes the holding register on the status load,
+                                              reset while the core is in reset as the ring
+                                              sees it (``core_running``)
+==================================  ========  ================================================
+
+The status holding register sits behind the clock gate ``u_status_gate``. A spare
+flop on that gated clock would need a clock net change, so bit 23's holding register
+uses ``status_start`` as an enable on the free-running core clock instead, with the
+core reset, and a spare flop already on ``core_clk``'s tree takes it with no clock
+net change. The ring register takes a spare flop whose clock moves from its core
+leaf to the nearest ``ring_clk`` leaf, as in eco2.
+
+Delta
+^^^^^
+
+The delta between a synthesis of the patched copy and the portrait's routed netlist
+(``eco/delta.py``) is three registers, nine gates, four gate
+pins moved, and one gate left without loads:
+
+========================  =====  =========================================  ==========
+delta cell                count  island cells                               spares
+========================  =====  =========================================  ==========
+register                  3      ``sdfrbpq_1``                              3
+``a21o_1``                3      ``a21oi_1`` and ``inv_1``                  6
+``a221oi_1``              1      ``a22oi_1``, ``inv_1`` and ``nor2_1``      3
+``nand3_1``               1      two ``nand2_1`` and ``inv_1``              3
+``nor2b_1``               1      ``inv_1`` and ``nor2_1``                   2
+``a21oi_1``               1      ``a21oi_1``                                1
+``a22oi_1``               1      ``a22oi_1``                                1
+``inv_1``                 1      ``inv_1``                                  1
+in all                    12                                                20
+========================  =====  =========================================  ==========
+
+- ``record_held`` takes an ``a21o_1`` near the record stream's registers at the east
+  edge. The holding register takes an ``a21o_1`` and a ``nor2b_1`` (hold or load),
+  and the copy an ``a22oi_1`` and an ``inv_1``, near the ring registers.
+- ``ring_out_data[23]`` reads the copy under the ``STATUS`` read decode: a
+  ``nand3_1`` and an ``a21oi_1``, whose output takes the ``B`` pin of ``_28231_``.
+- ``ID`` bits 0 and 1 turn from 1 to 0. The read multiplexer gates ``_27968_`` and
+  ``_27985_`` take the ``ID`` decode on their ``B1`` pin, and the delta gives that pin
+  the constant 0 (``--constant-mends``). The mapping moves each pin to the nearest
+  low tie of an island with room, so these two bits cost no gate.
+- ``ID`` bit 2 turns from 0 to 1. An ``a221oi_1`` and an ``a21o_1`` replace
+  ``_28013_`` (``a22oi_1``) at ``_28014_``'s ``D`` pin, and ``_28013_`` stays in place
+  without loads.
+
+The gates need seven inverters, and the islands hold one each. Near the ring
+registers six are needed, and about six islands lie within the bound of those
+cones, so an inverter may also take a spare ``nor2_1`` or ``xnor2_1`` of the island
+with its ``B`` input left on the low tie (``--substitute-inverters``). Such a spare
+counts 40 um farther than an inverter.
+
+Islands and distances
+^^^^^^^^^^^^^^^^^^^^^
+
+Estimated from the spare map and the mean position of the cells that each new cell
+connects to, before the mapping stage ran:
+
+============================  ==================  ===========================================
+cells                         near                islands within 150 um (distance)
+============================  ==================  ===========================================
+``record_held`` and its gate  (1,253, 571)        30 (101 um), 24 (140 um)
+holding register, its gates   (859, 1,138)        61 (43 um), 58 (114 um)
+copy, its gates               (853, 1,117)        61 (62 um), 58 (87 um)
+read of bit 23                (952 to 1,016,      50 (63 to 142 um), 51 (85 to 164 um),
+                              1,044 to 1,059)     61 (129 um)
+``ID`` bit 2                  (912 to 942,        66 (107 to 145 um), 67 (129 um),
+                              1,246 to 1,254)     61 (153 um)
+``ID`` bit 0 tie              (956, 1,300)        66 (106 um), 67 (129 um)
+``ID`` bit 1 tie              (905, 1,368)        74 (46 um), 71 (126 um)
+============================  ==================  ===========================================
+
+About eight islands are used, and every spare lies within 150 um of its cells, most
+within 110 um. The two core registers take the flops of islands 30 and 61, whose
+clocks are already on ``core_clk`` leaves, and the ring register takes island 58's.
+
+Resets, clocks and scan
+^^^^^^^^^^^^^^^^^^^^^^^
+
+- Each used flop's ``RESET_B`` leaves the island's high tie for a net of its domain's
+  synchronized reset tree with room: the core reset for the two core registers, and
+  ``core_running``'s tree for the copy.
+- The two core flops keep their clock leaves. The ring flop's clock moves to the
+  nearest ``ring_clk`` leaf with fewer than eight sinks, and that leaf is routed anew.
+- Each used flop takes the nearest scan enable net with room (or a spare ``buf_2``
+  that takes one load of a full one) and is stitched into a chain of its clock
+  between two neighbouring flops, as in eco2. The scan shift simulation runs on
+  eco3's netlist.
+
+Masks
+^^^^^
+
+eco3 may change Metal1 to Metal4 and Via1 to Via3, as eco2. The cones lie among the
+ring registers and the decision unit's record registers, where Metal1 to Metal3
+carry the tie and local nets and Metal4 the longer connections. A net that gains
+pins keeps its wiring, Metal5 included, and the router's range takes Metal5 in so
+that it keeps that wiring. Nets routed anew or cut back must lie within Metal1 to
+Metal4. Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are kept and named
+under ``[frozen] layers`` in eco3's configuration, so sign-off proves them unchanged
+along with the base layers.
+
+Estimates
+^^^^^^^^^
+
+These were set before the mapping stage ran.
+
+=====================  =========  =================================================
+figure                 estimate   basis
+=====================  =========  =================================================
+spares used            20         the table above, before any buffer for a scan
+                                  enable or reset branch
+islands used           8          seven inverters, one an island, and the flops
+new nets               20         the delta's twelve and eight inside networks
+nets that gain pins    35         the gates' 17 layout inputs, two ties, three
+                                  resets, three scan enables, the chain nets and
+                                  the ring leaf
+nets routed anew       35         the used spares' tie nets (about 25), the ``ID``
+                                  decode net and ``_06196_``, which lose pins, the
+                                  chains' nets and the ring leaf
+nets rerouted          90         the sum
+cells added or moved   0          a metal-only change
+power                  +0.01 mW   three registers, two of them already clocked
+                                  as spares; one moves to ``ring_clk``
+=====================  =========  =================================================
+
+The configuration's goal for ``nets_rerouted`` is twice the estimate, 180.
