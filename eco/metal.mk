@@ -128,9 +128,10 @@ $(DELTA_DIR)/edits.tcl: $(KEYS)/delta.key
 	  --liberty $(STD_LIB_SLOW) --prefix $(ECO) --edits $@.new --report $(DELTA_DIR)/delta.rpt
 	mv -f $@.new $@
 
-# eco3's cones need more inverters than the islands near them hold, so an
-# inverter may also take a spare nor2 or xnor2 with its B input left low.
-MAP_OPTIONS := $(if $(filter eco3,$(ECO)),--substitute-inverters)
+# eco3's cones need more inverters and a21oi gates than the islands near them
+# hold, so an inverter may also take a spare nor2 or xnor2 with its B input
+# left low, and a cell that finds no spare takes an alternative network.
+MAP_OPTIONS := $(if $(filter eco3,$(ECO)),--alternatives)
 
 $(KEYS)/changes.key: $(DELTA_DIR)/edits.tcl FORCE
 	$(call content_key,$(DELTA_DIR)/edits.tcl $(START_FINAL)/final.def $(SPARE_MAP) $(START_FINAL)/scan_chains.rpt $(ROUTE_LEFS) $(STD_LIB_SLOW) \
