@@ -61,6 +61,13 @@ Via1 to Via4, as sign-off extracts. Release 1.0's SPEF carried a tenth of it, wh
 made clock nets with their via stacks read fast; do not mix its parasitics with
 release 1.1's netlist or timing.
 
+A release's hand-off is ``make handoff`` at its commit (the commits are in the
+releases table of ``README.md``). From release 1.2 on it holds eco1's views. The
+grade's, the spares layout's, eco2's and the portrait derivative's are collected by
+targets of their own, given in their sections below. Release 1.3 carries release 1.2
+unchanged, with a byte-identical final DEF, and releases 1.4 and 1.5 carry every
+earlier layout unchanged.
+
 Pins
 ----
 

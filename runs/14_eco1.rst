@@ -7,6 +7,11 @@ after release 1.1 was signed off, so it is made as an ECO on release 1.1's final
 database (aac248a rebuilt by make), with the RTL, model, cases and record checker
 change as ``eco/eco1.patch`` on a copy of the sources.
 
+The ECO stages in ``eco/`` edit the start database with the netlist delta between a
+synthesis of the patched copy and the routed netlist. The ECO has its own sign-off
+configuration, ``signoff/hoarfrost_me_eco1.toml``, with the block's limits, a
+``[frozen]`` table and its own goals.
+
 The patch and the bench
 -----------------------
 
@@ -174,6 +179,9 @@ synthesized cells                      29,155              29,349
 wire length                            2,696,700 um        2,730,811 um
 =====================================  ==================  ==================
 
+Sign-off's goals read a die area of 2,520,410 um2 (locked at 2,518,000 to 2,523,000
+um2) and an SRAM area of 600,805 um2 (600,700 to 600,900 um2) on the release layout.
+
 The frozen comparison with release 1.1's final DEF (``[frozen]`` keeps ports,
 placement, pins, pin order and outline; all pass):
 
@@ -233,6 +241,11 @@ and the edit stage's for a moved pin that is not on its start net, a clock branc
 with no parent with room and a new cell that meets no placed cell. The delta also
 stops where new logic would need a constant, since the edit stage places no tie
 cells; eco1 needs none.
+
+The counts' bits 11 to 13 stay unreached because the largest frame in a case has
+1,440 records, and a frame of 2,048 or more would cost 8 to 40 s of the 40 s that all
+runs may take together. A counter cut to 11 bits would pass every run, so the RTL's
+widths and sign-off's RTL check stand in.
 
 Left as it is: the repair stage repeats the closure flow's extraction for the
 corners, its hold rounds and a shorter antenna cure (``flow/drt.tcl``) in its own

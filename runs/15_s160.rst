@@ -185,6 +185,42 @@ shift through all eight chains, the four-state reset simulation at 6.25 ns
 within 3.0 ps of flat timing at slow, typ and fast). Lines from it are in
 ``runs/signoff_excerpt.txt``.
 
+Sign-off's goals read the same die area and SRAM area as release 1.2's, 2,520,410 um2
+and 600,805 um2.
+
+Routed standard cells by origin (``flow/cell_count.py``), against release 1.2's:
+
+=====================  ===========  ===========
+cells                  release 1.2  s160
+=====================  ===========  ===========
+synthesized logic      27,998       27,796
+tie cells              846          848
+scan enable tree       1,028        1,028
+port buffers           332          384
+electrical repair      735          680
+timing repair          2,613        2,748
+clock tree             1,488        1,434
+hold repair            225          79
+antenna diodes         87           103
+total                  35,352       35,100
+=====================  ===========  ===========
+
+CI and later commits
+--------------------
+
+``.ci/run`` on a clean clone of commit d5ea0ec with an empty HOME passed in 12
+minutes 17 seconds, run beside the release run. On a clone of commit b58447f, which
+records the release, it passed in 11 minutes 14 seconds, and on one of cb3eb2b,
+after the tidy below, in 11 minutes 13 seconds.
+
+Commits after d5ea0ec change only documents, the run table, the sign-off excerpt and
+the pictures, apart from one tidy of the make files (ea3544a). The reset
+simulation's core period and the latency runs' arguments are now read from the
+design files instead of being written again. The tidy touches no layout input. The
+reset check still runs at 7.518 and 6.25 ns, and the latency runs give 187.0 and
+203.1 cycles. Releases 1.0 to 1.2 stay buildable from their commits, and
+``eco/eco1.patch`` is locked from this release on.
+
 Not checked, and open
 ---------------------
 

@@ -10,6 +10,17 @@ and the grade from its floorplan, in folders of their own, to final DEFs with th
 recorded SHA-256, and the grade's hash from release 1.3's run of d5ea0ec joined
 ``signoff/release_defs.sha256``.
 
+The spares layout (``hoarfrost_me_spares``) puts 126 islands of ten spare cells and
+four ties into free sites in place of filler cells, and moves or resizes no start
+cell (``eco/spares.py``). Its spare map is part of its hand-off. eco2
+(``hoarfrost_me_eco2``) applies ``eco/eco2.patch`` after eco1's, and its ``STATUS``
+bit 22 tells that a cursor shape write was refused since ``STATUS`` was last read.
+Its layout maps the netlist delta onto free spares (``eco/map_spares.py``) and
+routes only the changed nets (``eco/route_nets.py``), so no cell changes. Each level
+has its own sign-off configuration with the block's limits and a ``[frozen]`` table.
+The spares layout's keeps placement, ports, pins, pin order and outline, and eco2's
+keeps the base layers and Via4 to TopMetal2 as well.
+
 Spare islands
 -------------
 
@@ -39,6 +50,10 @@ point finds no room it is left out (16 of 75). The one place where no island fou
 room within 120 um is the channel between the two vote SRAMs, (1559.3, 1124.6),
 whose rows hold the SRAMs' pin registers and whose Metal2 covers most free sites.
 Six cells there stay 150 to 163.8 um from a full island.
+
+The plan's estimate of 700 spares was about 2% of the cells. The distance and the
+share stand as the rows ``release-1.4:spare_distance`` and ``release-1.4:spare_share``
+of ``tb/pending``.
 
 What failed on the way:
 
@@ -270,6 +285,14 @@ build/signoff/NAME_extradrc`` in the release run's own clone passed the same 862
 rules with 0 markers on release 1.1's level (2,899 s), eco1 (2,927 s) and the grade
 (2,967 s), each on the GDS that the release run signed off.
 
+CI and later commits
+~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` on a clean clone with an empty HOME passed on commit 9a9e356 in 10
+minutes 4 seconds, and on commit ede64cd, after the release records, in 13 minutes 8
+seconds. Commits after 9a9e356 change only documents, the run table and the sign-off
+excerpt.
+
 Not checked
 -----------
 
@@ -280,3 +303,6 @@ Not checked
   not exercised: eco2 needs none.
 - Density was not checked on any layout. The kit's extra DRC rules ran beside the
   release run, not within ``make signoff``.
+- One rare net of eco2's delta, with more than 20 leaves, is not justified by
+  ``--justify-rare``. Sign-off's equivalence check on the final layout is the proof
+  for it.

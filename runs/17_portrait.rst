@@ -7,6 +7,14 @@ netlist is eco2's patched copy synthesized anew, and its settings are passed by 
 to the shared stage scripts (``derivatives/portrait.mk``). The floorplan is in the
 plan (Portrait derivative), and its review gave R49 to R59.
 
+The outline is the block's area at 1:1.4, with the same pins on the same edges in
+release 1.2's order. The four banks stand R90 in two columns whose pin edges face one
+SAD channel, which is the block's floorplan mirrored about the diagonal through the
+southwest corner. The 97 spare islands are placed as fixed cells at the floorplan,
+before global placement. The sign-off configuration
+(``signoff/hoarfrost_me_portrait.toml``) freezes the ports and pin order against
+eco2's final DEF and holds power on the workload to the goal of 52.0 mW.
+
 The shared scripts changed for it (``flow/plan.py``, ``flow/floorplan.tcl``,
 ``flow/pin_registers.tcl``, ``flow/scan.tcl``, ``flow/check_place.py``,
 ``flow/flow.mk``, and the new ``flow/spares.tcl``). After the last of these changes
@@ -207,6 +215,11 @@ Sign-off
 the project's own, with ``build`` on an empty cache folder. It took 127 minutes
 (7,620 s) and ended with ``MAKE SIGNOFF EXIT 0``.
 
+It rebuilt release 1.1's level, eco1, the grade, the spares layout and eco2, then
+built the portrait derivative to GDS and its views. Every level was signed off with
+the release bars and the lock comparison, and every own check that the run chains
+passed on all six layouts.
+
 ==========================  ======  ==========================================
 level                       passed  not applicable
 ==========================  ======  ==========================================
@@ -252,3 +265,27 @@ macroblock rate                           177 cycles
 
 The kit's extra DRC rules were not run (over 10,000 cells), and density was not
 checked, as on every release.
+
+CI and later commits
+--------------------
+
+``.ci/run`` on a clean clone with an empty HOME passed on commit 8bdfdaa in 12
+minutes 31 seconds, on 027533b, after the release records, in 12 minutes 35 seconds,
+and on 57e7e54, after the tidy below, in 12 minutes 21 seconds.
+
+Commits after e6002ed change documents, the run table, the sign-off excerpt and the
+pictures. One tidy (d7a5c94) rewraps a docstring in ``flow/plan.py`` and shortens a
+comment in ``derivatives/portrait.mk``. After it the floorplans of release 1.1, the
+grade and the portrait rebuilt byte-identical, and all six final DEFs kept their
+hashes.
+
+Open
+----
+
+- The spare share, 2.78% against at most 2.5%, stands as the row
+  ``release-1.5:spare_share`` of ``tb/pending``.
+- Global routing leaves 2 tracks of overflow on 2 gcell edges in the spine. The flow
+  runs on to detailed routing without a stop, and detailed routing clears them with
+  0 violations.
+- No script counts the Via4 arrays on each R90 SRAM's supply pins (R52). Sign-off's
+  grid, IR drop and LVS checks stand for it.
