@@ -583,10 +583,15 @@ def added_statements(old_wiring, new_wiring, rule, technology, name):
 
     The router splits an old segment where a new branch joins it, so the old
     wiring is compared as metal and the new statements that lie within it are
-    dropped."""
+    dropped. A minimum-area patch of the old wiring that the router leaves out,
+    where a new wire now lands, stays in the spliced net with the rest."""
     old_boxes, old_vias = wiring_shapes(parse_wiring(old_wiring), rule, technology)
     new_boxes, new_vias = wiring_shapes(parse_wiring(new_wiring), rule, technology)
-    if not covered(old_boxes, old_vias, new_boxes, new_vias):
+    wires = [statement for statement in statement_texts(old_wiring)
+             if [item[0] for part in parse_wiring([f"+ ROUTED {statement}"]) for item in part["items"]] != ["point", "rect"]]
+    wire_boxes, wire_vias = wiring_shapes(parse_wiring([f"+ ROUTED {' NEW '.join(wires)}"]), rule, technology) \
+        if wires else ([], [])
+    if not covered(wire_boxes, wire_vias, new_boxes, new_vias):
         raise Failure(f"{name}: the router moved or cut the old wiring")
     added = []
     for statement in statement_texts(new_wiring):
