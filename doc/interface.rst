@@ -335,8 +335,8 @@ shape write against a core reset                   refused from the first ``ring
 shape write against a ring reset                   written if the core has taken it, lost if it was
                                                    still crossing
 status transfer against a core reset               the ring takes no transfer while bit 21 is 1,
-                                                   and bits 0 to 18 read 0 until a transfer of the
-                                                   new reset period arrives
+                                                   and bits 0 to 18 and 23 read 0 until a transfer
+                                                   of the new reset period arrives
 HOLD write against the snapshot load               a write in the same ``ring_clk`` cycle as the
                                                    load comes too late for it
 =================================================  ====================================================

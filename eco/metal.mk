@@ -130,8 +130,11 @@ $(DELTA_DIR)/edits.tcl: $(KEYS)/delta.key
 
 # eco3's cones need more inverters and a21oi gates than the islands near them
 # hold, so an inverter may also take a spare nor2 or xnor2 with its B input
-# left low, and a cell that finds no spare takes an alternative network.
-MAP_OPTIONS := $(if $(filter eco3,$(ECO)),--alternatives)
+# left low, and a cell that finds no spare takes an alternative network. Its
+# spares are chosen by the distance to each load as well as to the mean of
+# their cells, since its cones run from the record stream's registers to the
+# ring registers.
+MAP_OPTIONS := $(if $(filter eco3,$(ECO)),--alternatives --load-cost)
 
 $(KEYS)/changes.key: $(DELTA_DIR)/edits.tcl FORCE
 	$(call content_key,$(DELTA_DIR)/edits.tcl $(START_FINAL)/final.def $(SPARE_MAP) $(START_FINAL)/scan_chains.rpt $(ROUTE_LEFS) $(STD_LIB_SLOW) \

@@ -138,9 +138,12 @@ from = ["u_ring.status_holding"]
 to = ["u_ring.status_copy"]
 reason = "core-side holding register of the status, taken by the ring domain after the synchronized request"
 
+# The mapping keeps the spare flops' names: spare_058_flop is bit 23's
+# holding register (u_ring.record_held_holding in the RTL) and spare_061_flop
+# its ring copy (u_ring.record_held_copy).
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.record_held_holding"]
-to = ["u_ring.record_held_copy"]
+from = ["spare_058_flop"]
+to = ["spare_061_flop"]
 reason = "core-side holding register of STATUS bit 23, loaded with the status holding register and taken by the ring domain on the same synchronized request"
 
