@@ -28,9 +28,10 @@ function:
 
 # RELEASE
 # Release 1.1's level and its sign-off, the eco1 ECO's, the 160 MHz grade's,
-# the spares layout's, eco2's and the portrait derivative's. Releases 1.1 to
-# 1.5 must rebuild to the final DEFs that were signed off, and the grade's pin
-# table must be release 1.2's.
+# the spares layout's, eco2's, the portrait derivative's and eco3's on it.
+# Releases 1.1 to 1.5 must rebuild to the final DEFs that were signed off,
+# the grade's pin table must be release 1.2's, and eco3's mapping must stop
+# on a delta that the islands cannot hold.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-level || status=1; \
@@ -46,6 +47,9 @@ signoff:
 	$(MAKE) --no-print-directory portrait || status=1; \
 	$(MAKE) --no-print-directory release-defs || status=1; \
 	$(PORTRAIT_MAKE) signoff-level || status=1; \
+	$(MAKE) --no-print-directory eco3 || status=1; \
+	$(MAKE) --no-print-directory eco3-map-stop || status=1; \
+	$(ECO3_MAKE) signoff-level || status=1; \
 	exit $$status
 
 release-defs:
@@ -54,4 +58,4 @@ release-defs:
 	diff build/release_1_2_pins.txt grades/release_1_2_pins.txt
 
 # CONTINUOUS INTEGRATION
-ci: model-check cases-check function eco-cases-check eco-function eco2-cases-check eco2-function flow early grade-function grade-flow grade-latency portrait-flow
+ci: model-check cases-check function eco-cases-check eco-function eco2-cases-check eco2-function eco3-cases-check eco3-function flow early grade-function grade-flow grade-latency portrait-flow

@@ -621,6 +621,65 @@ commit f35b1b8 and its sign-off run (run record 17).
      - the bench's ``ID`` check on eco2's copy and sign-off's equivalence and RTL
        proofs of the portrait netlist against it
 
+For release 1.6 one review of eco3 (the change, its netlist delta and mapping onto
+the portrait's spares, and the masks it keeps), by a reviewer who had no part in them
+and worked from the requirements, the plan and the interface, gave five cases. It
+read the mapping and route of the first eco3 layout in the project's folder; the
+route's Via4, Metal5 and top metal statements were identical to the portrait's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R60
+     - The crossing entry for bit 23 named ``u_ring.record_held_holding`` and
+       ``u_ring.record_held_copy``, but the mapping keeps the spare flops' names,
+       so the entry matched nothing in the final netlist and the real core to ring
+       path from ``spare_058_flop`` to ``spare_061_flop`` stood unlisted.
+     - major
+     - The entry names the two spare flops, and a comment gives their RTL names.
+     - sign-off ``crossings`` on eco3's layout (the first run failed with exactly
+       these two items)
+   * - R61
+     - The 150 um bound was taken to the mean position of a spare's cells, so a spare
+       could lie 263 to 288 um from a cell that it drives (``spare_035_flop`` to
+       ``spare_051_nand2b``, 288 um).
+     - minor
+     - eco3's mapping chooses each spare by its farthest load as well, moves single
+       spares while that shortens the loads beyond 150 um, and reports each spare's
+       farthest load. The cones span about 900 um from the record stream's
+       registers to the ring registers by function, so some loads stay beyond
+       150 um, listed in ``tb/pending``.
+     - the mapping report (load column), sign-off ``slack`` and ``electrical`` on
+       eco3's layout
+   * - R62
+     - The plan stated the islands of the three registers, the power basis (two
+       flops already clocked) and the decode net as routed anew, where the mapping
+       gave other islands, all three flops were clocked, and the decode net is cut
+       back.
+     - minor
+     - The plan marks the islands as estimates, corrects the power basis, and gives
+       the mapping's result next to the estimates.
+     - run record 18 (estimates against the layout)
+   * - R63
+     - The interface's row for a status transfer against a core reset said bits 0
+       to 18 read 0 until the new period's first transfer, leaving out bit 23.
+     - minor
+     - The row names bits 0 to 18 and 23.
+     - the bench's core reset section on eco3's copy (bit 23 cleared by the core
+       reset)
+   * - R64
+     - eco3's configuration named the fault patch before it was committed, so a
+       clean checkout could not run the fault.
+     - minor
+     - The fault patch is committed with the configuration.
+     - sign-off ``faults`` in the release run and in CI (``make eco3-function``)
+
 Lesser points were settled in the specification: error responses on the fabric, the
 first ring cycle after a reset, ``core_rst_n`` as the AXI ARESETn, cursor shape writes
 in mid-frame, short and long macroblocks, the frame end after an early ``cap_tuser``,

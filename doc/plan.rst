@@ -1399,8 +1399,10 @@ in all                    12                                                20
 The gates need seven inverters, and the islands hold one each. Near the ring
 registers six are needed, and about six islands lie within the bound of those
 cones, so an inverter may also take a spare ``nor2_1`` or ``xnor2_1`` of the island
-with its ``B`` input left on the low tie (``--substitute-inverters``). Such a spare
-counts 40 um farther than an inverter.
+with its ``B`` input left on the low tie (``--alternatives``). Such a spare counts
+40 um farther than an inverter. A cell that still finds no spare within the bound
+takes an alternative network (an ``a21o_1`` onto two ``nand2_1`` and an inverter,
+for example).
 
 Islands and distances
 ^^^^^^^^^^^^^^^^^^^^^
@@ -1422,9 +1424,20 @@ read of bit 23                (952 to 1,016,      50 (63 to 142 um), 51 (85 to 1
 ``ID`` bit 1 tie              (905, 1,368)        74 (46 um), 71 (126 um)
 ============================  ==================  ===========================================
 
-About eight islands are used, and every spare lies within 150 um of its cells, most
-within 110 um. The two core registers take the flops of islands 30 and 61, whose
-clocks are already on ``core_clk`` leaves, and the ring register takes island 58's.
+The estimate was about eight islands, every spare within 150 um of the mean position
+of its cells and most within 110 um, the two core registers on the flops of islands
+30 and 61 and the ring register on island 58's. All three spare flops are clocked
+from ``core_clk`` leaves as placed.
+
+The cones run from the record stream's registers at the east edge (``rec_tvalid``
+at about (1,248, 510)) to the ring registers (about (860, 1,130)), some 900 um apart,
+so some net of the change must span that distance whatever spares take it. The
+islands stand up to about 270 um from their neighbours, so a chain of spare buffers
+cannot keep every hop within 150 um either. The mapping therefore keeps the 150 um
+bound on the mean position of each spare's cells, and for eco3 chooses each spare by
+the farther of that and its farthest load, then moves single spares while that
+shortens the loads beyond 150 um (``--load-cost``). The mapping report gives each
+spare's farthest load.
 
 Resets, clocks and scan
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -1471,8 +1484,9 @@ nets routed anew       35         the used spares' tie nets (about 25), the ``ID
                                   chains' nets and the ring leaf
 nets rerouted          90         the sum
 cells added or moved   0          a metal-only change
-power                  +0.01 mW   three registers, two of them already clocked
-                                  as spares; one moves to ``ring_clk``
+power                  +0.01 mW   three registers, all clocked as spares already;
+                                  the ring register's clock moves from 133 MHz to
+                                  25 MHz, and the data nets toggle rarely
 =====================  =========  =================================================
 
 The configuration's goal for ``nets_rerouted`` is twice the estimate, 180.

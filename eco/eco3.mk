@@ -43,7 +43,7 @@ endif
 ECO3_MAKE = $(MAKE) --no-print-directory ECO=$(ECO3_NAME) DESIGN_JSON=$(ECO3_DESIGN) FLOW_BUILD=$(ECO3_BUILD) \
   SIGNOFF_NAME=$(TOP)_$(ECO3_LEVEL) START_BUILD=$(PORTRAIT_BUILD) SPARE_MAP=$(PORTRAIT_SPARE_MAP) \
   FEED_POINTS=signoff/$(TOP)_$(ECO3_LEVEL).power.toml HANDOFF_DIR=build/handoff_$(ECO3_LEVEL) \
-  HANDOFF_REPORTS=$(ECO3_BUILD)/final/spare_check.rpt
+  HANDOFF_REPORTS="$(ECO3_BUILD)/final/spare_check.rpt $(ECO3_BUILD)/final/spare_map_left.txt $(ECO3_BUILD)/changes/map.rpt"
 
 .PHONY: eco3-synth eco3-delta eco3-map eco3 eco3-signoff eco3-handoff
 

@@ -175,19 +175,25 @@ $(FINAL_DB): $(KEYS)/final.key
 
 # SPARES LEFT
 # The spare map against the final layout, the spares still free, and the
-# distance from each cell to the nearest island with every type free.
+# distance from each cell to the nearest island with every type free. eco3's
+# report lists each island that it used, and its hand-off takes the map of the
+# spares left free.
+SPARE_CHECK_OPTIONS := $(if $(filter eco3,$(ECO)),--by-island --left $(FINAL_DIR)/spare_map_left.txt)
+
 $(FINAL_DIR)/spare_check.rpt: $(FINAL_DB) $(SPARE_MAP) eco/spare_check.py flow/defread.py flow/lef.py
 	python3 eco/spare_check.py --def $(FINAL_DIR)/final.def --lef $(ROUTE_LEFS) --map $(SPARE_MAP) --bound $(SPARE_BOUND) \
-	  --report $@.new
+	  $(SPARE_CHECK_OPTIONS) --report $@.new
 	mv -f $@.new $@
 
 reports: $(FINAL_DIR)/spare_check.rpt
+
+$(FINAL_DIR)/spare_map_left.txt: $(FINAL_DIR)/spare_check.rpt ;
 
 ifneq ($(filter $(ECO),$(ECO2_NAME) eco3),)
 # PICTURE OF THE USED SPARES AND THE NETS ROUTED
 $(FINAL_DIR)/used_spares.txt: $(FINAL_DIR)/spare_check.rpt
 	python3 eco/spare_check.py --def $(FINAL_DIR)/final.def --lef $(ROUTE_LEFS) --map $(SPARE_MAP) --bound $(SPARE_BOUND) \
-	  --report $(FINAL_DIR)/spare_check.rpt --used $@
+	  $(SPARE_CHECK_OPTIONS) --report $(FINAL_DIR)/spare_check.rpt --used $@
 
 $(FINAL_DIR)/eco_cells.png: $(FINAL_DIR)/used_spares.txt eco/picture.py
 	cat $(METAL_CHANGES)/nets.txt $(METAL_CHANGES)/extend.txt $(METAL_CHANGES)/reroute.txt > $(FINAL_DIR)/changed_nets.txt
