@@ -59,6 +59,21 @@ hoarfrost_me_portrait,setup_slack_ns,1.12827
 hoarfrost_me_portrait,synth_cells,29217
 hoarfrost_me_portrait,timed_endpoints,34122
 hoarfrost_me_portrait,wire_length_um,2.71163e+06
+hoarfrost_me_portrait_eco3,bench_cycles,93504
+hoarfrost_me_portrait_eco3,bench_mb_cycles,177
+hoarfrost_me_portrait_eco3,cell_area_um2,736030
+hoarfrost_me_portrait_eco3,core_area_um2,2.44579e+06
+hoarfrost_me_portrait_eco3,die_area_um2,2.52041e+06
+hoarfrost_me_portrait_eco3,excepted_endpoints,5719
+hoarfrost_me_portrait_eco3,exceptions,11
+hoarfrost_me_portrait_eco3,hold_slack_ns,0.053908
+hoarfrost_me_portrait_eco3,max_delays_ns,47.518
+hoarfrost_me_portrait_eco3,period_ns,7.518
+hoarfrost_me_portrait_eco3,power_mw,50.8973
+hoarfrost_me_portrait_eco3,setup_slack_ns,1.12821
+hoarfrost_me_portrait_eco3,synth_cells,29316
+hoarfrost_me_portrait_eco3,timed_endpoints,34140
+hoarfrost_me_portrait_eco3,wire_length_um,2.71626e+06
 hoarfrost_me_s160,bench_cycles,93521
 hoarfrost_me_s160,bench_mb_cycles,176.9
 hoarfrost_me_s160,cell_area_um2,720028
