@@ -474,6 +474,47 @@ on the spares layout; a change in the ring's domain moves a spare flop's clock o
 a ``ring_clk`` leaf. The spare map in the hand-off gives each spare and tie cell
 with its type, island and place.
 
+eco3 on the portrait derivative
+-------------------------------
+
+eco3 (``hoarfrost_me_portrait_eco3``) is a metal-only change of the portrait
+derivative. It adds ``STATUS`` bit 23, set when the record stream held back a record
+since the core reset, and reads ``ID`` 0x48460004 (interface). A chip with an upright
+slot takes the portrait derivative as it is, or eco3 if it wants bit 23. eco3 keeps
+every base layer of the portrait and its Via4, Metal5, TopVia1, TopMetal1, TopVia2
+and TopMetal2, and its ports, pin shapes, pin order and outline, which its sign-off's
+frozen table compares. A chip that takes eco3 over the portrait needs new masks for
+Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4 only. The abstract, pin table,
+supply straps and reserved Metal5 tracks are the portrait's.
+
+The change uses 21 spares of 9 islands (three spare flops, 18 gates and inverters in
+their place) and three spare ``buf_2`` that branch scan enable nets, and moves two
+gate pins onto island ties for the ``ID`` bits that turn to 0. The used core flops
+keep their ``core_clk`` leaves, and the ring flop's clock moved to a ``ring_clk``
+leaf, so scan chain 7 holds 671 flops and chains 2 and 3 hold 916. Figures come from
+its layout and the reports that ``make signoff`` writes on it (run record
+``runs/18_portrait_eco3.rst``):
+
+===========================================  ===================  ===================
+figure (sign-off unless named)               portrait             eco3
+===========================================  ===================  ===================
+setup at slow, hold at fast                  +1.128 / +0.054 ns   +1.128 / +0.054 ns
+core clock insertion / skew                  2.001 / 0.156 ns     2.001 / 0.156 ns
+own clock report at slow, spare flops apart  2.149 / 0.181 ns     2.149 / 0.181 ns
+port skew                                    0.070 ns             0.070 ns
+worst clock slew                             61.7 ps              61.7 ps
+static IR drop, worst rail                   0.214%               0.214%
+power on the workload, typical               50.90 mW             50.90 mW
+nets rerouted                                --                   73
+===========================================  ===================  ===================
+
+``make eco3-handoff`` checks eco3's views against its layout and collects them in
+``build/handoff_portrait_eco3/``, laid out as the portrait's. Its ``reports/`` folder
+holds the mapping report (``map.rpt``: each delta cell, its spare, island and
+distances, the clock, reset and scan changes, and every changed net), the spare check
+with the islands that eco3 used, and ``spare_map_left.txt``, the spare map of the
+spares and ties still free after eco3, for the next change.
+
 What the chip provides
 ----------------------
 

@@ -72,17 +72,20 @@ checks on each set of sources, and takes three levels through synthesis, floorpl
 scan and global placement with their checks, the proof of the placed netlist against
 the RTL and the early sign-off, as the table's CI column gives. CI builds no routed
 layout, so the spare islands, the mapping onto spares (and its stop on a delta that
-needs more of a type than an island holds), the routing of changed nets and the
-portrait's clock tree, routing, spare check and pin table run only in `make signoff`.
+needs more of a type than an island holds, `make eco3-map-stop`), the routing of
+changed nets and the portrait's clock tree, routing, spare check and pin table run
+only in `make signoff`.
 
 `make signoff` builds each level below to GDS and its hand-off views, release 1.1's
 level from the RTL, and runs `signoff run signoff/LEVEL.toml --release` on it with the
 project's own checks: the clock report at slow and fast (insertion, register skew, SRAM
 clock offsets), manufacturability, scan shift through every chain, the four-state reset
 (at 6.25 ns on the grade), the routed netlist's cursor SRAM inputs, `make view-checks`
-and, from the spares layout on, `eco/spare_check.py`. After eco1 and again after eco2,
-`make release-defs` checks the earlier final DEFs against `signoff/release_defs.sha256`
-and the grade's pin table against release 1.2's. Any failing step fails the target.
+and, from the spares layout on, `eco/spare_check.py`. Once the portrait is built,
+`make release-defs` checks the six earlier final DEFs against
+`signoff/release_defs.sha256` and the grade's pin table against release 1.2's, and
+after eco3 `make eco3-map-stop` checks that the mapping stops on a delta with six more
+`a22oi_1`. Any failing step fails the target.
 
 | level | folder | built by | in `make ci` | hand-off |
 |---|---|---|---|---|
@@ -92,6 +95,7 @@ and the grade's pin table against release 1.2's. Any failing step fails the targ
 | `hoarfrost_me_spares` | `build/spares` | `make spares`: islands, routing of their new nets, final database | -- | `make spares-handoff` with the spare map, `build/handoff_spares/` |
 | `hoarfrost_me_eco2` | `build/eco2` | `make eco2`: synthesis of the patched copy (after eco1's), delta, mapping onto spares, routing of the changed nets, final database | the patched copy's self-test and cases, then lock, design, bench, coverage, mutants and faults | `make eco2-handoff`, `build/handoff_eco2/` |
 | `hoarfrost_me_portrait` | `build/portrait` | `make portrait`: synthesis of eco2's copy, floorplan with spare islands, placement, clock tree, routing, final database, spare check with the 150 um bound, pin table | `make portrait-flow`, the flow through global placement with the spare islands and the placement check | `make portrait-handoff` with the pin table and spare map, `build/handoff_portrait/` |
+| `hoarfrost_me_portrait_eco3` | `build/portrait_eco3` | `make eco3`: synthesis of the patched copy (after eco2's), delta with constant mends, mapping onto the portrait's spares, routing of the changed nets, final database; `make eco3-map-stop` | the patched copy's self-test and cases, then lock, design, bench, coverage, mutants and faults | `make eco3-handoff` with the mapping report, the spare check and the map of spares left, `build/handoff_portrait_eco3/` |
 
 The single stages are `make synth`, `floorplan`, `place`, `cts`, `grt`, `drt`,
 `final`, `gds`, `views` and `manufacturability`, each redone only when the content of
