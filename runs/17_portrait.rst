@@ -263,8 +263,13 @@ frozen                                    ports and pin order equal to eco2's
 macroblock rate                           177 cycles
 ========================================  ===========================================
 
-The kit's extra DRC rules were not run (over 10,000 cells), and density was not
-checked, as on every release.
+The release run leaves the kit's extra DRC rules out (over 10,000 cells), and density
+was not checked, as on every release. During release 1.6's work, ``signoff run
+signoff/hoarfrost_me_portrait.toml --only drc --out build/signoff/portrait_extradrc``
+(no release bar, so the extra rules run) passed on the portrait's GDS built in the
+project's folder from the final DEF above: 862 KLayout rules, 0 markers, 1,579 s,
+with the GDS checks against the database passing. The SRAMs are the kit's black
+boxes, not checked inside.
 
 CI and later commits
 --------------------

@@ -95,10 +95,12 @@ What failed
   spare's cells, so some spares drive loads up to 286 um away (R61); see Spares and
   loads.
 
-eco1's delta, the spares layout's and eco2's mapping outputs stayed byte-identical
-through each change of the scripts (``patched.def``, the net lists and the chain
-report), and after the last one release 1.1's level, eco1, the grade, the spares
-layout, eco2 and the portrait kept the hashes of ``signoff/release_defs.sha256``.
+eco2's delta and mapping outputs (``edits.tcl``, ``patched.def``, the net lists and
+the chain report) were compared byte for byte after the constant mends and after the
+stub rule, and were equal. After the last script change (d01ef0b), ``make eco2`` in
+the project's folder redid the stages whose scripts had changed, and the final
+DEFs of release 1.1's level, eco1, the grade, the spares layout, eco2 and the
+portrait kept the hashes of ``signoff/release_defs.sha256``.
 
 Spares and loads
 ----------------

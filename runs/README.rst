@@ -655,3 +655,69 @@ of each run stands beside this table.
      - --
      - --
      - 2.446
+   * - 17_portrait (extra DRC rules)
+     - d7a5c94 (the portrait's final DEF of release 1.5)
+     - sign-off drc without the release bar, so the kit's extra rules run: 862
+       KLayout rules, 0 markers, 1,579 s on the portrait's GDS built in the
+       project's folder
+     - 4
+     - 36,284 placed
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - 2.446
+   * - 18_portrait_eco3 (failed mappings and routes)
+     - 294c939 to 6a22010
+     - the mapping stopped on ``a21oi_1`` near the ring registers (before the
+       alternative networks), then on the ``ID`` decode net's Metal5 (before
+       cut-back of such nets); routes left one Metal4 minimum-area fault and
+       then stopped on a dropped Metal3 patch of ``_05934_``
+     - 4
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 1, then --
+     - 2.446
+   * - 18_portrait_eco3 (first sign-off)
+     - 6a22010 (the centroid mapping)
+     - make eco3-signoff in the project's folder: 30 checks passed, crossings
+       failed (the entry named the RTL registers, R60) and record (no row yet)
+     - 4
+     - 36,284 placed
+     - +1.128
+     - 0
+     - +0.054
+     - --
+     - 0
+     - 2.446
+   * - 18_portrait_eco3 (d01ef0b)
+     - eco3's copy
+     - the mapping by loads; make eco3-signoff: 31 checks passed, record failed
+       (no row yet); own checks pass; then sign-off with --record: SIGNOFF PASS,
+       31 checks, with the kit's 862 extra DRC rules (0 markers, 1,879 s); a
+       drc run apart gave the same in 1,681 s; 73 nets rerouted
+     - 4
+     - 36,284 placed
+     - +1.128
+     - 0
+     - +0.054
+     - --
+     - 0
+     - 2.446
+   * - 18_portrait_eco3 (CI on f3e8f8f)
+     - f3e8f8f
+     - .ci/run on a clean clone with an empty HOME, with eco3's cases check and
+       function run (lock, design, bench, coverage, mutants, faults): passed in
+       912 s while other runs shared the machine
+     - 4
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2.446

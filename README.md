@@ -115,34 +115,43 @@ Verilator, Yosys, OpenROAD, KLayout, ImageMagick and Python 3 with NumPy.
 
 Every review finding (`doc/design_review.rst`) has a directed bench run, a check or a
 run that covers it, or stands open below. Each miss is a row of `tb/pending`, whose
-locked row `*` lets the project's copy list any item.
+locked row `*` lets the project's copy list any item. Estimates that missed and the
+order of each release's work are in its run record.
 
+- eco3: 5 of its 21 spares drive a load beyond 150 um, the farthest 279.1 um, since
+  its cones run about 900 um from the record stream's registers to the ring registers
+  and islands stand up to 270 um apart; three mappings were tried
+  (`release-1.6:spare_load_distance`). The 150 um bound holds to the mean of each
+  spare's cells (140.3 um at most).
+- After eco3, 88 of the portrait's 97 islands still hold every type, and the farthest
+  cell is 280.6 um from a full island (4,014 cells beyond 150 um), so a next change
+  near the ring registers finds fewer spares.
+- A ring reset while the core's status request is up leaves the request up, so the
+  first transfer after it may carry a holding register loaded before the reset, and
+  bits 0 to 18 and 23 may then be older than about 16 `ring_clk` cycles. This was read
+  from the RTL, not simulated, and the bench allows it for 20 ring edges after a reset.
+- The bench bounds only bit 23's age (16 ring edges). A holding register or copy
+  reloaded more often than the handshake asks only makes the bits fresher, which the
+  specification allows, so only the RTL's assertions catch it, and mutant runs leave
+  assertions out.
 - Portrait spare share 2.78% (970 spares, 34,926 cells) against 2.5% at most, after
   three covers and a local search (`release-1.5:spare_share`).
-- The portrait's first floorplans and placements ran before its plan section, whose
-  estimates use release 1.2's figures and the geometry only.
 - Portrait global routing leaves 2 tracks of overflow on 2 gcell edges in the spine
   (release 1.1's level 19). The flow runs on, and detailed routing clears them.
-- The plan's portrait SRAM clock estimate (1.25 to 1.4 ns) was far above the layout's
-  0.43 to 1.03 ns, since the tree taps the SRAMs from the trunk.
 - No script counts the Via4 arrays on the R90 SRAMs' supply pins (R52). Sign-off's
   grid, IR drop and LVS checks stand for it.
-- In the spares layout six cells between the vote SRAMs stay up to 163.8 um from a full
-  island, against the plan's 150 um (`release-1.4:spare_distance`).
-- Reaching the far cells took 67 islands beyond the lattice's 59, so the spares layout
-  holds 1,260 spares (3.56%) against the plan's 700, about 2% (`release-1.4:spare_share`).
+- The spares layout leaves six cells between the vote SRAMs up to 163.8 um from a full
+  island (`release-1.4:spare_distance`), and holds 1,260 spares (3.56%) against the
+  plan's 700 (`release-1.4:spare_share`).
 - 38 of 126 spare flops keep their clocks on a tie, so a change that uses one hangs its
   clock in metal, as eco2 did, and the clock tree is not in the spares' frozen table.
 - A refusal in the same `ring_clk` cycle as a `STATUS` load is unreachable, and
   `shape_burst` checks the two nearest timings.
-- eco2's delta needs `--justify-rare`, and one rare net with more than 20 leaves stays
-  unjustified, with sign-off's equivalence check as its proof.
-- The spare mapping's path for a constant was not exercised, since eco2 needs none.
-- The grade's size estimate (35,650 routed cells) came after its first layout (R39).
+- The deltas of eco2 and eco3 need `--justify-rare`, and rare nets with more than 20
+  leaves (one in eco2's, three in eco3's) stay unjustified, with sign-off's equivalence
+  check as their proof.
 - The grade's bank address class reads +1.446 ns (+1.709 ns before the registers
   moved), and its worst path, the select's fanout, was not restructured.
-- eco1 added 351 cells and removed 40, against the plan's 380 added. Sign-off's
-  `cells_added` leaves out 3 diodes and reads 348.
 - No bench run reaches bits 11 to 13 of the frame-end counts (R36). The RTL's widths
   and sign-off's RTL check stand in.
 - The ECO delta matches by simulation. Its proof before repair is sign-off's equivalence
@@ -161,7 +170,8 @@ locked row `*` lets the project's copy list any item.
 - The kit's density rules were not checked, since the GDS has no metal fill, which the
   integration notes leave to the chip.
 - Release runs leave the kit's extra DRC rules out above 10,000 cells. They passed, 862
-  rules with 0 markers, outside `make signoff` on the five layouts of release 1.4.
+  rules with 0 markers, outside `make signoff` on the five layouts of release 1.4, on
+  the portrait (1,579 s) and on eco3 (1,681 s, and in eco3's run with `--record`).
 - Sign-off's RTL comparison leaves 81 of 23,363 compare points (the activity adder of
   `block_input`) to 20,000 random cycles.
 - The look-ahead on the edge that takes a truncated frame's end (R23) is guarded and
