@@ -652,7 +652,7 @@ route's Via4, Metal5 and top metal statements were identical to the portrait's.
      - minor
      - eco3's mapping chooses each spare by its farthest load as well, moves single
        spares while that shortens the loads beyond 150 um, and reports each spare's
-       farthest load. The cones span about 900 um from the record stream's
+       farthest load. The cones span about 1,000 um from the record stream's
        registers to the ring registers by function, so some loads stay beyond
        150 um, listed in ``tb/pending``.
      - the mapping report (load column), sign-off ``slack`` and ``electrical`` on

@@ -1430,9 +1430,9 @@ of its cells and most within 110 um, the two core registers on the flops of isla
 from ``core_clk`` leaves as placed.
 
 The cones run from the record stream's registers at the east edge (``rec_tvalid``
-at about (1,248, 510)) to the ring registers (about (860, 1,130)), some 900 um apart,
+at about (1,248, 510)) to the ring registers (about (860, 1,130)), about 1,000 um apart,
 so some net of the change must span that distance whatever spares take it. The
-islands stand up to about 270 um from their neighbours, so a chain of spare buffers
+islands stand up to about 250 um from their nearest neighbour, so a chain of spare buffers
 cannot keep every hop within 150 um either. The mapping therefore keeps the 150 um
 bound on the mean position of each spare's cells, and for eco3 chooses each spare by
 the farther of that and its farthest load, then moves single spares while that

@@ -106,9 +106,10 @@ Spares and loads
 ----------------
 
 The cones run from the record stream's registers at the east edge (``rec_tvalid`` at
-about (1,248, 510)) to the ring registers (about (860, 1,130)), about 900 um apart, so
-some net of the change spans that distance, and neighbouring islands stand up to
-about 270 um apart. Three mappings were tried:
+about (1,248, 510)) to the ring registers (about (860, 1,130)), about 1,000 um apart, so
+some net of the change spans that distance, and islands stand up to
+about 250 um from their nearest neighbour (island 42, 251 um). Three
+mappings were tried:
 
 =========================================  ======================  ==================
 mapping                                    spares with a load      farthest load
@@ -226,3 +227,16 @@ SHA-256 4a896f40…) gave 31 passed checks and failed only ``record``, before ec
 rows were in ``runs/signoff.csv``; every own check passed (clock report, 0
 manufacturability departures, scan shift, four-state reset, cursor inputs, every view
 check, the hand-off). The run with ``--record`` on the same layout wrote those rows.
+
+Extra DRC rules
+~~~~~~~~~~~~~~~
+
+Release runs leave the kit's extra DRC rules out above 10,000 cells. The run with
+``--record`` has no release bar, so its drc ran them on eco3's GDS: 862 KLayout
+rules, 0 markers, 1,879 s. ``signoff run signoff/hoarfrost_me_portrait_eco3.toml
+--only drc --out build/signoff/portrait_eco3_extradrc`` gave the same in 1,681 s, and
+the same command on the portrait (run record 17) passed the 862 rules with 0 markers
+in 1,579 s. Each ran on GDS streamed in the project's folder from the final DEF that
+the release run rebuilt byte-identical, with the GDS checks against the database
+passing. The SRAMs are the kit's black boxes, not checked inside, and density was not
+checked.

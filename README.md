@@ -119,8 +119,8 @@ locked row `*` lets the project's copy list any item. Estimates that missed and 
 order of each release's work are in its run record.
 
 - eco3: 5 of its 21 spares drive a load beyond 150 um, the farthest 279.1 um, since
-  its cones run about 900 um from the record stream's registers to the ring registers
-  and islands stand up to 270 um apart; three mappings were tried
+  its cones run about 1,000 um from the record stream's registers to the ring
+  registers and islands stand up to 250 um from their nearest neighbour; three mappings were tried
   (`release-1.6:spare_load_distance`). The 150 um bound holds to the mean of each
   spare's cells (140.3 um at most).
 - After eco3, 88 of the portrait's 97 islands still hold every type, and the farthest
