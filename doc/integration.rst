@@ -493,7 +493,8 @@ gate pins onto island ties for the ``ID`` bits that turn to 0. The used core flo
 keep their ``core_clk`` leaves, and the ring flop's clock moved to a ``ring_clk``
 leaf, so scan chain 7 holds 671 flops and chains 2 and 3 hold 916. Figures come from
 its layout and the reports that ``make signoff`` writes on it (run record
-``runs/18_portrait_eco3.rst``):
+``runs/18_portrait_eco3.rst``), here from the release 1.6 run of commit 8366944,
+which signed it off:
 
 ===========================================  ===================  ===================
 figure (sign-off unless named)               portrait             eco3

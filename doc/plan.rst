@@ -1490,3 +1490,25 @@ power                  +0.01 mW   three registers, all clocked as spares already
 =====================  =========  =================================================
 
 The configuration's goal for ``nets_rerouted`` is twice the estimate, 180.
+
+Release figures
+^^^^^^^^^^^^^^^
+
+The release 1.6 run of commit 8366944 signed eco3 off (run record of release 1.6).
+Its mapping against the estimates above:
+
+=====================================  ==================  ============================
+figure                                 estimate            release run
+=====================================  ==================  ============================
+spares used                            20                  21, and 3 ``buf_2`` for
+                                                           scan enable branches
+islands used                           about 8             9, and island 74's tie
+core registers' islands                30 and 61           34 and 58
+ring register's island                 58                  61
+largest distance to a spare's cells    150 um at most      140.3 um
+spares with a load beyond 150 um       --                  5, farthest 279.1 um
+new nets, nets rerouted                20, 90              24, 73
+power on the workload, typical         +0.01 mW            -0.003 mW (50.897 mW)
+masks changed                          Metal1 to Metal4,   Metal1 to Metal4,
+                                       Via1 to Via3        Via1 to Via3
+=====================================  ==================  ============================

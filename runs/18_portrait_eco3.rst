@@ -240,3 +240,90 @@ in 1,579 s. Each ran on GDS streamed in the project's folder from the final DEF 
 the release run rebuilt byte-identical, with the GDS checks against the database
 passing. The SRAMs are the kit's black boxes, not checked inside, and density was not
 checked.
+
+Release run
+~~~~~~~~~~~
+
+``make signoff`` ran as one command from a clean checkout of commit 8366944 beside
+the project's own, with ``build`` on an empty cache folder. It took 115 minutes
+(6,905 s) and ended with ``MAKE SIGNOFF EXIT 0``. A first release run, of commit
+650a5e6, was stopped by hand after release 1.1's level, because the ``tb/pending``
+row and the documents gave distances that had not been computed (900 um and 270 um);
+8366944 states them as computed.
+
+==================================  ======  ==========================================
+level                               passed  not applicable
+==================================  ======  ==========================================
+``hoarfrost_me``                    30      frozen, rebuilt, levels, faults
+``hoarfrost_me_eco1``               32      rebuilt, levels
+``hoarfrost_me_s160``               31      rebuilt, levels, faults
+``hoarfrost_me_spares``             31      rebuilt, levels, faults
+``hoarfrost_me_eco2``               32      rebuilt, levels
+``hoarfrost_me_portrait``           32      rebuilt, levels
+``hoarfrost_me_portrait_eco3``      32      rebuilt, levels
+==================================  ======  ==========================================
+
+Every ``report.json`` reads verdict PASS, release true and nothing left out. The six
+earlier final DEFs matched ``signoff/release_defs.sha256``, and the grade's pin table
+matched release 1.2's. The record check passed 17 of 17 on each level, so eco3's
+figures equal those of its run with ``--record``. eco3's final DEF (SHA-256
+4a896f40…) is byte-identical to the one built in the project's folder, and its
+picture of the used spares and changed nets (``runs/pictures/eco3_spares.png``) is
+byte-identical to the committed one. ``make eco3-map-stop`` stopped the overloaded
+mapping as above.
+
+On eco3 every own check passed: the clock report at slow (``core_clk`` 6,407
+registers, insertion 2.149 ns, register skew 0.181 ns; ``ring_clk`` 671 registers,
+1.197 ns, 0.080 ns) and at fast (0.939 and 0.084 ns; 0.504 and 0.043 ns), with the 94
+spare flops still free counted apart and every SRAM offset met; manufacturability (0
+departures); scan shift through all eight chains (2 and 3 at 916, 7 at 671); the
+four-state reset at 7.518 ns; the cursor inputs check; every view check (abstract,
+timing models at slow, typical and fast, netlist and parasitics, GDS, hand-off
+constraints); and the hand-off folder with the mapping report, the spare check and
+the map of spares left.
+
+========================================  ====================  ====================
+figure (sign-off unless named)            portrait              eco3
+========================================  ====================  ====================
+setup at slow, hold at fast               +1.128 / +0.054 ns    +1.128 / +0.054 ns
+core clock insertion / skew               2.001 / 0.156 ns      2.001 / 0.156 ns
+clock slew                                61.7 ps               61.7 ps
+port skew                                 0.070 ns              0.070 ns
+static IR drop, worst rail                0.214%                0.214%
+power on the workload, typical            50.900 mW             50.897 mW (goal 51.4)
+wire length                               2,711.6 mm            2,716.3 mm
+cells added, removed, moved, resized      --                    0, 0, 0, 0
+nets rerouted                             --                    73 (goal 180)
+frozen                                    --                    11 of 11: base
+                                                                layers, ports, pins,
+                                                                pin order, outline,
+                                                                Via4 to TopMetal2
+coverage, lines / branches                --                    99.66 / 99.05%
+mutants caught                            --                    29 of 30, control 19
+                                                                of 20
+macroblock rate                           177 cycles            177 cycles
+========================================  ====================  ====================
+
+No setup or hold repair was needed, so eco3 uses no spare buffer for timing. The
+three spare ``buf_2`` serve only the scan enable branches.
+
+Open
+----
+
+- Five spares drive a load beyond 150 um (``release-1.6:spare_load_distance``).
+- After eco3 the farthest cell lies 280.6 um from an island with every type free
+  (4,014 cells beyond 150 um), against the portrait's 146.5 um.
+- From reading the RTL, not from a simulation: a ring reset while the core's status
+  request is up leaves the request up, so the first transfer after the reset may carry
+  a holding register loaded before it, and bits 0 to 18 and 23 may then be older than
+  about 16 ``ring_clk`` cycles. The bench excuses a 0 in bit 23 for 20 ring edges
+  after either reset.
+- The bench bounds only bit 23's age. Mutants that reload the holding register or
+  the copy more often only make the bit fresher, which the interface allows, and only
+  the RTL's assertions catch them; mutant runs leave assertions out. The draw picked
+  no mutant in eco3's new lines, so they were tried by hand on scratch copies (bit
+  stuck at 0, no reset, set late, set on a transfer, copy reloaded every edge), each
+  caught by a bench run or an assertion.
+- Three rare nets of the delta with more than 20 leaves stay unjustified, with
+  sign-off's equivalence check as the proof.
+- CI builds no routed layout, so ``make eco3-map-stop`` runs only in ``make signoff``.

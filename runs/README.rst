@@ -721,3 +721,31 @@ of each run stands beside this table.
      - --
      - --
      - 2.446
+   * - 18_portrait_eco3 (stopped release run)
+     - 650a5e6
+     - make signoff from a clean checkout, stopped by hand during eco1 because a
+       tb/pending row and the documents gave distances not computed (900 and
+       270 um); release 1.1's level had passed
+     - 4
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2.446
+   * - 18_portrait_eco3 (release run)
+     - 8366944 (eco3's copy)
+     - make signoff --release from a clean checkout: SIGNOFF PASS for
+       ``hoarfrost_me``, ``hoarfrost_me_eco1``, ``hoarfrost_me_s160``,
+       ``hoarfrost_me_spares``, ``hoarfrost_me_eco2``, ``hoarfrost_me_portrait``
+       and ``hoarfrost_me_portrait_eco3``, six release DEFs equal, own checks
+       pass, the mapping's stop seen; 115 min; the row gives eco3
+     - 4
+     - 36,284 placed
+     - +1.128
+     - 0
+     - +0.054
+     - --
+     - 0
+     - 2.446

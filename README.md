@@ -9,7 +9,8 @@ AXI4-Stream, writes one 64-bit record per macroblock, and is configured over a
 25 MHz register ring. The block is one flat level, `hoarfrost_me`, so its timing has
 no hierarchy to join. It is laid out in IHP SG13G2 at 133 MHz with nine SRAMs in a
 die of 1,878.24 um x 1,341.90 um, and comes also as the speed grade s160 at 160 MHz
-and as the portrait derivative, the same block upright in 1,341.90 um x 1,878.24 um.
+and as the portrait derivative, the same block upright in 1,341.90 um x 1,878.24 um,
+with eco3 as a metal-only change on it.
 
 <img src="runs/pictures/layout.png" width="400" alt="routed hoarfrost_me, release 1.2">
 
@@ -19,6 +20,16 @@ spare islands, eco2's used spares and the portrait's layout, floorplan and conge
 The specification is `doc/plan.rst` with `doc/interface.rst`, the review findings are
 in `doc/design_review.rst`, the chip team's notes in `doc/integration.rst`, and a
 record of each run that decided something in `runs/`.
+
+## Status
+
+Release 1.6 (commit 8366944) is signed off. Its `make signoff` from a clean checkout
+rebuilt the six earlier layouts to their recorded final DEFs and gave `SIGNOFF PASS`
+with the release bars and the lock on all seven levels, eco3 among them, with every
+own check passing (115 minutes, `runs/18_portrait_eco3.rst`). eco3 adds `STATUS` bit
+23 and `ID` 0x48460004 to the portrait in Metal1 to Metal4 and Via1 to Via3 alone.
+Commits after 8366944 change only documents, the run table, the sign-off excerpt and
+the pictures. The misses stand in `tb/pending` and under Open points below.
 
 ## Targets
 
@@ -30,22 +41,22 @@ apply or a figure that only the run record gives.
 
 | target | limit | `hoarfrost_me` (1.1) | `hoarfrost_me_eco1` (1.2) | `hoarfrost_me_s160` (1.3) | `hoarfrost_me_spares` (1.4) | `hoarfrost_me_eco2` (1.4) | `hoarfrost_me_portrait` (1.5) | `hoarfrost_me_portrait_eco3` (1.6) | source |
 |---|---|---|---|---|---|---|---|---|---|
-| run | -- | release run of aac248a, `runs/13_release_1_1.rst` | release run of 1dc3d14, `runs/14_eco1.rst` | release run of d5ea0ec, `runs/15_s160.rst` | release run of 9a9e356, `runs/16_spares_eco2.rst` | the same | release run of e6002ed, `runs/17_portrait.rst` | -- | -- |
-| core clock setup (slow, 0.23 ns uncertainty) | 7.518 ns period (6.25 ns for s160) | +0.809 ns | +0.799 ns | +0.366 ns | +0.793 ns | +0.793 ns | +1.128 ns | -- | sign-off `slack` |
-| hold (fast, 50 ps uncertainty) | 0 or more | +0.049 ns | +0.049 ns | +0.075 ns | +0.049 ns | +0.049 ns | +0.054 ns | -- | sign-off `slack` |
-| core clock insertion / register skew, own report (slow) | 2.7 / 0.6 ns at most | -- | 1.949 / 0.156 ns | 2.158 / 0.229 ns | 1.949 / 0.156 ns, spare flops apart | the same | 2.149 / 0.181 ns, 97 spare flops apart | -- | `flow/clock_report.tcl` |
-| static IR drop per rail, fed at the chip's strap crossings | 3% at most | -- | VDD 0.138%, VSS 0.201% | VDD 0.19%, VSS 0.21% | 0.201% (worst rail) | 0.201% | 0.214% | -- | sign-off `ir` |
-| power on the workload, typical corner | -- | 49.95 mW | 50.14 mW | 60.69 mW (63.3 mW at most) | 50.442 mW, +0.60% (within 1% of 50.14 mW) | 50.438 mW, -0.01% (within 1% of the spares layout's) | 50.90 mW (52.0 mW at most) | -- | sign-off `power` |
-| macroblock rate on the sustained workload | 240 cycles at most | 177 | 177 | 177, and 187.0 at a 77-cycle fabric latency | 177 | 177 | 177 | -- | `FIGURE mb_cycles`, `make grade-latency` |
-| routed standard cells | about 32,000 as placed | 35,041 (35,000 at most, open), hold cells 223 (under 1,000) | 35,352 | 35,100 | 37,116 with spares and ties | 37,116 | 34,926 without spares and ties (36,400 at most), 36,284 with them | -- | sign-off `placement`, `make reports` |
-| manufacturability rules | 0 departures | 0 | 0 | 0 | 0 | 0 | 0 | -- | `make manufacturability` |
-| DRC, LVS, antennas, routing | clean | clean | 0 markers, LVS clean, 0 antenna, 0 router markers | the same | the same | the same | the same | -- | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| die area (locked goal) | 2,518,000 to 2,523,000 um2 | 2,520,410 um2 | 2,520,410 um2 | 2,520,410 um2 | 2,520,410 um2 | 2,520,410 um2 | 2,520,410 um2, 1,341.90 um x 1,878.24 um (locked) | -- | sign-off `goals` |
-| held equal (`[frozen]`) | -- | -- | release 1.1's ports, placement, pins, pin order, outline | release 1.2's ports, pins, pin order, outline | release 1.2's placement, ports, pins, pin order, outline | the spares layout's, and its base layers and Via4 to TopMetal2 | eco2's ports and pin order | -- | sign-off `frozen` |
-| cells added, removed, moved, nets rerouted | -- | -- | 348 added (760 at most), 40 removed, 0 moved, 657 nets rerouted (713 at most) | -- | 1,676 added (1,960 at most), none moved or resized, 501 nets rerouted (560 at most) | none added, removed, moved or resized, 41 nets rerouted (80 at most) | -- | -- | sign-off `frozen`, `goals` |
-| equivalence | proved | -- | with the new synthesis and the patched RTL, RTL check passes | -- | -- | -- | with eco2's function, RTL check passes | -- | sign-off `equiv`, `rtl` |
-| spare islands, farthest cell from a full island | 150 um (plan's aim, the portrait's bound) | -- | -- | -- | 126 islands, 1,260 spares (3.56%), 163.8 um, 6 cells beyond 150 um (open) | 123 islands left full, 205.4 um | 97 islands, 970 spares (2.78%, open, against about 2% and 2.5% at most), 388 ties, 146.5 um, 0 cells beyond | -- | `eco/spare_check.py` |
-| coverage, lines / branches | 90% | -- | 99.7% / 99.0% (patched copy) | 99.65% / 99.03% (the same RTL) | -- | -- | -- | -- | sign-off `coverage` |
+| run | -- | release run of aac248a, `runs/13_release_1_1.rst` | release run of 1dc3d14, `runs/14_eco1.rst` | release run of d5ea0ec, `runs/15_s160.rst` | release run of 9a9e356, `runs/16_spares_eco2.rst` | the same | release run of e6002ed, `runs/17_portrait.rst` | release run of 8366944, `runs/18_portrait_eco3.rst` | -- |
+| core clock setup (slow, 0.23 ns uncertainty) | 7.518 ns period (6.25 ns for s160) | +0.809 ns | +0.799 ns | +0.366 ns | +0.793 ns | +0.793 ns | +1.128 ns | +1.128 ns | sign-off `slack` |
+| hold (fast, 50 ps uncertainty) | 0 or more | +0.049 ns | +0.049 ns | +0.075 ns | +0.049 ns | +0.049 ns | +0.054 ns | +0.054 ns | sign-off `slack` |
+| core clock insertion / register skew, own report (slow) | 2.7 / 0.6 ns at most | -- | 1.949 / 0.156 ns | 2.158 / 0.229 ns | 1.949 / 0.156 ns, spare flops apart | the same | 2.149 / 0.181 ns, 97 spare flops apart | 2.149 / 0.181 ns, 94 free spare flops apart | `flow/clock_report.tcl` |
+| static IR drop per rail, fed at the chip's strap crossings | 3% at most | -- | VDD 0.138%, VSS 0.201% | VDD 0.19%, VSS 0.21% | 0.201% (worst rail) | 0.201% | 0.214% | 0.214% | sign-off `ir` |
+| power on the workload, typical corner | -- | 49.95 mW | 50.14 mW | 60.69 mW (63.3 mW at most) | 50.442 mW, +0.60% (within 1% of 50.14 mW) | 50.438 mW, -0.01% (within 1% of the spares layout's) | 50.90 mW (52.0 mW at most) | 50.897 mW (51.4 mW at most) | sign-off `power` |
+| macroblock rate on the sustained workload | 240 cycles at most | 177 | 177 | 177, and 187.0 at a 77-cycle fabric latency | 177 | 177 | 177 | 177 | `FIGURE mb_cycles`, `make grade-latency` |
+| routed standard cells | about 32,000 as placed | 35,041 (35,000 at most, open), hold cells 223 (under 1,000) | 35,352 | 35,100 | 37,116 with spares and ties | 37,116 | 34,926 without spares and ties (36,400 at most), 36,284 with them | the portrait's cells, 21 spares now in use | sign-off `placement`, `make reports` |
+| manufacturability rules | 0 departures | 0 | 0 | 0 | 0 | 0 | 0 | 0 | `make manufacturability` |
+| DRC, LVS, antennas, routing | clean | clean | 0 markers, LVS clean, 0 antenna, 0 router markers | the same | the same | the same | the same | the same, and 0 markers on the kit's 862 extra rules (run apart) | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| die area (locked goal) | 2,518,000 to 2,523,000 um2 | 2,520,410 um2 | 2,520,410 um2 | 2,520,410 um2 | 2,520,410 um2 | 2,520,410 um2 | 2,520,410 um2, 1,341.90 um x 1,878.24 um (locked) | the portrait's | sign-off `goals` |
+| held equal (`[frozen]`) | -- | -- | release 1.1's ports, placement, pins, pin order, outline | release 1.2's ports, pins, pin order, outline | release 1.2's placement, ports, pins, pin order, outline | the spares layout's, and its base layers and Via4 to TopMetal2 | eco2's ports and pin order | the portrait's base layers, ports, pins, pin order, outline and Via4 to TopMetal2 | sign-off `frozen` |
+| cells added, removed, moved, nets rerouted | -- | -- | 348 added (760 at most), 40 removed, 0 moved, 657 nets rerouted (713 at most) | -- | 1,676 added (1,960 at most), none moved or resized, 501 nets rerouted (560 at most) | none added, removed, moved or resized, 41 nets rerouted (80 at most) | -- | none added, removed, moved or resized, 73 nets rerouted (180 at most) | sign-off `frozen`, `goals` |
+| equivalence | proved | -- | with the new synthesis and the patched RTL, RTL check passes | -- | -- | -- | with eco2's function, RTL check passes | with the patched copy's synthesis and RTL, RTL check passes | sign-off `equiv`, `rtl` |
+| spare islands, farthest cell from a full island | 150 um (plan's aim, the portrait's bound) | -- | -- | -- | 126 islands, 1,260 spares (3.56%), 163.8 um, 6 cells beyond 150 um (open) | 123 islands left full, 205.4 um | 97 islands, 970 spares (2.78%, open, against about 2% and 2.5% at most), 388 ties, 146.5 um, 0 cells beyond | 21 spares of 9 islands used, 5 with a load beyond 150 um (open), 88 islands left full, 280.6 um | `eco/spare_check.py` |
+| coverage, lines / branches | 90% | -- | 99.7% / 99.0% (patched copy) | 99.65% / 99.03% (the same RTL) | -- | -- | -- | 99.66% / 99.05% (patched copy) | sign-off `coverage` |
 
 ## Releases
 
@@ -57,35 +68,29 @@ apply or a figure that only the run record gives.
 | 1.3 | d5ea0ec | `make signoff`, SIGNOFF PASS for `hoarfrost_me`, `hoarfrost_me_eco1` and `hoarfrost_me_s160` with `--release` (`runs/15_s160.rst`); the row gives the grade s160 at 160 MHz | 35,100 | +0.366 ns | +0.075 ns | 60.69 mW | 177 | `git checkout d5ea0ec && make signoff` |
 | 1.4 | 9a9e356 | `make signoff`, SIGNOFF PASS for `hoarfrost_me`, `hoarfrost_me_eco1`, `hoarfrost_me_s160`, `hoarfrost_me_spares` and `hoarfrost_me_eco2` with `--release` (`runs/16_spares_eco2.rst`); the row gives the spares layout and eco2 | 37,116 | +0.793 ns | +0.049 ns | 50.44 mW | 177 | `git checkout 9a9e356 && make signoff` |
 | 1.5 | e6002ed | `make signoff`, SIGNOFF PASS for `hoarfrost_me`, `hoarfrost_me_eco1`, `hoarfrost_me_s160`, `hoarfrost_me_spares`, `hoarfrost_me_eco2` and `hoarfrost_me_portrait` with `--release` (`runs/17_portrait.rst`); the row gives the portrait derivative | 36,284 | +1.128 ns | +0.054 ns | 50.90 mW | 177 | `git checkout e6002ed && make signoff` |
+| 1.6 | 8366944 | `make signoff`, SIGNOFF PASS for the six levels above and `hoarfrost_me_portrait_eco3` with `--release` (`runs/18_portrait_eco3.rst`); the row gives eco3 | 36,284 | +1.128 ns | +0.054 ns | 50.90 mW | 177 | `git checkout 8366944 && make signoff` |
 
 Each row's figures come from its release run on a clean checkout beside the
 project's own. At a release's commit `make handoff` collects its hand-off (eco1's
 views from release 1.2 on), and later levels have hand-off targets of their own (below).
 Release 1.3 carries release 1.2 unchanged (byte-identical final DEF) beside the
-grade, and releases 1.4 and 1.5 carry every earlier layout unchanged.
+grade, and releases 1.4 to 1.6 carry every earlier layout unchanged.
 
 ## Running it
 
-`make ci` is the test command, and `.ci/run` calls it. It runs the model's self-test,
-checks that the committed cases are what the generator writes, runs sign-off's early
-checks on each set of sources, and takes three levels through synthesis, floorplan,
-scan and global placement with their checks, the proof of the placed netlist against
-the RTL and the early sign-off, as the table's CI column gives. CI builds no routed
-layout, so the spare islands, the mapping onto spares (and its stop on a delta that
-needs more of a type than an island holds, `make eco3-map-stop`), the routing of
-changed nets and the portrait's clock tree, routing, spare check and pin table run
-only in `make signoff`.
+`make ci` is the test command, and `.ci/run` calls it: the model's self-test, the
+cases check, sign-off's function checks on each set of sources (the table's CI
+column), and three levels through global placement with their checks, the proof of
+the placed netlist against the RTL and the early sign-off. CI builds no routed
+layout, so routing, the spare mapping and its stop on an overloaded delta (`make
+eco3-map-stop`) run only in `make signoff`.
 
-`make signoff` builds each level below to GDS and its hand-off views, release 1.1's
-level from the RTL, and runs `signoff run signoff/LEVEL.toml --release` on it with the
-project's own checks: the clock report at slow and fast (insertion, register skew, SRAM
-clock offsets), manufacturability, scan shift through every chain, the four-state reset
-(at 6.25 ns on the grade), the routed netlist's cursor SRAM inputs, `make view-checks`
-and, from the spares layout on, `eco/spare_check.py`. Once the portrait is built,
-`make release-defs` checks the six earlier final DEFs against
-`signoff/release_defs.sha256` and the grade's pin table against release 1.2's, and
-after eco3 `make eco3-map-stop` checks that the mapping stops on a delta with six more
-`a22oi_1`. Any failing step fails the target.
+`make signoff` builds every level below to GDS and its views and runs `signoff run
+signoff/LEVEL.toml --release` on each, with the own checks: the clock report at slow
+and fast, manufacturability, scan shift, the four-state reset, the cursor SRAM inputs,
+`make view-checks` and the spare check. `make release-defs` compares the six earlier
+final DEFs with `signoff/release_defs.sha256` and the grade's pin table with release
+1.2's. Any failing step fails the target.
 
 | level | folder | built by | in `make ci` | hand-off |
 |---|---|---|---|---|
