@@ -36,30 +36,32 @@ netlist gives three registers, nine gates, four gate pins moved and one gate lef
 without loads. 89 of 92 rare nets of the changed cones were justified, and 3 with
 more than 20 leaves were not; sign-off's equivalence check proves the result.
 
-===========================  =====  ==========================================
-delta                        count  path taken
-===========================  =====  ==========================================
-registers                    3      spare flops: the two core ones keep their
-                                    ``core_clk`` leaves, the ring one moves to
-                                    a ``ring_clk`` leaf
-``a21o_1``                   3      two onto an ``a21oi_1`` and an inverter,
-                                    one (eco3_44774) onto two ``nand2_1`` and an
-                                    inverter, its alternative network
-``a221oi_1``                 1      an ``a22oi_1``, an inverter and a ``nor2_1``
-``nand3_1``                  1      two ``nand2_1`` and an inverter
-``nor2b_1``                  1      an inverter and a ``nor2_1``
-``a21oi_1``, ``a22oi_1``     2      the island cells of the same type
-``inv_1``                    1      an ``xnor2_1`` with B on its low tie
-``ID`` bits 0 and 1 (1 to 0)  2     constant mends: the ``B1`` pins of ``_27968_``
-                                    and ``_27985_`` move from the ``ID`` decode
-                                    net to island low ties (``spare_066_low0``,
-                                    93.4 um; ``spare_074_low2``, 37.7 um)
-``ID`` bit 2 (0 to 1)        --     ``_28014_``'s ``D`` moves to a new
-                                    ``a221oi_1`` and ``a21o_1``; ``_28013_``
-                                    stays in place without loads
-bit 23 read                  --     ``_28231_``'s ``B`` moves to the new
-                                    ``a21oi_1`` under the ``nand3_1`` decode
-===========================  =====  ==========================================
+==============================  =====  ==========================================
+delta                           count  path taken
+==============================  =====  ==========================================
+registers                       3      spare flops: the two core ones keep their
+                                       ``core_clk`` leaves, the ring one moves to
+                                       a ``ring_clk`` leaf
+``a21o_1``                      3      two onto an ``a21oi_1`` and an inverter,
+                                       one (eco3_44774) onto two ``nand2_1`` and
+                                       an inverter, its alternative network
+``a221oi_1``                    1      an ``a22oi_1``, an inverter and a
+                                       ``nor2_1``
+``nand3_1``                     1      two ``nand2_1`` and an inverter
+``nor2b_1``                     1      an inverter and a ``nor2_1``
+``a21oi_1``, ``a22oi_1``        2      the island cells of the same type
+``inv_1``                       1      an ``xnor2_1`` with B on its low tie
+``ID`` bits 0 and 1 (1 to 0)    2      constant mends: the ``B1`` pins of
+                                       ``_27968_`` and ``_27985_`` move from the
+                                       ``ID`` decode net to island low ties
+                                       (``spare_066_low0``, 93.4 um;
+                                       ``spare_074_low2``, 37.7 um)
+``ID`` bit 2 (0 to 1)           --     ``_28014_``'s ``D`` moves to a new
+                                       ``a221oi_1`` and ``a21o_1``; ``_28013_``
+                                       stays in place without loads
+bit 23 read                     --     ``_28231_``'s ``B`` moves to the new
+                                       ``a21oi_1`` under the ``nand3_1`` decode
+==============================  =====  ==========================================
 
 Before ``--constant-mends`` the delta moved the two ``B1`` pins onto ``_00805_``
 (the inverse of ``packet_ours``), which the synthesis happened to share. The
@@ -132,26 +134,24 @@ Mapping
 21 spares in 9 islands (30, 34, 35, 42, 49, 50, 58, 61, 66), largest distance
 140.3 um to the mean of a spare's cells:
 
-========================================  =====================  ======  ======  ======
-delta cell                                spare                  island  mean    load
-========================================  =====================  ======  ======  ======
-``u_decision.record_held``                ``spare_034_flop``     34      14.2    279.1
-``u_ring.record_held_copy``               ``spare_061_flop``     61      62.4    276.2
-``u_ring.record_held_holding``            ``spare_058_flop``     58      37.4    11.0
-eco3_28087 (``a21o_1``)                   66 ``a21oi``, ``inv``  66      140.3   13.3
-eco3_28088 (``a221oi_1``)                 66 ``a22oi``,          66      59.4    160.2
-                                          ``xnor``, ``nor2``
-eco3_28313 (``nand3_1``)                  50 two ``nand2``,      50      48.1    10.2
-                                          ``inv``
-eco3_28314 (``a21oi_1``)                  ``spare_050_a21oi``    50      131.5   64.7
-eco3_44683 (``a22oi_1``)                  ``spare_058_a22oi``    58      112.5   144.1
-eco3_44684 (``inv_1``)                    ``spare_061_xnor``     61      68.8    6.4
-eco3_44773 (``nor2b_1``)                  58 ``inv``, ``nor2``   58      42.2    10.1
-eco3_44774 (``a21o_1``)                   42 ``nand2``, 58       42, 58, 119.2   263.4
-                                          ``xnor``, 49 ``nand2`` 49
-eco3_44805 (``a21o_1``)                   30 ``a21oi``, 35       30, 35  105.7   245.3
+========================================  =======================  ==========  ======  ======
+delta cell                                spare                    island      mean    load
+========================================  =======================  ==========  ======  ======
+``u_decision.record_held``                ``spare_034_flop``       34          14.2    279.1
+``u_ring.record_held_copy``               ``spare_061_flop``       61          62.4    276.2
+``u_ring.record_held_holding``            ``spare_058_flop``       58          37.4    11.0
+eco3_28087 (``a21o_1``)                   ``a21oi``, ``inv``       66          140.3   13.3
+eco3_28088 (``a221oi_1``)                 ``a22oi``, ``xnor``,     66          59.4    160.2
                                           ``nor2``
-========================================  =====================  ======  ======  ======
+eco3_28313 (``nand3_1``)                  two ``nand2``, ``inv``   50          48.1    10.2
+eco3_28314 (``a21oi_1``)                  ``spare_050_a21oi``      50          131.5   64.7
+eco3_44683 (``a22oi_1``)                  ``spare_058_a22oi``      58          112.5   144.1
+eco3_44684 (``inv_1``)                    ``spare_061_xnor``       61          68.8    6.4
+eco3_44773 (``nor2b_1``)                  ``inv``, ``nor2``        58          42.2    10.1
+eco3_44774 (``a21o_1``)                   ``nand2``, ``xnor``,     42, 58, 49  119.2   263.4
+                                          ``nand2``
+eco3_44805 (``a21o_1``)                   ``a21oi``, ``nor2``      30, 35      105.7   245.3
+========================================  =======================  ==========  ======  ======
 
 Distances are in um; for a network the largest of its cells is given. The two core
 flops keep ``clknet_leaf_326_core_clk`` and ``clknet_leaf_81_core_clk``, so no clock
