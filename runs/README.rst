@@ -749,3 +749,15 @@ of each run stands beside this table.
      - --
      - 0
      - 2.446
+   * - 18_portrait_eco3 (CI on d74cef7)
+     - d74cef7
+     - .ci/run on a clean clone with an empty HOME, after the release records:
+       passed in 889 s
+     - 4
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2.446
