@@ -307,6 +307,17 @@ macroblock rate                           177 cycles            177 cycles
 No setup or hold repair was needed, so eco3 uses no spare buffer for timing. The
 three spare ``buf_2`` serve only the scan enable branches.
 
+Later commits
+-------------
+
+``.ci/run`` on a clean clone with an empty HOME passed on d74cef7, after the release
+records, in 889 s. One tidy (a2ce816) gave ``eco/map_spares.py`` one nearest-tie helper
+for both constant paths and checks an inverter substitute with the network check.
+Afterwards the mappings of eco2 and eco3, run apart and by ``make eco2`` and ``make
+eco3``, wrote byte-identical outputs (``patched.def``, net lists, chain report,
+``map.rpt``), so the route and final stages were not redone; all seven final DEFs kept
+their hashes, and ``make eco3-map-stop`` stopped with the same line.
+
 Open
 ----
 

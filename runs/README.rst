@@ -761,3 +761,16 @@ of each run stands beside this table.
      - --
      - --
      - 2.446
+   * - 18_portrait_eco3 (tidy a2ce816)
+     - a2ce816
+     - eco/map_spares.py tidied; eco2's and eco3's mapping outputs byte-identical,
+       route and final not redone, six release DEFs and eco3's final DEF keep
+       their hashes, the mapping's stop reads the same
+     - 4
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2.446

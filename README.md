@@ -28,9 +28,10 @@ rebuilt the six earlier layouts to their recorded final DEFs and gave `SIGNOFF P
 with the release bars and the lock on all seven levels, eco3 among them, with every
 own check passing (115 minutes, `runs/18_portrait_eco3.rst`). eco3 adds `STATUS` bit
 23 and `ID` 0x48460004 to the portrait in Metal1 to Metal4 and Via1 to Via3 alone.
-Commits after 8366944 change only documents, the run table, the sign-off excerpt and
-the pictures. `.ci/run` on a clean clone of d74cef7 with an empty HOME passed in 14
-minutes 49 seconds. The misses stand in `tb/pending` and under Open points below.
+Commits after 8366944 change documents, the run table, the sign-off excerpt and the
+pictures, and one tidy of `eco/map_spares.py` (a2ce816) after which eco2's and eco3's
+mapping outputs are byte-identical and all seven final DEFs keep their hashes. `.ci/run`
+on a clean clone with an empty HOME passed on d74cef7 in 14 minutes 49 seconds. The misses stand in `tb/pending` and under Open points below.
 
 ## Targets
 
