@@ -316,7 +316,8 @@ for both constant paths and checks an inverter substitute with the network check
 Afterwards the mappings of eco2 and eco3, run apart and by ``make eco2`` and ``make
 eco3``, wrote byte-identical outputs (``patched.def``, net lists, chain report,
 ``map.rpt``), so the route and final stages were not redone; all seven final DEFs kept
-their hashes, and ``make eco3-map-stop`` stopped with the same line.
+their hashes, and ``make eco3-map-stop`` stopped with the same line. ``.ci/run`` then
+passed on 82a3ea9 in 878 s.
 
 Open
 ----

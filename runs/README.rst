@@ -774,3 +774,15 @@ of each run stands beside this table.
      - --
      - --
      - 2.446
+   * - 18_portrait_eco3 (CI on 82a3ea9)
+     - 82a3ea9
+     - .ci/run on a clean clone with an empty HOME, after the tidy: passed in
+       878 s
+     - 4
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2.446

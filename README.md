@@ -31,7 +31,8 @@ own check passing (115 minutes, `runs/18_portrait_eco3.rst`). eco3 adds `STATUS`
 Commits after 8366944 change documents, the run table, the sign-off excerpt and the
 pictures, and one tidy of `eco/map_spares.py` (a2ce816) after which eco2's and eco3's
 mapping outputs are byte-identical and all seven final DEFs keep their hashes. `.ci/run`
-on a clean clone with an empty HOME passed on d74cef7 in 14 minutes 49 seconds. The misses stand in `tb/pending` and under Open points below.
+on a clean clone with an empty HOME passed on d74cef7 in 14 minutes 49 seconds and on
+82a3ea9, after the tidy, in 14 minutes 38 seconds. The misses stand in `tb/pending` and under Open points below.
 
 ## Targets
 
