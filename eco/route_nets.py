@@ -10,7 +10,7 @@ import time
 from collections import defaultdict
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
-from rules_check import def_vias, read_technology  # noqa: E402
+from rules_check import def_vias, read_technology, spacing_for  # noqa: E402
 
 TOKEN = re.compile(r"\(|\)|[^\s()]+")
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
@@ -174,6 +174,7 @@ class Technology:
         units = design.units
         self.units = units
         self.widths = {name: round(layer["width"] * units) for name, layer in layers.items()}
+        self.spacings = {name: round(spacing_for(layer, layer["width"], 0) * units) for name, layer in layers.items()}
         self.routing = list(layers)
         self.horizontal = set()
         text = re.sub(r"#.*", "", open(lef_paths[0]).read())
@@ -186,11 +187,14 @@ class Technology:
             for name, shapes in vias.items()
         }
         self.rules = defaultdict(dict)
+        self.rule_spacings = defaultdict(dict)
         section = re.search(r"^NONDEFAULTRULES\s+\d+\s*;(.*?)^END NONDEFAULTRULES", "\n".join(design.lines[:design.special[0]]),
                             re.M | re.S)
         for name, body in re.findall(r"-\s+(\S+)(.*?);", section.group(1), re.S) if section else []:
-            for layer, width in re.findall(r"\+\s+LAYER\s+(\S+)\s+WIDTH\s+(\d+)", body):
+            for layer, width, spacing in re.findall(r"\+\s+LAYER\s+(\S+)\s+WIDTH\s+(\d+)(?:\s+SPACING\s+(\d+))?", body):
                 self.rules[name][layer] = int(width)
+                if spacing:
+                    self.rule_spacings[name][layer] = int(spacing)
 
     def via_layers(self, name):
         if name not in self.vias:
@@ -206,6 +210,11 @@ class Technology:
     def via_shapes(self, vias):
         return [(layer, (x + rect[0], y + rect[1], x + rect[2], y + rect[3]))
                 for name, x, y, _ in vias for layer, rects in self.vias[name].items() for rect in rects]
+
+    def keep_out(self, rule):
+        """By layer, how far beyond its metal a wire of the rule must keep other nets, past the layer's own spacing."""
+        return {layer: spacing - self.spacings[layer] for layer, spacing in self.rule_spacings.get(rule, {}).items()
+                if spacing > self.spacings.get(layer, spacing)}
 
     def width(self, layer, rule, taper):
         if taper == "":
@@ -268,15 +277,33 @@ def special_paths(layer, box):
 
 
 def held_net(header, wiring, technology):
-    """A net that is not routed, written as a special net whose wiring has exactly the same metal, and that metal."""
+    """A net that is not routed, written as a special net with the same metal, and that metal.
+
+    The router keeps only the layer's own spacing from a special net, so the
+    wires of a non-default rule with a wider spacing (the clock trunks) are
+    written grown by the difference on each side, together with their vias'
+    metal on those layers. Tapered wiring keeps its own size."""
     info = header_info(header)
     members = " ".join(f"( {owner} {pin} )" for owner, pin in info["members"])
     lines = [f"    - {info['name']} {members}" + (f" + USE {info['use']}" if info["use"] else "")]
     shapes = []
     if wiring:
-        boxes, vias = wiring_shapes(parse_wiring(wiring), info["rule"], technology)
+        keep_out = technology.keep_out(info["rule"]) if info["rule"] else {}
+        boxes, vias, written = [], [], []
+        for statement in parse_wiring(wiring):
+            statement_boxes, statement_vias = wiring_shapes([statement], info["rule"], technology)
+            boxes += statement_boxes
+            vias += statement_vias
+            margins = {} if statement["taper"] is not None else keep_out
+            for layer, box in statement_boxes:
+                margin = margins.get(layer, 0)
+                written.append((layer, (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)))
+            for layer, box in technology.via_shapes(statement_vias):
+                margin = margins.get(layer, 0)
+                if margin:
+                    written.append((layer, (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)))
         statements = []
-        for layer, box in boxes:
+        for layer, box in written:
             for path_layer, width, start, end in special_paths(layer, box):
                 statements.append(f"{path_layer} {width} + SHAPE {HELD_SHAPE} ( {start[0]} {start[1]} ) ( {end[0]} {end[1]} )")
         for name, x, y, layer in vias:
@@ -737,6 +764,36 @@ def special_nets(design):
     return {block.split(None, 1)[0]: block.split() for block in re.split(r"^\s*-\s+", text, flags=re.M) if block.strip()}
 
 
+def grown_nets(design, job, technology):
+    """Held nets whose wiring the scratch layout writes grown by their rule's extra spacing."""
+    listed = set(job.listed)
+    names = set()
+    for name in design.order:
+        if name not in listed:
+            rule = header_info(split_block(design.block(name))[0])["rule"]
+            if rule and technology.keep_out(rule):
+                names.add(name)
+    return names
+
+
+def counted_violations(path, grown):
+    """Markers of the router's DRC report, and those that involve anything but grown held nets.
+
+    The grown trunks come closer to each other, and to their own metal across
+    a jog, than their real metal does, so the router marks them. Neither side
+    is routed, so those markers say nothing of the routed nets."""
+    if not os.path.exists(path):
+        raise Failure(f"the router wrote no DRC report ({path})")
+    markers = open(path).read().split("violation type:")[1:]
+    counted = 0
+    for marker in markers:
+        sources = re.search(r"srcs:([^\n]*)", marker)
+        words = sources.group(1).split() if sources else []
+        if not words or any(not word.startswith("net:") or plain(word[4:]) not in grown for word in words):
+            counted += 1
+    return len(markers), counted
+
+
 def router_summary(path):
     if not os.path.exists(path):
         raise Failure(f"the router wrote no summary ({path})")
@@ -829,7 +886,12 @@ def main():
             if summary["cells_after"] != summary["cells_before"]:
                 raise Failure(f"the router changed the cell count from {summary['cells_before']} to {summary['cells_after']}")
             if summary["violations"]:
-                raise Failure(f"the router left {summary['violations']} DRC violations, see {args.work}/drc.rpt")
+                drc_path = os.path.join(args.work, "drc.rpt")
+                markers, counted = counted_violations(drc_path, grown_nets(design, job, technology))
+                if markers != summary["violations"] or counted:
+                    raise Failure(f"the router left {summary['violations']} DRC violations, {counted} of them on routed nets "
+                                  f"or other shapes, see {drc_path}")
+                print(f"router: {markers} DRC markers lie only between grown held nets of a non-default rule, not counted")
             if summary["antennas"]:
                 raise Failure(f"{summary['antennas']} antenna violations on the routed nets, see {args.work}/antenna.rpt")
             scratch = DefText(routed_path)

@@ -41,7 +41,9 @@ if {[info exists ::env(ROUTE_CHECK)] && $::env(ROUTE_CHECK)} {
   # Every net but the listed ones is special in the scratch layout, so the
   # router takes its wires as fixed metal and routes only the listed nets. The
   # layer range comes from set_routing_layers alone, because OpenROAD no
-  # longer takes it on detailed_route.
+  # longer takes it on detailed_route. The count includes the markers between
+  # held trunks that the scratch layout writes grown, which route_nets.py
+  # sets apart.
   detailed_route -output_drc $out/drc.rpt -verbose 1
   set violations [drt::detailed_route_num_drvs]
 

@@ -397,6 +397,14 @@ $(MANUFACTURABILITY_RPT): $(FINAL_DB) flow/rules_check.py flow/defread.py flow/l
 	  --sdc constraints/clocks.sdc --report $@.new
 	mv -f $@.new $@
 
+# BAD INPUT OF THE RULES CHECK
+# A small DEF with signal wires 0.21 um and 0.11 um from a clock trunk on the
+# double rule. The target fails unless the check reports exactly those two.
+.PHONY: rules-bad-input
+rules-bad-input:
+	python3 tests/rules/clock_spacing.py --lef $(TECH_LEF) $(STD_LEF) $(SRAM_LEFS) --sdc constraints/clocks.sdc \
+	  --out build/rules_bad_input
+
 # CLOCK REPORT
 # Insertion of the core clock over every register and SRAM clock pin, skew
 # over the registers, and each SRAM clock pin's offset ahead of the registers

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import bisect
+import math
 import re
 import sys
 from collections import defaultdict
@@ -19,6 +20,7 @@ RESERVED_PERIOD = 4
 
 TREE_CELL = re.compile(r"^sg13g2_(buf|inv)_")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_")
+SPACING_BIN = 5.0           # um, side of the index squares for the clock spacing
 
 
 # TECHNOLOGY FROM THE KIT
@@ -54,6 +56,48 @@ def spacing_for(layer, width, run):
     row = [values for least, values in rows if width >= least - 1e-9][-1]
     column = max(index for index, least in enumerate(layer["spacing"]["runs"]) if run >= least - 1e-9)
     return row[column]
+
+
+def macro_shapes(paths, layer_names):
+    """Pin and obstruction rectangles of each macro on the given layers: master -> [(pin or None, layer, box)]."""
+    macros = {}
+    for path in paths:
+        text = re.sub(r"#.*", "", open(path).read())
+        for name, body in re.findall(r"^MACRO\s+(\S+)\s*\n(.*?)^END\s+\1\b", text, re.M | re.S):
+            if not any(layer in body for layer in layer_names):
+                continue
+            shapes = []
+            groups = re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b", body, re.M | re.S)
+            groups += [(None, obs) for obs in re.findall(r"^\s*OBS\b(.*?)^\s*END\b", body, re.M | re.S)]
+            for pin, group in groups:
+                layer = None
+                for statement in group.split(";"):
+                    words = statement.split()
+                    while words[:1] in (["PORT"], ["END"]):
+                        words.pop(0)
+                    if words[:1] == ["LAYER"]:
+                        layer = words[1]
+                    elif words[:1] in (["RECT"], ["POLYGON"]) and layer in layer_names:
+                        values = [float(word) for word in words[1:] if re.match(r"^-?[\d.]+$", word)]
+                        if words[1:2] == ["MASK"]:
+                            values = values[1:]
+                        xs, ys = values[0::2], values[1::2]
+                        shapes.append((pin, layer, (min(xs), min(ys), max(xs), max(ys))))
+            if shapes:
+                macros[name] = shapes
+    return macros
+
+
+def oriented(box, orient, origin, width, height):
+    """A box of a macro placed at the origin with the orientation."""
+    x1, y1, x2, y2 = box
+    corners = {
+        "N": (x1, y1, x2, y2), "S": (width - x2, height - y2, width - x1, height - y1),
+        "FN": (width - x2, y1, width - x1, y2), "FS": (x1, height - y2, x2, height - y1),
+        "W": (height - y2, x1, height - y1, x2), "E": (y1, width - x2, y2, width - x1),
+        "FW": (height - y2, width - x2, height - y1, width - x1), "FE": (y1, x1, y2, x2),
+    }[orient]
+    return (origin[0] + corners[0], origin[1] + corners[1], origin[0] + corners[2], origin[1] + corners[3])
 
 
 # DESIGN
@@ -151,6 +195,27 @@ def def_rules(text, units):
     return rules
 
 
+def port_shapes(text, units):
+    """Shapes of the block's ports, by port: (net, layer, box) in um."""
+    section = re.search(r"^PINS\s+\d+\s*;(.*?)^END PINS", text, re.M | re.S)
+    shapes = []
+    for item in (section.group(1).split(";") if section else []):
+        match = re.match(r"\s*-\s+\S+\s+\+\s+NET\s+(\S+)", item)
+        place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", item)
+        if not match or not place:
+            continue
+        origin = (int(place.group(1)) / units, int(place.group(2)) / units)
+        for layer, *values in re.findall(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item):
+            x1, y1, x2, y2 = (int(value) / units for value in values)
+            # A port's shape is given about its origin, so it turns about that point.
+            turned = {"N": (x1, y1, x2, y2), "S": (-x2, -y2, -x1, -y1), "FN": (-x2, y1, -x1, y2), "FS": (x1, -y2, x2, -y1),
+                      "W": (-y2, x1, -y1, x2), "E": (y1, -x2, y2, -x1), "FW": (-y2, -x2, -y1, -x1),
+                      "FE": (y1, x1, y2, x2)}[place.group(3)]
+            shapes.append((match.group(1).replace("\\", ""), layer,
+                           (origin[0] + turned[0], origin[1] + turned[1], origin[0] + turned[2], origin[1] + turned[3])))
+    return shapes
+
+
 def placed_box(component, macro):
     width, height = macro.width, macro.height
     if component["orient"] in ("E", "W", "FE", "FW"):
@@ -205,11 +270,13 @@ def clock_nets(design, library, clock_ports):
     return trunks, seen
 
 
-def check_clock_rule(design, library, layers, routes, rules, clock_ports, departures):
+def check_clock_rule(design, library, layers, routes, rules, vias, clock_ports, departures):
+    """Layers, widths and tapers of the trunks, and their shapes outside pin access on the rule's layers."""
     trunks, network = clock_nets(design, library, clock_ports)
+    measured = []
     if not trunks:
         departures.append(("clock", "no trunk or branch net found from the clock ports " + " ".join(clock_ports)))
-        return 0, 0
+        return 0, 0, measured
     for name in trunks:
         wiring = routes.get(name)
         if wiring is None or not wiring["routed"]:
@@ -237,7 +304,117 @@ def check_clock_rule(design, library, layers, routes, rules, clock_ports, depart
                 reason = "tapered to default width" if layer in CLOCK_LAYERS else f"on {layer}"
                 departures.append(("clock", f"{name}: {box[2] - box[0] + box[3] - box[1]:.2f} um {reason} at "
                                             f"({box[0]:.2f}, {box[1]:.2f}), beyond pin access"))
-    return len(trunks), len(network)
+
+        # Shapes held to the rule's spacing
+        # A tapered wire outside pin access is a departure already, so only
+        # the wires at the rule's width are measured.
+        shapes = [(layer, wire_box(rule[layer][0], box)) for layer, box, taper in wiring["segments"]
+                  if layer in CLOCK_LAYERS and layer in rule and not taper]
+        shapes += [(layer, box) for layer, box, taper in wiring["patches"] if layer in CLOCK_LAYERS and not taper]
+        shapes += [(layer, (x + rect[0], y + rect[1], x + rect[2], y + rect[3])) for via, x, y, taper in wiring["vias"]
+                   if not taper for layer, rects in vias.get(via, {}).items() if layer in CLOCK_LAYERS for rect in rects]
+        for layer, box in shapes:
+            if not inside(box, zones):
+                spacing = rule.get(layer, (0, None))[1] or CLOCK_FACTOR * spacing_for(layers[layer], layers[layer]["width"], 0)
+                measured.append((name, layer, box, spacing))
+    return len(trunks), len(network), measured
+
+
+def layer_shapes(design, library, layers, routes, rules, vias, ports, cells, layer_names):
+    """Every shape on the layers, with the net that owns it: wires, vias, special wiring, ports and cell geometry."""
+    for name, wiring in routes.items():
+        rule = rules.get(wiring["rule"], {}) if wiring["rule"] else {}
+        for layer, box, taper in wiring["segments"]:
+            if layer in layer_names:
+                width = layers[layer]["width"] if taper or layer not in rule else rule[layer][0]
+                yield name, layer, wire_box(width, box)
+        for layer, box, taper in wiring["patches"]:
+            if layer in layer_names:
+                yield name, layer, box
+        for via, x, y, taper in wiring["vias"]:
+            for layer, rects in vias.get(via, {}).items():
+                if layer in layer_names:
+                    for rect in rects:
+                        yield name, layer, (x + rect[0], y + rect[1], x + rect[2], y + rect[3])
+
+    # Special wires carry a shape type, so their ends are flush with the points.
+    for name, wires in design.special.items():
+        for layer, width, points, via in wires:
+            if via:
+                x, y = points[-1]
+                for via_layer, rects in vias.get(via, {}).items():
+                    if via_layer in layer_names:
+                        for rect in rects:
+                            yield name, via_layer, (x + rect[0], y + rect[1], x + rect[2], y + rect[3])
+            if layer in layer_names and width > 0:
+                half = width / 2
+                for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                    if y1 == y2:
+                        yield name, layer, (min(x1, x2), y1 - half, max(x1, x2), y1 + half)
+                    else:
+                        yield name, layer, (x1 - half, min(y1, y2), x1 + half, max(y1, y2))
+
+    for net, layer, box in ports:
+        if layer in layer_names:
+            yield net, layer, box
+
+    net_of = {member: net for net, members in design.nets.items() for member in members}
+    for owner, component in design.components.items():
+        shapes = cells.get(component["master"])
+        if not shapes or component["x"] is None:
+            continue
+        macro = library.macros[component["master"]]
+        for pin, layer, box in shapes:
+            net = net_of.get((owner, pin), f"{owner}/{pin}") if pin else f"obstruction of {owner}"
+            yield net, layer, oriented(box, component["orient"], (component["x"], component["y"]), macro.width, macro.height)
+
+
+def check_clock_spacing(measured, others, departures):
+    """Distance from each measured clock shape to the shapes of every other net on its layer."""
+    if not measured:
+        return 0
+    reach = max(spacing for *_, spacing in measured)
+    bins = defaultdict(list)
+    for index, (_, layer, box, _) in enumerate(measured):
+        for column in range(math.floor(box[0] / SPACING_BIN), math.floor(box[2] / SPACING_BIN) + 1):
+            for row in range(math.floor(box[1] / SPACING_BIN), math.floor(box[3] / SPACING_BIN) + 1):
+                bins[(layer, column, row)].append(index)
+
+    closest = {}
+    for other, layer, box in others:
+        seen = set()
+        for column in range(math.floor((box[0] - reach) / SPACING_BIN), math.floor((box[2] + reach) / SPACING_BIN) + 1):
+            for row in range(math.floor((box[1] - reach) / SPACING_BIN), math.floor((box[3] + reach) / SPACING_BIN) + 1):
+                for index in bins.get((layer, column, row), ()):
+                    if index in seen:
+                        continue
+                    seen.add(index)
+                    name, _, clock_box, spacing = measured[index]
+                    if name == other:
+                        continue
+                    gap_x = max(clock_box[0] - box[2], box[0] - clock_box[2], 0.0)
+                    gap_y = max(clock_box[1] - box[3], box[1] - clock_box[3], 0.0)
+                    distance = math.hypot(gap_x, gap_y)
+                    if distance >= spacing - 1e-6:
+                        continue
+                    x = (max(clock_box[0], box[0]) + min(clock_box[2], box[2])) / 2
+                    y = (max(clock_box[1], box[1]) + min(clock_box[3], box[3])) / 2
+                    key = (index, other)
+                    if key not in closest or distance < closest[key][0]:
+                        closest[key] = (distance, x, y)
+
+    # Two trunks close to each other are seen from both sides, so a pair
+    # with the same gap is reported once.
+    reported = set()
+    for (index, other), (distance, x, y) in sorted(closest.items(), key=lambda item: item[1]):
+        name, layer, _, spacing = measured[index]
+        key = (min(name, other), max(name, other), layer, round(x, 3), round(y, 3))
+        if key in reported:
+            continue
+        reported.add(key)
+        departures.append(("spacing", f"{name}: {layer} {distance:.3f} um from {other} at ({x:.2f}, {y:.2f}), "
+                                      f"rule spacing {spacing:.2f} um"))
+    return len(measured)
 
 
 # RULE 2: PADDING
@@ -349,7 +526,10 @@ def main():
                           re.findall(r"create_clock\b[^\n]*\[get_ports\s+\{?(\w+)\}?\]", open(path).read())})
 
     departures = []
-    trunks, network = check_clock_rule(design, library, layers, routes, rules, clock_ports, departures)
+    trunks, network, measured = check_clock_rule(design, library, layers, routes, rules, vias, clock_ports, departures)
+    others = layer_shapes(design, library, layers, routes, rules, vias, port_shapes(text, design.units),
+                          macro_shapes(args.lef[1:], CLOCK_LAYERS), CLOCK_LAYERS)
+    clock_shapes = check_clock_spacing(measured, others, departures)
     padded = check_padding(design, library, departures)
     reserved, tracks = check_reserved_tracks(design, layers, routes, rules, vias, departures)
 
@@ -362,18 +542,29 @@ def main():
         "",
         "rule                                                          checked   departures",
         f"clock trunks on {' and '.join(CLOCK_LAYERS)} at {CLOCK_FACTOR:g}x width and spacing      {trunks:>7}   {counts['clock']:>10}",
+        f"clock trunk shapes at the rule's spacing from other nets        {clock_shapes:>7}   {counts['spacing']:>10}",
         f"one site each side of cells with {PADDED_PIN_COUNT} or more signal pins         {padded:>7}   {counts['padding']:>10}",
         f"{RESERVED_LAYER} free of one track in {RESERVED_PERIOD} ({reserved} of {tracks} tracks)"
         f"{' ' * max(1, 31 - len(str(reserved)) - len(str(tracks)))}{reserved:>7}   {counts['tracks']:>10}",
         "",
         f"clock ports {', '.join(clock_ports)}: {network} clock nets, {trunks} of them from the root through the last cluster buffers",
+    ]
+    shown = len(lines)
+    lines += [
+        "",
+        f"The spacing of a trunk is measured from each of its wire, patch and via shapes on {' and '.join(CLOCK_LAYERS)} at the",
+        "rule's width that lies outside pin access, to every shape of another net on the same layer (wires, vias,",
+        "special wiring, ports, and cell pins and obstructions). The distance is edge to edge between rectangles, and",
+        "euclidean between the nearest corners where the rectangles do not face each other. It must reach the",
+        "distance that the net's non-default rule gives for the layer. Each trunk shape is reported once per other",
+        "net, at the middle of the nearest gap.",
         "",
     ]
     lines += [f"{kind}: {text}" for kind, text in departures]
     lines.append(f"result: {'FAIL' if departures else 'PASS'}, {len(departures)} departures")
     with open(args.report, "w") as out:
         out.write("\n".join(lines) + "\n")
-    print("\n".join(lines[:9] + lines[-1:]))
+    print("\n".join(lines[:shown] + lines[-1:]))
     sys.exit(1 if departures else 0)
 
 
