@@ -101,6 +101,7 @@ reason = "the core reset as the ring sees it is a two-stage reset synchronizer i
 [[crossing]]
 scheme = "reset"
 from = ["u_ring_reset.second_stage"]
+to = ["u_ring.u_ring_running_sync.first_stage"]
 modes = ["func"]
 reason = "the ring reset state is passed to the core domain through a sync_bit, so a ring reset alone is seen by the core"
 
