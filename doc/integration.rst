@@ -229,8 +229,8 @@ Software
 --------
 
 - Write ``FRAME_SIZE``, ``REF_BASE``, ``REF_STRIDE`` and the overlay registers for
-  frame f+1 at any time after frame f's first capture beat. The snapshot at the next
-  ``cap_tuser`` takes them.
+  frame f+1 at any time from 8 ``ring_clk`` cycles after frame f's ``cap_tuser`` beat
+  is accepted. The snapshot at the next ``cap_tuser`` takes them.
 - Registers that must change together, such as the two words of an OSD rectangle,
   are written with ``CONTROL.HOLD`` set: set HOLD, write the group, clear HOLD. A
   frame that starts in between runs with the previous frame's set.

@@ -128,16 +128,18 @@ addr     name              type  default              fields
 0x48460004  eco3, on the portrait derivative
 ==========  ======================================================
 
-Unlisted bits read 0 and are ignored on writes. Values outside the plan's frame
-limits (W from 64 to 1920, H from 32 to 1200, stride at least W) give undefined
-results. The cursor shape is undefined after power-up, so software writes all 256
-words before it enables the cursor.
+Unlisted bits read 0 and are ignored on writes. A read of ``CURSOR_SHAPE`` returns 0.
+Values outside the plan's frame limits (W from 64 to 1920, H from 32 to 1200,
+stride at least W) give undefined results. The cursor shape is undefined after
+power-up, so software writes all 256 words before it enables the cursor.
 
 A write to ``CURSOR_SHAPE`` crosses to the core and is written into ``u_cursor`` in
 a cycle in which the mask logic does not read it. A shape written while a frame is
-captured takes effect at a macroblock of that frame that is not specified. A shape
-written between frames, more than 16 ``ring_clk`` cycles before the next
-``cap_tuser`` beat is accepted, applies to the whole next frame.
+captured takes effect from a macroblock that is not specified, of that frame or at
+the latest the first of the next, and holds for every later one. A shape written
+after a frame's last capture beat does not change that frame. A shape written
+between frames, more than 16 ``ring_clk`` cycles before the next ``cap_tuser`` beat
+is accepted, applies to the whole next frame.
 
 A shape write is refused, and sets ``STATUS`` bit 20, when its first word finds the
 previous shape write still pending (bit 19) or the core in reset (bit 21). Bit 21 is
@@ -151,7 +153,9 @@ most of them refused and sends them again.
 The core takes a pending shape write into a register of its own before it writes
 ``u_cursor``. A write that the core has taken is written even if a ring reset follows,
 and bit 19 stays 1 until it is. A write still crossing to the core when the ring is
-reset is lost, and so is one pending when both domains are reset.
+reset is lost. The core takes a write within one ``ring_clk`` cycle of its data
+word, unless the core is in reset. A write pending when both domains are reset is
+lost too.
 
 ``STATUS`` fields:
 
@@ -169,9 +173,14 @@ bits     field
 23       the record stream held back a record since the core reset
 =======  ==============================================================
 
+Bits 16 to 18 are set when the frame-end record carrying the flag is sent. A beat
+that belongs to no frame sets bit 17 at once.
+
 Bits 0 to 18 and 23 come from the core through the status handshake and are at most
 about 16 ``ring_clk`` cycles old. Each read gives them from one transfer, never a mix
-of two. Bits 19 to 22 belong to the ring domain.
+of two. A read whose data word is loaded on the ``ring_clk`` edge at which
+``core_rst_n`` falls may give any mix of that transfer and 0 in bits 0 to 18 and 23.
+Bits 19 to 22 belong to the ring domain.
 
 Bit 22 is set by the same refusal that sets bit 20, and is cleared when the data word
 of a ``STATUS`` read is loaded, so the read that clears it returns 1. A refusal in
@@ -203,8 +212,9 @@ Configuration snapshot
 The core asks for a snapshot of registers 0x01 to 0x05 and 0x08 to 0x0f when a
 ``cap_tuser`` beat is accepted, and the whole frame runs with it. The ring side
 loads its holding registers within 4 ``ring_clk`` cycles of that acceptance, and
-``cap_tready`` stays low from the acceptance until the snapshot is in the core. A
-ring write whose packet starts 8 or more ``ring_clk`` cycles after the acceptance
+``cap_tready`` stays low from the acceptance until the snapshot is in the core. The
+load comes at the second ``ring_clk`` edge after the acceptance or later. A ring
+write whose packet starts 8 or more ``ring_clk`` cycles after the acceptance
 reaches the next frame. One that starts earlier may reach this frame or the next, so
 software writes the next frame's registers only after that delay. A write in the same
 ``ring_clk`` cycle as the load of the holding registers reaches the next frame. If
@@ -278,8 +288,9 @@ lies in the area. A truncated frame reads the search areas of its recorded
 macroblocks and may read ahead for the macroblock after the last of them, so its
 bit is set when an error beat lies in the zero area of a recorded macroblock, is
 clear when no error beat lies in a search area of the recorded macroblocks or of
-the one after them, and may be either otherwise. Search areas are given in the
-plan.
+the one after them, and may be either otherwise. A macroblock's search area is the
+reference pixels that its centers' groups cover, searched or skipped, widened by 64
+pixels on each side.
 
 Reset behaviour at the ports
 ----------------------------

@@ -101,8 +101,10 @@ upper        vector of macroblock (x, y-1)           -1, 0, +1          4 to 6
 left         vector of macroblock (x-1, y)           -1, 0, +1          7 to 9
 ===========  ======================================  =================  ========
 
-The upper center exists from the second macroblock row on, the left center from
-the second column on, and the drag center as the votes section says.
+A three-group center's groups take dy -1, 0 and +1 in that order, so group 1 is the
+drag center at dy -1. The upper center exists from the second macroblock row on, the
+left center from the second column on, and the drag center as the votes section
+says.
 
 Every center is clamped before use, so that every position of every group lies
 inside the vector range (-256..255 horizontally, -128..127 vertically) and inside
