@@ -11,17 +11,22 @@ SIGNOFF_OUT := build/signoff
 .PHONY: model-check cases-check bench function release-defs signoff ci
 
 # MODEL AND CASES
-model-check:
+# The committed cases must be what the generator writes today, and the
+# mended copy's generator must write exactly the mended copy's cases.
+model-check: $(MEND_BUILD)/source.mk
 	python3 -m model.selftest
+	cd $(MEND_SOURCE) && python3 -m model.selftest
 
-# The committed cases must be what the generator writes today.
-cases-check:
+cases-check: $(MEND_BUILD)/source.mk
 	python3 tests/cases/generate.py > /dev/null
 	git diff --exit-code --stat -- tests/cases
+	rm -rf $(MEND_BUILD)/cases_check && cp -r $(MEND_SOURCE) $(MEND_BUILD)/cases_check
+	cd $(MEND_BUILD)/cases_check && python3 tests/cases/generate.py > /dev/null
+	diff -r -q $(MEND_SOURCE)/tests/cases $(MEND_BUILD)/cases_check/tests/cases
 
 # FUNCTION
-bench:
-	tb/run.sh all
+bench: $(MEND_BUILD)/source.mk
+	cd $(MEND_SOURCE) && BUILD_DIR=$(abspath build/bench/verilator) tb/run.sh all
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
@@ -58,4 +63,4 @@ release-defs:
 	diff build/release_1_2_pins.txt grades/release_1_2_pins.txt
 
 # CONTINUOUS INTEGRATION
-ci: model-check cases-check function eco-cases-check eco-function eco2-cases-check eco2-function eco3-cases-check eco3-function flow early grade-function grade-flow grade-latency portrait-flow
+ci: model-check cases-check rules-bad-input function eco-cases-check eco-function eco2-cases-check eco2-function eco3-cases-check eco3-function flow early grade-function grade-flow grade-latency portrait-flow

@@ -364,10 +364,12 @@ domain's reset state is passed to the other through a ``sync_bit``, except the c
 reset as the ring sees it. That one is a ``reset_sync`` in the ring domain, asserted
 by either reset and released two ``ring_clk`` edges after both have ended, so the
 ring refuses shape writes and stops taking status from the moment ``core_rst_n``
-falls. It also resets the ring half of the status handshake and the ring's status
-copy. Both halves of that handshake are then in reset together, and the core has
-left reset and reloaded its holding register before the ring half can take a
-transfer again.
+falls. It also resets the ring half of the snapshot and status handshakes and the
+ring's status copy. Both halves of each handshake are then in reset together, so a
+request that a core reset drops is never answered after it. The core drops its
+status request while it sees the ring in reset, and its snapshot request when a ring
+reset cuts it, so every transfer after a ring reset carries a holding register loaded
+after that reset.
 
 The core side of the shape handshake copies a write into a core register when it
 first sees the request, and acknowledges only once that copy is written. The ring

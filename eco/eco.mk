@@ -9,7 +9,7 @@ ECO_BUILD := build/$(ECO_NAME)
 ECO_SOURCE := $(ECO_BUILD)/src
 ECO_DESIGN := $(ECO_BUILD)/design.json
 ECO_PATCH := eco/$(ECO_NAME).patch
-ECO_COPIED := design.json $(wildcard rtl/*.sv tb/*.sv tb/*.sh tb/models/*.sv model/*.py tests/cases/*.py tests/cases/*/*.hex)
+ECO_COPIED := $(MEND_PATCH) $(SOURCE_COPIED)
 START_BUILD := build/flow
 
 ECO_MAKE = $(MAKE) --no-print-directory ECO=$(ECO_NAME) DESIGN_JSON=$(ECO_DESIGN) FLOW_BUILD=$(ECO_BUILD) \
@@ -22,11 +22,10 @@ ifndef ECO
 $(ECO_BUILD)/keys/source.key: FORCE
 	$(call content_key,$(ECO_PATCH) $(ECO_COPIED) eco/design.py,)
 
-$(ECO_DESIGN): $(ECO_BUILD)/keys/source.key
+$(ECO_DESIGN): $(ECO_BUILD)/keys/source.key $(MEND_BUILD)/source.mk
 	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)/tests
-	cp -r rtl tb model design.json $(ECO_SOURCE)/
-	cp -r tests/cases $(ECO_SOURCE)/tests/
+	cp -r $(MEND_SOURCE) $(ECO_SOURCE)
+	find $(ECO_SOURCE) -name __pycache__ -prune -exec rm -rf {} +
 	patch -p1 -s -d $(ECO_SOURCE) < $(ECO_PATCH)
 	python3 eco/design.py $(ECO_SOURCE) > $@.new
 	mv -f $@.new $@

@@ -1,6 +1,30 @@
 # DESIGN
+# Every level carries the reset handshake mend, a patch that make applies to a
+# copy of release 1.1's sources, which stay as they were. The copy is an
+# included makefile's prerequisite, so make writes it and starts again before
+# it reads the design's file list.
 TOP ?= hoarfrost_me
-DESIGN_JSON ?= design.json
+SOURCE_COPIED := design.json $(wildcard rtl/*.sv tb/*.sv tb/*.sh tb/models/*.sv model/*.py tests/cases/*.py tests/cases/*/*.hex)
+MEND_BUILD := build/handshake_reset
+MEND_SOURCE := $(MEND_BUILD)/src
+MEND_DESIGN := $(MEND_BUILD)/design.json
+MEND_PATCH := eco/handshake_reset.patch
+DESIGN_JSON ?= $(MEND_DESIGN)
+
+-include $(MEND_BUILD)/source.mk
+
+$(MEND_BUILD)/keys/source.key: FORCE
+	$(call content_key,$(MEND_PATCH) $(SOURCE_COPIED) eco/design.py,)
+
+$(MEND_BUILD)/source.mk: $(MEND_BUILD)/keys/source.key
+	rm -rf $(MEND_SOURCE)
+	mkdir -p $(MEND_SOURCE)/tests
+	cp -r rtl tb model design.json $(MEND_SOURCE)/
+	cp -r tests/cases $(MEND_SOURCE)/tests/
+	patch -p1 -s -d $(MEND_SOURCE) < $(MEND_PATCH)
+	python3 eco/design.py $(MEND_SOURCE) > $(MEND_DESIGN).new
+	mv -f $(MEND_DESIGN).new $(MEND_DESIGN)
+	echo "MEND_COPIED := $(MEND_SOURCE)" > $@
 FLOW_BUILD ?= build/flow
 THREADS ?= 8
 

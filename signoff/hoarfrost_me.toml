@@ -1,5 +1,5 @@
 include = ["signoff/hoarfrost_me.limits.toml", "signoff/hoarfrost_me.power.toml"]
-design = "design.json"
+design = "build/handshake_reset/design.json"
 patience = 3
 
 # The flow's build folder, which a trial build may change with -D.
@@ -10,6 +10,15 @@ flow = "build/flow"
 synth = "$flow/synth/hoarfrost_me.v"
 def = "$flow/final/final.def"
 gds = "$flow/final/hoarfrost_me.gds"
+
+# FAULTS
+[[fault]]
+patch = "eco/faults/snapshot_answer_after_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/status_request_through_ring_reset.patch"
+fails = "bench"
 
 # MEMORIES
 [[macro]]

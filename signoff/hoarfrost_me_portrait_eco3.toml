@@ -53,6 +53,14 @@ max = 51.4
 patch = "eco/faults/record_held_without_valid.patch"
 fails = "bench"
 
+[[fault]]
+patch = "eco/faults/eco3_snapshot_answer_after_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/eco3_status_request_through_ring_reset.patch"
+fails = "bench"
+
 # MEMORIES
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
