@@ -67,11 +67,13 @@ REPAIR_DIR := $(FLOW_BUILD)/repair
 EDITS := $(DELTA_DIR)/edits.tcl
 
 $(KEYS)/delta.key: $(SYNTH_NETLIST) FORCE
-	$(call content_key,$(SYNTH_NETLIST) $(START_FINAL)/final.v $(START_FINAL)/final.def $(STD_LIB_SLOW) eco/delta.py tests/netlist/netlist.py flow/defread.py,$(ECO))
+	$(call content_key,$(SYNTH_NETLIST) $(START_FINAL)/final.v $(START_FINAL)/final.def $(STD_LIB_SLOW) eco/delta.py tests/netlist/netlist.py flow/defread.py,$(ECO) --justify-rare)
 
+# Random patterns alone matched two bits of a frame count to the wrong layout
+# nets, so the rare conditions of the changed cones are held as well.
 $(EDITS): $(KEYS)/delta.key
 	@mkdir -p $(DELTA_DIR)
-	python3 eco/delta.py --routed $(START_FINAL)/final.v --def $(START_FINAL)/final.def --synthesized $(SYNTH_NETLIST) \
+	python3 eco/delta.py --justify-rare --routed $(START_FINAL)/final.v --def $(START_FINAL)/final.def --synthesized $(SYNTH_NETLIST) \
 	  --liberty $(STD_LIB_SLOW) --prefix $(ECO) --edits $@.new --report $(DELTA_DIR)/delta.rpt
 	mv -f $@.new $@
 

@@ -18,13 +18,13 @@ start = "$start/final/final.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
 reason = "eco1 adds the frame-end decision counts and the new ID; the cells below are the old record and read-back logic of the changed register inputs, which the netlist delta leaves without loads and removes (build/eco1/delta/delta.rpt)"
 except = [
-  "_28017_", "_29241_", "_29244_", "_29247_", "_29248_", "_29249_",
-  "_29250_", "_29253_", "_29256_", "_29259_", "_29262_", "_29265_",
-  "_29272_", "_29278_", "_29282_", "_29286_", "_29290_", "_29294_",
-  "_29298_", "_29301_", "_29306_", "_29309_", "_29314_", "_29318_",
-  "_29322_", "_29325_", "_29330_", "_29335_", "_29339_", "_29343_",
-  "_29347_", "_29389_", "_29556_", "_29557_", "_29602_", "_29603_",
-  "_29606_", "_29607_", "_29608_", "_29609_",
+  "_28069_", "_29258_", "_29261_", "_29264_", "_29267_", "_29268_",
+  "_29269_", "_29270_", "_29273_", "_29277_", "_29280_", "_29284_",
+  "_29290_", "_29296_", "_29302_", "_29307_", "_29311_", "_29315_",
+  "_29319_", "_29323_", "_29327_", "_29328_", "_29331_", "_29332_",
+  "_29336_", "_29339_", "_29344_", "_29348_", "_29352_", "_29360_",
+  "_29363_", "_29367_", "_29595_", "_29596_", "_29626_", "_29627_",
+  "_29628_", "_29629_", "_29638_", "_29639_", "_29644_", "_29645_",
 ]
 
 # TARGETS OF THE ECO
