@@ -15,7 +15,7 @@ PORTRAIT_SPARE_REPORT := $(PORTRAIT_BUILD)/final/spare_check.rpt
 # 1.2's table edge by edge, and spare islands within 136 um of every row
 # point, which keeps every cell within the 150 um bound (flow/plan.py, SPARE
 # ISLANDS DESIGNED IN, gives the margins).
-portrait_SETTINGS := PLAN_SHAPE=portrait PLAN_PINS_FROM=grades/release_1_2_pins.txt SPARE_RADIUS=136
+portrait_SETTINGS := PLAN_SHAPE=portrait PLAN_PINS_FROM=grades/release_1_2_pins.txt PIN_POSITIONS= SPARE_RADIUS=136
 
 PORTRAIT_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO2_DESIGN) FLOW_BUILD=$(PORTRAIT_BUILD) \
   SIGNOFF_NAME=$(TOP)_$(PORTRAIT_NAME) FEED_POINTS=signoff/$(TOP)_$(PORTRAIT_NAME).power.toml \

@@ -138,9 +138,11 @@ $(SYNTH_NETLIST): $(KEYS)/synth.key
 
 # FLOORPLAN
 # Pin registers that a grade leaves to the placer, by name pattern, and the
-# table of pin positions that a grade takes from an earlier layout.
+# table of pin positions taken from an earlier layout. The block keeps
+# release 1.1's pins, which are release 1.2's, whatever its netlist, since
+# the chip is routed to them.
 FREE_PIN_REGISTERS ?=
-PIN_POSITIONS ?=
+PIN_POSITIONS ?= grades/release_1_2_pins.txt
 # A derivative's outline (landscape or portrait), the pin table whose order
 # its edges keep, and the reach of spare islands designed in (none: no
 # spares at the floorplan).
