@@ -63,6 +63,26 @@ class Rows:
         for row in self.rows.values():
             row["spans"].sort()
             row["x0"] = row["spans"][0][0]
+
+        # Hard placement blockages, such as the SRAMs' halos, cut the rows
+        # that they overlap even in part.
+        for blockage in design.blockages:
+            if blockage["kind"] != "placement" or blockage["soft"]:
+                continue
+            x1, y1, x2, y2 = blockage["box"]
+            for y, row in self.rows.items():
+                if y + ROW_HEIGHT <= y1 + 1e-6 or y >= y2 - 1e-6:
+                    continue
+                spans = []
+                for start, end in row["spans"]:
+                    if end <= x1 + 1e-6 or start >= x2 - 1e-6:
+                        spans.append((start, end))
+                        continue
+                    if x1 - start > 1e-6:
+                        spans.append((start, x1))
+                    if end - x2 > 1e-6:
+                        spans.append((x2, end))
+                row["spans"] = spans
         self.orient = {}
         for name, component in design.components.items():
             macro = library.macros.get(component["master"])
