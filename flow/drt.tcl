@@ -163,7 +163,69 @@ for {set round 1} {$round <= 3} {incr round} {
   route_in_detail $out/drc.rpt
   cure_antennas $out
 }
-if {$added} {
+# CLOCK RULE
+# Where the router leaves a trunk on a lower layer or at default width
+# outside pin access, the manufacturability check gives the shape. That net
+# is routed again with the shape's place blocked on its layer, for up to three
+# rounds, and the blockages are taken away afterwards.
+proc clock_rule_departures {out} {
+  global scripts
+  write_def $out/clock_rule.def
+  set report $out/clock_rule.rpt
+  file delete -force $report $out/clock_rule_departed.txt
+  catch {exec python3 $scripts/rules_check.py --def $out/clock_rule.def \
+    --lef $::env(TECH_LEF) {*}$::env(STD_LEF) {*}$::env(SRAM_LEFS) \
+    --sdc [file join [file dirname $scripts] constraints clocks.sdc] \
+    --report $report --departed $out/clock_rule_departed.txt}
+  if {![file exists $report] || ![regexp {result: (PASS|FAIL)} [exec cat $report]]} {
+    error "the manufacturability check gave no result on $out/clock_rule.def"
+  }
+  set departed {}
+  set file [open $out/clock_rule_departed.txt]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] == 6} {
+      lappend departed $line
+    }
+  }
+  close $file
+  return $departed
+}
+
+set block [ord::get_db_block]
+set rerouted 0
+for {set round 1} {$round <= 3} {incr round} {
+  set departed [clock_rule_departures $out]
+  if {![llength $departed]} {
+    break
+  }
+  set blockages {}
+  set nets {}
+  foreach item $departed {
+    lassign $item name layer x1 y1 x2 y2
+    lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [ord::microns_to_dbu [expr {$x1 - 0.2}]] [ord::microns_to_dbu [expr {$y1 - 0.2}]] \
+      [ord::microns_to_dbu [expr {$x2 + 0.2}]] [ord::microns_to_dbu [expr {$y2 + 0.2}]]]
+    if {$name ni $nets} {
+      lappend nets $name
+    }
+  }
+  global_route -start_incremental
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  route_in_detail $out/drc.rpt
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+  cure_antennas $out
+  puts "clock rule, round $round: [join $nets {, }] routed again around [llength $blockages] blocked shapes"
+  set rerouted 1
+}
+if {$added || $rerouted} {
   read_corner_wires $out
 }
 check_antennas -report_file $out/antenna.rpt

@@ -425,7 +425,9 @@ $(MANUFACTURABILITY_RPT): $(FINAL_DB) flow/rules_check.py flow/defread.py flow/l
 
 # BAD INPUT OF THE RULES CHECK
 # A small DEF with signal wires 0.21 um and 0.11 um from a clock trunk on the
-# double rule. The target fails unless the check reports exactly those two.
+# double rule, a 1 um stub of the trunk at default width and a tapered piece
+# inside the trunk's own wire. The target fails unless the check reports
+# exactly the two wires and the stub.
 .PHONY: rules-bad-input
 rules-bad-input:
 	python3 tests/rules/clock_spacing.py --lef $(TECH_LEF) $(STD_LEF) $(SRAM_LEFS) --sdc constraints/clocks.sdc \

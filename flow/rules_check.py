@@ -237,6 +237,32 @@ def wire_box(layer_width, box):
     return (box[0] - half, box[1] - half, box[2] + half, box[3] + half)
 
 
+def subtract(box, cover):
+    """The parts of box outside cover."""
+    if cover[0] >= box[2] or cover[2] <= box[0] or cover[1] >= box[3] or cover[3] <= box[1]:
+        return [box]
+    parts = []
+    if cover[0] > box[0]:
+        parts.append((box[0], box[1], cover[0], box[3]))
+    if cover[2] < box[2]:
+        parts.append((cover[2], box[1], box[2], box[3]))
+    low, high = max(box[0], cover[0]), min(box[2], cover[2])
+    if cover[1] > box[1]:
+        parts.append((low, box[1], high, cover[1]))
+    if cover[3] < box[3]:
+        parts.append((low, cover[3], high, box[3]))
+    return [part for part in parts if part[2] - part[0] > 1e-6 and part[3] - part[1] > 1e-6]
+
+
+def covered(box, covers):
+    left = [box]
+    for cover in covers:
+        left = [part for piece in left for part in subtract(piece, cover)]
+        if not left:
+            return True
+    return False
+
+
 # RULE 1: CLOCK NETS
 def clock_nets(design, library, clock_ports):
     """Trunk and branch nets: those of the clock networks that drive a cell of a tree."""
@@ -270,7 +296,7 @@ def clock_nets(design, library, clock_ports):
     return trunks, seen
 
 
-def check_clock_rule(design, library, layers, routes, rules, vias, clock_ports, departures):
+def check_clock_rule(design, library, layers, routes, rules, vias, clock_ports, departures, departed):
     """Layers, widths and tapers of the trunks, and their shapes outside pin access on the rule's layers."""
     trunks, network = clock_nets(design, library, clock_ports)
     measured = []
@@ -299,20 +325,32 @@ def check_clock_rule(design, library, layers, routes, rules, vias, clock_ports, 
             else:
                 component = design.components[owner]
                 zones.append(grow(placed_box(component, library.macros[component["master"]]), PIN_ACCESS))
-        for layer, box, taper in wiring["segments"] + wiring["patches"]:
-            if (layer not in CLOCK_LAYERS or taper) and not inside(box, zones):
-                reason = "tapered to default width" if layer in CLOCK_LAYERS else f"on {layer}"
-                departures.append(("clock", f"{name}: {box[2] - box[0] + box[3] - box[1]:.2f} um {reason} at "
-                                            f"({box[0]:.2f}, {box[1]:.2f}), beyond pin access"))
-
-        # Shapes held to the rule's spacing
-        # A tapered wire outside pin access is a departure already, so only
-        # the wires at the rule's width are measured.
+        # Shapes at the rule's width
         shapes = [(layer, wire_box(rule[layer][0], box)) for layer, box, taper in wiring["segments"]
                   if layer in CLOCK_LAYERS and layer in rule and not taper]
         shapes += [(layer, box) for layer, box, taper in wiring["patches"] if layer in CLOCK_LAYERS and not taper]
         shapes += [(layer, (x + rect[0], y + rect[1], x + rect[2], y + rect[3])) for via, x, y, taper in wiring["vias"]
                    if not taper for layer, rects in vias.get(via, {}).items() if layer in CLOCK_LAYERS for rect in rects]
+
+        # Layers and tapers
+        # The router writes a short tapered piece where a wide wire meets a
+        # via off its centre line. A tapered piece that lies wholly inside the
+        # net's own wide wires and via pads adds no metal, so it is not counted.
+        pads = [(layer, (x + rect[0], y + rect[1], x + rect[2], y + rect[3])) for via, x, y, taper in wiring["vias"]
+                for layer, rects in vias.get(via, {}).items() if layer in CLOCK_LAYERS for rect in rects]
+        for index, (layer, box, taper) in enumerate(wiring["segments"] + wiring["patches"]):
+            if (layer not in CLOCK_LAYERS or taper) and not inside(box, zones):
+                metal = wire_box(layers[layer]["width"], box) if index < len(wiring["segments"]) else box
+                if layer in CLOCK_LAYERS and covered(metal, [shape for on, shape in shapes + pads if on == layer]):
+                    continue
+                reason = "tapered to default width" if layer in CLOCK_LAYERS else f"on {layer}"
+                departures.append(("clock", f"{name}: {box[2] - box[0] + box[3] - box[1]:.2f} um {reason} at "
+                                            f"({box[0]:.2f}, {box[1]:.2f}), beyond pin access"))
+                departed.append((name, layer, metal))
+
+        # Shapes held to the rule's spacing
+        # A tapered wire outside pin access is a departure already, so only
+        # the wires at the rule's width are measured.
         for layer, box in shapes:
             if not inside(box, zones):
                 spacing = rule.get(layer, (0, None))[1] or CLOCK_FACTOR * spacing_for(layers[layer], layers[layer]["width"], 0)
@@ -513,6 +551,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--sdc", nargs="+", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--departed", help="write the net, layer and box of each trunk shape off the rule's layers or width")
     args = parser.parse_args()
 
     library = read_all(args.lef)
@@ -525,8 +564,9 @@ def main():
     clock_ports = sorted({port for path in args.sdc for port in
                           re.findall(r"create_clock\b[^\n]*\[get_ports\s+\{?(\w+)\}?\]", open(path).read())})
 
-    departures = []
-    trunks, network, measured = check_clock_rule(design, library, layers, routes, rules, vias, clock_ports, departures)
+    departures, departed = [], []
+    trunks, network, measured = check_clock_rule(design, library, layers, routes, rules, vias, clock_ports, departures,
+                                                 departed)
     others = layer_shapes(design, library, layers, routes, rules, vias, port_shapes(text, design.units),
                           macro_shapes(args.lef[1:], CLOCK_LAYERS), CLOCK_LAYERS)
     clock_shapes = check_clock_spacing(measured, others, departures)
@@ -557,13 +597,17 @@ def main():
         "special wiring, ports, and cell pins and obstructions). The distance is edge to edge between rectangles, and",
         "euclidean between the nearest corners where the rectangles do not face each other. It must reach the",
         "distance that the net's non-default rule gives for the layer. Each trunk shape is reported once per other",
-        "net, at the middle of the nearest gap.",
+        "net, at the middle of the nearest gap. A tapered piece that lies wholly inside the net's own wires at the",
+        "rule's width and via pads adds no metal and is not counted.",
         "",
     ]
     lines += [f"{kind}: {text}" for kind, text in departures]
     lines.append(f"result: {'FAIL' if departures else 'PASS'}, {len(departures)} departures")
     with open(args.report, "w") as out:
         out.write("\n".join(lines) + "\n")
+    if args.departed:
+        with open(args.departed, "w") as out:
+            out.writelines(f"{name} {layer} {box[0]:.3f} {box[1]:.3f} {box[2]:.3f} {box[3]:.3f}\n" for name, layer, box in departed)
     print("\n".join(lines[:shown] + lines[-1:]))
     sys.exit(1 if departures else 0)
 

@@ -14,6 +14,10 @@ TRUNK_X = 12000
 SIGNALS = [("sig_near", 12510, 40000, 50000), ("sig_close", 11590, 40000, 50000), ("sig_clear", 12720, 60000, 70000)]
 EXPECTED = {"sig_near": "0.210", "sig_close": "0.110"}
 
+# Two tapered pieces of the trunk: one inside its own wide wire, which adds no
+# metal, and a 1 um stub at default width, which departs.
+EXPECTED_TAPER = "clock: clk_trunk: 1.00 um tapered to default width at (11.00, 30.00), beyond pin access"
+
 
 def bad_def():
     width, height = 60000, 100000
@@ -53,7 +57,9 @@ def bad_def():
         f"    - core_clk ( PIN core_clk ) ( clkbuf_root A ) + USE CLOCK + NONDEFAULTRULE {RULE}",
         "      + ROUTED Metal4 ( 10560 360 ) ( * 15120 ) ;",
         f"    - clk_trunk ( clkbuf_root X ) ( clkbuf_leaf A ) + USE CLOCK + NONDEFAULTRULE {RULE}",
-        f"      + ROUTED Metal4 ( {TRUNK_X} 18000 ) ( * 83000 ) ;",
+        f"      + ROUTED Metal4 ( {TRUNK_X} 18000 ) ( * 83000 )",
+        f"      NEW Metal4 TAPER ( {TRUNK_X} 17900 ) ( * 18000 )",
+        f"      NEW Metal4 TAPER ( {TRUNK_X} 30000 ) ( {TRUNK_X - 1000} * ) ;",
     ]
     for name, x, low, high in SIGNALS:
         lines += [f"    - {name} + USE SIGNAL", f"      + ROUTED Metal4 ( {x} {low} ) ( * {high} ) ;"]
@@ -76,7 +82,7 @@ def main():
     status = subprocess.call([sys.executable, CHECK, "--def", def_path, "--lef", *args.lef, "--sdc", *args.sdc,
                               "--report", report], stdout=subprocess.DEVNULL)
 
-    # Exactly the two close wires must depart
+    # Exactly the two close wires and the stub must depart
     departures = [line for line in open(report) if re.match(r"^(clock|spacing|padding|tracks): ", line)]
     found = {}
     for line in departures:
@@ -86,14 +92,15 @@ def main():
     problems = []
     if status != 1:
         problems.append(f"the check exited with {status}, not 1")
-    if found != EXPECTED or len(departures) != len(EXPECTED):
-        problems.append(f"expected the departures {EXPECTED}, the report has:\n" + "".join(departures))
+    tapers = [line.rstrip() for line in departures if line.startswith("clock: ")]
+    if found != EXPECTED or tapers != [EXPECTED_TAPER] or len(departures) != len(EXPECTED) + 1:
+        problems.append(f"expected the departures {EXPECTED} and {EXPECTED_TAPER}, the report has:\n" + "".join(departures))
     for line in departures:
         print(line.rstrip())
     if problems:
         print("\n".join(problems))
         sys.exit(1)
-    print(f"clock spacing: {len(departures)} departures found as expected in {def_path}")
+    print(f"clock rule: {len(departures)} departures found as expected in {def_path}")
 
 
 if __name__ == "__main__":
