@@ -21,10 +21,11 @@ except = [
   "_28069_", "_29258_", "_29261_", "_29264_", "_29267_", "_29268_",
   "_29269_", "_29270_", "_29273_", "_29277_", "_29280_", "_29284_",
   "_29290_", "_29296_", "_29302_", "_29307_", "_29311_", "_29315_",
-  "_29319_", "_29323_", "_29327_", "_29328_", "_29331_", "_29332_",
-  "_29336_", "_29339_", "_29344_", "_29348_", "_29352_", "_29360_",
-  "_29363_", "_29367_", "_29595_", "_29596_", "_29626_", "_29627_",
-  "_29628_", "_29629_", "_29638_", "_29639_", "_29644_", "_29645_",
+  "_29319_", "_29323_", "_29326_", "_29327_", "_29328_", "_29331_",
+  "_29336_", "_29339_", "_29344_", "_29348_", "_29360_", "_29363_",
+  "_29367_", "_29595_", "_29596_", "_29626_", "_29627_", "_29628_",
+  "_29629_", "_29638_", "_29639_", "_29644_", "_29645_", "remap11368",
+  "remap11394", "remap11395",
 ]
 
 # TARGETS OF THE ECO
