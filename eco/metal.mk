@@ -110,7 +110,9 @@ ifneq ($(filter $(ECO),$(ECO2_NAME) eco3),)
 # eco2 and eco3 change Metal1 to Metal4. Nets that gain loads may run on
 # Metal5, and the router keeps a net's wires only within its range, so its
 # range takes Metal5 in, while nets are routed anew or cut back only within
-# Metal1 to Metal4. Sign-off holds Metal5 and above unchanged.
+# Metal1 to Metal4. The global router gets no capacity above Metal4, and the
+# route fails where a net gains wiring there. Sign-off holds Metal5 and above
+# unchanged.
 MAP_LAYERS := Metal1-Metal4
 METAL_LAYERS := Metal1-Metal5
 DELTA_DIR := $(FLOW_BUILD)/delta
@@ -151,12 +153,13 @@ endif
 # ROUTING OF THE CHANGED NETS
 $(KEYS)/route.key: $(METAL_CHANGES)/patched.def FORCE
 	$(call content_key,$(METAL_CHANGES)/patched.def $(METAL_CHANGES)/nets.txt $(METAL_CHANGES)/extend.txt $(METAL_CHANGES)/reroute.txt $(METAL_CHANGES)/trim.txt \
-	  $(START_FINAL)/final.def $(ROUTE_LEFS) eco/route_nets.py eco/route_nets.tcl flow/defread.py flow/lef.py flow/rules_check.py,$(LAYOUT_VERSION) $(THREADS) $(METAL_LAYERS))
+	  $(START_FINAL)/final.def $(ROUTE_LEFS) eco/route_nets.py eco/route_nets.tcl flow/defread.py flow/lef.py flow/rules_check.py,$(LAYOUT_VERSION) $(THREADS) $(METAL_LAYERS) $(MAP_LAYERS))
 
 $(ROUTE_DIR)/routed.def: $(KEYS)/route.key
 	@mkdir -p $(ROUTE_DIR)
 	python3 eco/route_nets.py --def $(METAL_CHANGES)/patched.def --nets $(METAL_CHANGES)/nets.txt \
 	  --extend $(METAL_CHANGES)/extend.txt --reroute $(METAL_CHANGES)/reroute.txt --trimmed $(METAL_CHANGES)/trim.txt --layers $(METAL_LAYERS) \
+	  $(if $(MAP_LAYERS),--new-layers $(MAP_LAYERS)) \
 	  --lef $(ROUTE_LEFS) --work $(ROUTE_DIR)/work --out $@ --router "$(ROUTE_COMMAND)" --reference $(START_FINAL)/final.def \
 	  > $(ROUTE_DIR)/route.log 2>&1 || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
 

@@ -536,6 +536,13 @@ def write_scratch(design, job, technology, path, targets, margin):
     return len(held), covers
 
 
+def closed_shapes(block, technology, closed):
+    """Metal boxes and via pads of a net's wiring on the closed layers."""
+    header, wiring = split_block(block)
+    boxes, vias = wiring_shapes(parse_wiring(wiring), header_info(header)["rule"], technology)
+    return {(layer,) + tuple(box) for layer, box in boxes + technology.via_shapes(vias) if layer in closed}
+
+
 def wiring_layers(wiring, technology, wires_only=False):
     """Layers of the wiring: all of them, or only those of wires between points."""
     layers = set()
@@ -816,6 +823,8 @@ def main():
     parser.add_argument("--reroute", help="nets whose wiring is dropped and routed anew, within the layer range")
     parser.add_argument("--extend", help="nets whose wiring stays and is only added to")
     parser.add_argument("--layers", default="Metal1-Metal4")
+    parser.add_argument("--new-layers", help="layer range of the wiring that the router adds, where the range above "
+                        "only keeps existing wiring")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cells' and macros'")
     parser.add_argument("--work", required=True)
     parser.add_argument("--out", required=True)
@@ -872,14 +881,40 @@ def main():
             script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "route_nets.tcl")
             environment = dict(os.environ, ROUTE_LEFS=" ".join(args.lef), ROUTE_DEF=scratch_path, ROUTE_LAYERS=args.layers,
                                ROUTE_DIR=args.work, ROUTE_NETS=names_path, ROUTE_OUT=routed_path)
-            log = os.path.join(args.work, "route.log")
-            begun = time.time()
-            with open(log, "w") as file:
-                status = subprocess.call(shlex.split(args.router) + [script], env=environment, stdout=file, stderr=subprocess.STDOUT)
-            print(f"router: exit {status} after {time.time() - begun:.1f} s, log {log}")
-            if status != 0:
-                sys.stdout.write("".join(open(log).readlines()[-20:]))
-                raise Failure("the router failed")
+            closed = []
+            if args.new_layers:
+                closed = [layer for layer in allowed if layer not in technology.layer_range(args.new_layers)]
+                environment["ROUTE_CLOSED"] = " ".join(closed)
+            # The detailed router leaves its guides where it must, so new wiring
+            # that it puts on a closed layer is blocked there and the nets are
+            # routed again, for up to three rounds.
+            blocked_path = os.path.join(args.work, "closed_blocked.txt")
+            blocked = []
+            for attempt in range(1, 4):
+                with open(blocked_path, "w") as file:
+                    file.writelines(f"{layer} {x1} {y1} {x2} {y2}\n" for layer, x1, y1, x2, y2 in blocked)
+                environment["ROUTE_CLOSED_BOXES"] = blocked_path
+                log = os.path.join(args.work, "route.log")
+                begun = time.time()
+                with open(log, "w") as file:
+                    status = subprocess.call(shlex.split(args.router) + [script], env=environment, stdout=file, stderr=subprocess.STDOUT)
+                print(f"router: exit {status} after {time.time() - begun:.1f} s, log {log}")
+                if status != 0:
+                    sys.stdout.write("".join(open(log).readlines()[-20:]))
+                    raise Failure("the router failed")
+                if not closed:
+                    break
+                routed_scratch = DefText(routed_path)
+                gained = []
+                for name in job.listed:
+                    added = closed_shapes(routed_scratch.block(name), technology, closed) - \
+                        closed_shapes(design.block(name), technology, closed)
+                    gained += [(layer, x1 - 100, y1 - 100, x2 + 100, y2 + 100) for layer, x1, y1, x2, y2 in sorted(added)]
+                    if added:
+                        print(f"router: {name} gained {len(added)} shapes on {' '.join(closed)}, blocked for the next round")
+                if not gained or attempt == 3:
+                    break
+                blocked += gained
 
         if args.stage in ("all", "splice"):
             summary = router_summary(os.path.join(args.work, "route.summary"))
@@ -910,6 +945,13 @@ def main():
             output = DefText(checked)
             reference = DefText(args.reference) if args.reference else None
             problems, same = check_output(design, output, job, technology, macros, reference, read_names(args.trimmed))
+            if args.new_layers:
+                fresh = set(technology.layer_range(args.new_layers))
+                for name in job.listed:
+                    before = wiring_layers(split_block(design.block(name))[1], technology)
+                    added = wiring_layers(split_block(output.block(name))[1], technology) - before - fresh
+                    if added:
+                        problems.append(f"{name} gained wiring on {' '.join(sorted(added))}, outside {args.new_layers}")
             for problem in problems:
                 print(f"error: {problem}")
             if problems:

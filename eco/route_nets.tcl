@@ -34,7 +34,22 @@ if {[info exists ::env(ROUTE_CHECK)] && $::env(ROUTE_CHECK)} {
   }
 
   # GLOBAL ROUTE
+  # Layers closed to new wiring get no capacity, and the places where an
+  # earlier round put new wiring on them are blocked.
   set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
+  if {[info exists ::env(ROUTE_CLOSED)]} {
+    foreach layer $::env(ROUTE_CLOSED) {
+      set_global_routing_layer_adjustment $layer 1.0
+    }
+    set file [open $::env(ROUTE_CLOSED_BOXES)]
+    foreach line [split [read $file] \n] {
+      if {[llength $line] == 5} {
+        lassign $line layer x1 y1 x2 y2
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+      }
+    }
+    close $file
+  }
   global_route -verbose
 
   # DETAILED ROUTE
