@@ -93,7 +93,15 @@ diff -ruN -x __pycache__ base/rtl/ring_regs.sv src/rtl/ring_regs.sv
 diff -ruN -x __pycache__ base/tb/hoarfrost_me_tb.sv src/tb/hoarfrost_me_tb.sv
 --- a/tb/hoarfrost_me_tb.sv
 +++ b/tb/hoarfrost_me_tb.sv
-@@ -144,6 +144,52 @@
+@@ -92,6 +92,7 @@
+   int unsigned  snapshot_reset_delay;
+   int unsigned  snapshot_reset_cycles;
+   int unsigned  ring_reset_holds;
++  bit           first_ring_reset_done;
+   bit           ring_read_pending;              // a started read has not returned yet
+   logic [7:0]   burst_addresses[$];             // reads queued for the next burst
+   logic [31:0]  burst_expected[$];
+@@ -144,6 +145,52 @@
    bit              timed_write_pending;
    int              timed_trials[$];             // per timed frame: its edge, plus TIMED_EDGES for HOLD
  
@@ -146,7 +154,7 @@ diff -ruN -x __pycache__ base/tb/hoarfrost_me_tb.sv src/tb/hoarfrost_me_tb.sv
    // WATCHDOG STATE
    int unsigned     idle_cycles;
    longint unsigned last_progress;
-@@ -398,6 +444,292 @@
+@@ -398,6 +445,292 @@
      timed_write_pending = 1'b0;
    endtask
  
@@ -439,7 +447,35 @@ diff -ruN -x __pycache__ base/tb/hoarfrost_me_tb.sv src/tb/hoarfrost_me_tb.sv
    // SCRIPT RUNNER
    initial begin : script_runner
      logic [127:0] word;
-@@ -766,6 +1098,12 @@
+@@ -441,16 +774,22 @@
+ 
+     // Both resets fall before the first clock edge, so that an asynchronous
+     // reset acts even from a random start whose pins already read low.
++    // The first ring reset is joined through a flag: the simulator splits this
++    // long block into several C++ functions and can lose a fork's join state
++    // across the split.
+     #1;
+     core_rst_n = 1'b0;
++    first_ring_reset_done = 1'b0;
+     fork
+-      hold_ring_reset(4);
+       begin
+-        repeat (8) @(posedge core_clk);
+-        #(random_phase());
+-        core_rst_n = 1'b1;
++        hold_ring_reset(4);
++        first_ring_reset_done = 1'b1;
+       end
+-    join
++    join_none
++    repeat (8) @(posedge core_clk);
++    #(random_phase());
++    core_rst_n = 1'b1;
++    wait (first_ring_reset_done);
+     $display("case %s: seed %0d, core_clk %0.3f ns", case_directory, seed, core_period_ns);
+ 
+     no_gap = 1'b1;
+@@ -766,6 +1105,12 @@
        @(negedge core_clk);
      waiting_on_dut = 1'b0;
      repeat (DRAIN_CYCLES) @(posedge core_clk);
