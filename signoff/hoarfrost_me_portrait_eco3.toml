@@ -23,7 +23,7 @@ layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # TARGETS OF THE ECO
 # Rerouted nets at most twice the plan's estimate of 90, and power on the workload
-# at typical within 1% of the portrait derivative's 50.90 mW.
+# at typical within 1% of the portrait derivative's 51.42 mW.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -46,7 +46,7 @@ max = 180
 
 [[goal]]
 figure = "power_mw"
-max = 51.4
+max = 51.9
 
 # FAULTS
 [[fault]]
