@@ -29,14 +29,14 @@ bench: $(MEND_BUILD)/source.mk
 	cd $(MEND_SOURCE) && BUILD_DIR=$(abspath build/bench/verilator) tb/run.sh all
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out $(SIGNOFF_OUT)/function
 
 # RELEASE
 # Release 1.1's level and its sign-off, the eco1 ECO's, the 160 MHz grade's,
 # the spares layout's, eco2's, the portrait derivative's and eco3's on it.
-# Releases 1.1 to 1.5 must rebuild to the final DEFs that were signed off,
-# the grade's pin table must be release 1.2's, and eco3's mapping must stop
-# on a delta that the islands cannot hold.
+# The six levels before eco3 must rebuild to release 1.7's final DEFs
+# (signoff/release_defs.sha256), the grade's pin table must be release 1.2's,
+# and eco3's mapping must stop on a delta that the islands cannot hold.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-level || status=1; \
