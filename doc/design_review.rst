@@ -680,6 +680,76 @@ route's Via4, Metal5 and top metal statements were identical to the portrait's.
      - The fault patch is committed with the configuration.
      - sign-off ``faults`` in the release run and in CI (``make eco3-function``)
 
+For release 1.7 two faults of the ring's handshakes and two checks weaker than the
+rules were found on release 1.6 (R65 to R68), each with a failing case. One review of
+the mend by a reviewer who had no part in it gave two more (R69, R70).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R65
+     - A core reset of one core cycle during a snapshot transfer, with the next
+       frame's ``cap_tuser`` waiting: the ring half, on the ring reset alone, never
+       saw the request fall and answered it after the reset, and the core took that
+       answer for the next frame, whose set was loaded 7.1 ns before its acceptance
+       (a ``REF_BASE`` write missed it).
+     - major
+     - The ring half of the snapshot handshake takes ``core_running``, the ring's view
+       of either reset, as the status handshake's ring half does.
+     - run ``core_reset`` with ``+snapshot_cut`` (32 reset positions, 64 trials);
+       fault ``snapshot_answer_after_core_reset``
+   * - R66
+     - A ring reset held over a frame end: the core's status request stayed up with
+       its holding register loaded before the reset, and the first read after bit 21
+       fell gave the count from 33 ``ring_clk`` cycles before.
+     - major
+     - The core drops its status request while it sees the ring in reset, so the
+       holding register loads again before the ring half leaves reset.
+     - run ``core_reset`` with ``+status_reload`` (four reset timings, 52 reads);
+       fault ``status_request_through_ring_reset``
+   * - R67
+     - The clock rule's spacing was never measured: a signal wire 0.21 or 0.11 um
+       from a trunk passed. The metal-only router held the trunks without their
+       rule, and release 1.6's eco3 had four wires 0.216 to 0.326 um from trunks.
+     - major
+     - The check measures each trunk shape against other nets' shapes on its layer,
+       and the router keeps the trunks grown by the rule's extra spacing.
+     - ``make rules-bad-input`` in CI; the manufacturability check on every level
+   * - R68
+     - The reset crossing from ``u_ring_reset.second_stage`` named no destination, so
+       it accepted any functional crossing from that register.
+     - minor
+     - The entry names ``u_ring.u_ring_running_sync.first_stage``.
+     - sign-off ``crossings`` on every level
+   * - R69
+     - With the mend, the first ``cap_tuser`` acceptance in the first ring cycle after
+       a ring reset alone waits for ``core_running``, two ring edges later: the load
+       came 4.81 ``ring_clk`` cycles after the acceptance at 133 MHz and 4.83 at 160
+       MHz, against the interface's 4.
+     - minor
+     - The interface gives 5 cycles for the first acceptance after a core or ring
+       reset. The rule of writing 8 cycles after an acceptance still holds.
+     - the review's sweep (186 trials at each clock, scratch bench); no bench run
+       measures the latency
+   * - R70
+     - ``snapshot_load`` now comes from registers that ``core_running`` resets at once,
+       and feeds the enable of the holding registers' clock gate and the input of
+       ``snapshot_loaded``, which only the ring reset clears. A core reset that falls
+       tens of picoseconds before a load edge can set ``snapshot_loaded`` without
+       clocking the holding registers, or clock them in part. With ``HOLD`` set before
+       the first load since a ring reset, later frames then run with a set from
+       before the ring reset.
+     - minor
+     - None in release 1.7 (found during its release run). Setting ``snapshot_loaded``
+       from the gated clock itself would tie the flag to the load.
+     - open (README, Open points); reasoned, not simulated
+
 Lesser points were settled in the specification: error responses on the fabric, the
 first ring cycle after a reset, ``core_rst_n`` as the AXI ARESETn, cursor shape writes
 in mid-frame, short and long macroblocks, the frame end after an early ``cap_tuser``,

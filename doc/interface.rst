@@ -212,7 +212,7 @@ Configuration snapshot
 The core asks for a snapshot of registers 0x01 to 0x05 and 0x08 to 0x0f when a
 ``cap_tuser`` beat is accepted, and the whole frame runs with it. The ring side
 loads its holding registers within 4 ``ring_clk`` cycles of that acceptance, within 5
-for the first acceptance after a core reset, or within 7 when the previous
+for the first acceptance after a core or ring reset, or within 7 when the previous
 ``cap_tuser`` beat was accepted less than 8 ``ring_clk`` cycles before. The load comes
 at the second ``ring_clk`` edge after the acceptance or later, and ``cap_tready`` stays
 low from the acceptance until the snapshot is in the core. A ring
