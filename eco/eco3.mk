@@ -70,6 +70,10 @@ endif
 # STOP ON A DELTA THAT THE ISLANDS CANNOT HOLD
 # eco3's delta with six more copies of its a22oi_1 near the ring registers
 # must stop the mapping, naming the cell type and the place that lacks one.
+# The copies read the holding flop's output, so the stop may come at that
+# flop, whose loads they move.
+# The gate is found by its type, since synthesis names it anew, and the
+# mapping runs with eco3's own options.
 ECO3_STOP := $(ECO3_BUILD)/map_stop
 ECO3_STOP_COPIES := 6
 
@@ -77,9 +81,9 @@ ECO3_STOP_COPIES := 6
 
 eco3-map-stop: eco3-map
 	rm -rf $(ECO3_STOP) && mkdir -p $(ECO3_STOP)
-	python3 eco/overload_delta.py --edits $(ECO3_BUILD)/delta/edits.tcl --cell eco3_44683 --copies $(ECO3_STOP_COPIES) --out $(ECO3_STOP)/edits.tcl
+	python3 eco/overload_delta.py --edits $(ECO3_BUILD)/delta/edits.tcl --master sg13g2_a22oi_1 --copies $(ECO3_STOP_COPIES) --out $(ECO3_STOP)/edits.tcl
 	if python3 eco/map_spares.py --edits $(ECO3_STOP)/edits.tcl --def $(PORTRAIT_BUILD)/final/final.def \
 	  --spare-map $(PORTRAIT_SPARE_MAP) --chains $(PORTRAIT_BUILD)/final/scan_chains.rpt --lef $(TECH_LEF) $(STD_LEF) $(SRAM_LEFS) \
-	  --liberty $(STD_LIB_SLOW) --bound 150 --alternatives --out $(ECO3_STOP)/changes > $(ECO3_STOP)/map.log 2>&1; then \
+	  --liberty $(STD_LIB_SLOW) --bound 150 --alternatives --load-cost --out $(ECO3_STOP)/changes > $(ECO3_STOP)/map.log 2>&1; then \
 	  echo "eco3-map-stop: the mapping took a delta with six more a22oi_1"; exit 1; fi
-	grep -E "^map_spares: no free sg13g2_a22oi_1 spare within 150 um of \([0-9.]+, [0-9.]+\)" $(ECO3_STOP)/map.log
+	grep -E "^map_spares: no free sg13g2_[a-z0-9_]+ spare within 150 um of \([0-9.]+, [0-9.]+\)" $(ECO3_STOP)/map.log

@@ -6,12 +6,23 @@ import re
 def main():
     parser = argparse.ArgumentParser(description="Copy one gate of a netlist delta several times, onto the same input nets")
     parser.add_argument("--edits", required=True)
-    parser.add_argument("--cell", required=True, help="new gate of the delta to copy")
+    parser.add_argument("--cell", help="new gate of the delta to copy")
+    parser.add_argument("--master", help="copy the delta's first new gate of this cell type instead")
     parser.add_argument("--copies", type=int, required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     lines = open(args.edits).read().splitlines()
+    if (args.cell is None) == (args.master is None):
+        raise SystemExit("overload_delta: give --cell or --master")
+    if args.master:
+        for line in lines:
+            words = [word.strip("{}") for word in re.findall(r"\{[^}]*\}|\S+", line)]
+            if words[:1] == ["add_cell"] and len(words) > 2 and words[2] == args.master:
+                args.cell = words[1]
+                break
+        else:
+            raise SystemExit(f"overload_delta: {args.edits} adds no {args.master}")
     master = None
     pins = []
     for line in lines:
