@@ -786,3 +786,57 @@ of each run stands beside this table.
      - --
      - --
      - 2.446
+   * - 19_release_1_7 (project build)
+     - 0a4a956 + eco1, eco2, eco3
+     - every level to GDS on the mended copies; eco1's edit proof failed until its
+       delta held rare conditions, the spares stage stopped on a tie under an SRAM
+       halo, the grade's trunks departed until the clock rule mend, eco2's frozen
+       layers failed on a new Metal5 net until new wiring kept below Metal5, eco3's
+       power build failed until the bench joined by a flag; then every check but drc,
+       lvs, gatesim, coverage, mutants and faults passed with --record on all seven
+       levels
+     - 4
+     - 34,577
+     - +0.988
+     - 0
+     - +0.080
+     - 7
+     - 0
+     - 2.451
+   * - 19_release_1_7 (release run of b724d9e)
+     - b724d9e
+     - make signoff from a clean checkout: SIGNOFF PASS with the release bars on all
+       seven levels, the six earlier DEFs equal to signoff/release_defs.sha256, but
+       eco3-map-stop failed on eco3's old gate name; 5,421 s, exit 2
+     - 4
+     - 34,577
+     - +0.988
+     - 0
+     - +0.080
+     - 7
+     - 0
+     - 2.451
+   * - 19_release_1_7 (release run of fc255b2)
+     - fc255b2
+     - make signoff from a clean checkout: SIGNOFF PASS with the release bars on all
+       seven levels, every own check and eco3-map-stop passing, all seven final DEFs
+       byte-identical to the project build's; 4,567 s, exit 0
+     - 4
+     - 34,577
+     - +0.988
+     - 0
+     - +0.080
+     - 7
+     - 0
+     - 2.451
+   * - 19_release_1_7 (CI on fc255b2)
+     - fc255b2
+     - .ci/run on a clean clone with an empty HOME: passed in 822 s
+     - 4
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2.451
