@@ -63,4 +63,31 @@ release-defs:
 	diff build/release_1_2_pins.txt grades/release_1_2_pins.txt
 
 # CONTINUOUS INTEGRATION
-ci: model-check cases-check rules-bad-input function eco-cases-check eco-function eco2-cases-check eco2-function eco3-cases-check eco3-function flow early grade-function grade-flow grade-latency portrait-flow
+# The model, the cases and every copy of the sources come first. Then the
+# function checks and the layout flows run side by side, since the checks are
+# mostly single-threaded simulation; the checks' output follows the flows'.
+# A lane that fails, or whose status is missing, fails the target.
+CI_CHECKS := rules-bad-input function eco-cases-check eco-function eco2-cases-check eco2-function \
+  eco3-cases-check eco3-function grade-function grade-latency
+CI_LAYOUT := flow early grade-flow portrait-flow
+CI_DIR := build/ci
+
+.PHONY: ci-checks ci-layout
+
+ci: model-check cases-check
+	$(MAKE) --no-print-directory $(ECO_DESIGN) $(ECO2_DESIGN) $(ECO3_DESIGN) $(GRADE_DESIGN)
+	@mkdir -p $(CI_DIR) && rm -f $(CI_DIR)/checks.rc $(CI_DIR)/checks.log
+	@( $(MAKE) --no-print-directory ci-checks > $(CI_DIR)/checks.log 2>&1; echo $$? > $(CI_DIR)/checks.rc ) & \
+	status=0; \
+	$(MAKE) --no-print-directory ci-layout || status=1; \
+	wait; \
+	echo "== function checks, run beside the layout flows ($(CI_DIR)/checks.log) =="; \
+	cat $(CI_DIR)/checks.log; \
+	checks=$$(cat $(CI_DIR)/checks.rc 2> /dev/null); \
+	echo "function checks: exit $${checks:-missing}"; \
+	[ "$$checks" = 0 ] || status=1; \
+	exit $$status
+
+ci-checks: $(CI_CHECKS)
+
+ci-layout: $(CI_LAYOUT)

@@ -106,8 +106,8 @@ include tools/tools.mk
 # when they differ, so its date moves only with the content.
 define content_key
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(1)); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.$$$$.new; { sha256sum $(sort $(1)); echo '$(2)'; } > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 .PHONY: synth floorplan place check-place cursor-inputs equivalence flow early cts grt drt final gds views manufacturability signoff-level FORCE
