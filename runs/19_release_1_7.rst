@@ -274,6 +274,18 @@ against 223), which meets the plan's 35,000. eco3 now uses 22 spares of 8 island
 
 ``.ci/run`` on a clean clone of fc255b2 with an empty HOME passed in 822 s.
 
+On the machine that replaced that one (15 cores at 2.0 GHz), ``make signoff`` from a
+clean checkout of c7f2d11 (fc255b2 with the records above) with ``build`` on an empty
+cache folder ended with ``MAKE SIGNOFF EXIT 0`` after 10,381 s: SIGNOFF PASS on all
+seven levels with the passed counts of the table above, every ``report.json`` verdict
+PASS, release true, nothing left out, the six earlier final DEFs matched, eco3's final
+DEF is the same (05d4b88f…), and eco1's setup, hold and power read +0.971 ns, +0.079
+ns and 50.16 mW again. There ``.ci/run`` on a clean clone of c7f2d11 passed in 1,253 s,
+over the 20 minutes allowed, with the function checks and the three flows one after
+the other. From 06a0aa3 on, ``make ci`` writes the source copies first and then runs
+the function checks beside the flows; ``.ci/run`` on a clean clone of 06a0aa3 passed in
+940 s.
+
 Not run or open
 ---------------
 

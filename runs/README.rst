@@ -840,3 +840,37 @@ of each run stands beside this table.
      - --
      - --
      - 2.451
+   * - 19_release_1_7 (release run of c7f2d11, replaced machine)
+     - c7f2d11
+     - make signoff from a clean checkout: SIGNOFF PASS with the release bars on all
+       seven levels, the same seven final DEFs; 10,381 s, exit 0
+     - 4
+     - 34,577
+     - +0.988
+     - 0
+     - +0.080
+     - 7
+     - 0
+     - 2.451
+   * - 19_release_1_7 (CI on c7f2d11, replaced machine)
+     - c7f2d11
+     - .ci/run on a clean clone with an empty HOME: passed, but in 1,253 s, over 20 minutes
+     - 4
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2.451
+   * - 19_release_1_7 (CI on 06a0aa3, checks beside the flows)
+     - 06a0aa3
+     - .ci/run on a clean clone with an empty HOME: passed in 940 s
+     - 4
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2.451

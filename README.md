@@ -26,9 +26,12 @@ record of each run that decided something in `runs/`.
 
 Release 1.7 (commit fc255b2) is signed off: its `make signoff` from a clean checkout rebuilt every
 level, gave `SIGNOFF PASS` with the release bars and the lock on all seven, and every
-own check passed (76 minutes, `runs/19_release_1_7.rst`). `.ci/run` on a clean clone
-of fc255b2 with an empty HOME passed in 13 minutes 42 seconds. Commits after fc255b2
-change documents, the run table, the sign-off excerpt and the picture.
+own check passed (76 minutes, `runs/19_release_1_7.rst`). The same `make signoff` on a
+clean checkout of c7f2d11, on a replaced and slower machine, passed again on all seven
+levels with the same seven final DEFs (173 minutes). Commits after fc255b2 change
+documents, the run table, the sign-off excerpt, the picture and CI: `make ci` runs its
+function checks beside its layout flows, and `.ci/run` on a clean clone of 06a0aa3 with
+an empty HOME passed in 940 s (1,253 s one after the other at c7f2d11).
 
 It mends two reset hazards of the register ring's crossings, in every function that a
 level carries, by a patch on a copy of release 1.1's sources
