@@ -99,7 +99,9 @@ cases check, the manufacturability check on its bad input (`make rules-bad-input
 sign-off's function checks on each set of sources (the table's CI column), and three levels through global placement with their checks, the proof of
 the placed netlist against the RTL and the early sign-off. CI builds no routed
 layout, so routing, the spare mapping and its stop on an overloaded delta (`make
-eco3-map-stop`) run only in `make signoff`.
+eco3-map-stop`) run only in `make signoff`. After the model, the cases and the source
+copies, the function checks run beside the layout flows, and their log
+(`build/ci/checks.log`) is printed when the flows end.
 
 `make signoff` builds every level below to GDS and its views and runs `signoff run
 signoff/LEVEL.toml --release` on each, with the own checks: the clock report at slow
