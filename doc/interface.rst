@@ -221,7 +221,9 @@ reaches the next frame. One that starts earlier may reach this frame or the next
 software writes the next frame's registers only after that delay. A write in the same
 ``ring_clk`` cycle as the load of the holding registers reaches the next frame. If
 the ring is in reset at the frame start, or a ring reset cuts the transfer, the frame
-runs with the defaults.
+runs with the defaults. A frame whose ``cap_tuser`` beat is accepted at one of the
+first three ``core_clk`` edges after the ring leaves reset may also run with the
+defaults, which the core takes at once.
 
 Software changes several registers for one frame by setting ``CONTROL.HOLD`` around
 the writes. While HOLD is 1, the ring side does not load its holding registers at a
