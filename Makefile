@@ -67,7 +67,7 @@ release-defs:
 # function checks and the layout flows run side by side, since the checks are
 # mostly single-threaded simulation; the checks' output follows the flows'.
 # A lane that fails, or whose status is missing, fails the target.
-CI_CHECKS := rules-bad-input function eco-cases-check eco-function eco2-cases-check eco2-function \
+CI_CHECKS := rules-bad-input reset-crossings-bad-input function eco-cases-check eco-function eco2-cases-check eco2-function \
   eco3-cases-check eco3-function grade-function grade-latency
 CI_LAYOUT := flow early grade-flow portrait-flow
 CI_DIR := build/ci

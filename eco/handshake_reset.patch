@@ -27,21 +27,32 @@ diff -ruN -x __pycache__ base/rtl/hoarfrost_me.sv src/rtl/hoarfrost_me.sv
 diff -ruN -x __pycache__ base/rtl/ring_regs.sv src/rtl/ring_regs.sv
 --- a/rtl/ring_regs.sv
 +++ b/rtl/ring_regs.sv
-@@ -74,9 +74,12 @@
+@@ -68,16 +68,23 @@
+   logic shape_idle_core;                         // core side of the shape handshake holds nothing
+   logic shape_idle_synced;                       // seen in the ring domain
+   logic ring_running;                            // ring out of reset, seen in the core domain
++  logic core_running_synced;                     // core_running through a synchronizer, ring domain
+ 
+   // Holding registers on the sending side, no reset
+   frame_config_t snapshot_holding;               // ring domain
    logic [23:0]   shape_holding;                  // ring domain
    core_status_t  status_holding;                 // core domain
  
-+  // The ring half of the snapshot and status handshakes is reset with the
-+  // core as the ring sees it, so that a request dropped by a core reset is
-+  // never answered after it.
++  // The snapshot and status requests cross with the core as the ring sees it
++  // gating their synchronizers' inputs, so that each synchronizer sees a core
++  // reset as a low request from the moment the reset falls until core_running
++  // rises again, and a request dropped by a core reset is never answered
++  // after it. The synchronizers take the ring reset, so every register and
++  // clock gate enable that follows them changes only at ring_clk edges.
    sync_bit u_snapshot_request_sync (
      .clock(ring_clock),
--    .reset_n(ring_reset_n),
-+    .reset_n(core_running),
-     .data(snapshot_request_core),
+     .reset_n(ring_reset_n),
+-    .data(snapshot_request_core),
++    .data(snapshot_request_core & core_running),
      .synced(snapshot_request_synced)
    );
-@@ -104,8 +107,6 @@
+ 
+@@ -104,12 +111,10 @@
      .synced(shape_acknowledge_synced)
    );
  
@@ -49,34 +60,119 @@ diff -ruN -x __pycache__ base/rtl/ring_regs.sv src/rtl/ring_regs.sv
 -  // both halves leave reset together.
    sync_bit u_status_request_sync (
      .clock(ring_clock),
-     .reset_n(core_running),
-@@ -422,15 +423,19 @@
+-    .reset_n(core_running),
+-    .data(status_request_core),
++    .reset_n(ring_reset_n),
++    .data(status_request_core & core_running),
+     .synced(status_request_synced)
+   );
+ 
+@@ -136,6 +141,17 @@
+     .synced(ring_running)
+   );
+ 
++  // core_running falls at any time. Ring registers that keep their value
++  // through a core reset take it through this synchronizer; only the
++  // refusal and STATUS bits 0 to 18 and 21 of the node's output register
++  // take it directly, each bit in one register.
++  sync_bit u_core_running_sync (
++    .clock(ring_clock),
++    .reset_n(ring_reset_n),
++    .data(core_running),
++    .synced(core_running_synced)
++  );
++
+   // ==========================================================================
+   // RING DOMAIN
+   // ==========================================================================
+@@ -381,7 +397,7 @@
+         read_value[0] = hold;
+       end
+       ADDRESS_STATUS: begin
+-        read_value[18:0] = status_copy;
++        read_value[18:0] = (core_running & core_running_synced) ? status_copy : '0;
+         read_value[19] = shape_pending;
+         read_value[20] = shape_overrun;
+         read_value[21] = !core_running;
+@@ -405,11 +421,15 @@
+   // SNAPSHOT, RING SIDE
+   // The holding registers load when the request is first seen and have no
+   // reset, so a ring reset after the acknowledge leaves the core a whole set.
++  // The load is decided from registers on the ring reset alone, so the clock
++  // gate and snapshot_loaded see one decision at every edge. The acknowledge
++  // is reset with the core as the ring sees it and goes only to the core.
+   logic          snapshot_load;
++  logic          snapshot_request_seen;          // the request at the last ring edge
+   logic          snapshot_loaded;                // a set was loaded since the ring reset
+   logic          snapshot_clock;
+ 
+-  assign snapshot_load = snapshot_request_synced & !snapshot_acknowledge_ring & !(hold & snapshot_loaded);
++  assign snapshot_load = snapshot_request_synced & !snapshot_request_seen & !(hold & snapshot_loaded);
+ 
+   clock_gate u_snapshot_gate (
+     .clock(ring_clock),
+@@ -422,12 +442,20 @@
      snapshot_holding <= registers;
    end
  
--  always_ff @(posedge ring_clock or negedge ring_reset_n) begin
--    if (!ring_reset_n) begin
 +  always_ff @(posedge ring_clock or negedge core_running) begin
 +    if (!core_running) begin
-       snapshot_acknowledge_ring <= 1'b0;
--      snapshot_loaded <= 1'b0;
++      snapshot_acknowledge_ring <= 1'b0;
++    end else begin
++      snapshot_acknowledge_ring <= snapshot_request_synced;
++    end
++  end
++
+   always_ff @(posedge ring_clock or negedge ring_reset_n) begin
+     if (!ring_reset_n) begin
+-      snapshot_acknowledge_ring <= 1'b0;
++      snapshot_request_seen <= 1'b0;
+       snapshot_loaded <= 1'b0;
      end else begin
-       snapshot_acknowledge_ring <= snapshot_request_synced;
--      if (snapshot_load) begin
--        snapshot_loaded <= 1'b1;
--      end
+-      snapshot_acknowledge_ring <= snapshot_request_synced;
++      snapshot_request_seen <= snapshot_request_synced;
+       if (snapshot_load) begin
+         snapshot_loaded <= 1'b1;
+       end
+@@ -470,18 +498,33 @@
+   // STATUS, RING SIDE
+   // Reset while the core is in reset as the ring sees it, so the counts read
+   // 0 and no transfer is taken until the core has reloaded its holding
+-  // register.
++  // register: the copy is cleared at each ring edge at which
++  // core_running_synced is low, and reads as 0 until both core_running and
++  // core_running_synced are high. The load is decided from registers on the
++  // ring reset alone; the acknowledge is reset with core_running and goes
++  // only to the core.
+   logic         status_load;
++  logic         status_request_seen;           // the request at the last ring edge
+ 
+-  assign status_load = status_request_synced & !status_acknowledge_ring;
++  assign status_load = status_request_synced & !status_request_seen;
+ 
+   always_ff @(posedge ring_clock or negedge core_running) begin
+     if (!core_running) begin
+       status_acknowledge_ring <= 1'b0;
+-      status_copy <= '0;
+     end else begin
+       status_acknowledge_ring <= status_request_synced;
+-      if (status_load) begin
 +    end
 +  end
 +
 +  always_ff @(posedge ring_clock or negedge ring_reset_n) begin
 +    if (!ring_reset_n) begin
-+      snapshot_loaded <= 1'b0;
-+    end else if (snapshot_load) begin
-+      snapshot_loaded <= 1'b1;
++      status_request_seen <= 1'b0;
++      status_copy <= '0;
++    end else begin
++      status_request_seen <= status_request_synced;
++      if (!core_running_synced) begin
++        status_copy <= '0;
++      end else if (status_load) begin
+         status_copy <= status_holding;
+       end
      end
-   end
- 
-@@ -610,9 +615,13 @@
+@@ -610,9 +653,13 @@
      status_holding <= core_status;
    end
  

@@ -125,7 +125,7 @@ final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 VIEW_CORNERS := slow typ fast
 manufacturability: $(MANUFACTURABILITY_RPT)
-flow: check-place cursor-inputs equivalence
+flow: check-place cursor-inputs equivalence reset-crossings
 
 # SYNTHESIS
 $(KEYS)/synth.key: FORCE
@@ -423,6 +423,31 @@ $(MANUFACTURABILITY_RPT): $(FINAL_DB) flow/rules_check.py flow/defread.py flow/l
 	  --sdc constraints/clocks.sdc --report $@.new
 	mv -f $@.new $@
 
+# RESET CROSSINGS
+# No register or clock gate enable of a domain may take data from a register
+# that a reset foreign to the domain clears at once, unless that reset clears
+# it too or it is a synchronizer's first stage (flow/reset_crossings.py). The
+# node's output word alone takes the ring's view of the core reset directly,
+# each bit in one register, as the interface gives for STATUS bits 0 to 18, 21
+# and 23 and the shape refusal. Checked on the synthesized netlist in the flow
+# and on the routed one at sign-off; the test mode pin is held low there.
+RESET_CROSSINGS_ARGS := --liberty $(STD_LIB_SLOW) --domain core_clk=core_rst_n --domain ring_clk=ring_rst_n \
+  --static test_mode
+RESET_CROSSINGS_ALLOW := --allow 'u_core_running_reset.second_stage*:u_ring.ring_out_data*:the node output word takes the ring view of the core reset directly, one register a bit, as the interface gives for STATUS and the refusal'
+
+.PHONY: reset-crossings reset-crossings-bad-input
+reset-crossings: $(SYNTH_NETLIST) flow/reset_crossings.py
+	python3 flow/reset_crossings.py $(SYNTH_NETLIST) $(RESET_CROSSINGS_ARGS) $(RESET_CROSSINGS_ALLOW) \
+	  --report $(SYNTH_DIR)/reset_crossings.rpt
+
+# The hand-written ring half of release 1.7's snapshot handshake: the check
+# must fail on it with exactly the expected crossings.
+reset-crossings-bad-input:
+	@mkdir -p build/reset_crossings_bad_input
+	python3 flow/reset_crossings.py tests/reset_crossings/snapshot_r70.v $(RESET_CROSSINGS_ARGS) \
+	  > build/reset_crossings_bad_input/report.txt; test $$? = 1
+	diff tests/reset_crossings/expected.txt build/reset_crossings_bad_input/report.txt
+
 # BAD INPUT OF THE RULES CHECK
 # A small DEF with signal wires 0.21 um and 0.11 um from a clock trunk on the
 # double rule, a 1 um stub of the trunk at default width and a tapered piece
@@ -485,6 +510,8 @@ signoff-level: $(HANDOFF_VIEWS) $(FEED_POINTS)
 	$(MAKE) --no-print-directory $(FINAL_CLOCK_REPORTS) || status=1; \
 	$(MAKE) --no-print-directory $(MANUFACTURABILITY_RPT) || status=1; \
 	$(foreach check,$(NETLIST_CHECKS),$(check) $(FINAL_DIR)/final.v $(NETLIST_ARGS_$(notdir $(check))) || status=1;) \
+	python3 flow/reset_crossings.py $(FINAL_DIR)/final.v $(RESET_CROSSINGS_ARGS) $(RESET_CROSSINGS_ALLOW) \
+	  --report $(FINAL_DIR)/reset_crossings.rpt || status=1; \
 	$(MAKE) --no-print-directory view-checks || status=1; \
 	$(MAKE) --no-print-directory handoff-level reports || status=1; \
 	exit $$status

@@ -108,7 +108,8 @@ reason = "the ring reset state is passed to the core domain through a sync_bit, 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.shape_acknowledge_core", "u_ring.shape_request_ring", "u_ring.snapshot_acknowledge_ring", "u_ring.snapshot_request_core", "u_ring.status_acknowledge_ring", "u_ring.status_request_core"]
-reason = "request and acknowledge levels of the four-phase handshakes for the snapshot, the cursor shape writes and the status"
+reason = "request and acknowledge levels of the four-phase handshakes for the snapshot, the cursor shape writes and the status; the snapshot and status requests enter their synchronizers gated by the core as the ring sees it"
+gated_by = ["u_core_running_reset.second_stage"]
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,17 +1,17 @@
-deliberate test bug: eco3's copy with the ring half of the snapshot handshake on the ring reset alone, so it answers a request that a core reset dropped
+deliberate test bug: eco3's copy with the snapshot request crossing without the core as the ring sees it and the acknowledge on the ring reset alone, so the ring answers a request that a core reset dropped
 
 --- a/build/portrait_eco3/src/rtl/ring_regs.sv
 +++ b/build/portrait_eco3/src/rtl/ring_regs.sv
-@@ -81,7 +81,7 @@
-   // never answered after it.
+@@ -86,7 +86,7 @@
    sync_bit u_snapshot_request_sync (
      .clock(ring_clock),
--    .reset_n(core_running),
-+    .reset_n(ring_reset_n),
-     .data(snapshot_request_core),
+     .reset_n(ring_reset_n),
+-    .data(snapshot_request_core & core_running),
++    .data(snapshot_request_core),
      .synced(snapshot_request_synced)
    );
-@@ -430,8 +430,8 @@
+ 
+@@ -449,8 +449,8 @@
      snapshot_holding <= registers;
    end
  

@@ -1,17 +1,17 @@
-deliberate test bug: the ring half of the snapshot handshake takes only the ring reset, so it answers a request that a core reset dropped
+deliberate test bug: the snapshot request crosses without the core as the ring sees it, and the acknowledge takes only the ring reset, so the ring answers a request that a core reset dropped
 
 --- a/build/handshake_reset/src/rtl/ring_regs.sv
 +++ b/build/handshake_reset/src/rtl/ring_regs.sv
-@@ -79,7 +79,7 @@
-   // never answered after it.
+@@ -84,7 +84,7 @@
    sync_bit u_snapshot_request_sync (
      .clock(ring_clock),
--    .reset_n(core_running),
-+    .reset_n(ring_reset_n),
-     .data(snapshot_request_core),
+     .reset_n(ring_reset_n),
+-    .data(snapshot_request_core & core_running),
++    .data(snapshot_request_core),
      .synced(snapshot_request_synced)
    );
-@@ -423,8 +423,8 @@
+ 
+@@ -442,8 +442,8 @@
      snapshot_holding <= registers;
    end
  
