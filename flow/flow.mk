@@ -493,6 +493,11 @@ FINAL_CLOCK_REPORTS := $(FINAL_DIR)/clock_slow.rpt $(FINAL_DIR)/clock_fast.rpt
 NETLIST_CHECKS := tests/netlist/scan_shift.sh tests/netlist/reset_x.sh tests/netlist/cursor_inputs.py
 NETLIST_ARGS_reset_x.sh = +core_period_ns=$(or $(call design_period,core_clk,$(DESIGN_JSON)),$(error no core_clk period in $(DESIGN_JSON)))
 
+# The timed run of the snapshot load runs twice: with the layout's delays, and
+# with the holding registers' clock gate taking its clock this much later, the
+# skew at which release 1.7's block set the flag without loading the set.
+SNAPSHOT_GATE_LATE_NS := 1.1
+
 # The release bars: nothing may stand open.
 SIGNOFF_FLAGS := --release
 SIGNOFF_NAME ?= $(TOP)
@@ -512,6 +517,9 @@ signoff-level: $(HANDOFF_VIEWS) $(FEED_POINTS)
 	$(foreach check,$(NETLIST_CHECKS),$(check) $(FINAL_DIR)/final.v $(NETLIST_ARGS_$(notdir $(check))) || status=1;) \
 	python3 flow/reset_crossings.py $(FINAL_DIR)/final.v $(RESET_CROSSINGS_ARGS) $(RESET_CROSSINGS_ALLOW) \
 	  --report $(FINAL_DIR)/reset_crossings.rpt || status=1; \
+	tests/netlist/snapshot_hold_timed.sh $(FINAL_DIR)/final.v $(VIEWS_DIR)/slow.spef $(NETLIST_ARGS_reset_x.sh) || status=1; \
+	GATE_CLOCK_LATE_NS=$(SNAPSHOT_GATE_LATE_NS) NETSIM_DIR=build/netsim/snapshot_hold_timed_late \
+	  tests/netlist/snapshot_hold_timed.sh $(FINAL_DIR)/final.v $(VIEWS_DIR)/slow.spef $(NETLIST_ARGS_reset_x.sh) || status=1; \
 	$(MAKE) --no-print-directory view-checks || status=1; \
 	$(MAKE) --no-print-directory handoff-level reports || status=1; \
 	exit $$status
