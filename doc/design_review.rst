@@ -682,7 +682,8 @@ route's Via4, Metal5 and top metal statements were identical to the portrait's.
 
 For release 1.7 two faults of the ring's handshakes and two checks weaker than the
 rules were found on release 1.6 (R65 to R68), each with a failing case. One review of
-the mend by a reviewer who had no part in it gave two more (R69, R70).
+the mend by a reviewer who had no part in it gave two more (R69, R70). R70 is mended in
+release 1.8, whose reset crossing check also found R71.
 
 .. list-table::
    :header-rows: 1
@@ -738,17 +739,46 @@ the mend by a reviewer who had no part in it gave two more (R69, R70).
      - the review's sweep (186 trials at each clock, scratch bench); no bench run
        measures the latency
    * - R70
-     - ``snapshot_load`` now comes from registers that ``core_running`` resets at once,
-       and feeds the enable of the holding registers' clock gate and the input of
-       ``snapshot_loaded``, which only the ring reset clears. A core reset that falls
-       tens of picoseconds before a load edge can set ``snapshot_loaded`` without
-       clocking the holding registers, or clock them in part. With ``HOLD`` set before
-       the first load since a ring reset, later frames then run with a set from
-       before the ring reset.
+     - With R65's mend, ``snapshot_load`` came from registers that ``core_running``
+       resets at once, and fed the enable of the holding registers' clock gate and
+       the input of ``snapshot_loaded``, which only the ring reset clears. A core
+       reset that falls tens of picoseconds before a load edge could set
+       ``snapshot_loaded`` without clocking the holding registers, or clock them in
+       part. With ``HOLD`` set before the first load since a ring reset, later frames
+       then ran with a set from before the ring reset.
+     - major
+     - The requests cross through synchronizers on the ring reset, their inputs
+       gated by ``core_running``. Each load is decided from the synchronized request
+       and ``snapshot_request_seen`` (``status_request_seen``), both on the ring
+       reset, so the clock gate and ``snapshot_loaded`` see one decision. The
+       acknowledges keep the ``core_running`` reset and go only to the core, which
+       keeps R65's mend.
+     - the project's reset crossing check, on every synthesized netlist in the flow
+       and every routed one at sign-off; on release 1.7's synthesized netlist it
+       lists ``snapshot_loaded`` and ``u_snapshot_gate``, and its drawn bad input
+       fails in CI (``make reset-crossings-bad-input``). R65 stays covered by the
+       ``+snapshot_cut`` run and fault ``snapshot_answer_after_core_reset``. A
+       zero-delay run gives both destinations one value, so the fault is shown by
+       the timed netlist run at each level's sign-off
+       (``tests/netlist/snapshot_hold_timed.sh``): on release 1.7's block the
+       gate took its clock 0.8 ns before the flag, so only the harmless order
+       occurred and the run passed, and with the gate's clock 1.1 ns later frame B
+       ran with a set from before the ring reset. The mended levels pass both
+       ways.
+   * - R71
+     - Found by the reset crossing check on release 1.7's netlist: the node's
+       output register took ``STATUS`` bits 0 to 18 from the status copy, which
+       ``core_running`` cleared at once, so a read loaded at the edge where
+       ``core_rst_n`` falls could give a mix of the count and 0, a case the
+       interface allows. The same copy was in every release before.
      - minor
-     - None in release 1.7 (found during its release run). Setting ``snapshot_loaded``
-       from the gated clock itself would tie the flag to the load.
-     - open (README, Open points); reasoned, not simulated
+     - The copy is on the ring reset and cleared at ring edges while
+       ``core_running`` seen through ``u_core_running_sync`` is low, and a read gives
+       0 until both views show the core running; eco3's bit 23 follows it. The
+       output word alone reads ``core_running`` directly, one register a bit, which
+       the check allows by name.
+     - the reset crossing check; the ``+status_reload`` run and fault
+       ``status_request_through_ring_reset``; the bench's core reset sections
 
 Lesser points were settled in the specification: error responses on the fabric, the
 first ring cycle after a reset, ``core_rst_n`` as the AXI ARESETn, cursor shape writes

@@ -364,12 +364,22 @@ domain's reset state is passed to the other through a ``sync_bit``, except the c
 reset as the ring sees it. That one is a ``reset_sync`` in the ring domain, asserted
 by either reset and released two ``ring_clk`` edges after both have ended, so the
 ring refuses shape writes and stops taking status from the moment ``core_rst_n``
-falls. It also resets the ring half of the snapshot and status handshakes and the
-ring's status copy. Both halves of each handshake are then in reset together, so a
-request that a core reset drops is never answered after it. The core drops its
-status request while it sees the ring in reset, and its snapshot request when a ring
-reset cuts it, so every transfer after a ring reset carries a holding register loaded
-after that reset.
+falls. The snapshot and status requests enter their ring-side synchronizers gated by
+it, so each synchronizer sees a core reset as a low request from the moment the reset
+falls until ``core_running`` rises again, and the acknowledges that go back to the
+core take it as their reset; a request that a core reset drops is therefore never
+answered after it. Each ring-side load is decided from the synchronized request and
+its value at the last ring edge, both on the ring reset alone, so the clock gate of
+the snapshot holding registers and the flag that a set was loaded since the ring
+reset see one decision. No ring register or clock gate enable takes data from a
+register that ``core_running`` clears at once: the status copy is cleared at ring
+edges while ``core_running`` seen through a ``sync_bit`` is low, and only the node's
+output word reads ``core_running`` directly, one register a bit (``STATUS`` bits 0
+to 18, 21 and 23 and the shape refusal). The project's reset crossing check
+(``make reset-crossings``) holds this on every synthesized and routed netlist. The
+core drops its status request while it sees the ring in reset, and its snapshot
+request when a ring reset cuts it, so every transfer after a ring reset carries a
+holding register loaded after that reset.
 
 The core side of the shape handshake copies a write into a core register when it
 first sees the request, and acknowledges only once that copy is written. The ring
@@ -1355,8 +1365,9 @@ register                            clock     next state, reset
 ``u_ring.record_held_holding``      core      takes ``record_held`` when the status handshake
                                               starts (``status_start``), core reset
 ``u_ring.record_held_copy``         ring      takes the holding register on the status load,
-                                              reset while the core is in reset as the ring
-                                              sees it (``core_running``)
+                                              cleared with the status copy while
+                                              ``core_running``'s synchronizer reads low,
+                                              ring reset
 ==================================  ========  ================================================
 
 The status holding register sits behind the clock gate ``u_status_gate``. A spare
@@ -1448,7 +1459,7 @@ Resets, clocks and scan
 
 - Each used flop's ``RESET_B`` leaves the island's high tie for a net of its domain's
   synchronized reset tree with room: the core reset for the two core registers, and
-  ``core_running``'s tree for the copy.
+  the ring reset's tree for the copy.
 - The two core flops keep their clock leaves. The ring flop's clock moves to the
   nearest ``ring_clk`` leaf with fewer than eight sinks, and that leaf is routed anew.
 - Each used flop takes the nearest scan enable net with room (or a spare ``buf_2``
