@@ -18,14 +18,14 @@ start = "$start/final/final.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
 reason = "eco1 adds the frame-end decision counts and the new ID; the cells below are the old record and read-back logic of the changed register inputs, which the netlist delta leaves without loads and removes (build/eco1/delta/delta.rpt)"
 except = [
-  "_28069_", "_29258_", "_29261_", "_29264_", "_29267_", "_29268_",
-  "_29269_", "_29270_", "_29273_", "_29277_", "_29280_", "_29284_",
-  "_29290_", "_29296_", "_29302_", "_29307_", "_29311_", "_29315_",
-  "_29319_", "_29323_", "_29326_", "_29327_", "_29328_", "_29331_",
-  "_29336_", "_29339_", "_29344_", "_29348_", "_29360_", "_29363_",
-  "_29367_", "_29595_", "_29596_", "_29626_", "_29627_", "_29628_",
-  "_29629_", "_29638_", "_29639_", "_29644_", "_29645_", "remap11368",
-  "remap11394", "remap11395",
+  "_28090_", "_29359_", "_29362_", "_29365_", "_29373_", "_29376_",
+  "_29379_", "_29382_", "_29385_", "_29388_", "_29395_", "_29399_",
+  "_29404_", "_29408_", "_29412_", "_29415_", "_29419_", "_29423_",
+  "_29427_", "_29430_", "_29435_", "_29439_", "_29442_", "_29446_",
+  "_29451_", "_29455_", "_29460_", "_29465_", "_29469_", "_29470_",
+  "_29471_", "_29472_", "_29558_", "_29712_", "_29714_", "_29715_",
+  "_29716_", "_29717_", "_29718_", "_29719_", "_29720_", "_29723_",
+  "_29724_", "_29727_", "_29728_"
 ]
 
 # TARGETS OF THE ECO
