@@ -22,7 +22,8 @@ the core reset counts as asserted by both reset pins. An input named with
 --static (a test mode pin, held still in the functional mode) asserts nothing.
 The clock of a register
 is followed back through buffers and clock gates to an input pin, and one
-that reaches none of the given clock pins fails.
+that reaches none of the given clock pins fails. A register whose clock is a
+tie cell's output (an unused spare) never takes data and is counted apart.
 
 Usage: reset_crossings.py NETLIST --liberty LIB [--liberty LIB ...]
            --domain CLOCK_PIN=RESET_PIN [...] [--static PIN ...]
@@ -187,6 +188,9 @@ class Netlist:
         return [(pin, nets) for pin, nets in pins.items() if directions.get(pin) == 'input']
 
 
+TIED = '<tie>'
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument('netlist')
@@ -268,7 +272,9 @@ def main():
             result = clock_of(netlist.cells[source[0]][1]['CLK'][0], depth + 1)
         else:
             inputs = netlist.inputs_of(source[0])
-            if len(inputs) == 1 and len(inputs[0][1]) == 1:
+            if not inputs:
+                result = TIED
+            elif len(inputs) == 1 and len(inputs[0][1]) == 1:
                 result = clock_of(inputs[0][1][0], depth + 1)
         clock_memo[net] = result
         return result
@@ -341,7 +347,10 @@ def main():
             allowed_count += reason is not None
             lines.append(f"{status}: {instance} ({clock}, reset by {', '.join(sorted(dest_reset)) or 'none'}) "
                          f"takes data from {source}, cleared at once by {', '.join(sorted(foreign))}")
+    tied = sum(1 for _, clock, _, _ in destinations if clock == TIED)
     for instance, clock, _, _ in sorted(destinations):
+        if clock == TIED:
+            continue
         if clock not in own_reset:
             lines.append(f"FAIL: {instance} has a clock traced to {clock or 'no input pin'}, which is no domain given")
             failures += 1
@@ -354,6 +363,8 @@ def main():
                f"{', '.join(f'{c} (own reset {r})' for c, r in sorted(own_reset.items()))} read from "
                f"{args.netlist}; {crossings} crossings, {allowed_count} allowed, "
                f"{failures} failures")
+    if tied:
+        summary += f"; {tied} registers with a clock on a tie cell, which never take data, not checked"
     output = '\n'.join(lines + [summary, 'RESET CROSSINGS ' + ('FAIL' if failures else 'PASS')]) + '\n'
     sys.stdout.write(output)
     if args.report:
