@@ -13,16 +13,18 @@ frame-end record and makes ``ID`` read 0x48460002 (interface, Records). Ports, p
 outline, placement of every earlier cell and the port budgets are those of release
 1.1.
 
-Release 1.7 mends two reset hazards of the register ring's crossings (interface,
-Configuration snapshot and STATUS fields) and lays every level out anew from the
-mended sources: this block, eco1, the grade, the spares layout, eco2, the portrait
-derivative and eco3. Each keeps the ports, pins, pin order, outline, supply straps
-and port budgets of its release 1.6 layout, so the chip's wiring to it stands, but
-every mask changes, eco2's and eco3's included, since the layouts they were made on
-changed. Take a release 1.7 level's GDS, abstract, netlist, timing models and SPEF
-together, never mixed with an earlier release's. The figures in the sections below
-come from the release runs that each names. Release 1.7's own sign-off figures for
-every level are in ``README.md`` and run record ``runs/19_release_1_7.rst``.
+Release 1.8 mends the reset crossing of the snapshot load that release 1.7's
+handshake mend made (interface, Configuration snapshot) and lays the levels out anew
+from the mended sources: this block, eco1, the grade, the spares layout and the
+portrait derivative are signed off. eco2's new layout fails sign-off's frozen layers
+on one new ``Via4``, and eco3 is not laid out on the new portrait, so a chip that takes
+eco2 or eco3 takes release 1.7's layouts (commit fc255b2), which carry the fault. Each
+level keeps the ports, pins, pin order, outline, supply straps and port budgets of its
+release 1.6 layout, so the chip's wiring to it stands, but every mask changes. Take a
+level's GDS, abstract, netlist, timing models and SPEF from one release, never mixed.
+The figures in the sections below come from the release runs that each names.
+Release 1.8's own sign-off figures for every level are in ``README.md`` and run
+record ``runs/20_release_1_8.rst``.
 
 The block also comes as the speed grade s160, which runs ``core_clk`` at 160 MHz
 (6.25 ns) and is otherwise a drop-in for release 1.2: the same function, outline,

@@ -874,3 +874,43 @@ of each run stands beside this table.
      - --
      - --
      - 2.451
+   * - 20_release_1_8 (project build)
+     - 6ce5208 to 7b98227
+     - every level to GDS on the mended copies; eco1's frozen exceptions renamed, the
+       spares layout's parasitics failed until the splice wrote each path after one
+       that reaches its start, eco2's mapping and trimmed stub mended, eco2's frozen
+       layers still fail on one new Via4, eco3's mapping stops; with --record the
+       other five levels passed
+     - 4
+     - 34,702
+     - +0.880
+     - 0
+     - +0.063
+     - 21
+     - 0
+     - 2.451
+   * - 20_release_1_8 (release run of a420103)
+     - a420103
+     - make signoff from a clean checkout: SIGNOFF PASS with the release bars on the
+       block, eco1, s160, the spares layout and the portrait, eco2 failing its frozen
+       layers, eco3 not built (mapping stop), the six DEFs equal to
+       signoff/release_defs.sha256; 3,830 s, exit 2
+     - 4
+     - 34,702
+     - +0.880
+     - 0
+     - +0.063
+     - 21
+     - 0
+     - 2.451
+   * - 20_release_1_8 (CI on a420103)
+     - a420103
+     - .ci/run on a clean clone with an empty HOME: passed in 573 s
+     - 4
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2.451

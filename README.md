@@ -12,10 +12,10 @@ die of 1,878.24 um x 1,341.90 um, and comes also as the speed grade s160 at 160 
 and as the portrait derivative, the same block upright in 1,341.90 um x 1,878.24 um,
 with eco3 as a metal-only change on it.
 
-<img src="runs/pictures/layout.png" width="400" alt="routed hoarfrost_me_eco1, release 1.7">
+<img src="runs/pictures/layout.png" width="400" alt="routed hoarfrost_me_eco1, release 1.8">
 
-The picture is the 133 MHz block of release 1.7 (eco1's level) from the release 1.7
-run of commit fc255b2 (`runs/19_release_1_7.rst`). `runs/pictures/` also holds the
+The picture is the 133 MHz block of release 1.8 (eco1's level) from the release 1.8
+run of commit a420103 (`runs/20_release_1_8.rst`). `runs/pictures/` also holds the
 grade's layout, release 1.4's spare islands, eco2's used spares and the portrait's
 layout, floorplan and congestion from earlier releases.
 The specification is `doc/plan.rst` with `doc/interface.rst`, the review findings are
@@ -24,52 +24,59 @@ record of each run that decided something in `runs/`.
 
 ## Status
 
-Release 1.7 (commit fc255b2) is signed off: its `make signoff` from a clean checkout rebuilt every
-level, gave `SIGNOFF PASS` with the release bars and the lock on all seven, and every
-own check passed (76 minutes, `runs/19_release_1_7.rst`). The same `make signoff` on a
-clean checkout of c7f2d11, on a replaced and slower machine, passed again on all seven
-levels with the same seven final DEFs (173 minutes). Commits after fc255b2 change
-documents, the run table, the sign-off excerpt, the picture and CI: `make ci` runs its
-function checks beside its layout flows, and `.ci/run` on a clean clone of 06a0aa3 with
-an empty HOME passed in 940 s (1,253 s one after the other at c7f2d11).
+Release 1.8 (commit a420103) mends the snapshot load's reset crossing (design review
+R70): since release 1.7 a core reset just before a load edge could set the flag that a
+set was loaded without clocking the holding registers, and with `HOLD` set, later
+frames ran with a set from before the ring reset. The ring side now decides each load
+from registers on the ring reset alone, the requests enter their synchronizers gated
+by `core_running`, and the status copy takes `core_running` through a synchronizer
+(R71), in every function that a level carries (`eco/handshake_reset.patch`). A new own
+check, `make reset-crossings`, holds the rule on every synthesized and routed netlist,
+and a timed netlist run at each level's sign-off steps a core reset across the load
+edge with the layout's delays.
 
-It mends two reset hazards of the register ring's crossings, in every function that a
-level carries, by a patch on a copy of release 1.1's sources
-(`eco/handshake_reset.patch`, applied ahead of eco1's, eco2's and eco3's): a frame
-started after a short core reset could run with a set loaded before its own
-`cap_tuser` acceptance, and the first `STATUS` transfer after a ring reset could carry
-a count from before it. The manufacturability check now measures the clock rule's
-spacing, the metal-only router keeps that spacing and keeps new wiring below Metal5,
-and every level was laid out anew with its locked limits unchanged (eco3's own power
-goal follows its start, below). Pins, outline, straps and
-port budgets are those of release 1.6. No ECO script or patch was set aside: each
-still builds its level.
+Its `make signoff` from a clean checkout gave `SIGNOFF PASS` with the release bars
+and the lock on five levels: the block, eco1, the grade s160, the spares layout and
+the portrait derivative, each laid out anew with its locked limits unchanged
+(`runs/20_release_1_8.rst`). Two levels are open:
+
+- **eco2** fails sign-off's frozen layers on one new `Via4` that the metal-only router
+  puts into an old Metal5 wire of `_06081_`; everything else passes.
+- **eco3** is not laid out: its mapping finds no free spare of the right type within
+  150 um of one gate on the new portrait.
+
+A chip that takes eco2 or eco3 takes release 1.7's layouts (commit fc255b2), which
+carry R70. The release run took 3,830 s and exits 2 for those two levels. `.ci/run`
+on a clean clone of a420103 with an empty HOME passed in 573 s. Commits after a420103
+change only documents, run records, the picture and `tb/pending`.
 
 ## Targets
 
-Every figure below comes from the release 1.7 run of commit fc255b2
-(`runs/19_release_1_7.rst`) and is in `runs/signoff.csv` and
+Every figure below comes from the release 1.8 run of commit a420103
+(`runs/20_release_1_8.rst`) and is in `runs/signoff.csv` and
 `runs/signoff_excerpt.txt`. The slow corner is 1.08 V and 125 C with maximum RC, the
 fast corner 1.32 V and -40 C with minimum RC, both with 5% OCV. A level's own goals
-stand in parentheses. A dash marks a target that does not apply.
+stand in parentheses. A dash marks a target that does not apply. eco3 is not laid out
+in release 1.8 (Status); its release 1.7 figures are in `runs/19_release_1_7.rst`.
 
-| target | limit | `hoarfrost_me` | `hoarfrost_me_eco1` | `hoarfrost_me_s160` | `hoarfrost_me_spares` | `hoarfrost_me_eco2` | `hoarfrost_me_portrait` | `hoarfrost_me_portrait_eco3` | source |
-|---|---|---|---|---|---|---|---|---|---|
-| core clock setup (slow, 0.23 ns uncertainty) | 7.518 ns period (6.25 ns for s160) | +0.988 ns | +0.971 ns | +0.344 ns | +0.946 ns | +0.946 ns | +0.638 ns | +0.631 ns | sign-off `slack` |
-| hold (fast, 50 ps uncertainty) | 0 or more | +0.080 ns | +0.079 ns | +0.060 ns | +0.079 ns | +0.079 ns | +0.027 ns | +0.027 ns | sign-off `slack` |
-| core clock insertion / register skew, own report (slow) | 2.7 / 0.6 ns at most | 2.273 / 0.202 ns | 2.275 / 0.205 ns | 2.182 / 0.241 ns | 2.287 / 0.216 ns, spare flops apart | the same | 2.081 / 0.179 ns, 97 spare flops apart | 2.082 / 0.179 ns, 94 free spare flops apart | `flow/clock_report.tcl` |
-| static IR drop, worst rail, fed at the chip's strap crossings | 3% at most | 0.187% | 0.187% | 0.235% | 0.187% | 0.187% | 0.205% | 0.205% | sign-off `ir` |
-| power on the workload, typical corner | -- | 49.98 mW | 50.16 mW | 60.26 mW | 50.44 mW | 50.44 mW | 51.42 mW (52.0 mW at most) | 51.42 mW (51.9 mW at most, 1% over the portrait's) | sign-off `power` |
-| macroblock rate on the sustained workload | 240 cycles at most | 177 | 177 | 177, and 187.0 at a 77-cycle fabric latency | 177 | 177 | 177 | 177 | `FIGURE mb_cycles`, `make grade-latency` |
-| routed standard cells | about 32,000 as placed | 34,577 (35,000 at most), hold cells 52 | 34,765 | 35,434 | 36,291 with spares and ties | 36,291 | 35,762 without spares and ties (36,400 at most), 37,120 with them | the portrait's cells, 22 spares now in use | sign-off `placement`, `make reports` |
-| manufacturability rules, the clock rule's spacing measured | 0 departures | 0 | 0 | 0 | 0 | 0 | 0 | 0 | `make manufacturability` |
-| DRC, LVS, antennas, routing | clean | clean, and 0 markers on the kit's 862 extra rules (run apart) | the same, extra rules 0 markers | the same, extra rules 0 markers | the same, extra rules 0 markers | the same, extra rules 0 markers | the same, extra rules 0 markers | the same, extra rules 0 markers | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| die area (locked goal) | 2,518,000 to 2,523,000 um2 | 2,520,410 um2 | 2,520,410 um2 | 2,520,410 um2 | 2,520,410 um2 | 2,520,410 um2 | 2,520,410 um2, 1,341.90 um x 1,878.24 um (locked) | the portrait's | sign-off `goals` |
-| held equal (`[frozen]`) | -- | -- | the block's ports, placement, pins, pin order, outline | eco1's ports, pins, pin order, outline | eco1's placement, ports, pins, pin order, outline | the spares layout's, and its base layers and Via4 to TopMetal2 | eco2's ports and pin order | the portrait's base layers, ports, pins, pin order, outline and Via4 to TopMetal2 | sign-off `frozen` |
-| cells added, removed, moved, nets rerouted | -- | -- | 231 added (760 at most), 44 removed, 0 moved, 476 nets rerouted (713 at most) | -- | 1,446 added (1,960 at most), none moved or resized, 436 nets rerouted (560 at most) | none added, removed, moved or resized, 39 nets rerouted (80 at most) | -- | none added, removed, moved or resized, 74 nets rerouted (180 at most) | sign-off `frozen`, `goals` |
-| equivalence, and the RTL check | proved | proved, passes | proved, passes | proved, passes | proved, passes | proved, passes | proved, passes | proved, passes | sign-off `equiv`, `rtl` |
-| spare islands, farthest cell from a full island | 150 um (plan's aim, the portrait's bound) | -- | -- | -- | 109 islands, 1,090 spares (3.14%, open), 149.5 um, 0 cells beyond 150 um | 107 islands left full, 190.6 um | 97 islands, 970 spares (2.71%, open, against about 2% and 2.5% at most), 149.9 um, 0 cells beyond | 22 spares of 8 islands used, 3 with a load beyond 150 um (open), 89 islands left full, 276.5 um | `eco/spare_check.py` |
-| coverage, lines / branches | 90% | 99.65% / 99.03% (mended copy) | 99.66% / 99.03% (patched copy) | the same RTL | -- | -- | -- | 99.66% / 99.05% (patched copy) | sign-off `coverage` |
+| target | limit | `hoarfrost_me` | `hoarfrost_me_eco1` | `hoarfrost_me_s160` | `hoarfrost_me_spares` | `hoarfrost_me_eco2` | `hoarfrost_me_portrait` | source |
+|---|---|---|---|---|---|---|---|---|
+| sign-off verdict with the release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS | FAIL, frozen layers (one new Via4) | PASS | `signoff run --release` |
+| core clock setup (slow, 0.23 ns uncertainty) | 7.518 ns period (6.25 ns for s160) | +0.880 ns | +0.316 ns | +0.365 ns | +0.315 ns | +0.315 ns | +0.890 ns | sign-off `slack` |
+| hold (fast, 50 ps uncertainty) | 0 or more | +0.063 ns | +0.063 ns | +0.085 ns | +0.063 ns | +0.063 ns | +0.051 ns | sign-off `slack` |
+| core clock insertion / register skew, own report (slow) | 2.7 / 0.6 ns at most | 2.243 / 0.198 ns | 2.243 / 0.198 ns | 2.185 / 0.224 ns | 2.244 / 0.200 ns, spare flops apart | 2.244 / 0.200 ns | 2.237 / 0.178 ns, 97 spare flops apart | `flow/clock_report.tcl` |
+| static IR drop, worst rail, fed at the chip's strap crossings | 3% at most | 0.186% | 0.186% | 0.263% | 0.176% | 0.176% | 0.254% | sign-off `ir` |
+| power on the workload, typical corner | -- | 50.06 mW | 50.27 mW | 60.90 mW | 50.46 mW | 50.46 mW | 50.85 mW (52.0 mW at most) | sign-off `power` |
+| macroblock rate on the sustained workload | 240 cycles at most | 177 | 177 | 177 | 177 | 177 | 177 | `FIGURE mb_cycles` |
+| routed standard cells | about 32,000 as placed | 34,702 (35,000 at most), hold cells 27 | 34,884 | 35,040 | 36,494 with spares and ties | 36,494 | 35,081 without spares and ties (36,400 at most), 36,439 with them | sign-off `placement`, `make reports` |
+| manufacturability rules, the clock rule's spacing measured | 0 departures | 0 | 0 | 0 | 0 | 0 | 0 | `make manufacturability` |
+| DRC, LVS, antennas, routing | clean | clean | clean | clean | clean | clean | clean | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| die area (locked goal) | 2,518,000 to 2,523,000 um2 | 2,520,410 um2 | the same | the same | the same | the same | 2,520,410 um2, 1,341.90 um x 1,878.24 um (locked) | sign-off `goals` |
+| cells added, removed, moved, nets rerouted | -- | -- | 226 added (760 at most), 45 removed, 0 moved, 472 nets rerouted (713 at most) | -- | 1,535 added (1,960 at most), none moved or resized, 460 nets rerouted (560 at most) | none added, removed, moved or resized, 34 nets rerouted (80 at most) | -- | sign-off `frozen`, `goals` |
+| equivalence, and the RTL check | proved | proved, passes | proved, passes | proved, passes | proved, passes | proved, passes | proved, passes | sign-off `equiv`, `rtl` |
+| reset crossings (own check), timed snapshot load both ways | none outside the allowed pairs | passes | passes | passes | passes | passes | passes | `make reset-crossings`, `tests/netlist/snapshot_hold_timed.sh` |
+| spare islands, farthest cell from a full island | 150 um (plan's aim, the portrait's bound) | -- | -- | -- | 115 islands, 1,150 spares (3.30%, open), 149.8 um, 0 cells beyond 150 um | -- | 97 islands, 970 spares (2.77%, open, against about 2% and 2.5% at most), 147.0 um, 0 cells beyond | `eco/spare_check.py` |
+| coverage, lines / branches | 90% | 99.65% / 99.04% (mended copy) | 99.66% / 99.04% (patched copy) | the same RTL | -- | 99.66% / 99.05% | -- | sign-off `coverage` |
 
 ## Releases
 
@@ -83,19 +90,22 @@ stand in parentheses. A dash marks a target that does not apply.
 | 1.5 | e6002ed | `make signoff`, SIGNOFF PASS for `hoarfrost_me`, `hoarfrost_me_eco1`, `hoarfrost_me_s160`, `hoarfrost_me_spares`, `hoarfrost_me_eco2` and `hoarfrost_me_portrait` with `--release` (`runs/17_portrait.rst`); the row gives the portrait derivative | 36,284 | +1.128 ns | +0.054 ns | 50.90 mW | 177 | `git checkout e6002ed && make signoff` |
 | 1.6 | 8366944 | `make signoff`, SIGNOFF PASS for the six levels above and `hoarfrost_me_portrait_eco3` with `--release` (`runs/18_portrait_eco3.rst`); the row gives eco3 | 36,284 | +1.128 ns | +0.054 ns | 50.90 mW | 177 | `git checkout 8366944 && make signoff` |
 | 1.7 | fc255b2 | `make signoff`, SIGNOFF PASS for all seven levels with `--release` (`runs/19_release_1_7.rst`); every level laid out anew with the reset handshake mend; the row gives the 133 MHz block (eco1) | 34,765 | +0.971 ns | +0.079 ns | 50.16 mW | 177 | `git checkout fc255b2 && make signoff` |
+| 1.8 | a420103 | `make signoff`, SIGNOFF PASS for the block, eco1, s160, the spares layout and the portrait with `--release`; eco2 fails its frozen layers and eco3 is not laid out (`runs/20_release_1_8.rst`); the row gives the 133 MHz block (eco1) | 34,884 | +0.316 ns | +0.063 ns | 50.27 mW | 177 | `git checkout a420103 && make signoff` |
 
 Each row's figures come from its release run on a clean checkout beside the
 project's own. At a release's commit `make handoff` collects its hand-off (eco1's
 views from release 1.2 on), and later levels have hand-off targets of their own (below).
 Release 1.3 carries release 1.2 unchanged (byte-identical final DEF) beside the
-grade, and releases 1.4 to 1.6 carry every earlier layout unchanged. Release 1.7
-lays every level out anew, and its `make signoff` rebuilds the six levels before eco3
-to the final DEFs in `signoff/release_defs.sha256`.
+grade, and releases 1.4 to 1.6 carry every earlier layout unchanged. Releases 1.7
+and 1.8 lay every level out anew, and release 1.8's `make signoff` rebuilds the six
+levels before eco3 to the final DEFs in `signoff/release_defs.sha256`. Release 1.8
+exits non-zero, since eco2's sign-off fails and eco3's mapping stops (Status).
 
 ## Running it
 
 `make ci` is the test command, and `.ci/run` calls it: the model's self-test, the
-cases check, the manufacturability check on its bad input (`make rules-bad-input`),
+cases check, the manufacturability check and the reset crossing check on their bad
+inputs (`make rules-bad-input`, `make reset-crossings-bad-input`),
 sign-off's function checks on each set of sources (the table's CI column), and three levels through global placement with their checks, the proof of
 the placed netlist against the RTL and the early sign-off. CI builds no routed
 layout, so routing, the spare mapping and its stop on an overloaded delta (`make
@@ -106,13 +116,15 @@ copies, the function checks run beside the layout flows, and their log
 `make signoff` builds every level below to GDS and its views and runs `signoff run
 signoff/LEVEL.toml --release` on each, with the own checks: the clock report at slow
 and fast, manufacturability, scan shift, the four-state reset, the cursor SRAM inputs,
+the reset crossings of the routed netlist, the timed snapshot load run (with the
+layout's delays, and again with the holding registers' clock gate 1.1 ns late),
 `make view-checks` and the spare check. `make release-defs` compares the six earlier
 final DEFs with `signoff/release_defs.sha256` and the grade's pin table with release
 1.2's. Any failing step fails the target.
 
 | level | folder | built by | in `make ci` | hand-off |
 |---|---|---|---|---|
-| `hoarfrost_me` | `build/flow` | the single stages below, on the mended copy of release 1.1's sources (`build/handshake_reset`) | self-test and cases, lock, design, bench, coverage, mutants and faults, and the flow through global placement with the cursor SRAM input check | -- |
+| `hoarfrost_me` | `build/flow` | the single stages below, on the mended copy of release 1.1's sources (`build/handshake_reset`) | self-test and cases, lock, design, bench, coverage, mutants and faults, and the flow through global placement with the cursor SRAM input and reset crossing checks | -- |
 | `hoarfrost_me_eco1` | `build/eco1` | `make eco`: patched copy, synthesis, netlist delta, edit stage with its proof, repair, final database | the patched copy's self-test and cases, then lock, design, bench and coverage | `make handoff`, `build/handoff/` |
 | `hoarfrost_me_s160` | `build/s160` | `make grade`, then `make grade-latency` | lock, design and bench on eco1's copy, the flow through global placement, and `make grade-latency` at fabric latencies of 77 and 96 cycles | `make grade-handoff`, `build/handoff_s160/` |
 | `hoarfrost_me_spares` | `build/spares` | `make spares`: islands, routing of their new nets, final database | -- | `make spares-handoff` with the spare map, `build/handoff_spares/` |
@@ -142,27 +154,35 @@ run that covers it, or stands open below. Each miss is a row of `tb/pending`, wh
 locked row `*` lets the project's copy list any item. Estimates that missed and the
 order of each release's work are in its run record.
 
-- R70, open: a core reset that falls tens of picoseconds before a snapshot load edge
-  can set `snapshot_loaded` without clocking the holding registers, since
-  `snapshot_load` now comes from registers that `core_running` resets at once. With
-  `HOLD` set before the first load since a ring reset, later frames then run with a
-  set from before the ring reset. Found by the review during the release run and
-  reasoned, not simulated; no fix is in release 1.7.
-- eco3: 3 of its 22 spares drive a load beyond 150 um, the farthest 279.1 um, since
+- eco2's release 1.8 layout fails sign-off's frozen layers: the metal-only router
+  connects two of eco2's new loads to `_06081_` through a new `Via4` into that net's old
+  Metal5 wire (`release-1.8:eco2_frozen_via4`). Blocking each new via moved it one
+  pitch along the wire for six rounds. Blocking the cut along the whole wire, or
+  Metal5 around it, made the router move or rip up the old wiring; neither form is
+  kept. The routing script also lets the sixth round's result through, and
+  sign-off's frozen check is what catches it.
+- eco3 is not laid out on release 1.8's portrait (`release-1.8:eco3_layout`): its
+  mapping finds no free `o21ai_1` or `nor2_1` within 150 um of the mean of the gate
+  that drives bit 23's output register (the nearest is 226.8 um away). With a 230 um
+  bound, the router keeps four extended nets on Metal5 for six rounds. With release
+  1.7's form of bit 23, the ID change's `a22oi_1` gates find no spare within 150 um
+  (159.5 um) or within 170 um (187.7 um). eco3's sources, bench and function checks
+  carry the mend, and CI runs them.
+- The node's output word takes `core_running` directly, one register a bit
+  (`STATUS` bits 0 to 18, 21 and 23 and the refusal). The reset crossing check allows
+  this by name, and the interface gives the mix that a read loaded at the fall edge
+  may show. The check is structural: it does not judge a synchronizer's depth,
+  glitches before it, or reconvergence.
+- Release 1.7's eco3: 3 of its 22 spares drive a load beyond 150 um, the farthest 279.1 um, since
   its cones run about 1,000 um from the record stream's registers to the ring
   registers and islands stand up to 250 um from their nearest neighbour
   (`release-1.6:spare_load_distance`). The 150 um bound holds to the mean of each
   spare's cells (146.0 um at most).
-- After eco3, 89 of the portrait's 97 islands still hold every type, and the farthest
-  cell is 276.5 um from a full island (4,801 cells beyond 150 um), so a next change
-  near the ring registers finds fewer spares.
-- Portrait spare share 2.71% (970 spares, 35,762 cells) against 2.5% at most
+- Portrait spare share 2.77% (970 spares, 35,081 cells) against 2.5% at most
   (`release-1.5:spare_share`).
-- The spares layout holds 1,090 spares (3.14%) against the plan's 2%
-  (`release-1.4:spare_share`), and 29 of its 109 spare flops keep their clocks on a
-  tie, so a change that uses one hangs its clock in metal, as eco2 did.
-- eco3's power goal follows its rule, 1% over its start: 51.9 mW over the portrait's
-  51.42 mW (51.4 over 50.90 mW in release 1.6).
+- The spares layout holds 1,150 spares (3.30%) against the plan's 2%
+  (`release-1.4:spare_share`), and 40 of its 115 spare flops keep their clocks on a
+  tie, so a change that uses one hangs its clock in metal.
 - The snapshot section of the bench checks only that a write made before the next
   frame's acceptance reaches that frame, from the fabric addresses, with core resets of
   exactly one cycle and at 133 MHz. The snapshot load's latency figures of the
@@ -174,8 +194,9 @@ order of each release's work are in its run record.
   carry the double rule. It measures a shape partly inside pin access in full, leaves
   the LEF's wide-wire spacing and blockages to DRC, and the metal-only router sets
   apart the markers between its grown held trunks, which DRC covers.
-- Portrait global routing leaves 1 track of overflow on 1 gcell edge, and release
-  1.1's level 7 on 7. The flow runs on, and detailed routing clears them.
+- Global routing leaves overflow: the portrait's last report gives 1 track on 1 gcell
+  edge, the block's 21 tracks on 21 edges. The flow runs on, and detailed routing
+  clears them.
 - No script counts the Via4 arrays on the R90 SRAMs' supply pins (R52). Sign-off's
   grid, IR drop and LVS checks stand for it.
 - A refusal in the same `ring_clk` cycle as a `STATUS` load is unreachable, and
@@ -188,8 +209,8 @@ order of each release's work are in its run record.
   and sign-off's RTL check stand in.
 - The ECO delta matches by simulation. Its proof before repair is sign-off's equivalence
   check, as the equivalence checker gave no answer on the routed netlist in 12 minutes.
-- The requirements' "about 32,000 cells as placed" stands against 34,765 routed in
-  release 1.7's 133 MHz block, at the smallest `POSITIONS` accepted.
+- The requirements' "about 32,000 cells as placed" stands against 34,884 routed in
+  release 1.8's 133 MHz block, at the smallest `POSITIONS` accepted.
 - `make -n signoff` is no dry run, since make runs its recursive recipes under `-n`,
   sign-off included.
 - Two mutants survive with written reasons, both removing a reset that no port can
@@ -199,9 +220,9 @@ order of each release's work are in its run record.
 - Capture-mode scan (test patterns) is not covered. Only shifting is simulated.
 - The kit's density rules were not checked, since the GDS has no metal fill, which the
   integration notes leave to the chip.
-- Release runs leave the kit's extra DRC rules out above 10,000 cells. All seven
-  layouts passed them, 862 rules with 0 markers, in runs apart on the project build
-  (`runs/19_release_1_7.rst`).
+- Release runs leave the kit's extra DRC rules out above 10,000 cells. Release 1.7's
+  seven layouts passed them in runs apart (`runs/19_release_1_7.rst`); release 1.8's
+  layouts were not run on them.
 - Sign-off's RTL comparison leaves 81 of 23,363 compare points (the activity adder of
   `block_input`) to 20,000 random cycles.
 - The look-ahead on the edge that takes a truncated frame's end (R23) is guarded and
@@ -209,7 +230,7 @@ order of each release's work are in its run record.
 - Release 1.0's hand-off SPEF carries a tenth of the kit's via resistance.
 - Only the functional mode's timing models are checked against flat timing.
 - The plan's and the integration notes' sections give each earlier release's figures
-  with the run that made them; release 1.7's figures are the table above and run
-  record 19.
-- This README is about 210 lines, against the aim of about 150, most of it the open
+  with the run that made them; release 1.8's figures are the table above and run
+  record 20.
+- This README is about 235 lines, against the aim of about 150, most of it the open
   points and the seven-column targets table.
