@@ -48,7 +48,9 @@ the portrait derivative, each laid out anew with its locked limits unchanged
 A chip that takes eco2 or eco3 takes release 1.7's layouts (commit fc255b2), which
 carry R70. The release run took 3,830 s and exits 2 for those two levels. `.ci/run`
 on a clean clone of a420103 with an empty HOME passed in 573 s. Commits after a420103
-change only documents, run records, the picture and `tb/pending`.
+change only documents, run records, the picture and `tb/pending`, and remove one
+unused function from `eco/route_nets.py` (the spares and eco2 routes rerun on it
+byte-identical).
 
 ## Targets
 
