@@ -34,13 +34,20 @@ if {[info exists ::env(ROUTE_CHECK)] && $::env(ROUTE_CHECK)} {
   }
 
   # GLOBAL ROUTE
-  # Layers closed to new wiring get no capacity, and the places where an
-  # earlier round put new wiring on them are blocked.
+  # Layers closed to new wiring get no capacity.
   set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
   if {[info exists ::env(ROUTE_CLOSED)]} {
     foreach layer $::env(ROUTE_CLOSED) {
       set_global_routing_layer_adjustment $layer 1.0
     }
+  }
+  global_route -verbose
+
+  # CLOSED BOXES
+  # The places where new wiring must not go on a closed layer or into it are
+  # blocked after the global route, which plans on the open layers alone, so
+  # that the boxes steer the detailed router only.
+  if {[info exists ::env(ROUTE_CLOSED)]} {
     set file [open $::env(ROUTE_CLOSED_BOXES)]
     foreach line [split [read $file] \n] {
       if {[llength $line] == 5} {
@@ -50,7 +57,6 @@ if {[info exists ::env(ROUTE_CHECK)] && $::env(ROUTE_CHECK)} {
     }
     close $file
   }
-  global_route -verbose
 
   # DETAILED ROUTE
   # Every net but the listed ones is special in the scratch layout, so the
