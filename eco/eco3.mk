@@ -10,6 +10,14 @@ ECO3_SOURCE := $(ECO3_BUILD)/src
 ECO3_DESIGN := $(ECO3_BUILD)/design.json
 ECO3_PATCH := eco/$(ECO3_NAME).patch
 
+# The mapping's bound on the distance from a spare to the mean of its cells,
+# in um. On release 1.8's portrait the ID change's gates beside the ring
+# registers have one island within the plan's 150 um, so eco3 maps within
+# 170 um, the least bound tried at which its mapping completes (at 160 um
+# the core register's flop settles 205 um from its cells). The plan's aim
+# stays 150 um, and the miss is listed.
+ECO3_MAP_BOUND := 170
+
 .PHONY: eco3-source eco3-cases-check eco3-function
 
 ifndef ECO
@@ -84,6 +92,6 @@ eco3-map-stop: eco3-map
 	python3 eco/overload_delta.py --edits $(ECO3_BUILD)/delta/edits.tcl --master sg13g2_a22oi_1 --copies $(ECO3_STOP_COPIES) --out $(ECO3_STOP)/edits.tcl
 	if python3 eco/map_spares.py --edits $(ECO3_STOP)/edits.tcl --def $(PORTRAIT_BUILD)/final/final.def \
 	  --spare-map $(PORTRAIT_SPARE_MAP) --chains $(PORTRAIT_BUILD)/final/scan_chains.rpt --lef $(TECH_LEF) $(STD_LEF) $(SRAM_LEFS) \
-	  --liberty $(STD_LIB_SLOW) --bound 150 --alternatives --load-cost --out $(ECO3_STOP)/changes > $(ECO3_STOP)/map.log 2>&1; then \
+	  --liberty $(STD_LIB_SLOW) --bound $(ECO3_MAP_BOUND) --alternatives --load-cost --out $(ECO3_STOP)/changes > $(ECO3_STOP)/map.log 2>&1; then \
 	  echo "eco3-map-stop: the mapping took a delta with six more a22oi_1"; exit 1; fi
-	grep -E "^map_spares: no free sg13g2_[a-z0-9_]+ spare within 150 um of \([0-9.]+, [0-9.]+\)" $(ECO3_STOP)/map.log
+	grep -E "^map_spares: no free sg13g2_[a-z0-9_]+ spare within $(ECO3_MAP_BOUND) um of \([0-9.]+, [0-9.]+\)" $(ECO3_STOP)/map.log

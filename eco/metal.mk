@@ -80,6 +80,8 @@ METAL_CHANGES := $(FLOW_BUILD)/changes
 # in um, from the plan's Spare cells section.
 SPARE_RADIUS := 135
 SPARE_BOUND := 150
+# The mapping's bound: the islands' own, but eco3's (eco/eco3.mk).
+MAP_BOUND = $(if $(filter eco3,$(ECO)),$(ECO3_MAP_BOUND),$(SPARE_BOUND))
 SPARE_MAP := $(if $(filter spares,$(ECO)),$(METAL_CHANGES),$(START_BUILD)/changes)/spare_map.txt
 
 ifeq ($(ECO),spares)
@@ -140,12 +142,12 @@ MAP_OPTIONS := $(if $(filter eco3,$(ECO)),--alternatives --load-cost)
 
 $(KEYS)/changes.key: $(DELTA_DIR)/edits.tcl FORCE
 	$(call content_key,$(DELTA_DIR)/edits.tcl $(START_FINAL)/final.def $(SPARE_MAP) $(START_FINAL)/scan_chains.rpt $(ROUTE_LEFS) $(STD_LIB_SLOW) \
-	  eco/map_spares.py flow/defread.py flow/lef.py flow/rules_check.py,$(SPARE_BOUND) $(MAP_LAYERS)$(if $(MAP_OPTIONS), $(MAP_OPTIONS)))
+	  eco/map_spares.py flow/defread.py flow/lef.py flow/rules_check.py,$(MAP_BOUND) $(MAP_LAYERS)$(if $(MAP_OPTIONS), $(MAP_OPTIONS)))
 
 $(METAL_CHANGES)/patched.def: $(KEYS)/changes.key
 	rm -rf $(METAL_CHANGES) $(METAL_CHANGES).new
 	python3 eco/map_spares.py --edits $(DELTA_DIR)/edits.tcl --def $(START_FINAL)/final.def --spare-map $(SPARE_MAP) \
-	  --chains $(START_FINAL)/scan_chains.rpt --lef $(ROUTE_LEFS) --liberty $(STD_LIB_SLOW) --bound $(SPARE_BOUND) \
+	  --chains $(START_FINAL)/scan_chains.rpt --lef $(ROUTE_LEFS) --liberty $(STD_LIB_SLOW) --bound $(MAP_BOUND) \
 	  --layers $(MAP_LAYERS) $(MAP_OPTIONS) --out $(METAL_CHANGES).new > $(FLOW_BUILD)/map.log 2>&1 || { tail -20 $(FLOW_BUILD)/map.log; exit 1; }
 	mv $(METAL_CHANGES).new $(METAL_CHANGES)
 endif

@@ -148,12 +148,12 @@ from = ["u_ring.status_holding"]
 to = ["u_ring.status_copy"]
 reason = "core-side holding register of the status, taken by the ring domain after the synchronized request"
 
-# The mapping keeps the spare flops' names: spare_058_flop is bit 23's
-# holding register (u_ring.record_held_holding in the RTL) and spare_061_flop
+# The mapping keeps the spare flops' names: spare_055_flop is bit 23's
+# holding register (u_ring.record_held_holding in the RTL) and spare_058_flop
 # its ring copy (u_ring.record_held_copy).
 [[crossing]]
 scheme = "qualified"
-from = ["spare_058_flop"]
-to = ["spare_061_flop"]
+from = ["spare_055_flop"]
+to = ["spare_058_flop"]
 reason = "core-side holding register of STATUS bit 23, loaded with the status holding register and taken by the ring domain on the same synchronized request"
 
