@@ -683,7 +683,8 @@ route's Via4, Metal5 and top metal statements were identical to the portrait's.
 For release 1.7 two faults of the ring's handshakes and two checks weaker than the
 rules were found on release 1.6 (R65 to R68), each with a failing case. One review of
 the mend by a reviewer who had no part in it gave two more (R69, R70). R70 is mended in
-release 1.8, whose reset crossing check also found R71.
+release 1.8, whose reset crossing check also found R71, and on eco3's layout in
+release 1.9, R72.
 
 .. list-table::
    :header-rows: 1
@@ -779,6 +780,20 @@ release 1.8, whose reset crossing check also found R71.
        the check allows by name.
      - the reset crossing check; the ``+status_reload`` run and fault
        ``status_request_through_ring_reset``; the bench's core reset sections
+   * - R72
+     - Found by the reset crossing check on eco3's first layout on the mended
+       sources: bit 23's ring copy took data from its holding register, which the
+       core reset cleared at once, so a core reset falling at a status load edge
+       could load the copy in mid-change. The read masks the copy with
+       ``core_running`` at once and the copy is cleared while the synchronized view
+       is low, so no read could show it.
+     - minor
+     - Bit 23's holding register takes no reset, as ``status_holding`` takes none,
+       and loads on the same ``status_start``; its spare flop's reset pin stays on
+       its island's high tie (``eco/eco3.patch``).
+     - the reset crossing check on eco3's routed netlist at sign-off, which failed
+       on that first layout (``spare_058_flop`` from ``spare_055_flop``); the core
+       reset section and ``+status_reload`` run on eco3's copy
 
 Lesser points were settled in the specification: error responses on the fabric, the
 first ring cycle after a reset, ``core_rst_n`` as the AXI ARESETn, cursor shape writes

@@ -13,10 +13,9 @@ ECO3_PATCH := eco/$(ECO3_NAME).patch
 # The mapping's bound on the distance from a spare to the mean of its cells,
 # in um. On release 1.8's portrait the ID change's gates beside the ring
 # registers have one island within the plan's 150 um, so eco3 maps within
-# 170 um, the least bound tried at which its mapping completes (at 160 um
-# the core register's flop settles 205 um from its cells). The plan's aim
-# stays 150 um, and the miss is listed.
-ECO3_MAP_BOUND := 170
+# 180 um, the least bound of those tried (150, 160, 170, 180) at which its
+# mapping completes. The plan's aim stays 150 um, and the miss is listed.
+ECO3_MAP_BOUND := 180
 
 .PHONY: eco3-source eco3-cases-check eco3-function
 
