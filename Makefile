@@ -34,7 +34,7 @@ function:
 # RELEASE
 # Release 1.1's level and its sign-off, the eco1 ECO's, the 160 MHz grade's,
 # the spares layout's, eco2's, the portrait derivative's and eco3's on it.
-# The six levels before eco3 must rebuild to release 1.8's final DEFs
+# The six levels before eco3 must rebuild to release 1.9's final DEFs
 # (signoff/release_defs.sha256), the grade's pin table must be release 1.2's,
 # and eco3's mapping must stop on a delta that the islands cannot hold.
 signoff:

@@ -36,14 +36,14 @@ hoarfrost_me_eco2,core_area_um2,2.45122e+06
 hoarfrost_me_eco2,die_area_um2,2.52041e+06
 hoarfrost_me_eco2,excepted_endpoints,5760
 hoarfrost_me_eco2,exceptions,11
-hoarfrost_me_eco2,hold_slack_ns,0.06333
+hoarfrost_me_eco2,hold_slack_ns,0.063317
 hoarfrost_me_eco2,max_delays_ns,47.518
 hoarfrost_me_eco2,period_ns,7.518
 hoarfrost_me_eco2,power_mw,50.4627
-hoarfrost_me_eco2,setup_slack_ns,0.314773
+hoarfrost_me_eco2,setup_slack_ns,0.314777
 hoarfrost_me_eco2,synth_cells,29388
 hoarfrost_me_eco2,timed_endpoints,34146
-hoarfrost_me_eco2,wire_length_um,2.74944e+06
+hoarfrost_me_eco2,wire_length_um,2.74946e+06
 hoarfrost_me_portrait,bench_cycles,93504
 hoarfrost_me_portrait,bench_mb_cycles,177
 hoarfrost_me_portrait,cell_area_um2,735438
@@ -61,19 +61,19 @@ hoarfrost_me_portrait,timed_endpoints,34147
 hoarfrost_me_portrait,wire_length_um,2.67224e+06
 hoarfrost_me_portrait_eco3,bench_cycles,93504
 hoarfrost_me_portrait_eco3,bench_mb_cycles,177
-hoarfrost_me_portrait_eco3,cell_area_um2,747293
+hoarfrost_me_portrait_eco3,cell_area_um2,735438
 hoarfrost_me_portrait_eco3,core_area_um2,2.44579e+06
 hoarfrost_me_portrait_eco3,die_area_um2,2.52041e+06
-hoarfrost_me_portrait_eco3,excepted_endpoints,5732
+hoarfrost_me_portrait_eco3,excepted_endpoints,5776
 hoarfrost_me_portrait_eco3,exceptions,11
-hoarfrost_me_portrait_eco3,hold_slack_ns,0.027291
+hoarfrost_me_portrait_eco3,hold_slack_ns,0.05067
 hoarfrost_me_portrait_eco3,max_delays_ns,47.518
 hoarfrost_me_portrait_eco3,period_ns,7.518
-hoarfrost_me_portrait_eco3,power_mw,51.4216
-hoarfrost_me_portrait_eco3,setup_slack_ns,0.631286
-hoarfrost_me_portrait_eco3,synth_cells,29287
-hoarfrost_me_portrait_eco3,timed_endpoints,34142
-hoarfrost_me_portrait_eco3,wire_length_um,2.70746e+06
+hoarfrost_me_portrait_eco3,power_mw,50.8461
+hoarfrost_me_portrait_eco3,setup_slack_ns,0.889184
+hoarfrost_me_portrait_eco3,synth_cells,29465
+hoarfrost_me_portrait_eco3,timed_endpoints,34163
+hoarfrost_me_portrait_eco3,wire_length_um,2.68094e+06
 hoarfrost_me_s160,bench_cycles,93521
 hoarfrost_me_s160,bench_mb_cycles,176.9
 hoarfrost_me_s160,cell_area_um2,719765
