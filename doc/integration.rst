@@ -15,16 +15,16 @@ outline, placement of every earlier cell and the port budgets are those of relea
 
 Release 1.8 mends the reset crossing of the snapshot load that release 1.7's
 handshake mend made (interface, Configuration snapshot) and lays the levels out anew
-from the mended sources: this block, eco1, the grade, the spares layout and the
-portrait derivative are signed off. eco2's new layout fails sign-off's frozen layers
-on one new ``Via4``, and eco3 is not laid out on the new portrait, so a chip that takes
-eco2 or eco3 takes release 1.7's layouts (commit fc255b2), which carry the fault. Each
-level keeps the ports, pins, pin order, outline, supply straps and port budgets of its
-release 1.6 layout, so the chip's wiring to it stands, but every mask changes. Take a
-level's GDS, abstract, netlist, timing models and SPEF from one release, never mixed.
-The figures in the sections below come from the release runs that each names.
-Release 1.8's own sign-off figures for every level are in ``README.md`` and run
-record ``runs/20_release_1_8.rst``.
+from the mended sources. Release 1.9 adds eco2's and eco3's layouts on those sources,
+so every level of release 1.9 carries the mend and is signed off: the block, eco1,
+the grade, the spares layout and the portrait derivative are release 1.8's layouts,
+unchanged, and eco2 and eco3 are new. Each level keeps the ports, pins, pin order,
+outline, supply straps and port budgets of its release 1.6 layout, so the chip's
+wiring to it stands, but every mask changes from release 1.7's. Take a level's GDS,
+abstract, netlist, timing models and SPEF from one release, never mixed. The figures
+in the sections below come from the release runs that each names. Release 1.9's own
+sign-off figures for every level are in ``README.md`` and run record
+``runs/21_release_1_9.rst``.
 
 The block also comes as the speed grade s160, which runs ``core_clk`` at 160 MHz
 (6.25 ns) and is otherwise a drop-in for release 1.2: the same function, outline,
@@ -409,11 +409,12 @@ nearest register leaf and add a little clock load.
 
 A later metal-only change is made as eco2 was: the RTL and test change as a patch
 after eco2's in ``eco/``, its synthesis, the netlist delta against the spares or eco2
-layout's routed netlist, the mapping onto free spares within 150 um of their loads
-(``eco/map_spares.py``, which stops and names the type and place that it lacks), the
-router on the changed nets alone with every other wire held, and sign-off with the
-block's limits and a frozen table that keeps the base layers and the masks that
-the change must not touch. eco2 changed Metal1 to Metal4 and Via1 to Via3 only, so
+layout's routed netlist, the mapping onto free spares near their cells, within 150 um
+of their mean as the plan aims (eco3 took 180 um; ``eco/map_spares.py``, which stops
+and names the type and place that it lacks), the router on the changed nets alone
+with every other wire held and no new via into a closed layer, and sign-off with the
+block's limits and a frozen table that keeps the base layers and the masks that the
+change must not touch. eco2 changed Metal1 to Metal4 and Via1 to Via3 only, so
 a chip that takes eco2 over the spares layout needs new masks for those seven
 layers.
 
@@ -500,26 +501,27 @@ frozen table compares. A chip that takes eco3 over the portrait needs new masks 
 Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4 only. The abstract, pin table,
 supply straps and reserved Metal5 tracks are the portrait's.
 
-The change uses 21 spares of 9 islands (three spare flops, 18 gates and inverters in
-their place) and three spare ``buf_2`` that branch scan enable nets, and moves two
-gate pins onto island ties for the ``ID`` bits that turn to 0. The used core flops
-keep their ``core_clk`` leaves, and the ring flop's clock moved to a ``ring_clk``
-leaf, so scan chain 7 holds 671 flops and chains 2 and 3 hold 916. Figures come from
-its layout and the reports that ``make signoff`` writes on it (run record
-``runs/18_portrait_eco3.rst``), here from the release 1.6 run of commit 8366944,
-which signed it off:
+In release 1.9 the change uses 31 spares of 9 islands (three spare flops, 28 gates
+and inverters in their place) and three spare ``buf_2`` that branch scan enable nets,
+and moves two gate pins onto island ties for the ``ID`` bits that turn to 0. Bit 23's
+holding register has no reset, so its flop's reset pin stays on its island's high
+tie. The used core flops keep their ``core_clk`` leaves, and the ring flop's clock
+moved to a ``ring_clk`` leaf, so scan chain 7 holds 675 flops, chains 3 and 4 hold
+916 and the others 915. Figures come from its layout and the reports that ``make
+signoff`` writes on it (run record ``runs/21_release_1_9.rst``), here from the
+release 1.9 run of commit 1ddad76, which signed both off:
 
 ===========================================  ===================  ===================
 figure (sign-off unless named)               portrait             eco3
 ===========================================  ===================  ===================
-setup at slow, hold at fast                  +1.128 / +0.054 ns   +1.128 / +0.054 ns
-core clock insertion / skew                  2.001 / 0.156 ns     2.001 / 0.156 ns
-own clock report at slow, spare flops apart  2.149 / 0.181 ns     2.149 / 0.181 ns
-port skew                                    0.070 ns             0.070 ns
-worst clock slew                             61.7 ps              61.7 ps
-static IR drop, worst rail                   0.214%               0.214%
-power on the workload, typical               50.90 mW             50.90 mW
-nets rerouted                                --                   73
+setup at slow, hold at fast                  +0.890 / +0.051 ns   +0.889 / +0.051 ns
+core clock insertion / skew                  2.087 / 0.189 ns     2.088 / 0.189 ns
+own clock report at slow, spare flops apart  2.237 / 0.178 ns     2.238 / 0.178 ns
+port skew                                    0.053 ns             0.053 ns
+worst clock slew                             61.2 ps              61.2 ps
+static IR drop, worst rail                   0.254%               0.254%
+power on the workload, typical               50.85 mW             50.85 mW
+nets rerouted                                --                   98
 ===========================================  ===================  ===================
 
 ``make eco3-handoff`` checks eco3's views against its layout and collects them in

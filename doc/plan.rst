@@ -1372,9 +1372,11 @@ register                            clock     next state, reset
 
 The status holding register sits behind the clock gate ``u_status_gate``. A spare
 flop on that gated clock would need a clock net change, so bit 23's holding register
-uses ``status_start`` as an enable on the free-running core clock instead, with the
-core reset, and a spare flop already on ``core_clk``'s tree takes it with no clock
-net change. The ring register takes a spare flop whose clock moves from its core
+uses ``status_start`` as an enable on the free-running core clock instead, and a
+spare flop already on ``core_clk``'s tree takes it with no clock net change. From
+release 1.9 it takes no reset, as ``status_holding`` takes none, so the ring copy
+never takes data from a register that a core reset clears at once (design review
+R72); release 1.6 and 1.7 gave it the core reset. The ring register takes a spare flop whose clock moves from its core
 leaf to the nearest ``ring_clk`` leaf, as in eco2.
 
 Delta
@@ -1454,12 +1456,22 @@ the farther of that and its farthest load, then moves single spares while that
 shortens the loads beyond 150 um (``--load-cost``). The mapping report gives each
 spare's farthest load.
 
+On release 1.8's portrait the ID change's read gates sit beside the ring registers,
+where one island lies within 150 um of their cells, so from release 1.9 eco3 maps
+within 180 um (``ECO3_MAP_BOUND`` in ``eco/eco3.mk``), the least bound tried (150,
+160, 170, 180 um) at which its mapping completes, and the plan's 150 um stays the
+aim, missed and listed. A gate whose cells' mean lies over a macro takes its bound
+from the nearest placement row, since no cell can stand over the macro, and an
+``a22oi_1`` that finds no spare may take an ``a21oi_1`` with a ``nand2_1`` and an
+inverter, or four two-input gates.
+
 Resets, clocks and scan
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 - Each used flop's ``RESET_B`` leaves the island's high tie for a net of its domain's
-  synchronized reset tree with room: the core reset for the two core registers, and
-  the ring reset's tree for the copy.
+  synchronized reset tree with room: the core reset for ``record_held``, and the ring
+  reset's tree for the copy. The holding register has no reset, so its flop's
+  ``RESET_B`` stays on an island's high tie (release 1.9).
 - The two core flops keep their clock leaves. The ring flop's clock moves to the
   nearest ``ring_clk`` leaf with fewer than eight sinks, and that leaf is routed anew.
 - Each used flop takes the nearest scan enable net with room (or a spare ``buf_2``
@@ -1524,6 +1536,29 @@ largest distance to a spare's cells    150 um at most      140.3 um
 spares with a load beyond 150 um       --                  5, farthest 279.1 um
 new nets, nets rerouted                20, 90              24, 73
 power on the workload, typical         +0.01 mW            -0.003 mW (50.897 mW)
+masks changed                          Metal1 to Metal4,   Metal1 to Metal4,
+                                       Via1 to Via3        Via1 to Via3
+=====================================  ==================  ============================
+
+The release 1.9 run of commit 1ddad76 signed off eco3 on release 1.8's portrait
+(run record ``runs/21_release_1_9.rst``), with bit 23's holding register without a
+reset (R72) and the mapping within 180 um:
+
+=====================================  ==================  ============================
+figure                                 estimate            release 1.9 run
+=====================================  ==================  ============================
+delta gates                            9                   17, 28 spare gates with the
+                                                           networks
+spares used                            20                  31, and 3 ``buf_2`` for
+                                                           scan enable branches
+islands used                           about 8             9 (30, 34, 42, 49, 55, 58,
+                                                           65, 71, 74)
+core registers' islands                30 and 61           42 and 55
+ring register's island                 58                  58
+largest distance to a spare's cells    150 um at most      166.5 um (180 um bound)
+spares with a load beyond 150 um       --                  5, farthest 280.3 um
+nets rerouted                          90                  98
+power on the workload, typical         +0.01 mW            -0.002 mW (50.846 mW)
 masks changed                          Metal1 to Metal4,   Metal1 to Metal4,
                                        Via1 to Via3        Via1 to Via3
 =====================================  ==================  ============================

@@ -914,3 +914,32 @@ of each run stands beside this table.
      - --
      - --
      - 2.451
+   * - 21_release_1_9 (project build)
+     - f95affc to 90304e5
+     - eco2 and eco3 on the mended sources: the router blocks every new via into a
+       closed layer and holds extended nets' old wiring, eco3 maps within 180 um with
+       row-based bounds and a22oi networks, eco3's holding register loses its reset
+       (R72, found by the reset crossing check); with --record eco2 and eco3 passed,
+       the extra DRC rules included; the figures are eco3's
+     - 4
+     - 36,439
+     - +0.889
+     - 0
+     - +0.051
+     - 1
+     - 0
+     - 2.446
+   * - 21_release_1_9 (release run of 1ddad76)
+     - 1ddad76
+     - make signoff from a clean checkout: SIGNOFF PASS with the release bars on all
+       seven levels, eco3's mapping stop at 180 um, the six DEFs equal to
+       signoff/release_defs.sha256 and eco3's to the project build's; 4,868 s, exit 0;
+       the figures are eco3's
+     - 4
+     - 36,439
+     - +0.889
+     - 0
+     - +0.051
+     - 1
+     - 0
+     - 2.446
