@@ -108,13 +108,14 @@ ifneq ($(filter $(ECO),$(ECO2_NAME) eco3),)
 # DELTA AND ITS SPARES
 # The delta justifies the rare nets of the changed cones, which the STATUS
 # read decode needs, and the mapping puts it onto free spares within the
-# islands' bound, in metal on the layers that the plan lets the change use.
-# eco2 and eco3 change Metal1 to Metal4. Nets that gain loads may run on
-# Metal5, and the router keeps a net's wires only within its range, so its
-# range takes Metal5 in, while nets are routed anew or cut back only within
-# Metal1 to Metal4. The global router gets no capacity above Metal4, and the
-# route fails where a net gains wiring there. Sign-off holds Metal5 and above
-# unchanged.
+# mapping's bound (MAP_BOUND), in metal on the layers that the plan lets the
+# change use. eco2 and eco3 change Metal1 to Metal4. Nets that gain loads may
+# run on Metal5, and the router keeps a net's wires only within its range, so
+# its range takes Metal5 in, while nets are routed anew or cut back only
+# within Metal1 to Metal4. The global router gets no capacity above Metal4,
+# every new Via4 is blocked, an extended net's old wiring is held, and the
+# route fails where a net still gains wiring on Metal5 after six rounds.
+# Sign-off holds Metal5 and above unchanged.
 MAP_LAYERS := Metal1-Metal4
 METAL_LAYERS := Metal1-Metal5
 DELTA_DIR := $(FLOW_BUILD)/delta

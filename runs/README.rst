@@ -943,3 +943,14 @@ of each run stands beside this table.
      - 1
      - 0
      - 2.446
+   * - 21_release_1_9 (CI on 74c7a21)
+     - 74c7a21
+     - .ci/run on a clean clone with an empty HOME: passed in 470 s
+     - 4
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2.451

@@ -43,6 +43,9 @@ byte-identical.
 
 The release run took 4,868 s and exited 0. The kit's extra DRC rules, which release
 runs leave out, gave 0 markers on all seven layouts in runs apart.
+`.ci/run` on a clean clone of 74c7a21 with an empty HOME passed in 470 s. Commits
+after 1ddad76 change only documents, run records, pictures and one comment of
+`eco/metal.mk`.
 
 ## Targets
 
