@@ -1373,10 +1373,9 @@ register                            clock     next state, reset
 The status holding register sits behind the clock gate ``u_status_gate``. A spare
 flop on that gated clock would need a clock net change, so bit 23's holding register
 uses ``status_start`` as an enable on the free-running core clock instead, and a
-spare flop already on ``core_clk``'s tree takes it with no clock net change. From
-release 1.9 it takes no reset, as ``status_holding`` takes none, so the ring copy
-never takes data from a register that a core reset clears at once (design review
-R72); release 1.6 and 1.7 gave it the core reset. The ring register takes a spare flop whose clock moves from its core
+spare flop already on ``core_clk``'s tree takes it with no clock net change. It
+takes no reset, as ``status_holding`` takes none, so the ring copy never takes data
+from a register that a core reset clears at once (design review R72). The ring register takes a spare flop whose clock moves from its core
 leaf to the nearest ``ring_clk`` leaf, as in eco2.
 
 Delta
@@ -1457,10 +1456,10 @@ shortens the loads beyond 150 um (``--load-cost``). The mapping report gives eac
 spare's farthest load.
 
 On release 1.8's portrait the ID change's read gates sit beside the ring registers,
-where one island lies within 150 um of their cells, so from release 1.9 eco3 maps
-within 180 um (``ECO3_MAP_BOUND`` in ``eco/eco3.mk``), the least bound tried (150,
-160, 170, 180 um) at which its mapping completes, and the plan's 150 um stays the
-aim, missed and listed. A gate whose cells' mean lies over a macro takes its bound
+where one island lies within 150 um of their cells, so eco3 maps within 180 um
+(``ECO3_MAP_BOUND`` in ``eco/eco3.mk``), the least bound tried (150, 160, 170, 180
+um) at which its mapping completes, and the plan's 150 um stays the aim, missed and
+listed. A gate whose cells' mean lies over a macro takes its bound
 from the nearest placement row, since no cell can stand over the macro, and an
 ``a22oi_1`` that finds no spare may take an ``a21oi_1`` with a ``nand2_1`` and an
 inverter, or four two-input gates.
@@ -1471,7 +1470,7 @@ Resets, clocks and scan
 - Each used flop's ``RESET_B`` leaves the island's high tie for a net of its domain's
   synchronized reset tree with room: the core reset for ``record_held``, and the ring
   reset's tree for the copy. The holding register has no reset, so its flop's
-  ``RESET_B`` stays on an island's high tie (release 1.9).
+  ``RESET_B`` stays on an island's high tie.
 - The two core flops keep their clock leaves. The ring flop's clock moves to the
   nearest ``ring_clk`` leaf with fewer than eight sinks, and that leaf is routed anew.
 - Each used flop takes the nearest scan enable net with room (or a spare ``buf_2``
