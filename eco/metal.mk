@@ -113,8 +113,8 @@ ifneq ($(filter $(ECO),$(ECO2_NAME) eco3),)
 # run on Metal5, and the router keeps a net's wires only within its range, so
 # its range takes Metal5 in, while nets are routed anew or cut back only
 # within Metal1 to Metal4. The global router gets no capacity above Metal4,
-# every new Via4 is blocked, an extended net's old wiring is held, and the
-# route fails where a net still gains wiring on Metal5 after six rounds.
+# Via4 is blocked on every Metal5 track, an extended net's old wiring is held,
+# and the route fails where a net still gains wiring on Metal5 after six rounds.
 # Sign-off holds Metal5 and above unchanged.
 MAP_LAYERS := Metal1-Metal4
 METAL_LAYERS := Metal1-Metal5

@@ -37,6 +37,8 @@ The kept form, in ``eco/route_nets.py`` and ``eco/route_nets.tcl``:
 - Before the first round, every track of each closed layer gets a thin block (10 nm)
   on the cut layer below it (``Via4`` under Metal5) across the whole die, less a
   window around every placed cut. No change may add such a via, so nothing is lost.
+  A via between two tracks is not blocked, but it needs new Metal5 to land on, which
+  the rounds block and sign-off's frozen layers catch.
   The first windows took only the LEF's cut spacing and only the cuts of regular
   wiring: the supply via arrays were missed (DEF ``VIARULE`` vias, whose cut shapes
   the DEF reader did not give), and a block 0.29 um from a cut counted as its third
@@ -58,7 +60,13 @@ The router's own marker count sets apart markers whose sides are a held clock ne
 the double rule, written grown, and other held shapes or macro blockages: eco3's
 route gave two, ``clknet_sram_1`` against the bank SRAM's Metal4 blockage and
 ``clknet_sram_7`` against a held signal net. A marker that names a routed net still
-counts; on eco3's report with one held net swapped for a routed one, 1 counted.
+counts, and so does one that names a trimmed net, whose metal the mapping may change
+(a stub lengthened to the minimum area). On eco3's report with one held net swapped
+for a routed net, and then for the trimmed ``_06294_``, 1 counted each time; the
+trimmed net's marker was set apart before that change (commit ed5d608, after the
+release run, with the spares', eco2's and eco3's routes rerun byte-identical). A
+closed layer that no via joins to the open layer below fails the route (seen with
+every ``Via4`` via taken out of the technology).
 
 eco3: the mapping on the new portrait
 -------------------------------------
@@ -66,17 +74,20 @@ eco3: the mapping on the new portrait
 Three causes stopped eco3's mapping at the plan's 150 um bound on the mean position
 of each spare's cells:
 
-- The gate that drives ``ring_out_data[23]`` reads cells at (491, 1,217), (788, 1,145)
-  and beside the ring registers, and its cells' mean, (616.7, 1,183.0), lies inside
-  ``u_banks.u_bank1`` (x 528.96 to 647.74 um). No island lies within 150 um of it. The
-  mapping now measures such a gate's bound from the nearest placement row, since no
-  cell can stand over a macro and the islands' bound holds for the rows.
+- A gate of bit 23's read reads cells west and east of ``u_banks.u_bank1`` (x 528.96
+  to 647.74 um) and its cells' mean lies inside that SRAM: (616.7, 1,183.0) for the
+  ``o21ai_1`` of the first delta, (631.4, 1,199.1) for the ``nand3_1`` of the released
+  one. No island lies within 150 um of such a point. The mapping now measures such a
+  gate's bound from the nearest placement row, since no cell can stand over a macro
+  and the islands' bound holds for the rows. Without it the released delta stops at
+  180 um too (``nand2_1`` at 214.9 um).
 - The ID change's read gates sit beside the ring registers at about (890, 1,330),
   where island 74 alone lies within 150 um. An ``a22oi_1`` that finds no spare now
   may take an ``a21oi_1`` with a ``nand2_1`` and an inverter, or four two-input
   gates, each network checked against the Liberty function.
-- Synthesis builds the changed read multiplexer anew from the RTL, and the delta
-  carries 14 to 17 of its gates, more than release 1.6's plan counted (9).
+- Synthesis builds the changed read multiplexer anew from the RTL. The released
+  delta has 17 gates, 8 of them for the ID change's bit 2, against the 9 gates of
+  release 1.6's plan.
 
 Bounds tried on the mean, with the mapping's stop where it stopped:
 
@@ -115,8 +126,8 @@ holding register now takes no reset, as ``status_holding`` takes none
 register pin that a tie holds in the start on an island tie of that value, so
 ``spare_055_flop``'s ``RESET_B`` stays on ``spare_055_high``. eco3's cases check and
 its lock, design, bench, coverage, mutants and faults checks passed on the new copy.
-Synthesis of the new copy built the read multiplexer anew again (17 gates), which
-stopped at 170 um and mapped at 180 um as in the table.
+Synthesis of the new copy built the read multiplexer anew again (17 gates in the
+delta, against 14), which stopped at 170 um and mapped at 180 um as in the table.
 
 eco3 then routed in one round (91 nets, nothing new on Metal5 or ``Via4``), and its
 sign-off and own checks passed, the reset crossings included.

@@ -34,18 +34,20 @@ the grade, the spares layout and the portrait are release 1.8's layouts, rebuilt
 byte-identical.
 
 - **eco2** routes its changed nets with nothing new on Metal5 or `Via4`: the
-  metal-only router now blocks every new via into a closed layer and holds the old
-  wiring of a net that gains pins.
+  metal-only router now blocks new vias on every track of a closed layer and holds
+  the old wiring of a net that gains pins.
 - **eco3** maps onto the new portrait's spares within 180 um of each spare's cells,
   against the plan's 150 um (a listed miss), and its bit 23 holding register takes
   no reset, so the ring copy takes no data from a register that a core reset clears
   at once (R72, found by the reset crossing check on eco3's first new layout).
 
 The release run took 4,868 s and exited 0. The kit's extra DRC rules, which release
-runs leave out, gave 0 markers on all seven layouts in runs apart.
+runs leave out, gave 0 markers on all seven layouts, in runs apart and in eco2's
+and eco3's sign-offs with `--record`.
 `.ci/run` on a clean clone of 74c7a21 with an empty HOME passed in 470 s. Commits
-after 1ddad76 change only documents, run records, pictures and one comment of
-`eco/metal.mk`.
+after 1ddad76 change documents, run records, pictures and comments, and the router's
+marker count and closed-layer lookup (ed5d608), on which the spares', eco2's and
+eco3's routes reran byte-identical.
 
 ## Targets
 
@@ -64,7 +66,7 @@ stand in parentheses. A dash marks a target that does not apply.
 | static IR drop, worst rail, fed at the chip's strap crossings | 3% at most | 0.186% | 0.186% | 0.263% | 0.176% | 0.176% | 0.254% | 0.254% | sign-off `ir` |
 | power on the workload, typical corner | -- | 50.06 mW | 50.27 mW | 60.90 mW | 50.46 mW | 50.46 mW | 50.85 mW (52.0 mW at most) | 50.85 mW (51.9 mW at most) | sign-off `power` |
 | macroblock rate on the sustained workload | 240 cycles at most | 177 | 177 | 177 | 177 | 177 | 177 | 177 | `FIGURE mb_cycles` |
-| routed standard cells | about 32,000 as placed | 34,702 (35,000 at most), hold cells 27 | 34,884 | 35,040 | 36,494 with spares and ties | 36,494 | 35,081 without spares and ties (36,400 at most), 36,439 with them | 36,439, 31 spares now in use | sign-off `placement`, `make reports` |
+| routed standard cells | about 32,000 as placed | 34,702 (35,000 at most), hold cells 27 | 34,884 | 35,040 | 36,494 with spares and ties | 36,494 | 35,081 without spares and ties (36,400 at most), 36,439 with them | 36,439, 34 spares now in use (3 of them `buf_2` for scan enables) | sign-off `placement`, `make reports` |
 | manufacturability rules, the clock rule's spacing measured | 0 departures | 0 | 0 | 0 | 0 | 0 | 0 | 0 | `make manufacturability` |
 | DRC, LVS, antennas, routing | clean | clean | clean | clean | clean | clean | clean | clean | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | the kit's 862 extra DRC rules, run apart on the project build's GDS | 0 markers | 0 | 0 | 0 | 0 | 0 | 0 | 0 | `signoff run --only drc`, and eco2's and eco3's `--record` runs |
@@ -152,11 +154,11 @@ run that covers it, or stands open below. Each miss is a row of `tb/pending`, wh
 locked row `*` lets the project's copy list any item. Estimates that missed and the
 order of each release's work are in its run record.
 
-- eco3 maps within 180 um of each spare's cells, against the plan's 150 um: 2 of its
-  31 spares lie beyond 150 um, the farthest 166.5 um, since the ID change's read gates
-  beside the ring registers have one island within 150 um, and the mapping stopped
-  at 150, 160 and 170 um (`release-1.9:eco3_map_bound`).
-- eco3: 5 of its 31 spares drive a load beyond 150 um, the farthest 280.3 um, since
+- eco3 maps within 180 um of each spare's cells, against the plan's 150 um: 2 of the
+  31 spares that take its delta lie beyond 150 um, the farthest 166.5 um, since the
+  ID change's read gates beside the ring registers have one island within 150 um,
+  and the mapping stopped at 150, 160 and 170 um (`release-1.9:eco3_map_bound`).
+- eco3: 5 of those 31 spares drive a load beyond 150 um, the farthest 280.3 um, since
   its cones run about 1,000 um from the record stream's registers to the ring
   registers and islands stand up to 250 um from their nearest neighbour
   (`release-1.6:spare_load_distance`).
@@ -212,7 +214,8 @@ order of each release's work are in its run record.
 - The kit's density rules were not checked, since the GDS has no metal fill, which the
   integration notes leave to the chip.
 - Release runs leave the kit's extra DRC rules out above 10,000 cells. Release 1.9's
-  seven layouts passed them in runs apart (Targets).
+  seven layouts passed them in runs apart and in eco2's and eco3's sign-offs with
+  `--record` (Targets).
 - Sign-off's RTL comparison leaves 81 of 23,363 compare points (the activity adder of
   `block_input`) to 20,000 random cycles.
 - The look-ahead on the edge that takes a truncated frame's end (R23) is guarded and
