@@ -193,7 +193,8 @@ Pictures of eco2's and eco3's used spares and changed nets, from the release run
 build: ``runs/pictures/eco2_spares_1_9.png`` and ``runs/pictures/eco3_spares_1_9.png``.
 
 ``.ci/run`` on a clean clone of 74c7a21 (the records' commit after 1ddad76) with an
-empty HOME passed in 470 s.
+empty HOME passed in 470 s, and on dda270e, after the router's marker count and
+closed-layer lookup changed, in 472 s.
 
 Extra DRC rules
 ---------------

@@ -954,3 +954,14 @@ of each run stands beside this table.
      - --
      - --
      - 2.451
+   * - 21_release_1_9 (CI on dda270e)
+     - dda270e
+     - .ci/run on a clean clone with an empty HOME: passed in 472 s
+     - 4
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2.451

@@ -44,7 +44,7 @@ byte-identical.
 The release run took 4,868 s and exited 0. The kit's extra DRC rules, which release
 runs leave out, gave 0 markers on all seven layouts, in runs apart and in eco2's
 and eco3's sign-offs with `--record`.
-`.ci/run` on a clean clone of 74c7a21 with an empty HOME passed in 470 s. Commits
+`.ci/run` on a clean clone of dda270e with an empty HOME passed in 472 s. Commits
 after 1ddad76 change documents, run records, pictures and comments, and the router's
 marker count and closed-layer lookup (ed5d608), on which the spares', eco2's and
 eco3's routes reran byte-identical.
