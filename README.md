@@ -225,5 +225,5 @@ order of each release's work are in its run record.
 - The plan's and the integration notes' sections give each earlier release's figures
   with the run that made them; release 1.9's figures are the table above and run
   record 21.
-- This README is about 225 lines, against the aim of about 150, most of it the open
+- This README is about 230 lines, against the aim of about 150, most of it the open
   points and the eight-column targets table.
