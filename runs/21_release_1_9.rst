@@ -112,7 +112,10 @@ The six-copy overload (``make eco3-map-stop``) still stops at 180 um: ``no free
 sg13g2_nand2_1 spare within 180 um of (820.7, 1169.8)``.
 
 With these fixes and a 170 um bound, the delta of that time mapped (164.2 um at most)
-and routed, and eco3's sign-off passed, but the project's reset crossing check failed:
+and routed. Its sign-off stopped at once, since it was started with both ``--release``
+and ``--record``, which sign-off refuses together; the own checks that follow it ran,
+and scan shift, the four-state reset and the cursor inputs passed, but the project's
+reset crossing check failed:
 
     FAIL: spare_058_flop (ring_clk, reset by ring_rst_n) takes data from
     spare_055_flop, cleared at once by core_rst_n

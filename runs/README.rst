@@ -914,6 +914,35 @@ of each run stands beside this table.
      - --
      - --
      - 2.451
+   * - 21_release_1_9 (eco2 route tries)
+     - f95affc, earlier forms
+     - eco2's route on the patched DEF of release 1.8: a Via4 block along the old
+       Metal5 wire's box came within cut spacing of other nets' cuts, a line along its
+       middle made the router move the wire's jog, Metal4-only routing re-joined the
+       net with a 110 um loop, die-wide lines missed the supply via arrays and the
+       adjacent-cut reach; kept: FIXED old wiring and blocks on every track clear of
+       every cut by 0.316 um
+     - 4
+     - 36,494
+     - --
+     - --
+     - --
+     - --
+     - failed: 4, 337 and 1 counted markers, or the old wiring moved
+     - 2.451
+   * - 21_release_1_9 (eco3 at 170 um, before R72)
+     - 58c7fd1
+     - eco3 mapped within 170 um and routed; sign-off stopped on the flag pair
+       --release --record, and the reset crossing check failed on spare_058_flop
+       taking data from spare_055_flop (R72)
+     - 4
+     - 36,439
+     - --
+     - --
+     - --
+     - 1
+     - --
+     - 2.446
    * - 21_release_1_9 (project build)
      - f95affc to 90304e5
      - eco2 and eco3 on the mended sources: the router blocks every new via into a

@@ -45,9 +45,10 @@ The release run took 4,868 s and exited 0. The kit's extra DRC rules, which rele
 runs leave out, gave 0 markers on all seven layouts, in runs apart and in eco2's
 and eco3's sign-offs with `--record`.
 `.ci/run` on a clean clone of dda270e with an empty HOME passed in 472 s. Commits
-after 1ddad76 change documents, run records, pictures and comments, and the router's
-marker count and closed-layer lookup (ed5d608), on which the spares', eco2's and
-eco3's routes reran byte-identical.
+after 1ddad76 change documents, run records, pictures and comments, the router's
+marker count and closed-layer lookup (ed5d608) and a tidy of the mapping's tie
+handling (b136901), on which the spares', eco2's and eco3's mappings, routes and
+final DEFs reran byte-identical.
 
 ## Targets
 
